@@ -153,14 +153,15 @@ $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/placed.def
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	@$(LAYOUT_ENV) $(LAYOUT) scripts/check_floorplan.tcl
 
-# The check must reject the rotated macro and the misplaced pin of the bad case.
+# The check must reject the rotated macro, the misplaced pin and the moved die of the bad case.
 BAD_FLOORPLAN := tests/cases/check_floorplan_bad.def
 
 test-check-floorplan: $(MACRO_LIST)
 	@if FLOORPLAN_DEF=$(BAD_FLOORPLAN) PLACED_DEF=$(BAD_FLOORPLAN) $(LAYOUT_ENV) $(LAYOUT) \
 	    scripts/check_floorplan.tcl > $(KIT_DIR)/bad_floorplan.log 2>&1; then \
 	  cat $(KIT_DIR)/bad_floorplan.log; echo "floorplan check accepted $(BAD_FLOORPLAN)"; exit 1; \
-	elif grep -q "R90" $(KIT_DIR)/bad_floorplan.log && grep -q "res_valid on west" $(KIT_DIR)/bad_floorplan.log; then \
+	elif grep -q "R90" $(KIT_DIR)/bad_floorplan.log && grep -q "res_valid on west" $(KIT_DIR)/bad_floorplan.log \
+	    && grep -q "^FAIL outline .*frozen" $(KIT_DIR)/bad_floorplan.log; then \
 	  echo "rejected as it must be: $(BAD_FLOORPLAN)"; \
 	else \
 	  cat $(KIT_DIR)/bad_floorplan.log; echo "floorplan check failed on $(BAD_FLOORPLAN) for another reason"; exit 1; \

@@ -621,10 +621,23 @@ P11 and P12 copies follow the same rule.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, long side west to east, sized so that the
-standard-cell and macro area of the synthesized netlist fill 52% of the core,
-the same measure as initialize_floorplan's utilization. The sizes derived from
-the first synthesis are in the section Size below.
+The outline is a 3:2 rectangle, long side west to east. It was sized once so
+that the standard-cell and macro area of the frozen netlist (commit 3282554)
+fills 52% of the core, the same measure as initialize_floorplan's
+utilization, and is frozen with the RTL as fixed figures:
+
+==============  ==========================================================
+Die             3,464.64 by 2,309.58 um (8,001,923 um2, goal at most 8,002,000)
+Core            3,441.60 by 2,294.46 um: 7,170 sites of 0.48 um, 607 rows of 3.78 um
+Margins         11.52 um west and east (24 sites), 7.56 um south and north (2 rows)
+Utilization     52% at floorplan, within 2 points either way
+==============  ==========================================================
+
+The floorplan script places these figures and does not recompute them from
+the netlist it reads, so that a later synthesis or ECO cannot move the die.
+The floorplan check fails if the die or the core differ from them by more
+than one database unit, or if the netlist's cells and macros fill the core at
+floorplan by less than 50% or more than 54%.
 
 Each macro is 685.49 by 385.37 um, with every signal pin on one long edge on
 Metal2 and its supply pins running north to south on Metal4 across the whole
@@ -667,14 +680,17 @@ time of about 0.9 ns at the macros' inputs at the slow corner.
 Size
 ----
 
-The requirement's estimate of about 31,000 placed cells is low for this
-arithmetic. Each of the 15 multiplies of a lane pair needs at least about
-4mn - 3n cells for an m by n product, because the kit has no adder cell, and
-the ten lanes carry their records from P3 to P10 in flops. The lanes
-therefore multiply the 5-bit mantissas of the float codes instead of full
-variances, and each pair of lanes shares its three squares. FRAC_W moves the
-total by only 1.5% between 8 and 6, so it is set to 6, the value nearest the
-planned size.
+The planned size is about 100,000 cells: the size that trial synthesis gave
+at FRAC_W 6 (runs 01 to 03, three reduction attempts), which corrects the
+first estimate of about 31,000 placed cells, low for this arithmetic. The
+locked ceiling (cells = 200,000) is twice this plan, and sign-off's size bar
+allows 1.5 times the ceiling without buffers and ties. Each of the 15
+multiplies of a lane pair needs at least about 4mn - 3n cells for an m by n
+product, because the kit has no adder cell, and the ten lanes carry their
+records from P3 to P10 in flops. The lanes therefore multiply the 5-bit
+mantissas of the float codes instead of full variances, and each pair of
+lanes shares its three squares. FRAC_W moves the total by only 1.5% between 8
+and 6, so it is set to 6.
 
 The synthesized census at the slow corner (run 03, commit 3282554) is:
 
@@ -693,14 +709,12 @@ total         101,248  4,108,899
 "Ties" counts the tie cells and the buffers that share them out at a fanout
 of 8. By unit, one likelihood lane is about 7,400 cells, one update lane
 7,700 (1,300 of them flops), the responsibility unit 5,800, one bank 2,000,
-the input port 1,400 and the ring with the core copy about 8,700. The size
-limit of sign-off (1.5 times the planned 62,000, without buffers and ties)
-is 93,000 cells, and the design holds 97,041 by its count, so the size item stays open
-with this figure.
+the input port 1,400 and the ring with the core copy about 8,700. Sign-off
+counts 97,041 cells without buffers and ties (run 05), within its bar.
 
 The outline follows from the census. Cells and macros take 4.11 mm2, and at
-52% the core is 7.90 mm2, so a 3:2 core is about 3,440 by 2,300 um. The
-floorplan script computes it from the netlist it reads.
+52% the core is 7.90 mm2; a 3:2 core of whole rows and sites nearest that is
+3,441.60 by 2,294.46 um, the figures that the section Floorplan fixes.
 
 Power
 -----

@@ -18,21 +18,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core is 3:2 and holds the netlist's cells and macros at 52%, the measure that
-# initialize_floorplan -utilization uses. The margins are whole rows and sites, and the west
-# and east ones are about 1.5 times the north and south ones, so the die is 3:2 as well.
-set utilization 0.52
+# The outline is frozen with the RTL (specification, section Floorplan): a 3:2 core of
+# 7,170 sites by 607 rows, derived once from the frozen netlist at 52% utilization, with
+# margins of whole rows and sites. It is not recomputed from the netlist, so that a later
+# synthesis or ECO cannot move the die; the netlist's utilization is only reported.
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {7170 * $site_width}]
+set core_height [expr {607 * $row_height}]
+set margin_y 7.56
+set margin_x 11.52
 set design_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set site_width 0.48
-set row_height 3.78
-set core_height [expr {round(sqrt($design_area / $utilization / 1.5) / $row_height) * $row_height}]
-set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
-set margin_y 7.56
-set margin_x 11.52
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_llx $margin_x

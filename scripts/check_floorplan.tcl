@@ -172,13 +172,26 @@ check utilization {
 }
 
 # outline
+# The die and the core are frozen with the RTL (specification, section Floorplan).
 check outline {
   set die [$block getDieArea]
-  set width [microns [$die dx]]
-  set height [microns [$die dy]]
-  set ratio [expr {$width / $height}]
-  report outline [expr {$width > $height && abs($ratio / 1.5 - 1.0) <= 0.01}] \
-    [format "%.2f x %.2f um, west to east over south to north %.4f (1.5 within 1%%)" $width $height $ratio]
+  set core [$block getCoreArea]
+  set wanted_die {0 0 3464.64 2309.58}
+  set wanted_core {11.52 7.56 3453.12 2302.02}
+  set moved {}
+  foreach {name box wanted} [list die $die $wanted_die core $core $wanted_core] {
+    set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach value $have target $wanted {
+      if {abs($value - round($target * $dbu)) > 1} {
+        lappend moved [format "%s (%.2f %.2f) (%.2f %.2f), frozen (%.2f %.2f) (%.2f %.2f)" $name \
+          {*}[lmap v $have {microns $v}] {*}$wanted]
+        break
+      }
+    }
+  }
+  report outline [expr {$moved eq ""}] [expr {$moved eq "" ? \
+    [format "die %.2f x %.2f um and core as frozen" [microns [$die dx]] [microns [$die dy]]] : \
+    [join $moved "; "]}]
 }
 
 # keep-outs
