@@ -67,8 +67,24 @@ module eme_upd
     end
   endfunction
 
+  // The range checks are off until the lane's reset has acted: from power-up
+  // until rst_n has gone low (the synchronizer holds it high for the first two
+  // edges of an all-ones start), and while it is low. They hold from the first
+  // edge after the reset ends. The flag exists in simulation only.
+`ifndef SYNTHESIS
+  logic reset_unseen;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_unseen <= 1'b0;
+    end
+  end
+  wire checks_on = rst_n === 1'b1 && reset_unseen === 1'b0;
+`else
+  wire checks_on = 1'b0;
+`endif
+
   always @(posedge clk) begin
-    if (stage_valid[3]) begin
+    if (checks_on && stage_valid[3]) begin
       assert (step_p3 >= 4'(K_MIN) && step_p3 <= 4'(K_MAX));
     end
   end
