@@ -44,10 +44,13 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk_core"
 # the west clock pin to the east registers, and clk_core came out at 33 levels, 3,547
 # buffers and 4.0 ns of latency at the slow corner, against 16 levels, 2,761 buffers and
 # 2.3 ns without it.
+# The skew limit also bounds the skew that the builder spends on setup on purpose. At 0.15 ns
+# that skew put the capture clock 0.1 to 0.25 ns behind the launch on some 2,900 short paths,
+# and 3,311 hold buffers went in; at 0.05 ns the tree is 0.24 ns later but 1,510 went in.
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
-  -max_skew 0.15
+  -max_skew 0.05
 report_cts -out_file $::env(OUT_DIR)/cts.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -152,6 +155,11 @@ foreach iterm $sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   puts [format "cts: %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
+
+# scan order along the leaves
+source [file join [file dirname [info script]] scan.tcl]
+scan_reorder_by_leaf 8
+estimate_parasitics -placement
 
 # constraints against the built tree
 # With the tree in place the SDC counts the port budgets from the registers' mean clock

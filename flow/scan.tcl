@@ -195,6 +195,8 @@ proc scan_stitch_chains {chain_count report} {
   set ordered [lsort -real -index 0 $ordered]
 
   # connect
+  set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+  set test_mode [[$block findBTerm test_mode] getNet]
   set file [open $report w]
   puts $file [format "%-6s %-9s %-7s %-12s %-12s" chain domain length input output]
   set index 0
@@ -213,16 +215,143 @@ proc scan_stitch_chains {chain_count report} {
       }
     }
 
-    # The RTL ties the scan outputs low until the chains exist: cut that tie.
+    # The RTL ties the scan outputs low until the chains exist: cut that tie. Each chain's
+    # last flop holds no reset, so scan_out goes through an AND with test_mode and reads 0 in
+    # functional mode, known from reset on.
     set output [$block findBTerm $output_name]
     set tie [$output getNet]
     $output disconnect
-    $output connect $previous
     remove_dangling $tie
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    lassign [[lindex $chain end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
+    $output connect $gated
 
     puts $file [format "%-6d %-9s %-7d %-12s %-12s" $index $clock [llength $chain] $input_name $output_name]
     incr index
   }
   close $file
   puts "scan: $core_count clk_core flops in $chains_of(clk_core) chains, $ring_count clk_ring flops in $chains_of(clk_ring)"
+}
+
+# The flop or port behind a net, through buffers.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set inputs [lsearch -all -inline -not [lmap iterm [$driver getITerms] \
+      {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $inputs] != 1} {
+      return NULL
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+# Reorders each chain once the clock tree stands, so that the flops of one leaf net follow
+# each other. A hop between two leaves sees their skew, and before the reorder every hop
+# that needed a hold buffer was one between leaves. The leaves go round the chain's area in
+# the same U as before, and both ends stay near the scan pins.
+proc scan_reorder_by_leaf {chain_count} {
+  set block [ord::get_db_block]
+  set moved 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set gate [$block findInst "scan_out_gate_$index"]
+    if {$gate eq "NULL"} {
+      error "scan: no scan_out_gate_$index"
+    }
+    set chain {}
+    set flop [scan_source [[$gate findITerm A] getNet]]
+    while {$flop ne "port"} {
+      if {$flop eq "NULL" || [llength $chain] > 100000} {
+        error "scan: chain $index cannot be traced back from its scan_out gate"
+      }
+      set chain [linsert $chain 0 $flop]
+      set flop [scan_source [[$flop findITerm SCD] getNet]]
+    }
+    set input_net [[[lindex $chain 0] findITerm SCD] getNet]
+
+    # leaves by their centroid
+    set groups [dict create]
+    foreach flop $chain {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set points {}
+    dict for {leaf flops} $groups {
+      set x 0.0
+      set y 0.0
+      foreach flop $flops {
+        lassign [$flop getLocation] fx fy
+        set x [expr {$x + double($fx) / [llength $flops]}]
+        set y [expr {$y + double($fy) / [llength $flops]}]
+      }
+      lappend points [list $leaf $x $y]
+    }
+    set points [lsort -real -index 1 $points]
+    set middle [expr {[llength $points] / 2}]
+    set leaves [concat [serpentine [lrange $points 0 [expr {$middle - 1}]] 1] \
+      [serpentine [lrange $points $middle end] 0]]
+
+    # restitch
+    set old_nets {}
+    set previous $input_net
+    foreach leaf $leaves {
+      set flops [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+      }}} [dict get $groups $leaf]]
+      foreach flop $flops {
+        set scd [$flop findITerm SCD]
+        if {[$scd getNet] ne $previous} {
+          lappend old_nets [[$scd getNet] getName]
+          $scd disconnect
+          $scd connect $previous
+          incr moved
+        }
+        set previous [[$flop findITerm Q] getNet]
+      }
+    }
+    set last [$gate findITerm A]
+    if {[$last getNet] ne $previous} {
+      lappend old_nets [[$last getNet] getName]
+      $last disconnect
+      $last connect $previous
+    }
+
+    # buffers left driving nothing
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        remove_dangling $net
+      }
+    }
+  }
+  puts "scan: $moved scan inputs reconnected so that each leaf's flops follow each other"
 }

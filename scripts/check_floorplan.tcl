@@ -129,6 +129,24 @@ proc driving_port {net} {
   return $source
 }
 
+# The AND that holds scan_out at 0 outside test mode: the chain's net on one input, test_mode
+# on the other, and the port on its output.
+proc scan_out_gate {net output} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_and2_* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+    set result [[$inst findITerm X] getNet]
+    if {[$other getNet] ne "NULL" && [driving_port [$other getNet]] eq "test_mode"
+        && $result ne "NULL" && [lsearch -exact [$result getBTerms] $output] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set standard_cells {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -329,6 +347,9 @@ check scan-chains {
     set clocks {}
     set broken 0
     while {[lsearch -exact [$net getBTerms] $output] < 0} {
+      if {[scan_out_gate $net $output]} {
+        break
+      }
       set next {}
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
