@@ -145,10 +145,11 @@ $(LAYOUT_DIR)/placed.sha256: FORCE $(LAYOUT_DIR)/pdn.def
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
 	$(call layout_stage,place,flow/place.tcl)
 
-# the placed netlist, with the scan chains, for the equivalence check
-$(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/placed.def
-	@printf 'read_db %s\nwrite_verilog %s\n' $(LAYOUT_DIR)/placed.odb $@ > $(LAYOUT_DIR)/netlist.tcl
-	$(call layout_stage,netlist,$(LAYOUT_DIR)/netlist.tcl)
+# the placed and final netlists, with the scan chains, for the equivalence, scan and reset checks
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.def
+	@printf 'read_db %s\nwrite_verilog -remove_cells [get_lib_cells sg13g2_fill_*] %s\n' \
+	  $(LAYOUT_DIR)/$*.odb $@ > $(LAYOUT_DIR)/netlist_$*.tcl
+	$(call layout_stage,netlist_$*,$(LAYOUT_DIR)/netlist_$*.tcl)
 
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	@$(LAYOUT_ENV) $(LAYOUT) scripts/check_floorplan.tcl
@@ -226,13 +227,16 @@ model:
 early: $(LAYOUT_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def -j $(THREADS)
 
-# The routed DEF and GDS come from the clock tree, routing and GDS scripts in flow/.
-FINAL_DEF := $(LAYOUT_DIR)/routed.def
+# The final DEF and GDS come from the clock tree, routing, ECO and GDS scripts in flow/.
+ROUTED_DEF := $(LAYOUT_DIR)/routed.def
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/$(TOP).gds
 
 resize: $(LAYOUT_DIR)/resized.def
 cts: $(LAYOUT_DIR)/cts.def
-route: $(FINAL_DEF)
+route: $(ROUTED_DEF)
+eco: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(LAYOUT_DIR)/resized.sha256: FORCE $(LAYOUT_DIR)/placed.def
@@ -250,8 +254,16 @@ $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha256
 $(LAYOUT_DIR)/routed.sha256: FORCE $(LAYOUT_DIR)/cts.def
 	$(call stamp,flow/route.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/cts.def $(LAYOUT_VIEWS),$(LAYOUT))
 
-$(FINAL_DEF): $(LAYOUT_DIR)/routed.sha256
+$(ROUTED_DEF): $(LAYOUT_DIR)/routed.sha256
 	$(call layout_stage,route,flow/route.tcl)
+
+# The ECO stage repairs what routing left, or passes the routed database on unchanged.
+$(LAYOUT_DIR)/final.sha256: FORCE $(ROUTED_DEF)
+	$(call stamp,flow/eco.tcl flow/wire_rc.tcl $(ROUTED_DEF) $(LAYOUT_VIEWS),$(LAYOUT))
+
+$(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
+	$(call layout_stage,eco,flow/eco.tcl)
+	@grep '^eco' $(LAYOUT_DIR)/eco.log
 
 $(LAYOUT_DIR)/gds.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/gds.py $(FINAL_DEF) $(CELL_GDS) $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(PYTHON))
@@ -295,13 +307,14 @@ signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 
 # The sign-off command, which records its figures in runs/signoff.csv, then the project's own
 # checks on the same build. Every step runs, and the target fails if any of them failed.
-OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census
+OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	for step in $(OWN_SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) XPROP_FINAL=$(FINAL_NETLIST) \
+	    || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -339,9 +352,10 @@ test-check-scan:
 	  cat $(SCAN_DIR)/swapped.log; echo "not rejected for its faults: tests/cases/scan_swapped.v"; exit 1; \
 	fi
 
-# no unknown output after reset, on the RTL and the synthesized netlist
+# no unknown output after reset, on the RTL, the synthesized netlist and the scan-inserted one
 XPROP_DIR := $(BUILD)/xprop
 XPROP_NETLIST := $(NETLIST)
+XPROP_FINAL := $(LAYOUT_DIR)/placed.v
 XPROP_BAD := tests/cases/result_without_reset.patch
 
 # xprop_run,NAME,FILES
@@ -353,10 +367,11 @@ define xprop_run
 	    { tail -5 $(XPROP_DIR)/$(1).log; exit 1; }
 endef
 
-check-xprop: $(XPROP_NETLIST)
+check-xprop: $(XPROP_NETLIST) $(XPROP_FINAL)
 	@mkdir -p $(XPROP_DIR)
 	$(call xprop_run,rtl,$(RTL))
 	$(call xprop_run,netlist,$(XPROP_NETLIST))
+	$(call xprop_run,scan_netlist,$(XPROP_FINAL))
 
 # The bad case is the RTL with the result register's reset taken out.
 test-check-xprop:
@@ -394,6 +409,19 @@ test-check-em:
 CENSUS_DIR := $(BUILD)/census
 CENSUS_DEFS = $(wildcard $(LAYOUT_DIR)/placed.def $(FINAL_DEF))
 
+# hold buffers by the class of endpoint they delay, after the tree and in the final layout
+HOLD_DEFS = $(LAYOUT_DIR)/cts.def $(FINAL_DEF)
+
+hold-census: $(FINAL_DEF)
+	@mkdir -p $(CENSUS_DIR)
+	@for def in $(HOLD_DEFS); do \
+	  stage=$$(basename $$def .def); \
+	  HOLD_DEF=$$def HOLD_REPORT=$(CENSUS_DIR)/hold_$$stage.txt $(LAYOUT_ENV) $(LAYOUT) \
+	    scripts/hold_buffers.tcl > $(CENSUS_DIR)/hold_$$stage.log 2>&1 || \
+	    { tail -20 $(CENSUS_DIR)/hold_$$stage.log; exit 1; }; \
+	  echo "hold buffers of $$def"; cat $(CENSUS_DIR)/hold_$$stage.txt; \
+	done
+
 census: $(LAYOUT_DIR)/placed.def
 	@mkdir -p $(CENSUS_DIR)
 	@for def in $(CENSUS_DEFS); do \
@@ -403,7 +431,8 @@ census: $(LAYOUT_DIR)/placed.def
 	  cat $(CENSUS_DIR)/$$stage.txt; \
 	done
 
-.PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census
+.PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
+	hold-census eco
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.

@@ -23,7 +23,7 @@ foreach lef $::env(MACRO_LEFS) {
 foreach lib $libs {
   read_liberty $lib
 }
-read_def $::env(OUT_DIR)/routed.def
+read_def $::env(OUT_DIR)/final.def
 
 # constraints without driving cells
 # A timing model counts the clock port's driving cell into every arc, and the chip puts its
@@ -43,12 +43,12 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(OUT_DIR)/granite_eme_$corner.spef
+read_spef $::env(OUT_DIR)/granite_eme_final_$corner.spef
 
 # timing view and parasitics
 write_timing_model -library_name granite_eme_$corner -cell_name granite_eme \
   $views/granite_eme_$corner.lib
-file copy -force $::env(OUT_DIR)/granite_eme_$corner.spef $views/granite_eme_$corner.spef
+file copy -force $::env(OUT_DIR)/granite_eme_final_$corner.spef $views/granite_eme_$corner.spef
 report_checks -path_delay min_max -format slack_only
 
 # abstract, netlist and constraints

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/granite_eme.v"
-def = "build/layout/routed.def"
+def = "build/layout/final.def"
 gds = "build/layout/granite_eme.gds"
 
 # modes, each chosen in the SDC by SIGNOFF_MODE

@@ -1,0 +1,141 @@
+# Granite-EME timing and design rule ECO on the routed database
+
+set_thread_count $::env(THREADS)
+set out $::env(OUT_DIR)
+
+# views at both corners
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+read_db $out/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_*}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source [file join [file dirname [info script]] wire_rc.tcl]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/granite_eme_$corner.spef
+}
+
+# what is left to repair
+# Setup is judged at the slow corner and hold at the fast one, on the routing stage's own
+# extraction. The hold target keeps the margin that sign-off has read above the flow's figure
+# on every run so far (0.02 to 0.05 ns), so a figure under it is repaired.
+set hold_target 0.02
+proc eco_figures {} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  return [list \
+    setup [sta::worst_slack -max -corner slow] tns [sta::total_negative_slack -max -corner slow] \
+    hold [sta::worst_slack -min -corner fast] hold_slow [sta::worst_slack -min -corner slow] \
+    slew $slew cap $cap fanout $fanout]
+}
+proc eco_report {label figures} {
+  puts [format "eco %s: setup WNS %.3f TNS %.3f at slow, hold WNS %.3f at fast, %.3f at slow, \
+    violations: slew %d, capacitance %d, fanout %d" $label {*}[dict values $figures]]
+}
+set before [eco_figures]
+eco_report before $before
+
+set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_target
+  || [dict get $before hold_slow] < $hold_target || [dict get $before slew] > 0
+  || [dict get $before cap] > 0 || [dict get $before fanout] > 0}]
+
+if {!$needed} {
+  puts "eco: nothing to repair, the routed database is final as it stands"
+  foreach {from to} {routed.def final.def routed.odb final.odb \
+      granite_eme_slow.spef granite_eme_final_slow.spef \
+      granite_eme_fast.spef granite_eme_final_fast.spef} {
+    file copy -force $out/$from $out/$to
+  }
+  exit 0
+}
+
+# cells before the repair
+set block [ord::get_db_block]
+set placed_as [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_as [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin [expr {$hold_target + 0.03}]
+detailed_placement
+check_placement
+
+# The nets of every new, resized or moved cell lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $placed_as $name] && [dict get $placed_as $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_route -output_drc $out/eco_drc.rpt \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $out/eco_antenna.rpt
+
+# fill and supplies
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+write_def $out/final.def
+write_db $out/final.odb
+
+# parasitics, scaled per corner as in the routing stage
+extract_parasitics -ext_model_file \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set nominal $out/granite_eme_eco_nominal.spef
+write_spef $nominal
+set channel [open $nominal]
+set spef [read $channel]
+close $channel
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
+    error "eco: $nominal has no capacitance unit of 1 PF to scale"
+  }
+  set corner_spef $out/granite_eme_final_$corner.spef
+  set channel [open $corner_spef w]
+  puts -nonewline $channel $scaled
+  close $channel
+  read_spef -corner $corner $corner_spef
+}
+file delete $nominal
+eco_report after [eco_figures]
