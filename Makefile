@@ -463,3 +463,17 @@ clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff
 
 FORCE:
+
+# DRC with the kit's extra rules, which the routine sign-off leaves out: the same configuration
+# with extra_rules on, in a run folder of its own. It takes over an hour on one core.
+DRC_EXTRA_CONFIG := $(BUILD)/signoff/$(TOP)_drc_extra.toml
+
+drc-extra: $(FINAL_GDS)
+	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	@grep -q '^extra_rules = false$$' $(SIGNOFF_CONFIG) || \
+	  { echo "$(SIGNOFF_CONFIG) has no 'extra_rules = false' line to turn on"; exit 1; }
+	@{ echo 'name = "$(TOP)"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } \
+	  > $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/drc_extra
+
+.PHONY: drc-extra
