@@ -142,3 +142,38 @@ bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - Both resets are synchronized on both edges and must last four cycles.
      - ``ring_reset``
+   * - DR-20
+     - In the scan-inserted netlist scan_out was unknown after reset in
+       functional mode, because each chain ends on a flop without reset, and
+       the reset X check ran only on the synthesized netlist.
+     - serious
+     - scan_out[i] goes through an AND with test_mode at the stitch. The reset
+       X check runs on the scan-inserted netlist in CI and on the final
+       netlist in make signoff.
+     - ``make check-xprop`` (fails on run 06's netlist, 8 bits unknown)
+   * - DR-21
+     - Three mutants of the commit handshake survived, since no test timed how
+       long COMMIT reads busy.
+     - minor
+     - doc/interface.rst states the busy time, and the testbench checks it to
+       the cycle on every commit.
+     - ``commit``, ``ring``, mutants
+   * - DR-22
+     - The lanes' range assertions fired on an all-ones start, before the
+       reset had acted.
+     - minor
+     - They are off until the lane's reset has been low and while it is low,
+       and hold from the first edge after it ends.
+     - ``make ones-start`` (fails with the gating removed)
+   * - DR-23
+     - Hold at the fast corner passed by +0.04 to +0.06 ns, with 3,953 hold
+       buffers.
+     - minor
+     - The tree's skew limit fell to 0.05 ns, and the chains are reordered
+       along the tree's leaves: 3,311 hold buffers became 1,391.
+     - ``make hold-census``; runs 07 and 08
+   * - DR-24
+     - The kit's extra DRC rules last ran on the layout of run 05.
+     - minor
+     - They ran once on the closure layout, in a run of their own.
+     - ``make drc-extra``; run 08

@@ -612,6 +612,14 @@ The eight chains are kept within one clock domain, so no lockup latch is
 needed, and are balanced within 10% inside each domain. The chains are shared
 between the domains by their flop counts. scan_in[i] feeds chain i and
 scan_out[i] ends it. Before insertion, scan_out is tied low in the RTL.
+The last flop of a chain has no reset, so each scan_out[i] is driven through
+an AND with test_mode. It reads 0 in functional mode, known from reset on, and
+follows the chain in test mode.
+
+The chains are stitched by location after global placement, and reordered
+once the clock tree is built, so that the flops of each leaf net of the tree
+follow each other. A hop between two leaves sees their skew, and those hops
+were the only scan hops that needed hold buffers.
 
 Clock gates sit on each pipeline stage's registers (enabled by that stage's
 valid), on the ring's configuration words (enabled by their write) and on the
