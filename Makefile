@@ -264,6 +264,7 @@ $(LAYOUT_DIR)/final.sha256: FORCE $(ROUTED_DEF)
 $(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
 	$(call layout_stage,eco,flow/eco.tcl)
 	@grep '^eco' $(LAYOUT_DIR)/eco.log
+	@touch $@
 
 $(LAYOUT_DIR)/gds.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/gds.py $(FINAL_DEF) $(CELL_GDS) $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(PYTHON))
