@@ -11,6 +11,7 @@ module eme_lik
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_pin_n,
   input  logic test_mode,
   input  logic [LAST_STAGE:0] stage_valid,
   input  wide_record_t record_p3,
@@ -55,21 +56,10 @@ module eme_lik
     end
   endfunction
 
-  // The range checks are off until the lane's reset has acted: from power-up
-  // until rst_n has gone low (the synchronizer holds it high for the first two
-  // edges of an all-ones start), and while it is low. They hold from the first
-  // edge after the reset ends. The flag exists in simulation only.
-`ifndef SYNTHESIS
-  logic reset_unseen;
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_unseen <= 1'b0;
-    end
-  end
-  wire checks_on = rst_n === 1'b1 && reset_unseen === 1'b0;
-`else
-  wire checks_on = 1'b0;
-`endif
+  // The range checks are off while the reset is asserted, at the pin or behind its
+  // synchronizer, which holds rst_n high for two edges of an all-ones start. They
+  // hold from the first edge after both have ended.
+  wire checks_on = rst_pin_n && rst_n;
 
   // The banks floor the record before P3, and the cross term stays within VAR_MAX.
   always @(posedge clk) begin

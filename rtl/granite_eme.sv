@@ -128,6 +128,7 @@ module granite_eme
     ) lane (
       .clk(clk_core),
       .rst_n(core_rst_n),
+      .rst_pin_n(rst_core_n),
       .test_mode(test_mode),
       .stage_valid(stage_valid),
       .record_p3(record_p3[s]),
@@ -166,6 +167,7 @@ module granite_eme
     ) lane (
       .clk(clk_core),
       .rst_n(core_rst_n),
+      .rst_pin_n(rst_core_n),
       .test_mode(test_mode),
       .stage_valid(stage_valid),
       .record_p3(record_p3[s]),
