@@ -196,6 +196,7 @@ proc scan_stitch_chains {chain_count report} {
 
   # connect
   set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
   set test_mode [[$block findBTerm test_mode] getNet]
   set file [open $report w]
   puts $file [format "%-6s %-9s %-7s %-12s %-12s" chain domain length input output]
@@ -217,7 +218,7 @@ proc scan_stitch_chains {chain_count report} {
 
     # The RTL ties the scan outputs low until the chains exist: cut that tie. Each chain's
     # last flop holds no reset, so scan_out goes through an AND with test_mode and reads 0 in
-    # functional mode, known from reset on.
+    # functional mode, known from reset on. A buffer drives the port, as at every other port.
     set output [$block findBTerm $output_name]
     set tie [$output getNet]
     $output disconnect
@@ -230,7 +231,13 @@ proc scan_stitch_chains {chain_count report} {
     [$gate findITerm B] connect $test_mode
     set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm X] connect $gated
-    $output connect $gated
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm X] connect $port_net
+    $output connect $port_net
 
     puts $file [format "%-6d %-9s %-7d %-12s %-12s" $index $clock [llength $chain] $input_name $output_name]
     incr index

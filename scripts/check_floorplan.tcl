@@ -130,17 +130,28 @@ proc driving_port {net} {
 }
 
 # The AND that holds scan_out at 0 outside test mode: the chain's net on one input, test_mode
-# on the other, and the port on its output.
+# on the other, and the port behind its output, through buffers.
 proc scan_out_gate {net output} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match sg13g2_and2_* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} {
-      continue
+  set driver NULL
+  set port_net [$output getNet]
+  for {set depth 0} {$depth < 8 && $port_net ne "NULL"} {incr depth} {
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
     }
-    set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
-    set result [[$inst findITerm X] getNet]
-    if {[$other getNet] ne "NULL" && [driving_port [$other getNet]] eq "test_mode"
-        && $result ne "NULL" && [lsearch -exact [$result getBTerms] $output] >= 0} {
+    set port_net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach {pin other} {A B B A} {
+    set chain_net [[$inst findITerm $pin] getNet]
+    set other_net [[$inst findITerm $other] getNet]
+    if {$chain_net eq $net && $other_net ne "NULL" && [driving_port $other_net] eq "test_mode"} {
       return 1
     }
   }
