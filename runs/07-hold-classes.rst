@@ -77,3 +77,41 @@ raised to 0.1 ns, as a trial outside the flow. It rerouted 10,731 nets in
 about 12 seconds with no router violation left, and took hold at the fast
 corner from +0.045 to +0.125 ns with setup unchanged (+0.288 ns), at the
 price of 5,526 more hold buffers. That database was not signed off.
+
+Sign-off of commit 5c61f20
+--------------------------
+
+``make signoff`` from a clean checkout of commit 5c61f20 ended in SIGNOFF
+FAIL with 27 checks passed and two failed, both on the changes of this run:
+
+.. code-block:: text
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail rtl/tool_switches: 2 places where one tool reads other code than another,
+            assertions aside: rtl/eme_lik.sv:62 `ifndef SYNTHESIS, rtl/eme_upd.sv:74 `ifndef SYNTHESIS
+    FAIL  electrical   18 of 19 items passed, 239 s
+            fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], ...
+
+The range assertions' simulation-only flag is replaced by the reset pin
+itself (commit 8194e94), and a buffer now drives each scan_out port after its
+gate (commit 2f09ec6). design, structure, electrical and slack then passed on
+a build of 2f09ec6 (``signoff run --only design,electrical,slack,structure``).
+
+==========================  ==============  ==============
+Figure                      Run 06 283e190  Run 07 5c61f20
+==========================  ==============  ==============
+setup slack, slow           +1.036 ns       +0.852 ns
+hold slack, fast            +0.037 ns       +0.065 ns
+clock skew                  0.339 ns        0.190 ns
+clock latency, slow         2.26 ns         2.40 ns
+power                       186.0 mW        193.7 mW
+placed cells (no fill)      115,503         114,153
+==========================  ==============  ==============
+
+The hold buffer count moves from build to build more than the class table
+suggests: the build of commit 2f09ec6, whose only layout change is the eight
+scan_out buffers, placed and built its tree differently and ended with 1,980
+hold buffers (928 after the tree, 381 on scan paths, 1,337 on clk_core
+data). Most of the clk_core data class is added at the routing stage, where
+the global routes show the clock wires longer than the placement estimate
+did.
