@@ -94,7 +94,8 @@ write_db $::env(OUT_DIR)/routed.odb
 
 # parasitics
 # The kit's extraction rules are nominal. Like sign-off, we scale the capacitance by 1.12
-# for the slow corner and 0.88 for the fast one, through each SPEF's capacitance unit.
+# for the slow corner and 0.88 for the fast one, through each SPEF's capacitance unit. The
+# typical SPEF keeps the nominal values and is written for the hand-off views alone.
 extract_parasitics -ext_model_file \
   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set nominal $::env(OUT_DIR)/granite_eme_nominal.spef
@@ -102,7 +103,7 @@ write_spef $nominal
 set channel [open $nominal]
 set spef [read $channel]
 close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
   if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
     error "route: $nominal has no capacitance unit of 1 PF to scale"
   }
@@ -110,7 +111,9 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   set channel [open $corner_spef w]
   puts -nonewline $channel $scaled
   close $channel
-  read_spef -corner $corner $corner_spef
+  if {$corner ne "typ"} {
+    read_spef -corner $corner $corner_spef
+  }
 }
 file delete $nominal
 
