@@ -263,12 +263,21 @@ $(FINAL_GDS): $(LAYOUT_DIR)/gds.sha256
 # hand-off views
 # Each corner's timing view is written in a session of its own, because with both corners
 # loaded the fast view would take the slow clock-to-output times. The slow session also
-# writes what does not depend on the corner: the abstract, the netlist and the SDC.
+# writes what does not depend on the corner: the abstract, the netlist and the pin order.
+# Each mode's constraints come from a session of their own and must then read alone, with
+# nothing but the netlist and the slow libraries.
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+SPEF_CORNERS := slow typ fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.txt)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+STA ?= sta
 
-views: $(VIEW_LIBS)
+views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/inputs.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/views.tcl $(FINAL_DEF) $(LAYOUT_VIEWS),$(LAYOUT))
@@ -278,6 +287,50 @@ $(VIEWS_DIR)/$(TOP)_fast.lib: LAYOUT_ENV += VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_D
 
 $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
 	$(call layout_stage,views_$*,flow/views.tcl)
+
+$(VIEW_ABSTRACT): $(VIEWS_DIR)/$(TOP)_slow.lib
+	@test -f $@ || { echo "the slow view session did not write $@"; exit 1; }
+
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/$(TOP)_$*.spef $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/sdc.sha256: FORCE $(FINAL_DEF)
+	$(call stamp,flow/views_sdc.tcl scripts/check_sdc.tcl $(FINAL_DEF) $(LAYOUT_VIEWS),$(LAYOUT) $(STA))
+
+$(VIEWS_DIR)/$(TOP)_func.sdc: LAYOUT_ENV += VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR)
+$(VIEWS_DIR)/$(TOP)_shift.sdc: LAYOUT_ENV += VIEW_MODE=shift VIEWS_DIR=$(VIEWS_DIR)
+
+# check_sdc,SDC,LOG
+define check_sdc
+	@CHECK_SDC=$(1) NETLIST=$(VIEWS_DIR)/$(TOP).v LIBS="$(LIBS_SLOW)" \
+	  $(STA) -no_splash -exit scripts/check_sdc.tcl > $(2) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(2); \
+	  if [ $$status != 0 ] || grep -qiE '^(warning|error)' $(2) || ! grep -q '^PASS' $(2); then \
+	    tail -5 $(2); echo "$(1) does not read alone"; exit 1; \
+	  fi
+endef
+
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/sdc.sha256 $(VIEWS_DIR)/$(TOP).v
+	$(call layout_stage,views_sdc_$*,flow/views_sdc.tcl)
+	$(call check_sdc,$@,$(LAYOUT_DIR)/views_sdc_$*_check.log)
+
+# The bad case sources the sign-off helper and sets its budgets through a variable.
+BAD_VIEW_SDC := tests/cases/views_sourced.sdc
+
+test-check-sdc: $(VIEWS_DIR)/$(TOP).v
+	@CHECK_SDC=$(BAD_VIEW_SDC) NETLIST=$(VIEWS_DIR)/$(TOP).v LIBS="$(LIBS_SLOW)" \
+	  $(STA) -no_splash -exit scripts/check_sdc.tcl > $(VIEWS_DIR)/bad_sdc.log 2>&1; \
+	if [ $$? = 1 ] && grep -q "^FAIL .*:3: 'source' is not a plain constraint" $(VIEWS_DIR)/bad_sdc.log \
+	    && grep -q "^FAIL .*: a variable is left in the line" $(VIEWS_DIR)/bad_sdc.log; then \
+	  echo "rejected as it must be: $(BAD_VIEW_SDC)"; \
+	else \
+	  cat $(VIEWS_DIR)/bad_sdc.log; echo "not rejected for its sourced helper: $(BAD_VIEW_SDC)"; exit 1; \
+	fi
 
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
@@ -403,7 +456,8 @@ census: $(LAYOUT_DIR)/placed.def
 	  cat $(CENSUS_DIR)/$$stage.txt; \
 	done
 
-.PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census
+.PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
+	test-check-sdc
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
