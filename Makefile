@@ -332,6 +332,39 @@ test-check-sdc: $(VIEWS_DIR)/$(TOP).v
 	  cat $(VIEWS_DIR)/bad_sdc.log; echo "not rejected for its sourced helper: $(BAD_VIEW_SDC)"; exit 1; \
 	fi
 
+# pins of the abstract and the routed DEF against the pin table of the integration notes
+PINS_DIR := $(BUILD)/pins
+CHECK_PINS = $(PYTHON) scripts/check_pins.py --notes doc/integration.rst
+
+check-pins: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
+	$(CHECK_PINS) --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DEF)
+
+# Each bad case must be rejected for its own fault and nothing else: the swapped pair on the
+# west edge, and the TopMetal2 obstruction. Any other exit, a crash included, fails the test.
+test-check-pins:
+	@mkdir -p $(PINS_DIR)
+	@$(CHECK_PINS) --def tests/cases/pins_swapped.def > $(PINS_DIR)/swapped.log 2>&1; \
+	if [ $$? = 1 ] && [ "$$(grep -c '^FAIL' $(PINS_DIR)/swapped.log)" = 2 ] \
+	    && grep -q '^FAIL def west: position 15 is smp_x1\[0\], the notes give smp_x0\[0\]' $(PINS_DIR)/swapped.log \
+	    && grep -q '^FAIL def west: position 29 is smp_x0\[0\], the notes give smp_x1\[0\]' $(PINS_DIR)/swapped.log; then \
+	  echo "rejected as it must be: tests/cases/pins_swapped.def"; \
+	else \
+	  cat $(PINS_DIR)/swapped.log; echo "not rejected for its swapped pins: tests/cases/pins_swapped.def"; exit 1; \
+	fi
+	@$(CHECK_PINS) --lef tests/cases/pins_topmetal2.lef > $(PINS_DIR)/topmetal2.log 2>&1; \
+	if [ $$? = 1 ] && [ "$$(grep -c '^FAIL' $(PINS_DIR)/topmetal2.log)" = 1 ] \
+	    && grep -q '^FAIL lef: TopMetal2 is obstructed' $(PINS_DIR)/topmetal2.log; then \
+	  echo "rejected as it must be: tests/cases/pins_topmetal2.lef"; \
+	else \
+	  cat $(PINS_DIR)/topmetal2.log; echo "not rejected for its TopMetal2 obstruction: tests/cases/pins_topmetal2.lef"; exit 1; \
+	fi
+	@$(CHECK_PINS) --lef tests/cases/pins_missing.lef > $(PINS_DIR)/missing.log 2>&1; \
+	if [ $$? = 1 ] && grep -q '^FAIL cannot check: .*pins_missing.lef' $(PINS_DIR)/missing.log; then \
+	  echo "rejected as it must be: a missing abstract"; \
+	else \
+	  cat $(PINS_DIR)/missing.log; echo "a missing abstract was not a failure"; exit 1; \
+	fi
+
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
 
@@ -457,7 +490,7 @@ census: $(LAYOUT_DIR)/placed.def
 	done
 
 .PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
-	test-check-sdc
+	test-check-sdc check-pins test-check-pins
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.

@@ -31,21 +31,26 @@ chip's own drivers are counted once.
 Pins
 ----
 
-Signal pins sit on the die edge, centred on each edge and in the order below.
-West and east pins are on Metal3 at a 2.52 um pitch and run north to south.
-North and south pins are on Metal2 at a 2.88 um pitch and run west to east.
-A bus takes its bits in index order.
+Signal pins sit on the die edge, centred on each edge, in the order of the
+table below. West and east pins run from north to south, and north and south
+pins from west to east. A bus takes its bits in index order, so
+``smp_well[0..9]`` stands for smp_well[0] to smp_well[9]. The pin check
+(``make check-pins``) reads this table, so it must keep its columns and
+notation.
 
-=====  ====================================================================
-Edge   Order (from north to south, or from west to east)
-=====  ====================================================================
-west   smp_valid, smp_restart, smp_well[0..9], clk_core, rst_core_n,
-       smp_x0[0..13], smp_x1[0..13]
-east   res_valid, res_state[0..2], res_well[0..9], res_resp[0..39]
-north  ring_in_valid, ring_in_data[0..7], clk_ring, rst_ring_n,
-       ring_out_valid, ring_out_data[0..7]
-south  scan_en, test_mode, then scan_in[i] and scan_out[i] for i = 0 to 7
-=====  ====================================================================
+=====  ======  ========  =================================================================
+Edge   Layer   Pitch um  Order
+=====  ======  ========  =================================================================
+west   Metal3  2.52      smp_valid, smp_restart, smp_well[0..9], clk_core, rst_core_n,
+                         smp_x0[0..13], smp_x1[0..13]
+east   Metal3  2.52      res_valid, res_state[0..2], res_well[0..9], res_resp[0..39]
+north  Metal2  2.88      ring_in_valid, ring_in_data[0..7], clk_ring, rst_ring_n,
+                         ring_out_valid, ring_out_data[0..7]
+south  Metal2  2.88      scan_en, test_mode, scan_in[0], scan_out[0], scan_in[1],
+                         scan_out[1], scan_in[2], scan_out[2], scan_in[3], scan_out[3],
+                         scan_in[4], scan_out[4], scan_in[5], scan_out[5], scan_in[6],
+                         scan_out[6], scan_in[7], scan_out[7]
+=====  ======  ========  =================================================================
 
 The front end drives the west edge and the basecaller takes the east edge.
 Neighbouring slices join on the north edge, where each slice's ring_out
