@@ -365,6 +365,50 @@ test-check-pins:
 	  cat $(PINS_DIR)/missing.log; echo "a missing abstract was not a failure"; exit 1; \
 	fi
 
+# Port timing of each timing view against sign-off's port slack, from a sign-off run of the
+# same routed DEF. The view's slack may lie up to 12% of the clock's mean insertion delay
+# below sign-off's and 1.5% above it (doc/integration.rst, section Views).
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
+LIBERTY_DIR := $(BUILD)/liberty
+LIBERTY_ENV = ROUTED_SHA256=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	BELOW_SHARE=0.12 ABOVE_SHARE=0.015 VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v WORK_DIR=$(LIBERTY_DIR)
+CHECK_LIBERTY = $(STA) -no_splash -exit scripts/check_liberty.tcl
+
+check-liberty: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).v $(FINAL_DEF)
+	@mkdir -p $(LIBERTY_DIR)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) cells=$(CELL_LIB_SLOW) ;; fast) cells=$(CELL_LIB_FAST) ;; esac; \
+	  CORNER=$$corner VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib CELL_LIBS=$$cells $(LIBERTY_ENV) $(CHECK_LIBERTY) \
+	    > $(LIBERTY_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|SKIP|Error)' $(LIBERTY_DIR)/$$corner.log; \
+	  grep -q '^PASS' $(LIBERTY_DIR)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The bad case is the slow view with the clock-to-output arc of res_valid, early and late,
+# made 0.3 ns faster (tests/cases/faster_arc.py). It must fail setup, where the view hides
+# 0.3 ns of the output budget from the chip, and hold, where it now asks for too much.
+test-check-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).v $(FINAL_DEF)
+	@mkdir -p $(LIBERTY_DIR)
+	@$(PYTHON) tests/cases/faster_arc.py $(VIEWS_DIR)/$(TOP)_slow.lib $(LIBERTY_DIR)/faster_res_valid.lib res_valid 0.3
+	@CORNER=slow VIEW_LIB=$(LIBERTY_DIR)/faster_res_valid.lib CELL_LIBS=$(CELL_LIB_SLOW) $(LIBERTY_ENV) $(CHECK_LIBERTY) \
+	  > $(LIBERTY_DIR)/bad.log 2>&1; \
+	if [ $$? = 1 ] && [ "$$(grep -c '^FAIL' $(LIBERTY_DIR)/bad.log)" = 2 ] \
+	    && grep -q '^FAIL res_valid setup: the view gives' $(LIBERTY_DIR)/bad.log \
+	    && grep -q '^FAIL res_valid hold: the view gives' $(LIBERTY_DIR)/bad.log; then \
+	  echo "rejected as it must be: the slow view with a faster res_valid"; \
+	else \
+	  cat $(LIBERTY_DIR)/bad.log; echo "not rejected for its faster res_valid arc"; exit 1; \
+	fi
+	@CORNER=slow VIEW_LIB=$(VIEWS_DIR)/$(TOP)_slow.lib CELL_LIBS=$(CELL_LIB_SLOW) $(LIBERTY_ENV) \
+	  SIGNOFF_RUN=$(LIBERTY_DIR)/no_run $(CHECK_LIBERTY) > $(LIBERTY_DIR)/no_run.log 2>&1; \
+	if [ $$? = 1 ] && grep -q 'no_run/report.json' $(LIBERTY_DIR)/no_run.log; then \
+	  echo "rejected as it must be: a missing sign-off run"; \
+	else \
+	  cat $(LIBERTY_DIR)/no_run.log; echo "a missing sign-off run was not a failure"; exit 1; \
+	fi
+
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
 
@@ -490,7 +534,7 @@ census: $(LAYOUT_DIR)/placed.def
 	done
 
 .PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
-	test-check-sdc check-pins test-check-pins
+	test-check-sdc check-pins test-check-pins check-liberty test-check-liberty
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
