@@ -409,6 +409,30 @@ test-check-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).v $(FINAL_D
 	  cat $(LIBERTY_DIR)/no_run.log; echo "a missing sign-off run was not a failure"; exit 1; \
 	fi
 
+# Clock insertion delay and skew at every register and SRAM clock pin, from the routed DEF
+# and SPEF with the functional constraints, one corner a session. The report names the
+# commit and the routed DEF that it measured.
+CLOCK_DIR := $(BUILD)/clock
+CLOCK_REPORT := $(CLOCK_DIR)/clock_report.txt
+
+clock-report: $(FINAL_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "clock report: $$corner corner, log in $(CLOCK_DIR)/$$corner.log"; \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/$(TOP)_$$corner.spef \
+	    CLOCK_TEXT=$(CLOCK_DIR)/$$corner.txt $(LAYOUT_ENV) $(LAYOUT) scripts/clock_report.tcl \
+	    > $(CLOCK_DIR)/$$corner.log 2>&1 || { rm -f $(CLOCK_DIR)/$$corner.txt; tail -20 $(CLOCK_DIR)/$$corner.log; exit 1; }; \
+	done
+	@{ echo "Clock insertion delay and skew of $(TOP)"; \
+	  echo "commit $$(git describe --always --dirty), $(FINAL_DEF) sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"; \
+	  echo "Arrival at each sink's clock pin after the rising edge at the clock port, in ns, with the functional"; \
+	  echo "constraints (sg13g2_buf_4 driving the port, derates 0.95 and 1.05). min, mean, max and skew use the"; \
+	  echo "arrival midway between early and late; early_min and late_max are the derated extremes. The SRAM rows"; \
+	  echo "count the A_CLK and B_CLK pins of the ten macros."; \
+	  for corner in $(VIEW_CORNERS); do echo; echo "$$corner corner, parasitics $(LAYOUT_DIR)/$(TOP)_$$corner.spef"; \
+	    cat $(CLOCK_DIR)/$$corner.txt; done; } > $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)
+
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
 
@@ -534,7 +558,7 @@ census: $(LAYOUT_DIR)/placed.def
 	done
 
 .PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
-	test-check-sdc check-pins test-check-pins check-liberty test-check-liberty
+	test-check-sdc check-pins test-check-pins check-liberty test-check-liberty clock-report
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
