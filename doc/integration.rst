@@ -1,32 +1,92 @@
 Granite-EME integration notes
 =============================
 
-Granite-EME is delivered as a flat hardened block, and the chip places 32
-copies. This note gives what the chip needs to place, connect, feed and
-time one copy. The ports and their behaviour are in doc/interface.rst.
+Granite-EME is delivered as a flat hardened block of 3,464.64 x 2,309.58 um
+with ten SRAM macros, and the chip places 32 copies. This note gives what the
+chip needs to place, connect, feed, time, configure and test one copy. The
+ports and their behaviour are in doc/interface.rst, and the ring's frames and
+registers in the specification (doc/spec.rst, section Register ring).
+
+The figures come from two places, and each is named where it is given:
+
+* the sign-off run of commit 283e190, which passed (SIGNOFF PASS), on the
+  routed DEF with sha256 aadc9ee4409868f2c7a3b33f512f8892319e4dbc4f406bc41db0e6dcf49d1de4;
+* the views build of commit 4d1a7cf, whose routed DEF has the same sha256.
+  Figures from this build that come from the project's own scripts, not from
+  the sign-off command, are marked *own script*.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into
-build/layout/views/, and ``make gds`` streams build/layout/granite_eme.gds.
+``make views`` builds the block from a clean checkout and writes the hand-off
+views into build/layout/views/. Every file is made from the routed layout,
+and none is committed.
 
-==========================  ====================================================
-File                        Contents
-==========================  ====================================================
-granite_eme.gds             routed layout, merged with the kit's cells and SRAMs
-granite_eme.lef             abstract: outline, pins, obstructions, supply pins
-granite_eme_slow.lib        timing view at slow, 1.08 V, 125 C
-granite_eme_fast.lib        timing view at fast, 1.32 V, -40 C
-granite_eme.v               scan-inserted netlist
-granite_eme_slow.spef       extracted parasitics, maximum RC
-granite_eme_fast.spef       extracted parasitics, minimum RC
-granite_eme.sdc             constraints of both modes
-==========================  ====================================================
+=========================  ============================================  ==============================================
+File                       Contents                                      Made by
+=========================  ============================================  ==============================================
+granite_eme.gds            routed layout, merged with the kit's cells    flow/gds.py (KLayout), copied from
+                           and SRAMs                                     build/layout/granite_eme.gds
+granite_eme.lef            abstract: outline, signal pins, supply        write_abstract_lef in the slow session of
+                           pins, obstructions                            flow/views.tcl
+granite_eme.v              scan-inserted netlist, without fill cells     write_verilog in the slow session
+granite_eme_pins.txt       pin order of each edge, with layer and        the slow session, from the routed database
+                           position
+granite_eme_slow.lib       timing view, slow corner, 1.08 V, 125 C       write_timing_model in a session of its own
+granite_eme_fast.lib       timing view, fast corner, 1.32 V, -40 C       write_timing_model in a session of its own
+granite_eme_slow.spef      parasitics, capacitance x 1.12                extraction in flow/route.tcl
+granite_eme_typ.spef       parasitics, nominal                           extraction in flow/route.tcl
+granite_eme_fast.spef      parasitics, capacitance x 0.88                extraction in flow/route.tcl
+granite_eme_func.sdc       functional constraints                        write_sdc in flow/views_sdc.tcl
+granite_eme_shift.sdc      scan shift constraints                        write_sdc in flow/views_sdc.tcl
+=========================  ============================================  ==============================================
 
-Each timing view is written in a session of its own, with one corner loaded,
-from constraints without a driving cell on the clock ports, so that the
-chip's own drivers are counted once.
+Sign-off times a slow, a typical and a fast corner, so the three SPEF files
+scale one extraction by the same factors that sign-off uses for its own.
+
+Each timing view is written in a session with only its own corner loaded,
+because with both corners loaded the fast view takes the slow corner's
+clock-to-output times. The views are written from the functional constraints
+without their set_driving_cell lines. A timing model counts the clock port's
+driving cell into every arc, and the chip's own clock driver would then be
+counted twice. The views therefore start every arc at the block's clock pin.
+
+The block's constraints source a helper of the sign-off installation and
+choose the mode by the variable SIGNOFF_MODE. The two SDC files are what
+write_sdc gives after a session with both corners has read the constraints in
+one mode, so every budget is a plain figure against a named reference
+register. Each file must then read alone in a session that holds only the
+netlist and the slow libraries, with no variable, procedure or sourced file
+left (scripts/check_sdc.tcl, run by ``make views``).
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-pins`` compares the abstract and the routed DEF with the pin
+table below. ``make check-liberty`` puts each timing view into a chip of one
+instance, times it in OpenSTA with sign-off's clocks, drivers, loads and port
+budgets, and compares each port's setup and hold slack with the slack that
+sign-off reports for the same port at the same corner (SIGNOFF_RUN names the
+run, which must have timed the same routed DEF). For an output the two slacks
+compare the clock-to-output times.
+
+The view may show up to 12% of the clock's mean insertion delay less slack
+than sign-off, and up to 1.5% more. The lower bound covers the clock
+reconvergence credit. Sign-off credits the part of the tree that a port's
+register shares with the reference register, and a view cannot carry it. Its
+largest possible value is the early-to-late spread of the reference
+register's arrival, which is 12% of the insertion here (the derates of 5%
+each way, and the slews that they change). The upper bound covers the move
+of each budget from the reference register to the clock pin. The check moves
+it by the register's mean arrival times the derate, while the real early and
+late arrivals lie about 1% further apart.
+
+On the views build of commit 4d1a7cf against the sign-off run of commit
+283e190 (*own script*), the slow view lies 0.133 ns to 0.000 ns below sign-off
+and the fast view 0.067 ns to 0.004 ns below, over 256 port checks each. The
+view is never optimistic. The two resets are not compared, because sign-off
+bounds them with a maximum delay from the pin, which a view cannot carry
+(see Port budgets).
 
 Pins
 ----
@@ -36,7 +96,8 @@ table below. West and east pins run from north to south, and north and south
 pins from west to east. A bus takes its bits in index order, so
 ``smp_well[0..9]`` stands for smp_well[0] to smp_well[9]. The pin check
 (``make check-pins``) reads this table, so it must keep its columns and
-notation.
+notation. The views build also writes the order with every pin's position into
+granite_eme_pins.txt.
 
 =====  ======  ========  =================================================================
 Edge   Layer   Pitch um  Order
@@ -54,40 +115,220 @@ south  Metal2  2.88      scan_en, test_mode, scan_in[0], scan_out[0], scan_in[1]
 
 The front end drives the west edge and the basecaller takes the east edge.
 Neighbouring slices join on the north edge, where each slice's ring_out
-drives the next slice's ring_in.
+drives the next slice's ring_in. Every pin is 0.72 um deep and 0.2 um wide.
 
-Clocks and budgets
-------------------
+Clocks
+------
 
-clk_core runs at 100 MHz and clk_ring at 20 MHz, unrelated to each other.
-The sample inputs need 4.5 ns of input delay and the results allow 4.0 ns of
-output delay, and the ring pins 20 ns each way. All budgets count from the
-mean clock arrival at the block's registers, which the timing views give.
-Each slice adds two clk_ring cycles to the ring, so a frame through 32 slices
-returns after 64 ring cycles plus the chip's own stages.
+clk_core runs at 100 MHz and clk_ring at 20 MHz, and the two are unrelated.
+The trees are built inside the block. The chip sees the insertion delay below
+from each clock pin, and balances its own tree against it.
 
-Each reset must be held low for at least four cycles of its clock, with the
-clock running.
+``make clock-report`` measures every register and SRAM clock pin of the
+routed DEF with its SPEF, one corner a session, with the functional
+constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
+1.05). The figures are the arrival midway between early and late, in ns,
+from the views build of commit 4d1a7cf (*own script*).
+
+=========  ======  ========================  =====  =====  =====  =====  =====
+Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
+=========  ======  ========================  =====  =====  =====  =====  =====
+clk_core   slow    registers                 11505  2.099  2.268  2.444  0.345
+clk_core   slow    SRAM clock pins           20     1.667  1.796  1.965  0.298
+clk_core   slow    all                       11525  1.667  2.267  2.444  0.777
+clk_ring   slow    registers                 1421   1.292  1.336  1.369  0.078
+clk_core   fast    registers                 11505  0.921  0.993  1.072  0.151
+clk_core   fast    SRAM clock pins           20     0.740  0.806  0.902  0.162
+clk_core   fast    all                       11525  0.740  0.992  1.072  0.332
+clk_ring   fast    registers                 1421   0.559  0.576  0.596  0.037
+=========  ======  ========================  =====  =====  =====  =====  =====
+
+clk_core has 11,525 sinks, 11,505 registers and the A_CLK and B_CLK pins of
+the ten SRAMs. clk_ring has 1,421 sinks, all registers. The SRAMs hang on an
+earlier point of the tree than the registers on purpose, so they are clocked
+about 0.47 ns (slow) earlier, and the skew over all of clk_core's sinks is
+larger than over its registers alone.
+
+Sign-off of commit 283e190 gives a mean register arrival of 2.263 ns (slow),
+1.457 ns (typical) and 0.991 ns (fast) on clk_core, and 1.332, 0.848 and
+0.575 ns on clk_ring, a register skew of 0.339 ns, a skew of 0.090 ns at the
+registers on port paths, and a clock slew of at most 69 ps at typical. These
+agree with the script's figures within 6 ps.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. At the slow corner, where that arrival is 2.263 ns on
+clk_core, an input budget of 4.5 ns means that the data may reach the
+block's pin as late as 2.263 + 4.5 = 6.763 ns after the clock's edge at
+clk_core, and an output budget of 4.0 ns means that the block drives its pin
+no later than 10 + 2.263 - 4.0 = 8.263 ns after that edge. The timing views
+already hold this, as their arcs start at the clock pin.
+
+==========================  ========  ========  =========  =============================
+Ports                       Clock     Input ns  Output ns  Notes
+==========================  ========  ========  =========  =============================
+smp_*                       clk_core  4.5
+res_*                       clk_core            4.0
+ring_in_*                   clk_ring  20
+ring_out_*                  clk_ring            20
+scan_in[i], scan_out[i]     chain's   4.5       4.0        chain 4 is on clk_ring
+scan_en, test_mode          clk_core  4.5                  held by case analysis
+rst_core_n, rst_ring_n      own       4.5                  at most 10 ns to the
+                                                           synchronizer, no hold check
+==========================  ========  ========  =========  =============================
+
+The figures are the largest input and output delays in functional mode, and
+the smallest are 0 ns. In scan shift mode every budget is 20 ns. The
+constraints assume an sg13g2_buf_4 driving every input, a 10 fF load on every
+output, a clock uncertainty of 0.30 ns for setup and 0.05 ns for hold, and
+derates of 0.95 and 1.05 on cells and nets.
+
+Each reset is bounded by a maximum delay of 10 ns from its pin to the first
+stage of its synchronizer, with no hold check, because the synchronizer
+takes any arrival. The chip must give the resets the same kind of bound. The
+timing views carry them as ordinary setup arcs, which is not the same thing.
+
+The worst port slack in the sign-off run of commit 283e190 is:
+
+==========================  ================  ===============
+Ports                       Setup, slow (ns)  Hold, fast (ns)
+==========================  ================  ===============
+smp_*                       2.990             0.286
+res_*                       3.293             0.219
+ring_in_*                   28.740            0.096
+ring_out_*                  28.789            0.207
+scan_in                     3.207             0.108
+scan_out                    3.808             0.201
+rst_core_n (10 ns bound)    2.628
+rst_ring_n (10 ns bound)    3.620
+==========================  ================  ===============
+
+A frame spends two clk_ring cycles in each slice, so a frame through 32
+slices returns after 64 ring cycles plus the chip's own stages.
+
+Configuration
+-------------
+
+The host configures each slice through the register ring. A frame is six
+bytes on ring_in_data with ring_in_valid high, followed by at least one idle
+cycle. A slice consumes a frame whose hop count is zero and that is not
+answered, and decrements the hop count of any other unanswered frame, so a
+hop count of n reaches the (n + 1)th slice downstream of the host.
+
+After power-up:
+
+1. Hold rst_core_n and rst_ring_n low for at least four cycles of their own
+   clocks, with both clocks running, then release them. The core accepts its
+   first sample at the third rising clk_core edge with rst_core_n high. The
+   ring accepts a frame once ring_in_valid has been low at the third rising
+   clk_ring edge with rst_ring_n high or later.
+2. Write every configuration word: STEP (8'h00, a step k of 1 to 10), the
+   twenty INIT words (8'h10 to 8'h23) and the 64 ENABLE words (8'h40 to
+   8'h7F). These registers have no reset, so none may be left out.
+3. Write COMMIT (8'h01). COMMIT then reads busy (bit 0) for 9 clk_ring cycles
+   at the functional rates, and after that done (bit 1) or failed (bit 2).
+   While it is busy, writes to the configuration registers and to COMMIT are
+   refused.
+4. Read COMMIT until busy clears. On failed, which only a core reset during
+   the handshake can cause, write COMMIT again.
+5. Read STATUS (8'h02) if needed: bit 0 configured, bit 1 illegal repeat,
+   bit 2 determinant clamp.
+
+Until the first commit completes after power-up or after a core reset, every
+sample is dropped. A later configuration is changed the same way: write the
+words, then COMMIT. Samples before the core copies the new configuration run
+on the old one, later samples on the new one, and no sample mixes the two.
+
+Each reset acts on its own domain only:
+
+===================  ======================================================================
+Reset                What it does
+===================  ======================================================================
+rst_core_n           Samples in flight are dropped, the core's configuration copy returns
+                     to its reset values (all wells disabled), the status bits clear, and
+                     samples are ignored until a commit completes. The SRAM contents and
+                     the ring side, with its configuration registers, are kept.
+rst_ring_n           The frame logic, the commit handshake, COMMIT's bits and the ring's
+                     view of the status clear, and ring_out_valid is low. The
+                     configuration registers keep their values, and the core keeps
+                     running on its copy.
+===================  ======================================================================
+
+A core reset during a commit leaves COMMIT done or failed in agreement with
+the configured bit. A ring reset during a commit leaves the core with the
+old or the new configuration, never a mix. A frame cut by a ring reset leaves
+the slice short and is dropped by every slice after it.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, which run north to south,
-6 um wide, with a VDD and a VSS strap every 100.8 um. TopMetal2 is left to
-the chip. The chip is expected to run TopMetal2 straps west to east across
-the block, a VDD and a VSS strap every 200 um with VSS 100 um above VDD, and
-to join them to every TopMetal1 strap of the same net that they cross. The block's static
-drop limit of 3% per rail is for the block alone, fed at those crossing
-points, so the chip's grid above TopMetal2 needs its own share of the drop.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, which run
+north to south over the full core height, 6 um wide. There are 34 straps of
+each net at a pitch of 100.8 um, the first VDD strap centred at x = 33.72 um
+and the first VSS strap at x = 84.12 um. TopMetal2 is left to the chip. The
+SRAMs' VDD!, VDDARRAY! and VSS! are joined to VDD and VSS inside the block,
+and there is one supply domain.
 
-The SRAMs' VDD!, VDDARRAY! and VSS! are joined to VDD and VSS inside the
-block. There is one supply domain.
+The chip is expected to run TopMetal2 straps west to east across the block,
+VDD at y = 100 um and every 200 um above it, VSS 100 um above each VDD strap,
+and to join them to every TopMetal1 strap of the same net that they cross.
+That gives 408 feed points on VDD (12 on each strap) and 374 on VSS (11 on
+each). scripts/power_sources.py writes them from the routed DEF into
+signoff/power_sources.toml, which sign-off's drop analysis feeds.
+
+============================  ================  =======================================
+Figure                        Value             Source
+============================  ================  =======================================
+power, workload window        186.0 mW          sign-off of commit 283e190, typical
+                                                corner (196.9 mW in run 05)
+of which the SRAMs            85.2 mW           sign-off of commit 283e190
+supply current at 1.20 V      155 mA            from the power above
+current per feed point        0.38 mA VDD,      the current above shared evenly (an
+                              0.41 mA VSS       average, not a sign-off figure)
+static drop, VDD              0.051% (0.61 mV)  sign-off of commit 283e190
+static drop, VSS              0.104% (1.25 mV)  sign-off of commit 283e190
+============================  ================  =======================================
+
+The block's share of the static drop is 3% per rail, counted from the
+TopMetal2 crossings to the cells with those crossings held at the ideal
+supply. The block keeps to it with a wide margin today, but a later layout
+may use all of it, so the chip must budget its own grid's drop, from the pads
+to the crossings, on top: of a chip limit of L% per rail, L - 3% is left for
+the chip's grid.
 
 Test
 ----
 
-In scan shift both clocks run at 50 ns, with scan_en and test_mode at 1.
-The eight chains never mix clocks: seven chains on clk_core and one on
-clk_ring, balanced within 10% inside each domain. The chain lengths are in
-build/layout/scan_chains.txt, written by the placement. In functional mode
-scan_en and test_mode must be held at 0.
+The block has full scan with eight chains, which never mix clocks. scan_in[i]
+feeds chain i and scan_out[i] ends it. The lengths are those that the
+placement writes into build/layout/scan_chains.txt, for the routed layout of
+commit 4d1a7cf (the same as that of the sign-off run of commit 283e190).
+
+=====  ========  ======
+Chain  Clock     Length
+=====  ========  ======
+0      clk_core  1643
+1      clk_core  1643
+2      clk_core  1643
+3      clk_core  1644
+4      clk_ring  1416
+5      clk_core  1643
+6      clk_core  1643
+7      clk_core  1644
+=====  ========  ======
+
+=====  ==============================  ===================  ======================
+Mode   Clocks                          scan_en, test_mode   rst_core_n, rst_ring_n
+=====  ==============================  ===================  ======================
+func   clk_core 10 ns, clk_ring 50 ns  0                    used
+shift  both 50 ns (20 MHz)             1                    held high
+=====  ==============================  ===================  ======================
+
+test_mode bypasses the reset synchronizers and opens every clock gate. Both
+resets must be held inactive (high) while the chains shift, because with
+test_mode at 1 a reset reaches every flop directly. In shift mode every port
+budget is 20 ns, and the shift constraints are granite_eme_shift.sdc. Sign-off
+of commit 283e190 met shift mode at every corner, with a setup slack of at
+least 8.28 ns and a hold slack of at least 0.036 ns.
