@@ -563,7 +563,7 @@ census: $(LAYOUT_DIR)/placed.def
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
 CI_CHECKS := lock function model test-check-macros test-check-floorplan test-check-scan \
-	test-check-xprop test-check-em
+	test-check-xprop test-check-em test-check-pins
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop equiv early
 

@@ -83,7 +83,10 @@ layout, simulation and equivalence tools named in
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage; the model check; the bad cases of the own checks; synthesis and layout through global placement; the floorplan, macro, scan and reset checks; the equivalence check; the early sign-off |
 | `make signoff` | the whole flow to GDS and views, the sign-off command with `--record`, and the own checks |
-| `make views` | the hand-off views in build/layout/views/ |
+| `make views` | the hand-off views in build/layout/views/: GDS, abstract, netlist, pin order, timing views, SPEF and constraints of each mode (doc/integration.rst) |
+| `make check-pins` | the pins of the abstract and the routed DEF against the pin table of the integration notes |
+| `make check-liberty SIGNOFF_RUN=DIR` | each timing view's port timing against a sign-off run of the same routed DEF |
+| `make clock-report` | insertion delay and skew of both clocks at the slow and fast corners, in build/clock/ |
 | `make sim TEST=workload` | one bench run in the four-state simulator |
 | `make model` | the reference model's convergence check |
 
