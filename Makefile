@@ -186,7 +186,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 
 # macro list check on the release views, and on the bad case that it must reject
 check-macros: $(LAYOUT_DIR)/placed.v
-	$(CHECK_MACROS) $(NETLIST) $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.def $(wildcard $(FINAL_DEF) $(FINAL_GDS))
+	$(CHECK_MACROS) $(NETLIST) $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.def \
+	  $(wildcard $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS))
 
 # Each bad case must be rejected for its withdrawn macro. Any other exit, a crash included,
 # fails the test.
@@ -276,12 +277,21 @@ $(FINAL_GDS): $(LAYOUT_DIR)/gds.sha256
 # hand-off views
 # Each corner's timing view is written in a session of its own, because with both corners
 # loaded the fast view would take the slow clock-to-output times. The slow session also
-# writes what does not depend on the corner: the abstract, the netlist and the SDC.
+# writes what does not depend on the corner: the abstract, the netlist and the pin order.
+# Each mode's constraints come from a session of their own and must then read alone, with
+# nothing but the netlist and the slow libraries.
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+SPEF_CORNERS := slow typ fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.txt)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+STA ?= sta
 
-views: $(VIEW_LIBS)
+views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/inputs.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/views.tcl $(FINAL_DEF) $(LAYOUT_VIEWS),$(LAYOUT))
@@ -291,6 +301,151 @@ $(VIEWS_DIR)/$(TOP)_fast.lib: LAYOUT_ENV += VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_D
 
 $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
 	$(call layout_stage,views_$*,flow/views.tcl)
+
+$(VIEW_ABSTRACT): $(VIEWS_DIR)/$(TOP)_slow.lib
+	@test -f $@ || { echo "the slow view session did not write $@"; exit 1; }
+
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/$(TOP)_final_$*.spef $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/sdc.sha256: FORCE $(FINAL_DEF)
+	$(call stamp,flow/views_sdc.tcl scripts/check_sdc.tcl $(FINAL_DEF) $(LAYOUT_VIEWS),$(LAYOUT) $(STA))
+
+$(VIEWS_DIR)/$(TOP)_func.sdc: LAYOUT_ENV += VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR)
+$(VIEWS_DIR)/$(TOP)_shift.sdc: LAYOUT_ENV += VIEW_MODE=shift VIEWS_DIR=$(VIEWS_DIR)
+
+# check_sdc,SDC,LOG
+define check_sdc
+	@CHECK_SDC=$(1) NETLIST=$(VIEWS_DIR)/$(TOP).v LIBS="$(LIBS_SLOW)" \
+	  $(STA) -no_splash -exit scripts/check_sdc.tcl > $(2) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(2); \
+	  if [ $$status != 0 ] || grep -qiE '^(warning|error)' $(2) || ! grep -q '^PASS' $(2); then \
+	    tail -5 $(2); echo "$(1) does not read alone"; exit 1; \
+	  fi
+endef
+
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/sdc.sha256 $(VIEWS_DIR)/$(TOP).v
+	$(call layout_stage,views_sdc_$*,flow/views_sdc.tcl)
+	$(call check_sdc,$@,$(LAYOUT_DIR)/views_sdc_$*_check.log)
+
+# The bad case sources the sign-off helper and sets its budgets through a variable.
+BAD_VIEW_SDC := tests/cases/views_sourced.sdc
+
+test-check-sdc: $(VIEWS_DIR)/$(TOP).v
+	@CHECK_SDC=$(BAD_VIEW_SDC) NETLIST=$(VIEWS_DIR)/$(TOP).v LIBS="$(LIBS_SLOW)" \
+	  $(STA) -no_splash -exit scripts/check_sdc.tcl > $(VIEWS_DIR)/bad_sdc.log 2>&1; \
+	if [ $$? = 1 ] && grep -q "^FAIL .*:3: 'source' is not a plain constraint" $(VIEWS_DIR)/bad_sdc.log \
+	    && grep -q "^FAIL .*: a variable is left in the line" $(VIEWS_DIR)/bad_sdc.log; then \
+	  echo "rejected as it must be: $(BAD_VIEW_SDC)"; \
+	else \
+	  cat $(VIEWS_DIR)/bad_sdc.log; echo "not rejected for its sourced helper: $(BAD_VIEW_SDC)"; exit 1; \
+	fi
+
+# pins of the abstract and the routed DEF against the pin table of the integration notes
+PINS_DIR := $(BUILD)/pins
+CHECK_PINS = $(PYTHON) scripts/check_pins.py --notes doc/integration.rst
+
+check-pins: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
+	$(CHECK_PINS) --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DEF)
+
+# Each bad case must be rejected for its own fault and nothing else: the swapped pair on the
+# west edge, and the TopMetal2 obstruction. Any other exit, a crash included, fails the test.
+test-check-pins:
+	@mkdir -p $(PINS_DIR)
+	@$(CHECK_PINS) --def tests/cases/pins_swapped.def > $(PINS_DIR)/swapped.log 2>&1; \
+	if [ $$? = 1 ] && [ "$$(grep -c '^FAIL' $(PINS_DIR)/swapped.log)" = 2 ] \
+	    && grep -q '^FAIL def west: position 15 is smp_x1\[0\], the notes give smp_x0\[0\]' $(PINS_DIR)/swapped.log \
+	    && grep -q '^FAIL def west: position 29 is smp_x0\[0\], the notes give smp_x1\[0\]' $(PINS_DIR)/swapped.log; then \
+	  echo "rejected as it must be: tests/cases/pins_swapped.def"; \
+	else \
+	  cat $(PINS_DIR)/swapped.log; echo "not rejected for its swapped pins: tests/cases/pins_swapped.def"; exit 1; \
+	fi
+	@$(CHECK_PINS) --lef tests/cases/pins_topmetal2.lef > $(PINS_DIR)/topmetal2.log 2>&1; \
+	if [ $$? = 1 ] && [ "$$(grep -c '^FAIL' $(PINS_DIR)/topmetal2.log)" = 1 ] \
+	    && grep -q '^FAIL lef: TopMetal2 is obstructed' $(PINS_DIR)/topmetal2.log; then \
+	  echo "rejected as it must be: tests/cases/pins_topmetal2.lef"; \
+	else \
+	  cat $(PINS_DIR)/topmetal2.log; echo "not rejected for its TopMetal2 obstruction: tests/cases/pins_topmetal2.lef"; exit 1; \
+	fi
+	@$(CHECK_PINS) --lef tests/cases/pins_missing.lef > $(PINS_DIR)/missing.log 2>&1; \
+	if [ $$? = 1 ] && grep -q '^FAIL cannot check: .*pins_missing.lef' $(PINS_DIR)/missing.log; then \
+	  echo "rejected as it must be: a missing abstract"; \
+	else \
+	  cat $(PINS_DIR)/missing.log; echo "a missing abstract was not a failure"; exit 1; \
+	fi
+
+# Port timing of each timing view against sign-off's port slack, from a sign-off run of the
+# same routed DEF. The view's slack may lie up to 12% of the clock's mean insertion delay
+# below sign-off's and 1.5% above it (doc/integration.rst, section Views).
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
+LIBERTY_DIR := $(BUILD)/liberty
+LIBERTY_ENV = ROUTED_SHA256=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	BELOW_SHARE=0.12 ABOVE_SHARE=0.015 VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v WORK_DIR=$(LIBERTY_DIR)
+CHECK_LIBERTY = $(STA) -no_splash -exit scripts/check_liberty.tcl
+
+check-liberty: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).v $(FINAL_DEF)
+	@mkdir -p $(LIBERTY_DIR)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) cells=$(CELL_LIB_SLOW) ;; fast) cells=$(CELL_LIB_FAST) ;; esac; \
+	  CORNER=$$corner VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib CELL_LIBS=$$cells $(LIBERTY_ENV) $(CHECK_LIBERTY) \
+	    > $(LIBERTY_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|SKIP|Error)' $(LIBERTY_DIR)/$$corner.log; \
+	  grep -q '^PASS' $(LIBERTY_DIR)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The bad case is the slow view with the clock-to-output arc of res_valid, early and late,
+# made 0.3 ns faster (tests/cases/faster_arc.py). It must fail setup, where the view hides
+# 0.3 ns of the output budget from the chip, and hold, where it now asks for too much.
+test-check-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).v $(FINAL_DEF)
+	@mkdir -p $(LIBERTY_DIR)
+	@$(PYTHON) tests/cases/faster_arc.py $(VIEWS_DIR)/$(TOP)_slow.lib $(LIBERTY_DIR)/faster_res_valid.lib res_valid 0.3
+	@CORNER=slow VIEW_LIB=$(LIBERTY_DIR)/faster_res_valid.lib CELL_LIBS=$(CELL_LIB_SLOW) $(LIBERTY_ENV) $(CHECK_LIBERTY) \
+	  > $(LIBERTY_DIR)/bad.log 2>&1; \
+	if [ $$? = 1 ] && [ "$$(grep -c '^FAIL' $(LIBERTY_DIR)/bad.log)" = 2 ] \
+	    && grep -q '^FAIL res_valid setup: the view gives' $(LIBERTY_DIR)/bad.log \
+	    && grep -q '^FAIL res_valid hold: the view gives' $(LIBERTY_DIR)/bad.log; then \
+	  echo "rejected as it must be: the slow view with a faster res_valid"; \
+	else \
+	  cat $(LIBERTY_DIR)/bad.log; echo "not rejected for its faster res_valid arc"; exit 1; \
+	fi
+	@CORNER=slow VIEW_LIB=$(VIEWS_DIR)/$(TOP)_slow.lib CELL_LIBS=$(CELL_LIB_SLOW) $(LIBERTY_ENV) \
+	  SIGNOFF_RUN=$(LIBERTY_DIR)/no_run $(CHECK_LIBERTY) > $(LIBERTY_DIR)/no_run.log 2>&1; \
+	if [ $$? = 1 ] && grep -q 'no_run/report.json' $(LIBERTY_DIR)/no_run.log; then \
+	  echo "rejected as it must be: a missing sign-off run"; \
+	else \
+	  cat $(LIBERTY_DIR)/no_run.log; echo "a missing sign-off run was not a failure"; exit 1; \
+	fi
+
+# Clock insertion delay and skew at every register and SRAM clock pin, from the routed DEF
+# and SPEF with the functional constraints, one corner a session. The report names the
+# commit and the routed DEF that it measured.
+CLOCK_DIR := $(BUILD)/clock
+CLOCK_REPORT := $(CLOCK_DIR)/clock_report.txt
+
+clock-report: $(FINAL_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "clock report: $$corner corner, log in $(CLOCK_DIR)/$$corner.log"; \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/$(TOP)_final_$$corner.spef \
+	    CLOCK_TEXT=$(CLOCK_DIR)/$$corner.txt $(LAYOUT_ENV) $(LAYOUT) scripts/clock_report.tcl \
+	    > $(CLOCK_DIR)/$$corner.log 2>&1 || { rm -f $(CLOCK_DIR)/$$corner.txt; tail -20 $(CLOCK_DIR)/$$corner.log; exit 1; }; \
+	done
+	@{ echo "Clock insertion delay and skew of $(TOP)"; \
+	  echo "commit $$(git describe --always --dirty), $(FINAL_DEF) sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"; \
+	  echo "Arrival at each sink's clock pin after the rising edge at the clock port, in ns, with the functional"; \
+	  echo "constraints (sg13g2_buf_4 driving the port, derates 0.95 and 1.05). min, mean, max and skew use the"; \
+	  echo "arrival midway between early and late; early_min and late_max are the derated extremes. The SRAM rows"; \
+	  echo "count the A_CLK and B_CLK pins of the ten macros."; \
+	  for corner in $(VIEW_CORNERS); do echo; echo "$$corner corner, parasitics $(LAYOUT_DIR)/$(TOP)_final_$$corner.spef"; \
+	    cat $(CLOCK_DIR)/$$corner.txt; done; } > $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)
 
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
@@ -308,7 +463,8 @@ signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 
 # The sign-off command, which records its figures in runs/signoff.csv, then the project's own
 # checks on the same build. Every step runs, and the target fails if any of them failed.
-OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census
+OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
+	check-liberty test-check-liberty test-check-sdc clock-report
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
 	@status=0; \
@@ -433,12 +589,13 @@ census: $(LAYOUT_DIR)/placed.def
 	done
 
 .PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
-	hold-census eco
+	hold-census eco test-check-sdc check-pins test-check-pins check-liberty test-check-liberty \
+	clock-report
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
 CI_CHECKS := lock function model test-check-macros test-check-floorplan test-check-scan \
-	test-check-xprop test-check-em
+	test-check-xprop test-check-em test-check-pins
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop equiv early
 

@@ -56,6 +56,7 @@ if {!$needed} {
   puts "eco: nothing to repair, the routed database is final as it stands"
   foreach {from to} {routed.def final.def routed.odb final.odb \
       granite_eme_slow.spef granite_eme_final_slow.spef \
+      granite_eme_typ.spef granite_eme_final_typ.spef \
       granite_eme_fast.spef granite_eme_final_fast.spef} {
     file copy -force $out/$from $out/$to
   }
@@ -127,7 +128,7 @@ write_spef $nominal
 set channel [open $nominal]
 set spef [read $channel]
 close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
   if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
     error "eco: $nominal has no capacitance unit of 1 PF to scale"
   }
@@ -135,7 +136,9 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   set channel [open $corner_spef w]
   puts -nonewline $channel $scaled
   close $channel
-  read_spef -corner $corner $corner_spef
+  if {$corner ne "typ"} {
+    read_spef -corner $corner $corner_spef
+  }
 }
 file delete $nominal
 eco_report after [eco_figures]
