@@ -134,6 +134,16 @@ the core has ended, and then done when the core holds the new configuration
 (configured bit 1), or failed when it does not. A failed commit can only
 follow a core reset during the handshake. The host then commits again.
 
+COMMIT reads busy for exactly 9 clk_ring cycles. We count ring cycles from
+the idle cycle that ends the COMMIT write frame on ring_in (cycle 0). A read
+of COMMIT whose byte 4 is on ring_in in cycles 1 to 9 returns busy, and one
+whose byte 4 arrives in cycle 10 or later returns done or failed. Inside the
+slice, busy is set at the edge at which the write takes effect (the end of
+cycle 1) and clears at the ninth clk_ring edge after it. With the one idle
+cycle that must separate frames, the earliest read has its byte 4 in cycle 5.
+The count holds at the functional clock rates while clk_core runs out of
+reset through the handshake. A core reset during the handshake lengthens it.
+
 Samples that reach their second edge before the core copies the new
 configuration run on the old one, and later samples run on the new one. A
 sample never mixes the two, and no sample runs on the old configuration after

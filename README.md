@@ -64,8 +64,6 @@ Known weaknesses:
   functional mode, and that flop has no reset, so scan_out is unknown after
   reset there. It carries no meaning in functional mode, and the reset X
   check covers the RTL and the synthesized netlist, where scan_out is low.
-* Three mutants of the commit handshake survive. They shorten how long
-  COMMIT reads busy, which the bench does not time exactly.
 * The RTL's range assertions in the likelihood and update lanes fire in a
   simulation that starts every flop at one before the reset has acted.
   Sign-off simulates netlists, which hold no assertions.
