@@ -34,3 +34,10 @@ GATE_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL -nospecify 
 	$(addprefix -v ,$(SIM_MODELS))
 SCAN_SIM = $(GATE_SIM) --top scan_shift_tb tests/scan/scan_shift_tb.sv
 XPROP_SIM = $(GATE_SIM) --top reset_x_tb tests/xprop/reset_x_tb.sv
+
+# Testbench run with every state element of the design starting at 1, in two states and with
+# the RTL's assertions kept. The design's files and the plusargs follow on the command line.
+ONES_SIM = $(POPPY) sim --threads 4 --seed $(SEED) -DFUNCTIONAL --two-state=1 --two-state-module $(TOP) \
+	--top $(BENCH_TOP) $(addprefix -v ,$(SIM_MODELS))
+# what the simulator prints for a failed assertion
+SIM_ASSERTION_FAILED := assertion failed
