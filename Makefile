@@ -405,10 +405,48 @@ census: $(LAYOUT_DIR)/placed.def
 
 .PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census
 
+# every bench run from an all-ones start of the design, with the RTL's assertions on
+ONES_DIR := $(BUILD)/ones
+ONES_BAD := tests/cases/range_checks_ungated.patch
+BENCH_RUNS := $(call design,[p.replace(" ", ",") for p in d["bench"]["plusargs"]])
+
+# ones_run,RTL FILES,PLUSARGS,LOG
+define ones_run
+timeout 300 $(ONES_SIM) $(1) $(BENCH) $(2) +period_ns=$(firstword $(PERIODS)) > $(3) 2>&1
+endef
+
+ones-start:
+	@mkdir -p $(ONES_DIR)
+	@for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d + | tr = -); \
+	  $(call ones_run,$(RTL),$$(echo $$run | tr , ' '),$(ONES_DIR)/$$name.log); \
+	  status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(tail -1 $(ONES_DIR)/$$name.log)" = "BENCH PASS" ] && \
+	     ! grep -q '$(SIM_ASSERTION_FAILED)' $(ONES_DIR)/$$name.log; then \
+	    echo "PASS all-ones start $$(echo $$run | tr , ' ')"; \
+	  else \
+	    tail -5 $(ONES_DIR)/$$name.log; echo "FAIL all-ones start $$run, log in $(ONES_DIR)/$$name.log"; exit 1; \
+	  fi; \
+	done
+
+# The bad case is the RTL with the lanes' range assertions on from the first edge, before
+# the reset has acted. The unreset step of the update lanes must fail them.
+test-ones-start:
+	@rm -rf $(ONES_DIR)/bad && mkdir -p $(ONES_DIR)/bad && cp -r rtl $(ONES_DIR)/bad/
+	@patch -s -d $(ONES_DIR)/bad -p1 < $(ONES_BAD) || { echo "$(ONES_BAD) no longer applies"; exit 1; }
+	@$(call ones_run,$(addprefix $(ONES_DIR)/bad/,$(RTL)),+test=workload,$(ONES_DIR)/bad.log); \
+	if [ $$? = 1 ] && grep -A1 '$(SIM_ASSERTION_FAILED)' $(ONES_DIR)/bad.log | grep -q 'u_upd\[0\]'; then \
+	  echo "rejected as it must be: $(ONES_BAD)"; \
+	else \
+	  tail -20 $(ONES_DIR)/bad.log; echo "not rejected for the early assertions: $(ONES_BAD)"; exit 1; \
+	fi
+
+.PHONY: ones-start test-ones-start
+
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function model test-check-macros test-check-floorplan test-check-scan \
-	test-check-xprop test-check-em
+CI_CHECKS := lock function model ones-start test-ones-start test-check-macros test-check-floorplan \
+	test-check-scan test-check-xprop test-check-em
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop equiv early
 

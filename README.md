@@ -64,9 +64,6 @@ Known weaknesses:
   functional mode, and that flop has no reset, so scan_out is unknown after
   reset there. It carries no meaning in functional mode, and the reset X
   check covers the RTL and the synthesized netlist, where scan_out is low.
-* The RTL's range assertions in the likelihood and update lanes fire in a
-  simulation that starts every flop at one before the reset has acted.
-  Sign-off simulates netlists, which hold no assertions.
 * The routine sign-off leaves the kit's extra DRC rules out (commit
   5a161f9). Run 05 ran them and found nothing.
 
@@ -79,10 +76,11 @@ layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; the model check; the bad cases of the own checks; synthesis and layout through global placement; the floorplan, macro, scan and reset checks; the equivalence check; the early sign-off |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; the model check; the all-ones start; the bad cases of the own checks; synthesis and layout through global placement; the floorplan, macro, scan and reset checks; the equivalence check; the early sign-off |
 | `make signoff` | the whole flow to GDS and views, the sign-off command with `--record`, and the own checks |
 | `make views` | the hand-off views in build/layout/views/ |
 | `make sim TEST=workload` | one bench run in the four-state simulator |
+| `make ones-start` | every bench run with the design's state starting at all ones, the RTL's assertions on |
 | `make model` | the reference model's convergence check |
 
 A stage is redone when the content of its inputs changes. CI runs
