@@ -41,3 +41,7 @@ ONES_SIM = $(POPPY) sim --threads 4 --seed $(SEED) -DFUNCTIONAL --two-state=1 --
 	--top $(BENCH_TOP) $(addprefix -v ,$(SIM_MODELS))
 # what the simulator prints for a failed assertion
 SIM_ASSERTION_FAILED := assertion failed
+
+# The testbench on a gate netlist, four states from X, with the kit's functional models. The
+# netlist, the design's packages, the bench files and the plusargs follow on the command line.
+BENCH_GATE_SIM = $(GATE_SIM) --top $(BENCH_TOP)
