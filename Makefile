@@ -443,12 +443,63 @@ test-ones-start:
 
 .PHONY: ones-start test-ones-start
 
+# Latency and repeat spacing of the workload and repeat runs on gate netlists, the synthesized
+# one and the final one once it exists, with scan_en and test_mode held at 0 by the bench.
+LATENCY_DIR := $(BUILD)/netlist_latency
+LATENCY_NETLISTS = $(NETLIST) $(wildcard $(VIEWS_DIR)/$(TOP).v)
+LATENCY_TESTS := workload repeat
+LATENCY_FIGURES := latency_max_cycles latency_min_cycles latency_checked repeat8_checked \
+	repeat8_spacing_min_cycles repeat8_spacing_max_cycles stalls
+LATENCY_BAD := tests/cases/result_one_cycle_late.patch
+
+netlist-latency: $(LATENCY_NETLISTS)
+	@mkdir -p $(LATENCY_DIR)
+	@for netlist in $(LATENCY_NETLISTS); do \
+	  for test in $(LATENCY_TESTS); do \
+	    log=$(LATENCY_DIR)/$$(basename $$(dirname $$netlist))-$$test.log; \
+	    start=$$(date +%s); \
+	    timeout 1200 $(BENCH_GATE_SIM) $$netlist $(filter %_pkg.sv,$(RTL)) $(BENCH) +test=$$test \
+	      +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; \
+	    status=$$?; \
+	    missing=""; \
+	    for figure in $(LATENCY_FIGURES); do \
+	      grep -q "^FIGURE $$figure " $$log || missing="$$missing $$figure"; \
+	    done; \
+	    if [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && [ -z "$$missing" ]; then \
+	      echo "PASS $$netlist $$test ($$(( $$(date +%s) - start )) s):" \
+	        $$(for figure in $(LATENCY_FIGURES); do grep "^FIGURE $$figure " $$log | cut -d' ' -f2-; done); \
+	    else \
+	      grep -m 5 '^ERROR' $$log; tail -3 $$log; \
+	      echo "FAIL $$netlist $$test, log in $$log$${missing:+, figures missing:$$missing}"; exit 1; \
+	    fi; \
+	  done; \
+	done
+
+# The bad case is the RTL with one more register stage in front of the result pins, through
+# synthesis. The workload must see every result 12 cycles after its sample.
+test-netlist-latency: $(MACRO_LIST)
+	@rm -rf $(LATENCY_DIR)/bad && mkdir -p $(LATENCY_DIR)/bad && cp -r rtl $(LATENCY_DIR)/bad/
+	@patch -s -d $(LATENCY_DIR)/bad -p1 < $(LATENCY_BAD) || { echo "$(LATENCY_BAD) no longer applies"; exit 1; }
+	@$(MAKE) --no-print-directory synth BUILD=$(LATENCY_DIR)/bad RTL_UNLISTED= \
+	  RTL="$(addprefix $(LATENCY_DIR)/bad/,$(RTL))" > $(LATENCY_DIR)/bad/make.log 2>&1 || \
+	  { tail -20 $(LATENCY_DIR)/bad/make.log; echo "synthesis of $(LATENCY_BAD) failed"; exit 1; }
+	@$(MAKE) --no-print-directory netlist-latency LATENCY_DIR=$(LATENCY_DIR)/bad LATENCY_TESTS=workload \
+	  LATENCY_NETLISTS=$(LATENCY_DIR)/bad/synth/$(TOP).v > $(LATENCY_DIR)/bad.log 2>&1; \
+	if [ $$? != 0 ] && grep -q '^FIGURE latency_min_cycles 12$$' $(LATENCY_DIR)/bad/synth-workload.log && \
+	   grep -q '^FAIL .*synth-workload.log' $(LATENCY_DIR)/bad.log; then \
+	  echo "rejected as it must be: $(LATENCY_BAD)"; \
+	else \
+	  cat $(LATENCY_DIR)/bad.log; echo "not rejected for its late results: $(LATENCY_BAD)"; exit 1; \
+	fi
+
+.PHONY: netlist-latency test-netlist-latency
+
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
 CI_CHECKS := lock function model ones-start test-ones-start test-check-macros test-check-floorplan \
-	test-check-scan test-check-xprop test-check-em
+	test-check-scan test-check-xprop test-check-em test-netlist-latency
 CI_BUILDS := synth place
-CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop equiv early
+CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
 
 ci:
 	@passed=0; failed=0; broken=0; \

@@ -76,10 +76,11 @@ layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; the model check; the all-ones start; the bad cases of the own checks; synthesis and layout through global placement; the floorplan, macro, scan and reset checks; the equivalence check; the early sign-off |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; the model check; the all-ones start; the bad cases of the own checks; synthesis and layout through global placement; the floorplan, macro, scan and reset checks; the latency runs on the synthesized netlist; the equivalence check; the early sign-off |
 | `make signoff` | the whole flow to GDS and views, the sign-off command with `--record`, and the own checks |
 | `make views` | the hand-off views in build/layout/views/ |
 | `make sim TEST=workload` | one bench run in the four-state simulator |
+| `make netlist-latency` | the workload and repeat runs on the synthesized netlist and, once it exists, the final one: latency and repeat spacing of every result |
 | `make ones-start` | every bench run with the design's state starting at all ones, the RTL's assertions on |
 | `make model` | the reference model's convergence check |
 
