@@ -70,18 +70,20 @@ module eme_upd
   // The range checks are off until the lane's reset has acted: from power-up
   // until rst_n has gone low (the synchronizer holds it high for the first two
   // edges of an all-ones start), and while it is low. They hold from the first
-  // edge after the reset ends. The flag exists in simulation only.
-`ifndef SYNTHESIS
+  // edge after the reset ends. Only the checks read the flag, so synthesis
+  // drops it. An unknown flag keeps them off.
   logic reset_unseen;
-  always @(posedge clk or negedge rst_n) begin
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_unseen <= 1'b0;
+    end else begin
+      reset_unseen <= reset_unseen;
     end
   end
-  wire checks_on = rst_n === 1'b1 && reset_unseen === 1'b0;
-`else
-  wire checks_on = 1'b0;
-`endif
+
+  assign checks_on = rst_n & ~reset_unseen;
 
   always @(posedge clk) begin
     if (checks_on && stage_valid[3]) begin
