@@ -11,7 +11,6 @@ module eme_upd
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic rst_pin_n,
   input  logic test_mode,
   input  logic [LAST_STAGE:0] stage_valid,
   input  wide_record_t record_p3,
@@ -68,10 +67,23 @@ module eme_upd
     end
   endfunction
 
-  // The range checks are off while the reset is asserted, at the pin or behind its
-  // synchronizer, which holds rst_n high for two edges of an all-ones start. They
-  // hold from the first edge after both have ended.
-  wire checks_on = rst_pin_n && rst_n;
+  // The range checks are off until the lane's reset has acted: from power-up
+  // until rst_n has gone low (the synchronizer holds it high for the first two
+  // edges of an all-ones start), and while it is low. They hold from the first
+  // edge after the reset ends. Only the checks read the flag, so synthesis
+  // drops it. An unknown flag keeps them off.
+  logic reset_unseen;
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_unseen <= 1'b0;
+    end else begin
+      reset_unseen <= reset_unseen;
+    end
+  end
+
+  assign checks_on = rst_n & ~reset_unseen;
 
   always @(posedge clk) begin
     if (checks_on && stage_valid[3]) begin
