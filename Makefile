@@ -450,9 +450,9 @@ clock-report: $(FINAL_DEF)
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
 
-picture: $(LAYOUT_DIR)/placed.png
+picture: $(LAYOUT_DIR)/final.png
 
-$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+$(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	@echo "picture: flow/picture.tcl, log in $(LAYOUT_DIR)/picture.log"
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }

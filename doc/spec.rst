@@ -12,7 +12,9 @@ laid out once as a flat hardened block on IHP SG13G2 with ten two-port
 
 This document is the plan of record. The RTL is frozen at commit 3282554,
 and from there on an RTL change needs a reason from a report, a review or a
-failing test. doc/interface.rst gives what is seen at
+failing test. The only change since is to the lanes' range assertions, which
+stay off until the reset has acted (DR-22); the synthesized netlist is the
+same. doc/interface.rst gives what is seen at
 the ports and registers, and doc/design_review.rst the faults found in the
 plan and the tests that cover them.
 

@@ -1,15 +1,15 @@
-# Picture of the placed block, run in openroad with QT_QPA_PLATFORM=offscreen
+# Picture of the final block, run in openroad with QT_QPA_PLATFORM=offscreen
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(OUT_DIR)/placed.def
+read_def $::env(OUT_DIR)/final.def
 
 # Display controls act only inside the viewer, so the commands run there and the viewer
 # closes when they are done. Cells, macros and pins show best without the straps and tracks.
-set picture [file normalize $::env(OUT_DIR)/placed.png]
+set picture [file normalize $::env(OUT_DIR)/final.png]
 file delete $picture
 gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \

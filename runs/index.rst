@@ -15,8 +15,15 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 04   3282554     routed        +0.746  0       +0.042  0         0     n/a          04-first-layout.rst
 04   4ece811     placed        +1.083  0       n/a     n/a       n/a   n/a          04-first-layout.rst
 05   f7c2391     sign-off      +1.247  0       +0.058  0         0     1.820        05-first-signoff.rst
+06   283e190     sign-off      +1.036  0       +0.037  0         0     1.792        06-frozen-outline.rst
+07   5c61f20     sign-off      +0.852  0       +0.065  0         0     1.793        07-hold-classes.rst
+08   2f09ec6     sign-off      +0.944  0       +0.061  0         0     1.800        08-closure.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the
 standard-cell area of the netlist (4.109 mm2 with the macros).
+
+Runs 06 to 08 are whole ``make signoff`` runs from clean checkouts. Their
+overflow is the global router's and DRC counts sign-off's markers with the
+main and back-end rules.
