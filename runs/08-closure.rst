@@ -52,7 +52,19 @@ Extra DRC rules
 ---------------
 
 The kit's extra rules ran once on this layout (``make drc-extra``, its own
-run folder), beside the sign-off run. The result is in the table below.
+run folder), beside the sign-off run. They took 71 minutes, with the extra
+rules split over six parts, and found nothing:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 4254 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    deck: ran 862 KLayout rules (590 in the routine run)
+
+The release run (run 09) built the same final DEF (equal sha256) and a GDS
+equal to this one but for the time stamps of its library and cell records,
+so the result holds for the release layout as well.
 
 Not checked in this run: the density rules of the DRC deck, the inside of
 the SRAMs (black boxes to both decks), and the views' own checks, which were

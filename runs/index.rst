@@ -18,6 +18,7 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 06   283e190     sign-off      +1.036  0       +0.037  0         0     1.792        06-frozen-outline.rst
 07   5c61f20     sign-off      +0.852  0       +0.065  0         0     1.793        07-hold-classes.rst
 08   2f09ec6     sign-off      +0.944  0       +0.061  0         0     1.800        08-closure.rst
+09   0ee2e5e     release       +0.944  0       +0.061  0         0     1.800        09-release.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
