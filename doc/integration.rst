@@ -7,13 +7,13 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in doc/interface.rst, and the ring's frames and
 registers in the specification (doc/spec.rst, section Register ring).
 
-The figures come from two places, and each is named where it is given:
-
-* the sign-off run of commit 283e190, which passed (SIGNOFF PASS), on the
-  routed DEF with sha256 aadc9ee4409868f2c7a3b33f512f8892319e4dbc4f406bc41db0e6dcf49d1de4;
-* the views build of commit 4d1a7cf, whose routed DEF has the same sha256.
-  Figures from this build that come from the project's own scripts, not from
-  the sign-off command, are marked *own script*.
+The figures come from the release run (run 09, commit 0ee2e5e), one
+``make signoff`` from a clean checkout of release 1.0. It built the block and
+the hand-off views, passed sign-off with 29 checks (SIGNOFF PASS) on the
+routed DEF with sha256
+68204a4de733fb789964f72b8175816faaa79e9d062c5a659950503183a0dacd, and ran the
+project's own scripts. Figures from those scripts, not from the sign-off
+command, are marked *own script*.
 
 Views
 -----
@@ -81,12 +81,14 @@ of each budget from the reference register to the clock pin. The check moves
 it by the register's mean arrival times the derate, while the real early and
 late arrivals lie about 1% further apart.
 
-On the views build of commit 4d1a7cf against the sign-off run of commit
-283e190 (*own script*), the slow view lies 0.133 ns to 0.000 ns below sign-off
-and the fast view 0.067 ns to 0.004 ns below, over 256 port checks each. The
-view is never optimistic. The two resets are not compared, because sign-off
-bounds them with a maximum delay from the pin, which a view cannot carry
-(see Port budgets).
+In the release run (run 09, commit 0ee2e5e, *own script*), the slow view lies
+between 0.141 ns below and 0.009 ns above sign-off, and the fast view 0.070 ns
+to 0.003 ns below, over 240 port checks each. The only view figures above
+sign-off are on scan_in, by at most 0.009 ns (scan_in[7], setup), well inside
+the 0.040 ns allowed at slow. The two resets are not compared, because
+sign-off bounds them with a maximum delay from the pin, which a view cannot
+carry (see Port budgets). Nor is scan_out, which is not timed in functional
+mode.
 
 Pins
 ----
@@ -128,42 +130,42 @@ from each clock pin, and balances its own tree against it.
 routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the views build of commit 4d1a7cf (*own script*).
+from the release run (run 09, commit 0ee2e5e, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11505  2.099  2.268  2.444  0.345
-clk_core   slow    SRAM clock pins           20     1.667  1.796  1.965  0.298
-clk_core   slow    all                       11525  1.667  2.267  2.444  0.777
-clk_ring   slow    registers                 1421   1.292  1.336  1.369  0.078
-clk_core   fast    registers                 11505  0.921  0.993  1.072  0.151
-clk_core   fast    SRAM clock pins           20     0.740  0.806  0.902  0.162
-clk_core   fast    all                       11525  0.740  0.992  1.072  0.332
-clk_ring   fast    registers                 1421   0.559  0.576  0.596  0.037
+clk_core   slow    registers                 11505  2.619  2.696  2.814  0.194
+clk_core   slow    SRAM clock pins           20     2.032  2.146  2.269  0.237
+clk_core   slow    all                       11525  2.032  2.695  2.814  0.782
+clk_ring   slow    registers                 1421   1.495  1.544  1.569  0.074
+clk_core   fast    registers                 11505  1.122  1.167  1.206  0.084
+clk_core   fast    SRAM clock pins           20     0.897  0.938  0.976  0.079
+clk_core   fast    all                       11525  0.897  1.166  1.206  0.309
+clk_ring   fast    registers                 1421   0.643  0.666  0.681  0.038
 =========  ======  ========================  =====  =====  =====  =====  =====
 
 clk_core has 11,525 sinks, 11,505 registers and the A_CLK and B_CLK pins of
 the ten SRAMs. clk_ring has 1,421 sinks, all registers. The SRAMs hang on an
 earlier point of the tree than the registers on purpose, so they are clocked
-about 0.47 ns (slow) earlier, and the skew over all of clk_core's sinks is
+about 0.55 ns (slow) earlier, and the skew over all of clk_core's sinks is
 larger than over its registers alone.
 
-Sign-off of commit 283e190 gives a mean register arrival of 2.263 ns (slow),
-1.457 ns (typical) and 0.991 ns (fast) on clk_core, and 1.332, 0.848 and
-0.575 ns on clk_ring, a register skew of 0.339 ns, a skew of 0.090 ns at the
-registers on port paths, and a clock slew of at most 69 ps at typical. These
-agree with the script's figures within 6 ps.
+Sign-off in the release run gives a mean register arrival of 2.689 ns (slow),
+1.716 ns (typical) and 1.164 ns (fast) on clk_core, and 1.540, 0.987 and
+0.666 ns on clk_ring, a register skew of 0.199 ns, a skew of 0.073 ns at the
+registers on port paths, and a clock slew of at most 57 ps at typical. These
+agree with the script's figures within 8 ps.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. At the slow corner, where that arrival is 2.263 ns on
-clk_core, an input budget of 4.5 ns means that the data may reach the
-block's pin as late as 2.263 + 4.5 = 6.763 ns after the clock's edge at
-clk_core, and an output budget of 4.0 ns means that the block drives its pin
-no later than 10 + 2.263 - 4.0 = 8.263 ns after that edge. The timing views
+from the clock pin. At the slow corner, where that arrival is 2.689 ns on
+clk_core in the release run, an input budget of 4.5 ns means that the data may
+reach the block's pin as late as 2.689 + 4.5 = 7.189 ns after the clock's edge
+at clk_core, and an output budget of 4.0 ns means that the block drives its
+pin no later than 10 + 2.689 - 4.0 = 8.689 ns after that edge. The timing views
 already hold this, as their arcs start at the clock pin.
 
 ==========================  ========  ========  =========  =============================
@@ -190,20 +192,24 @@ stage of its synchronizer, with no hold check, because the synchronizer
 takes any arrival. The chip must give the resets the same kind of bound. The
 timing views carry them as ordinary setup arcs, which is not the same thing.
 
-The worst port slack in the sign-off run of commit 283e190 is:
+The worst port slack in functional mode in the release run (run 09, commit
+0ee2e5e) is:
 
 ==========================  ================  ===============
 Ports                       Setup, slow (ns)  Hold, fast (ns)
 ==========================  ================  ===============
-smp_*                       2.990             0.286
-res_*                       3.293             0.219
-ring_in_*                   28.740            0.096
-ring_out_*                  28.789            0.207
-scan_in                     3.207             0.108
-scan_out                    3.808             0.201
-rst_core_n (10 ns bound)    2.628
-rst_ring_n (10 ns bound)    3.620
+smp_*                       2.969             0.149
+res_*                       3.354             0.250
+ring_in_*                   28.705            0.127
+ring_out_*                  28.843            0.190
+scan_in                     2.864             0.177
+scan_out (shift mode)       27.708            0.268
+rst_core_n (10 ns bound)    2.192
+rst_ring_n (10 ns bound)    3.408
 ==========================  ================  ===============
+
+In functional mode test_mode holds scan_out low, so its row is taken from
+shift mode, where every budget is 20 ns.
 
 A frame spends two clk_ring cycles in each slice, so a frame through 32
 slices returns after 64 ring cycles plus the chip's own stages.
@@ -281,14 +287,14 @@ signoff/power_sources.toml, which sign-off's drop analysis feeds.
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        186.0 mW          sign-off of commit 283e190, typical
-                                                corner (196.9 mW in run 05)
-of which the SRAMs            85.2 mW           sign-off of commit 283e190
-supply current at 1.20 V      155 mA            from the power above
-current per feed point        0.38 mA VDD,      the current above shared evenly (an
-                              0.41 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.051% (0.61 mV)  sign-off of commit 283e190
-static drop, VSS              0.104% (1.25 mV)  sign-off of commit 283e190
+power, workload window        193.3 mW          release run (run 09, commit 0ee2e5e),
+                                                typical corner
+of which the SRAMs            85.6 mW           release run (run 09, commit 0ee2e5e)
+supply current at 1.20 V      161 mA            from the power above
+current per feed point        0.39 mA VDD,      the current above shared evenly (an
+                              0.43 mA VSS       average, not a sign-off figure)
+static drop, VDD              0.058% (0.69 mV)  release run (run 09, commit 0ee2e5e)
+static drop, VSS              0.101% (1.21 mV)  release run (run 09, commit 0ee2e5e)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -304,7 +310,8 @@ Test
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
 placement writes into build/layout/scan_chains.txt, for the routed layout of
-commit 4d1a7cf (the same as that of the sign-off run of commit 283e190).
+the release run (run 09, commit 0ee2e5e). The scan shift check of that run
+(*own script*) passed on all eight chains of the final netlist.
 
 =====  ========  ======
 Chain  Clock     Length
@@ -329,6 +336,6 @@ shift  both 50 ns (20 MHz)             1                    held high
 test_mode bypasses the reset synchronizers and opens every clock gate. Both
 resets must be held inactive (high) while the chains shift, because with
 test_mode at 1 a reset reaches every flop directly. In shift mode every port
-budget is 20 ns, and the shift constraints are granite_eme_shift.sdc. Sign-off
-of commit 283e190 met shift mode at every corner, with a setup slack of at
-least 8.28 ns and a hold slack of at least 0.036 ns.
+budget is 20 ns, and the shift constraints are granite_eme_shift.sdc. The
+release run (run 09, commit 0ee2e5e) met shift mode at every corner, with a
+setup slack of at least 8.14 ns and a hold slack of at least 0.061 ns.
