@@ -25,6 +25,6 @@ Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the
 standard-cell area of the netlist (4.109 mm2 with the macros).
 
-Runs 06 to 08 are whole ``make signoff`` runs from clean checkouts. Their
+Runs 06 to 09 are whole ``make signoff`` runs from clean checkouts. Their
 overflow is the global router's and DRC counts sign-off's markers with the
 main and back-end rules.
