@@ -6,6 +6,11 @@ THREADS := 8
 PYTHON := $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+# Release 1.1 is an ECO on the final database of release 1.0. A make call with ECO_BASE set to
+# 1.0's layout folder builds in a folder of its own from the patched sources, and its final
+# layout comes from the ECO script in place of 1.0's layout stages.
+ECO_BASE :=
+
 .DELETE_ON_ERROR:
 .PHONY: all macros synth floorplan place resize cts route gds views picture equiv early ci \
 	signoff lock function sim check-macros test-check-macros check-floorplan test-check-floorplan model clean FORCE
@@ -127,6 +132,7 @@ endef
 floorplan: $(LAYOUT_DIR)/pdn.def
 place: $(LAYOUT_DIR)/placed.def
 
+ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/floorplan.sha256: FORCE $(NETLIST)
 	$(call stamp,flow/floorplan.tcl $(NETLIST) $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -144,6 +150,7 @@ $(LAYOUT_DIR)/placed.sha256: FORCE $(LAYOUT_DIR)/pdn.def
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
 	$(call layout_stage,place,flow/place.tcl)
+endif
 
 # the placed and final netlists, with the scan chains, for the equivalence, scan and reset checks
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.def
@@ -168,9 +175,9 @@ test-check-floorplan: $(MACRO_LIST)
 	  cat $(KIT_DIR)/bad_floorplan.log; echo "floorplan check failed on $(BAD_FLOORPLAN) for another reason"; exit 1; \
 	fi
 
-# equivalence of the placed netlist with the RTL
+# equivalence of the placed netlist (the final one of the ECO) with the RTL
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_NETLIST := $(LAYOUT_DIR)/placed.v
+EQUIV_NETLIST := $(LAYOUT_DIR)/$(if $(ECO_BASE),final,placed).v
 
 equiv: $(EQUIV_DIR)/passed
 
@@ -185,8 +192,15 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	@touch $@
 
 # macro list check on the release views, and on the bad case that it must reject
-check-macros: $(LAYOUT_DIR)/placed.v
-	$(CHECK_MACROS) $(NETLIST) $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.def \
+# The ECO has no placed views of its own.
+ifeq ($(ECO_BASE),)
+PLACED_VIEWS := $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.def
+else
+PLACED_VIEWS :=
+endif
+
+check-macros: $(PLACED_VIEWS) $(if $(ECO_BASE),$(FINAL_NETLIST))
+	$(CHECK_MACROS) $(NETLIST) $(PLACED_VIEWS) \
 	  $(wildcard $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS))
 
 # Each bad case must be rejected for its withdrawn macro. Any other exit, a crash included,
@@ -228,7 +242,7 @@ model:
 early: $(LAYOUT_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def -j $(THREADS)
 
-# The final DEF and GDS come from the clock tree, routing, ECO and GDS scripts in flow/.
+# The final DEF and GDS come from the clock tree, routing, repair and GDS scripts in flow/.
 ROUTED_DEF := $(LAYOUT_DIR)/routed.def
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
@@ -237,9 +251,10 @@ FINAL_GDS := $(LAYOUT_DIR)/$(TOP).gds
 resize: $(LAYOUT_DIR)/resized.def
 cts: $(LAYOUT_DIR)/cts.def
 route: $(ROUTED_DEF)
-eco: $(FINAL_DEF)
+repair: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
+ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/resized.sha256: FORCE $(LAYOUT_DIR)/placed.def
 	$(call stamp,flow/resize.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -258,14 +273,27 @@ $(LAYOUT_DIR)/routed.sha256: FORCE $(LAYOUT_DIR)/cts.def
 $(ROUTED_DEF): $(LAYOUT_DIR)/routed.sha256
 	$(call layout_stage,route,flow/route.tcl)
 
-# The ECO stage repairs what routing left, or passes the routed database on unchanged.
+# The repair stage mends the timing and design rules that routing left, or passes the routed
+# database on unchanged.
 $(LAYOUT_DIR)/final.sha256: FORCE $(ROUTED_DEF)
-	$(call stamp,flow/eco.tcl flow/wire_rc.tcl $(ROUTED_DEF) $(LAYOUT_VIEWS),$(LAYOUT))
+	$(call stamp,flow/repair.tcl flow/wire_rc.tcl $(ROUTED_DEF) $(LAYOUT_VIEWS),$(LAYOUT))
 
 $(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
-	$(call layout_stage,eco,flow/eco.tcl)
-	@grep '^eco' $(LAYOUT_DIR)/eco.log
+	$(call layout_stage,repair,flow/repair.tcl)
+	@grep '^repair' $(LAYOUT_DIR)/repair.log
 	@touch $@
+else
+# The ECO script edits 1.0's final database, which keeps 1.0's scan chains.
+$(LAYOUT_DIR)/final.sha256: FORCE $(ECO_BASE)/final.def
+	$(call stamp,flow/eco_no_call.tcl flow/wire_rc.tcl $(ECO_BASE)/final.def $(LAYOUT_VIEWS),$(LAYOUT))
+
+$(FINAL_DEF): LAYOUT_ENV += BASE_DB=$(ECO_BASE)/final.odb BASE_DIR=$(ECO_BASE)
+$(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
+	@mkdir -p $(LAYOUT_DIR)
+	$(call layout_stage,eco,flow/eco_no_call.tcl)
+	@grep '^eco' $(LAYOUT_DIR)/eco.log
+	cp $(ECO_BASE)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
+endif
 
 $(LAYOUT_DIR)/gds.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/gds.py $(FINAL_DEF) $(CELL_GDS) $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(PYTHON))
@@ -458,22 +486,84 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # feed points of the drop analysis, from the routed TopMetal1 straps
+# The ECO keeps 1.0's grid, so 1.1 is fed at the same points.
+ifeq ($(ECO_BASE),)
+SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
+
 signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) $@
+else
+SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+endif
 
-# The sign-off command, which records its figures in runs/signoff.csv, then the project's own
-# checks on the same build. Every step runs, and the target fails if any of them failed.
+# release 1.1: patched sources and the ECO's own build folder
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_MAKE = $(MAKE) --no-print-directory ECO_BASE=$(LAYOUT_DIR) BUILD=$(ECO_DIR) RTL_UNLISTED= \
+	RTL="$(addprefix $(ECO_SOURCES)/,$(RTL))" BENCH="$(addprefix $(ECO_SOURCES)/,$(BENCH))" \
+	SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(BENCH),patch -p1)
+
+# The patched copy of the sources, and design.json naming it, for synthesis and sign-off of 1.1
+$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -d $(ECO_SOURCES) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  put = lambda path: "$(ECO_SOURCES)/" + path; \
+	  d["files"] = [put(f) for f in d["files"]]; d["bench"]["files"] = [put(f) for f in d["bench"]["files"]]; \
+	  d["model"] = put(d["model"]); json.dump(d, sys.stdout, indent=2)' > $@
+	@echo "eco: sources patched in $(ECO_SOURCES) by $(ECO_PATCHES)"
+
+eco-sources: $(ECO_DESIGN)
+
+# the ECO on 1.0's final database, and 1.1's GDS and hand-off views
+eco: $(FINAL_DEF) $(ECO_DESIGN)
+	@$(ECO_MAKE) synth gds views
+
+# Sign-off of one release: the sign-off command with the release bars, compared with the record
+# in runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
+# target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
-	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency
+	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency $(if $(ECO_BASE),equiv)
 
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
+release-checks: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_RUN) || status=1; \
 	for step in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) XPROP_FINAL=$(FINAL_NETLIST) \
 	    || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	exit $$status
+
+# both releases: 1.0 as built by its flow, and 1.1 as the ECO on it
+signoff: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
+	@status=0; \
+	echo "release 1.0: $(SIGNOFF_CONFIG)"; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
+	echo "release 1.1: $(ECO_CONFIG)"; \
+	$(ECO_MAKE) release-checks || status=1; \
+	exit $$status
+
+# After a deliberate change of the figures, the sign-off command writes each configuration's
+# rows of runs/signoff.csv in place of comparing them, and the file is then committed.
+record-run: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_RUN)
+
+record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
+	@status=0; \
+	$(MAKE) --no-print-directory record-run || status=1; \
+	$(ECO_MAKE) record-run || status=1; \
+	exit $$status
+
+.PHONY: eco eco-sources release-checks record record-run
 
 # scan shift through every chain of the scan-inserted netlist
 SCAN_DIR := $(BUILD)/scan
@@ -567,7 +657,7 @@ CENSUS_DIR := $(BUILD)/census
 CENSUS_DEFS = $(wildcard $(LAYOUT_DIR)/placed.def $(FINAL_DEF))
 
 # hold buffers by the class of endpoint they delay, after the tree and in the final layout
-HOLD_DEFS = $(LAYOUT_DIR)/cts.def $(FINAL_DEF)
+HOLD_DEFS = $(if $(ECO_BASE),,$(LAYOUT_DIR)/cts.def) $(FINAL_DEF)
 
 hold-census: $(FINAL_DEF)
 	@mkdir -p $(CENSUS_DIR)
@@ -589,7 +679,7 @@ census: $(LAYOUT_DIR)/placed.def
 	done
 
 .PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
-	hold-census eco test-check-sdc check-pins test-check-pins check-liberty test-check-liberty \
+	hold-census repair test-check-sdc check-pins test-check-pins check-liberty test-check-liberty \
 	clock-report
 
 # every bench run from an all-ones start of the design, with the RTL's assertions on

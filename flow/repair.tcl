@@ -1,4 +1,4 @@
-# Granite-EME timing and design rule ECO on the routed database
+# Granite-EME timing and design rule repair on the routed database
 
 set_thread_count $::env(THREADS)
 set out $::env(OUT_DIR)
@@ -32,7 +32,7 @@ foreach corner {slow fast} {
 # extraction. The hold target keeps the margin that sign-off has read above the flow's figure
 # on every run so far (0.02 to 0.05 ns), so a figure under it is repaired.
 set hold_target 0.02
-proc eco_figures {} {
+proc repair_figures {} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
@@ -41,19 +41,19 @@ proc eco_figures {} {
     hold [sta::worst_slack -min -corner fast] hold_slow [sta::worst_slack -min -corner slow] \
     slew $slew cap $cap fanout $fanout]
 }
-proc eco_report {label figures} {
-  puts [format "eco %s: setup WNS %.3f TNS %.3f at slow, hold WNS %.3f at fast, %.3f at slow, \
+proc repair_report {label figures} {
+  puts [format "repair %s: setup WNS %.3f TNS %.3f at slow, hold WNS %.3f at fast, %.3f at slow, \
     violations: slew %d, capacitance %d, fanout %d" $label {*}[dict values $figures]]
 }
-set before [eco_figures]
-eco_report before $before
+set before [repair_figures]
+repair_report before $before
 
 set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_target
   || [dict get $before hold_slow] < $hold_target || [dict get $before slew] > 0
   || [dict get $before cap] > 0 || [dict get $before fanout] > 0}]
 
 if {!$needed} {
-  puts "eco: nothing to repair, the routed database is final as it stands"
+  puts "repair: nothing to repair, the routed database is final as it stands"
   foreach {from to} {routed.def final.def routed.odb final.odb \
       granite_eme_slow.spef granite_eme_final_slow.spef \
       granite_eme_typ.spef granite_eme_final_typ.spef \
@@ -100,12 +100,12 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "repair: [dict size $touched] nets routed again"
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
-detailed_route -output_drc $out/eco_drc.rpt \
+detailed_route -output_drc $out/repair_drc.rpt \
   -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
-check_antennas -report_file $out/eco_antenna.rpt
+check_antennas -report_file $out/repair_antenna.rpt
 
 # fill and supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -123,14 +123,14 @@ write_db $out/final.odb
 # parasitics, scaled per corner as in the routing stage
 extract_parasitics -ext_model_file \
   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set nominal $out/granite_eme_eco_nominal.spef
+set nominal $out/granite_eme_repair_nominal.spef
 write_spef $nominal
 set channel [open $nominal]
 set spef [read $channel]
 close $channel
 foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
   if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
-    error "eco: $nominal has no capacitance unit of 1 PF to scale"
+    error "repair: $nominal has no capacitance unit of 1 PF to scale"
   }
   set corner_spef $out/granite_eme_final_$corner.spef
   set channel [open $corner_spef w]
@@ -141,4 +141,4 @@ foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
   }
 }
 file delete $nominal
-eco_report after [eco_figures]
+repair_report after [repair_figures]
