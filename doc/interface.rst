@@ -6,6 +6,9 @@ written to verify from. The arithmetic behind each result is in the
 specification (doc/spec.rst, sections Record formats and Per-sample
 arithmetic).
 
+It describes release 1.1. Release 1.0 differs in one point only: it sends no
+result for a sample of a disabled well (section Disabled wells).
+
 Ports
 -----
 
@@ -23,7 +26,7 @@ smp_x0, smp_x1  in   14     clk_core  west   channel intensities, unsigned
 smp_restart     in   1      clk_core  west   start this well from the initial records
 res_valid       out  1      clk_core  east   a result is present this cycle
 res_well        out  10     clk_core  east   well index of the result
-res_state       out  3      clk_core  east   winning state, 0 to 4
+res_state       out  3      clk_core  east   winning state, 0 to 4, or 7 (no call) for a disabled well
 res_resp        out  40     clk_core  east   responsibility of state s in bits 8s+7 to 8s, 255 for 1.0
 clk_ring        in   1                north  ring clock, 20 MHz
 rst_ring_n      in   1                north  ring reset, active low
@@ -44,11 +47,27 @@ Sample stream
 -------------
 
 The stream never waits. A sample on the pins in cycle c (smp_valid high at
-the clk_core edge that ends cycle c) gives its result on the east pins in
-cycle c + 11, when the sample is valid, the slice is configured and the
-well is enabled. The result fields keep their last value while res_valid is
-low, and are zero after a core reset. res_valid is never high for a sample
-that was not accepted.
+the clk_core edge that ends cycle c) is accepted when the slice is configured
+at its second edge (P1). Every accepted sample gives exactly one result on the
+east pins in cycle c + 11, unless a core reset falls while it is in flight.
+The result fields keep their last value while res_valid is low, and are zero
+after a core reset. res_valid is never high for a sample that was not
+accepted.
+
+=========================================  =========  ==================================
+Sample                                     res_valid  res_state in cycle c + 11
+=========================================  =========  ==================================
+accepted, well enabled                     1          winning state, 0 to 4
+accepted, well disabled                    1          7 (no call)
+dropped (slice not configured at P1)       0          unchanged
+in flight at a core reset                  0          zero, from the reset
+=========================================  =========  ==================================
+
+res_well and res_resp are the same in both accepted rows: the well index and
+the responsibilities as computed. Whether a well counts as enabled or
+disabled is decided by the configuration in force at the sample's second edge
+(P1), also when a commit enables or disables the well while its samples are
+in flight.
 
 The step k, the well enable and the initial records that a sample uses are
 those of the configuration in force at its second edge (P1). A sample with
@@ -80,10 +99,23 @@ whatever lies ahead of it.
 Disabled wells
 ~~~~~~~~~~~~~~
 
-A disabled well is read, updated and written back like any other. Only the
-result is withheld. So a well that is enabled by a commit continues from the
-record that its disabled samples left, and a restart on a disabled well takes
-effect.
+A disabled well is read, updated and written back like any other, and each of
+its accepted samples gives a result with res_state 7 (no call). res_well and
+res_resp are sent as computed, so the basecaller can count the well's samples
+and tell a disabled well's sample from a dropped one. A well that is enabled
+by a commit continues from the record that its disabled samples left, and a
+restart on a disabled well takes effect.
+
+The enable that counts is the one in the configuration in force at the
+sample's second edge (P1). A commit that enables a well turns its results
+from state 7 to a winning state from the first sample whose second edge
+follows the copy, and a commit that disables it does the reverse. Samples
+already past their second edge keep the enable they captured.
+
+In release 1.0 a sample of a disabled well gives no result at all: res_valid
+stays low in cycle c + 11 and the result fields keep their last value. The
+record is updated in both releases in the same way, so a chip team that
+verifies 1.0 counts results only for enabled wells.
 
 Before the first commit
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,11 +10,15 @@ cycle at 100 MHz and never stalls. The chip carries 32 slices, so the slice is
 laid out once as a flat hardened block on IHP SG13G2 with ten two-port
 1024x32 SRAMs.
 
-This document is the plan of record. The RTL is frozen at commit 3282554,
-and from there on an RTL change needs a reason from a report, a review or a
-failing test. The only change since is to the lanes' range assertions, which
-stay off until the reset has acted (DR-22); the synthesized netlist is the
-same. doc/interface.rst gives what is seen at
+This document is the plan of record, and it describes release 1.1. The RTL
+is frozen at commit 3282554, and from there on an RTL change needs a reason
+from a report, a review or a failing test. The only change in 1.0 is to the
+lanes' range assertions, which stay off until the reset has acted (DR-22);
+the synthesized netlist is the same. Release 1.1 sends a result for every
+accepted sample, with state 7 (no call) for a disabled well, where 1.0 sends
+none for a disabled well (section Results). It is made as an ECO on the
+routed database of 1.0 (section Release 1.1 ECO), so the RTL of 1.0 stays in
+rtl/ and the change is a patch in eco/. doc/interface.rst gives what is seen at
 the ports and registers, and doc/design_review.rst the faults found in the
 plan and the tests that cover them.
 
@@ -454,8 +458,8 @@ d from 1 to 7                  B computes on the record as the macro holds it at
 two or three matches           the youngest record wins (P10 before P11 before P12)
 d 1 to 7 with a match 8 to 10  the match at 8 to 10 is forwarded as usual, and the illegal-repeat
                                bit is set. A restart within 1 to 7 cycles also sets the bit.
-well disabled                  the record is read, updated and written back as usual, and no
-                               result is sent
+well disabled                  the record is read, updated and written back as usual, and the
+                               result carries state 7 (no call). Release 1.0 sends no result.
 not configured                 the sample is dropped at P1: no result, no write-back, no
                                tracker entry
 =============================  ================================================================
@@ -468,6 +472,45 @@ Every sample reads and writes both macros of every state, so each macro sees
 at most one read and one write a cycle, on separate ports. Port A reads and
 port B writes. The BIST inputs are tied off, A_DLY and B_DLY are tied to 1 as
 the datasheet requires, and the bit masks are tied to all ones.
+
+Results
+-------
+
+Every accepted sample gives exactly one result, 11 cycles after it is on the
+pins, unless a core reset falls while it is in flight. A sample is accepted
+when the slice is configured at its P1 edge. The result register at the east
+edge is loaded by the P9 valid bit alone, and res_state is the winner of P9
+for an enabled well and 7 for a disabled one.
+
+=========================================  =========  ============================  ===================
+Sample                                     res_valid  res_state                     res_well, res_resp
+=========================================  =========  ============================  ===================
+accepted, well enabled                     1          winner, 0 to 4                as computed
+accepted, well disabled                    1          7 (no call)                   as computed
+dropped at P1 (not configured)             0          unchanged                     unchanged
+in flight at a core reset                  0          0 (reset value)               0 (reset value)
+=========================================  =========  ============================  ===================
+
+Disabled wells
+~~~~~~~~~~~~~~
+
+The well enable gates only the result's state, not whether there is a result.
+A disabled well is read, updated and written back like any other, so the
+basecaller can count every sample of every well and still tell a disabled
+well's sample (state 7) from a dropped one (no result). For example, with
+well 5 disabled, a sample of well 5 on the pins in cycle 100 gives res_valid
+high in cycle 111 with res_well 5, res_state 7 and the responsibilities that
+its record gave, and the record is written back at P11 as usual.
+
+The enable that counts is the one that the sample captured at its P1 edge
+(section Commit). When a commit enables or disables a well while its samples
+are in flight, each sample follows the configuration in force at its own P1
+edge: samples before edge c + 1 use the old enable and give the old outcome,
+and samples from c + 1 on use the new one. No sample mixes them.
+
+Release 1.0 loads the result register only for an enabled well, so a
+disabled well's sample gives no result there, and res_state never reads 7.
+Nothing else differs between the releases.
 
 Register ring
 -------------
@@ -725,6 +768,89 @@ counts 97,041 cells without buffers and ties (run 05), within its bar.
 The outline follows from the census. Cells and macros take 4.11 mm2, and at
 52% the core is 7.90 mm2; a 3:2 core of whole rows and sites nearest that is
 3,441.60 by 2,294.46 um, the figures that the section Floorplan fixes.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made on the final database of 1.0, the routed and filled layout
+that run 09 signed off. 1.0's RTL, testbench, constraints and flow stay as
+they are, so make rebuilds that database exactly (the same final DEF), and the
+RTL and bench changes are patches in eco/ that make applies to a copy of the
+sources in build/eco/src.
+
+Gate change
+~~~~~~~~~~~
+
+The RTL change is two lines in eme_resp. The result load loses its enable
+term, and res_state takes 7 in place of the winner for a disabled well:
+
+.. code-block:: text
+
+   1.0   result_load = valid_p9 & enable_p9        res_state.D = winner_p9
+   1.1   result_load = valid_p9                    res_state.D = enable_p9 ? winner_p9 : 7
+                                                               = winner_p9 | ~enable_p9
+
+In 1.0's final netlist the result load is one sg13g2_and2_1 (``_115427_``) of
+the valid bit (net ``net9838``, a buffered copy of ``u_input.valid[9]``) and
+the enable flop ``u_input.g_enable[9].enable_q``. It drives two pins: the D
+pin of ``u_resp.res_valid`` and the GATE pin of the result clock gate
+``u_resp.u_gate_result.icg``. For each bit i of res_state, winner | ~enable
+is exactly sg13g2_nand2b_1 with A_N = winner and B = enable
+(Y = !(!A_N & B)). The change is therefore:
+
+=======================  ==========================================================================
+Item                     Change
+=======================  ==========================================================================
+result load              the two loads of the and2's net move to the valid net (its fanout goes
+                         from 5 to 7, within the limit of 8)
+and2 ``_115427_``        unread, removed, with its output net
+res_state[0..2] D        each from a new sg13g2_nand2b_1 ``u_resp.no_call_i`` (A_N the winner
+                         net, B the enable net) through a new net ``u_resp.no_call_d_i``
+enable net               loses the and2 and gains three nand2b inputs (2 loads to 4)
+=======================  ==========================================================================
+
+So 3 cells are added and 1 is removed, and no placed cell moves. Eight nets
+lose their wires and are routed again: the valid net, the enable net, the
+three winner nets and the three new D nets. The router may move a neighbour's
+wires to make way, and sign-off also counts the removed net, so the number of
+rerouted nets is stated from the run (11 in run 10: the 8, the removed net and
+two neighbours).
+
+1.0 holds no spare cells, so this is an all-layer ECO: the new cells change
+the front-end layers, and every mask from Activ up is new. Each nand2b takes
+the place of the filler_8 nearest its flop, in the filler's row and
+orientation, and the three sites left over and the and2's five sites are
+filled again. Fill is not a cell of the netlist and is not counted below. A
+metal-only ECO on this block would need spare cells placed with 1.0 (for
+example a few nand2b, nor2, inverters and a flop with tied inputs in each
+region, set dont_touch), so that a change only rewires them on Metal1 to
+Metal5 and keeps the base layers.
+
+The script is flow/eco_no_call.tcl. It finds every object by query (the
+result clock gate's enable and its driver, the enable flop, the res_state
+flops), stops if the database does not have the structure above, and then
+edits, places, routes the touched nets incrementally, fills, extracts and
+writes the ECO's final database. Everything after that, the GDS and the
+hand-off views, is made by the same scripts as for 1.0.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration (signoff/granite_eme_eco.toml).
+It includes the same locked limits as 1.0 and freezes ports, pins, pin order,
+outline, clock tree and placement against 1.0's final DEF. The removed and2
+is its one exception. Its own goals are:
+
+==============  =====  ========================================================
+Figure          Bound  Source
+==============  =====  ========================================================
+cells_moved     0      placement is frozen, and the new cells go into free sites
+cells_added     3      the three nand2b of the gate change
+cells_removed   1      the and2 of the result load
+cells_resized   0      no cell is sized by the change
+nets_rerouted   11     the eight touched nets, the removed net and two neighbours
+                       that the router moved (run 10), stated as found
+==============  =====  ========================================================
 
 Power
 -----
