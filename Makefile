@@ -498,7 +498,7 @@ endif
 
 # release 1.1: patched sources and the ECO's own build folder
 ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -507,12 +507,13 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_BASE=$(LAYOUT_DIR) BUILD=$(ECO_DIR) 
 	SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 $(ECO_DIR)/sources.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(BENCH),patch -p1)
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(BENCH) $(wildcard tests/model/*),patch -p1)
 
 # The patched copy of the sources, and design.json naming it, for synthesis and sign-off of 1.1
 $(ECO_DESIGN): $(ECO_DIR)/sources.sha256
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
 	@cp -r rtl tb $(ECO_SOURCES)/
+	@cp -r tests/model $(ECO_SOURCES)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -d $(ECO_SOURCES) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
@@ -543,6 +544,33 @@ release-checks: $(SIGNOFF_INPUTS)
 	done; \
 	exit $$status
 
+# lock, design, bench, mutants and coverage of 1.1, on the patched sources
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/eco_function
+
+# every bench run of 1.1 from an all-ones start, with the RTL's assertions on
+eco-ones-start: $(ECO_DESIGN)
+	@$(ECO_MAKE) ones-start
+
+# the reference model check with the model of 1.1
+eco-model: $(ECO_DESIGN)
+	sh $(ECO_SOURCES)/tests/model/run.sh
+
+# The bench of 1.1 must fail on the RTL of 1.0, which sends no result for a disabled well.
+ECO_OLD_RTL_LOG := $(ECO_DIR)/old_rtl/workload.log
+
+test-eco-bench: $(ECO_DESIGN)
+	@mkdir -p $(dir $(ECO_OLD_RTL_LOG))
+	@$(MAKE) --no-print-directory sim TEST=workload BENCH="$(addprefix $(ECO_SOURCES)/,$(BENCH))" \
+	  > $(ECO_OLD_RTL_LOG) 2>&1; \
+	if tail -1 $(ECO_OLD_RTL_LOG) | grep -q '^BENCH FAIL' && \
+	    grep -q '^ERROR .*, disabled (expected state 7, no call)$$' $(ECO_OLD_RTL_LOG); then \
+	  echo "rejected as it must be: the RTL of 1.0 under the bench of 1.1"; \
+	else \
+	  tail -5 $(ECO_OLD_RTL_LOG); echo "the bench of 1.1 did not reject the RTL of 1.0 for its missing state-7 results"; exit 1; \
+	fi
+
 # both releases: 1.0 as built by its flow, and 1.1 as the ECO on it
 signoff: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
 	@status=0; \
@@ -563,7 +591,7 @@ record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
 	$(ECO_MAKE) record-run || status=1; \
 	exit $$status
 
-.PHONY: eco eco-sources release-checks record record-run
+.PHONY: eco eco-sources eco-function eco-ones-start eco-model test-eco-bench release-checks record record-run
 
 # scan shift through every chain of the scan-inserted netlist
 SCAN_DIR := $(BUILD)/scan
@@ -773,8 +801,9 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function model ones-start test-ones-start test-check-macros test-check-floorplan \
-	test-check-scan test-check-xprop test-check-em test-netlist-latency test-check-pins
+CI_CHECKS := lock function eco-function test-eco-bench model eco-model ones-start eco-ones-start test-ones-start \
+	test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
+	test-netlist-latency test-check-pins
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
 
@@ -809,8 +838,12 @@ drc-extra: $(FINAL_GDS)
 	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
 	@grep -q '^extra_rules = false$$' $(SIGNOFF_CONFIG) || \
 	  { echo "$(SIGNOFF_CONFIG) has no 'extra_rules = false' line to turn on"; exit 1; }
-	@{ echo 'name = "$(TOP)"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } \
-	  > $(DRC_EXTRA_CONFIG)
+	@{ grep -q '^name = ' $(SIGNOFF_CONFIG) || echo 'name = "$(TOP)"'; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/drc_extra
 
-.PHONY: drc-extra
+# the same on the ECO's GDS, in build/eco/signoff/drc_extra
+eco-drc-extra: $(FINAL_DEF) $(ECO_DESIGN)
+	@$(ECO_MAKE) drc-extra
+
+.PHONY: drc-extra eco-drc-extra

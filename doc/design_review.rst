@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second set of
 cases (DR-15 to DR-19) was found later by reading the plan and the
-requirements. Each row gives the failing case, its severity, the fix, and the
+requirements. DR-20 to DR-24 come from a read of the implementation before
+release 1.0, and DR-25 to DR-27 from a read of release 1.0 and of the change
+of release 1.1. Each row gives the failing case, its severity, the fix, and the
 bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -177,3 +179,27 @@ bench run (``+test=NAME``) or flow run that covers it.
      - minor
      - They ran once on the closure layout, in a run of their own.
      - ``make drc-extra``; run 08
+   * - DR-25
+     - ``make signoff`` ran the sign-off command with ``--record``, so its
+       record check wrote runs/signoff.csv in place of comparing with it, and
+       a rebuild whose figures drifted by more than 2% still passed.
+     - minor
+     - ``make signoff`` compares with the committed record. ``make record``
+       writes the file after a deliberate change, and it is committed then.
+     - release run of 1.1 (run 11), record check of both configurations
+   * - DR-26
+     - The release run of 1.0 ran the sign-off command without
+       ``--release``, so the release bars were never applied.
+     - minor
+     - ``make signoff`` runs both configurations, 1.0's and the ECO's, with
+       ``--release``.
+     - release run of 1.1 (run 11)
+   * - DR-27
+     - Release 1.1 changes what a disabled well's sample gives, and the 1.0
+       bench would pass an ECO that sent no result or the winner for it.
+     - minor
+     - The bench and the model of 1.1 (eco/bench.patch) expect a state-7
+       result for every accepted sample of a disabled well. The new bench is
+       seen to fail on the RTL of 1.0.
+     - ``enables``, ``commit``, ``core_reset``, ``random``;
+       ``make test-eco-bench``

@@ -428,8 +428,8 @@ Forwarding and hazards
 ----------------------
 
 Every valid sample reads, updates and writes back its well's record in every
-state. The well enable gates only the result, so the tracker, the forwarding
-and the write-back follow one valid bit.
+state. The well enable acts only on the result (on its state, from release
+1.1), so the tracker, the forwarding and the write-back follow one valid bit.
 
 A sample B of well w reads the macros at its P1 edge. An earlier sample A of
 the same well writes at its P11 edge. With B at distance d cycles behind A,
