@@ -485,6 +485,14 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# close-up of the ECO's cells beside the res_state flops
+eco-cells-picture: $(LAYOUT_DIR)/eco_cells.png
+
+$(LAYOUT_DIR)/eco_cells.png: $(FINAL_DEF) flow/picture_eco.tcl
+	@echo "picture: flow/picture_eco.tcl, log in $(LAYOUT_DIR)/picture_eco.log"
+	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  flow/picture_eco.tcl > $(LAYOUT_DIR)/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_eco.log; exit 1; }
+
 # feed points of the drop analysis, from the routed TopMetal1 straps
 # The ECO keeps 1.0's grid, so 1.1 is fed at the same points.
 ifeq ($(ECO_BASE),)
@@ -529,11 +537,16 @@ eco-sources: $(ECO_DESIGN)
 eco: $(FINAL_DEF) $(ECO_DESIGN)
 	@$(ECO_MAKE) synth gds views
 
+# pictures of the ECO's layout: the whole block and the new cells
+eco-picture: $(FINAL_DEF) $(ECO_DESIGN)
+	@$(ECO_MAKE) picture eco-cells-picture
+
 # Sign-off of one release: the sign-off command with the release bars, compared with the record
 # in runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
-	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency $(if $(ECO_BASE),equiv)
+	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency check-base-def \
+	$(if $(ECO_BASE),equiv)
 
 release-checks: $(SIGNOFF_INPUTS)
 	@status=0; \
@@ -543,6 +556,30 @@ release-checks: $(SIGNOFF_INPUTS)
 	    || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	exit $$status
+
+# 1.1 is an ECO on 1.0's final database, so 1.0 must rebuild to the final DEF that run 09
+# signed off. The ECO's build checks the database that it started from.
+BASE_DEF := $(if $(ECO_BASE),$(ECO_BASE)/final.def,$(FINAL_DEF))
+BASE_DEF_SHA256 := 68204a4de733fb789964f72b8175816faaa79e9d062c5a659950503183a0dacd
+
+check-base-def: $(BASE_DEF)
+	@sha=$$(sha256sum $(BASE_DEF) | cut -d' ' -f1); \
+	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
+	  echo "PASS $(BASE_DEF): the final DEF of release 1.0 (run 09)"; \
+	else \
+	  echo "FAIL $(BASE_DEF): sha256 $$sha, not that of release 1.0 (run 09)"; exit 1; \
+	fi
+
+# The bad case is another DEF, which must be rejected.
+test-check-base-def:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory check-base-def BASE_DEF=tests/cases/withdrawn_macro.def \
+	  > $(BUILD)/bad_base_def.log 2>&1; \
+	if [ $$? != 0 ] && grep -q '^FAIL tests/cases/withdrawn_macro.def: sha256' $(BUILD)/bad_base_def.log; then \
+	  echo "rejected as it must be: tests/cases/withdrawn_macro.def"; \
+	else \
+	  cat $(BUILD)/bad_base_def.log; echo "not rejected: tests/cases/withdrawn_macro.def"; exit 1; \
+	fi
 
 # lock, design, bench, mutants and coverage of 1.1, on the patched sources
 eco-function: $(ECO_DESIGN)
@@ -591,7 +628,7 @@ record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
 	$(ECO_MAKE) record-run || status=1; \
 	exit $$status
 
-.PHONY: eco eco-sources eco-function eco-ones-start eco-model test-eco-bench release-checks record record-run
+.PHONY: check-base-def test-check-base-def eco eco-picture eco-cells-picture eco-sources eco-function eco-ones-start eco-model test-eco-bench release-checks record record-run
 
 # scan shift through every chain of the scan-inserted netlist
 SCAN_DIR := $(BUILD)/scan
@@ -802,6 +839,7 @@ test-netlist-latency: $(MACRO_LIST)
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
 CI_CHECKS := lock function eco-function test-eco-bench model eco-model ones-start eco-ones-start test-ones-start \
+	test-check-base-def \
 	test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins
 CI_BUILDS := synth place
