@@ -412,7 +412,7 @@ test-check-pins:
 # below sign-off's and 1.5% above it (doc/integration.rst, section Views).
 SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
 LIBERTY_DIR := $(BUILD)/liberty
-LIBERTY_ENV = ROUTED_SHA256=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+LIBERTY_ENV = ROUTED_DEF=$(FINAL_DEF) ROUTED_SHA256=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1) SIGNOFF_RUN=$(SIGNOFF_RUN) \
 	BELOW_SHARE=0.12 ABOVE_SHARE=0.015 VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v WORK_DIR=$(LIBERTY_DIR)
 CHECK_LIBERTY = $(STA) -no_splash -exit scripts/check_liberty.tcl
 
@@ -734,7 +734,7 @@ hold-census: $(FINAL_DEF)
 	  echo "hold buffers of $$def"; cat $(CENSUS_DIR)/hold_$$stage.txt; \
 	done
 
-census: $(LAYOUT_DIR)/placed.def
+census: $(if $(ECO_BASE),$(FINAL_DEF),$(LAYOUT_DIR)/placed.def)
 	@mkdir -p $(CENSUS_DIR)
 	@for def in $(CENSUS_DEFS); do \
 	  stage=$$(basename $$def .def); \

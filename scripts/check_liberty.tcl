@@ -20,7 +20,7 @@ package require json
 set channel [open $run/report.json]
 set report [json::json2dict [read $channel]]
 close $channel
-set signed [dict get $report inputs build/layout/final.def]
+set signed [dict get $report inputs $::env(ROUTED_DEF)]
 if {$signed ne $::env(ROUTED_SHA256)} {
   error "$run timed another layout (final.def $signed)"
 }
