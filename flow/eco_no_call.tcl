@@ -1,11 +1,4 @@
-# Granite-EME release 1.1: the no-call result, as a functional ECO on the routed 1.0 database
-#
-# 1.0 loads the result register only for an enabled well. 1.1 loads it for every valid sample
-# and sends state 7 (no call) for a disabled well. In gates:
-#   result load      and2(valid[9], enable_p9)  becomes  valid[9]
-#   res_state[i] D   winner_p9[i]               becomes  nand2b(A_N = winner_p9[i], B = enable_p9)
-# The and2 is then unread and is removed. 1.0 holds no spare cells, so the three nand2b are
-# new cells in the base layers, each in place of a filler cell beside its flop.
+# Granite-EME release 1.1 ECO on the final 1.0 database: state 7 for a disabled well's result
 
 set_thread_count $::env(THREADS)
 set out $::env(OUT_DIR)
@@ -75,9 +68,9 @@ proc find_one {pattern} {
 }
 
 # objects of the change
-# The database escapes the brackets of generated names. The result clock gate's enable is
-# the result load. Its driver must be the and2 of the
-# valid bit and the enable flop, or the database is not the one that this change was derived on.
+# The result clock gate's enable is the result load. Its driver must be an and2 of the valid
+# bit and the enable flop with two loads, or this is not the database that the change was
+# derived on. Note that the database escapes the brackets of generated names.
 set result_gate [find_one {^u_resp\.u_gate_result\.}]
 set load_net [[$result_gate findITerm GATE] getNet]
 set and_cell [driver_of $load_net]
@@ -103,6 +96,9 @@ foreach iterm [$load_net getITerms] {
     lappend load_pins $iterm
   }
 }
+if {[llength $load_pins] != 2} {
+  error "eco: the result load has [llength $load_pins] loads, not the res_valid flop and the clock gate"
+}
 set state_flops {}
 foreach bit {0 1 2} {
   lappend state_flops [find_one "^u_resp\\.res_state\\\\?\\\[$bit\\\\?\\\]"]
@@ -112,7 +108,7 @@ puts "eco: result load [$load_net getName] from [$and_cell getName], valid [$val
 
 global_route -start_incremental
 
-# result load from the valid bit
+# result load from the valid bit, and the and2 out
 foreach iterm $load_pins {
   $iterm disconnect
   $iterm connect $valid_net
@@ -121,8 +117,9 @@ odb::dbInst_destroy $and_cell
 odb::dbNet_destroy $load_net
 
 # no call
-# Each nand2b takes the place of the filler_8 nearest its flop, in the filler's row
-# and orientation. The three sites left over are filled again below.
+# res_state[i] takes winner | ~enable from a new nand2b (A_N winner, B enable). 1.0 holds no
+# spare cells, so each nand2b takes the place of the filler_8 nearest its flop, in the
+# filler's row and orientation, and the three sites left over are filled again below.
 proc nearest_filler {x y} {
   set best ""
   set best_distance 1e12
@@ -194,6 +191,9 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 }
 detailed_route -output_drc $out/eco_drc.rpt \
   -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+if {[file size $out/eco_drc.rpt] > 0} {
+  error "eco: the router left violations, listed in $out/eco_drc.rpt"
+}
 check_antennas -report_file $out/eco_antenna.rpt
 
 # fill
@@ -232,7 +232,10 @@ foreach line $removed { puts $channel "  $line" }
 puts $channel "moved [llength $moved]"
 foreach line $moved { puts $channel "  $line" }
 close $channel
-puts "eco: cells added [llength $added], removed [llength $removed], moved [llength $moved]"
+set added_fill [llength [lsearch -all $added {* sg13g2_fill_*}]]
+set removed_fill [llength [lsearch -all $removed {* sg13g2_fill_*}]]
+puts "eco: cells added [expr {[llength $added] - $added_fill}] and $added_fill fillers,\
+  removed [expr {[llength $removed] - $removed_fill}] and $removed_fill fillers, moved [llength $moved]"
 
 # parasitics, scaled per corner as in the routing stage
 extract_parasitics -ext_model_file \
