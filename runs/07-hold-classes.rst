@@ -1,5 +1,5 @@
-Run 07: hold buffers by class, and the ECO stage
-================================================
+Run 07: hold buffers by class, and the repair stage
+===================================================
 
 Run 06's layout held 3,311 hold buffers, and hold at the fast corner passed
 by only 0.037 ns. A new script (scripts/hold_buffers.tcl, ``make
@@ -54,8 +54,13 @@ path is the same reciprocal to responsibility path in u_resp) and from
 +0.019 to +0.045 ns of hold at the fast corner. Sign-off's figures are in
 run 08.
 
-ECO stage
----------
+Repair stage
+------------
+
+This stage was called the ECO stage (flow/eco.tcl, make eco) until release
+1.1, when ECO came to mean the functional change on the released database.
+It is now flow/repair.tcl and make repair, with the same function, and the
+log lines below keep the old name.
 
 flow/eco.tcl is the last layout stage. It reads the routed database and the
 routing stage's extraction, and repairs setup below 0 at the slow corner,

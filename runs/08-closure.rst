@@ -2,7 +2,7 @@ Run 08: closure sign-off
 ========================
 
 ``make signoff`` ran from a clean checkout of commit 2f09ec6 with 8 threads:
-synthesis, layout, the ECO stage, GDS, views, the sign-off command and the
+synthesis, layout, the repair stage, GDS, views, the sign-off command and the
 project's own checks. The whole target took 24 minutes.
 
 The verdict was SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels
@@ -22,7 +22,7 @@ RTL, the synthesized netlist and the final netlist, and current density.
     scan shift: 3312 cycles, 8 passed, 0 failed
     em: 22 passed, 0 failed
 
-The ECO stage found nothing to repair (setup +0.430 ns at slow, hold +0.046
+The repair stage found nothing to repair (setup +0.430 ns at slow, hold +0.046
 ns at fast by the flow's own extraction) and passed the routed database on.
 
 ==========================  ==============  ==============

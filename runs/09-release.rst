@@ -2,7 +2,7 @@ Run 09: release 1.0
 ===================
 
 ``make signoff`` ran from a clean checkout of commit 0ee2e5e, release 1.0,
-with 8 threads. It took 24 minutes: synthesis, layout, the ECO stage, GDS,
+with 8 threads. It took 24 minutes: synthesis, layout, the repair stage, GDS,
 the hand-off views, the sign-off command and every own script.
 
 .. code-block:: text
@@ -51,6 +51,6 @@ DRC markers, LVS            0, clean
 ==========================  ==============
 
 The layout is the one of run 08: the final DEF has the same sha256, and the
-GDS differs only in its time stamps. The ECO stage again found nothing to
+GDS differs only in its time stamps. The repair stage again found nothing to
 repair. Not checked in this run: the kit's extra DRC rules (run 08 ran them
 on the same layout), the density rules, and the inside of the SRAMs.
