@@ -19,12 +19,16 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 07   5c61f20     sign-off      +0.852  0       +0.065  0         0     1.793        07-hold-classes.rst
 08   2f09ec6     sign-off      +0.944  0       +0.061  0         0     1.800        08-closure.rst
 09   0ee2e5e     release       +0.944  0       +0.061  0         0     1.800        09-release.rst
+10   99a0e2d     ECO sign-off  +0.944  0       +0.061  0         0     1.800        10-eco.rst
+11   ee06b58     release 1.1   +0.944  0       +0.061  0         0     1.800        11-release-1.1.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the
 standard-cell area of the netlist (4.109 mm2 with the macros).
 
-Runs 06 to 09 are whole ``make signoff`` runs from clean checkouts. Their
+Runs 06 to 09 and 11 are whole ``make signoff`` runs from clean checkouts.
+Run 10 is the ECO's own sign-off, and run 11 gives the ECO's row (1.0's
+rebuilt figures are the same as run 09's). Their
 overflow is the global router's and DRC counts sign-off's markers with the
 main and back-end rules.
