@@ -7,26 +7,35 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in doc/interface.rst, and the ring's frames and
 registers in the specification (doc/spec.rst, section Register ring).
 
-The figures come from the release run (run 09, commit 0ee2e5e), one
-``make signoff`` from a clean checkout of release 1.0. It built the block and
-the hand-off views, passed sign-off with 29 checks (SIGNOFF PASS) on the
-routed DEF with sha256
-68204a4de733fb789964f72b8175816faaa79e9d062c5a659950503183a0dacd, and ran the
-project's own scripts. Figures from those scripts, not from the sign-off
-command, are marked *own script*.
+This note is for release 1.1. It differs from release 1.0 in one point that
+the chip sees: every accepted sample gives a result, with res_state 7 (no
+call) for a disabled well, where 1.0 gives none for a disabled well
+(doc/interface.rst, section Disabled wells). The layout of 1.1 is 1.0's with
+three cells added and one removed, so its pins, outline, clock tree, grid and
+timing at the ports are those of 1.0.
+
+The figures come from the release run of 1.1 (run 11, commit ee06b58), one
+``make signoff`` from a clean checkout. It rebuilt 1.0 to its final DEF of
+run 09 (sha256 68204a4d...), made the ECO of 1.1 on it (final DEF sha256
+9a3a6984295502734c1bf2df5dbd33f70f5b0178c053f7d400a4b9123fe471a0), built the
+hand-off views of both, passed sign-off of both with ``--release`` (SIGNOFF
+PASS, 30 checks each), and ran the project's own scripts on both. The figures
+below are those of 1.1 unless a row says otherwise. Figures from the
+project's scripts, not from the sign-off command, are marked *own script*.
 
 Views
 -----
 
-``make views`` builds the block from a clean checkout and writes the hand-off
-views into build/layout/views/. Every file is made from the routed layout,
-and none is committed.
+``make eco`` builds 1.0 and the ECO of 1.1 from a clean checkout and writes
+the hand-off views of 1.1 into build/eco/layout/views/. ``make views`` writes
+those of 1.0 into build/layout/views/. Every file is made from the routed
+layout, and none is committed.
 
 =========================  ============================================  ==============================================
 File                       Contents                                      Made by
 =========================  ============================================  ==============================================
 granite_eme.gds            routed layout, merged with the kit's cells    flow/gds.py (KLayout), copied from
-                           and SRAMs                                     build/layout/granite_eme.gds
+                           and SRAMs                                     build/eco/layout/granite_eme.gds
 granite_eme.lef            abstract: outline, signal pins, supply        write_abstract_lef in the slow session of
                            pins, obstructions                            flow/views.tcl
 granite_eme.v              scan-inserted netlist, without fill cells     write_verilog in the slow session
@@ -34,9 +43,10 @@ granite_eme_pins.txt       pin order of each edge, with layer and        the slo
                            position
 granite_eme_slow.lib       timing view, slow corner, 1.08 V, 125 C       write_timing_model in a session of its own
 granite_eme_fast.lib       timing view, fast corner, 1.32 V, -40 C       write_timing_model in a session of its own
-granite_eme_slow.spef      parasitics, capacitance x 1.12                extraction in flow/route.tcl
-granite_eme_typ.spef       parasitics, nominal                           extraction in flow/route.tcl
-granite_eme_fast.spef      parasitics, capacitance x 0.88                extraction in flow/route.tcl
+granite_eme_slow.spef      parasitics, capacitance x 1.12                extraction in flow/eco_no_call.tcl (1.0:
+                                                                         flow/route.tcl)
+granite_eme_typ.spef       parasitics, nominal                           the same
+granite_eme_fast.spef      parasitics, capacitance x 0.88                the same
 granite_eme_func.sdc       functional constraints                        write_sdc in flow/views_sdc.tcl
 granite_eme_shift.sdc      scan shift constraints                        write_sdc in flow/views_sdc.tcl
 =========================  ============================================  ==============================================
@@ -81,14 +91,15 @@ of each budget from the reference register to the clock pin. The check moves
 it by the register's mean arrival times the derate, while the real early and
 late arrivals lie about 1% further apart.
 
-In the release run (run 09, commit 0ee2e5e, *own script*), the slow view lies
+In the release run of 1.0 (run 09, commit 0ee2e5e, *own script*), the slow view lies
 between 0.141 ns below and 0.009 ns above sign-off, and the fast view 0.070 ns
 to 0.003 ns below, over 240 port checks each. The only view figures above
 sign-off are on scan_in, by at most 0.009 ns (scan_in[7], setup), well inside
 the 0.040 ns allowed at slow. The two resets are not compared, because
 sign-off bounds them with a maximum delay from the pin, which a view cannot
 carry (see Port budgets). Nor is scan_out, which is not timed in functional
-mode.
+mode. In run 11 the views of 1.1 passed the same 240 port checks at each
+corner against the ECO's sign-off run (*own script*).
 
 Pins
 ----
@@ -130,16 +141,16 @@ from each clock pin, and balances its own tree against it.
 routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the release run (run 09, commit 0ee2e5e, *own script*).
+from the release run of 1.1 (run 11, commit ee06b58, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11505  2.619  2.696  2.814  0.194
+clk_core   slow    registers                 11505  2.617  2.695  2.814  0.197
 clk_core   slow    SRAM clock pins           20     2.032  2.146  2.269  0.237
-clk_core   slow    all                       11525  2.032  2.695  2.814  0.782
+clk_core   slow    all                       11525  2.032  2.694  2.814  0.782
 clk_ring   slow    registers                 1421   1.495  1.544  1.569  0.074
-clk_core   fast    registers                 11505  1.122  1.167  1.206  0.084
+clk_core   fast    registers                 11505  1.121  1.167  1.206  0.085
 clk_core   fast    SRAM clock pins           20     0.897  0.938  0.976  0.079
 clk_core   fast    all                       11525  0.897  1.166  1.206  0.309
 clk_ring   fast    registers                 1421   0.643  0.666  0.681  0.038
@@ -151,7 +162,9 @@ earlier point of the tree than the registers on purpose, so they are clocked
 about 0.55 ns (slow) earlier, and the skew over all of clk_core's sinks is
 larger than over its registers alone.
 
-Sign-off in the release run gives a mean register arrival of 2.689 ns (slow),
+The ECO's own extraction moves these figures by up to 3 ps from 1.0's
+(run 09), although the tree is the same. Sign-off in run 09 gives a mean
+register arrival of 2.689 ns (slow),
 1.716 ns (typical) and 1.164 ns (fast) on clk_core, and 1.540, 0.987 and
 0.666 ns on clk_ring, a register skew of 0.199 ns, a skew of 0.073 ns at the
 registers on port paths, and a clock slew of at most 57 ps at typical. These
@@ -162,7 +175,7 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. At the slow corner, where that arrival is 2.689 ns on
-clk_core in the release run, an input budget of 4.5 ns means that the data may
+clk_core in the release runs, an input budget of 4.5 ns means that the data may
 reach the block's pin as late as 2.689 + 4.5 = 7.189 ns after the clock's edge
 at clk_core, and an output budget of 4.0 ns means that the block drives its
 pin no later than 10 + 2.689 - 4.0 = 8.689 ns after that edge. The timing views
@@ -192,8 +205,9 @@ stage of its synchronizer, with no hold check, because the synchronizer
 takes any arrival. The chip must give the resets the same kind of bound. The
 timing views carry them as ordinary setup arcs, which is not the same thing.
 
-The worst port slack in functional mode in the release run (run 09, commit
-0ee2e5e) is:
+The worst port slack in functional mode in the release run of 1.1 (run 11,
+commit ee06b58) is below. It is the same to the picosecond as 1.0's in
+run 09, because the ECO touches no port path.
 
 ==========================  ================  ===============
 Ports                       Setup, slow (ns)  Hold, fast (ns)
@@ -287,14 +301,14 @@ signoff/power_sources.toml, which sign-off's drop analysis feeds.
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        193.3 mW          release run (run 09, commit 0ee2e5e),
+power, workload window        193.3 mW          release run (run 11, commit ee06b58),
                                                 typical corner
-of which the SRAMs            85.6 mW           release run (run 09, commit 0ee2e5e)
+of which the SRAMs            85.6 mW           release run (run 11, commit ee06b58)
 supply current at 1.20 V      161 mA            from the power above
 current per feed point        0.39 mA VDD,      the current above shared evenly (an
                               0.43 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.058% (0.69 mV)  release run (run 09, commit 0ee2e5e)
-static drop, VSS              0.101% (1.21 mV)  release run (run 09, commit 0ee2e5e)
+static drop, VDD              0.058% (0.69 mV)  release run (run 11, commit ee06b58)
+static drop, VSS              0.101% (1.21 mV)  release run (run 11, commit ee06b58)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -309,9 +323,10 @@ Test
 
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
-placement writes into build/layout/scan_chains.txt, for the routed layout of
-the release run (run 09, commit 0ee2e5e). The scan shift check of that run
-(*own script*) passed on all eight chains of the final netlist.
+placement writes into build/layout/scan_chains.txt. The ECO keeps 1.0's
+chains. The scan shift check of the release run of 1.1 (run 11, commit
+ee06b58, *own script*) passed on all eight chains of the final netlists of
+1.0 and 1.1.
 
 =====  ========  ======
 Chain  Clock     Length
@@ -337,5 +352,6 @@ test_mode bypasses the reset synchronizers and opens every clock gate. Both
 resets must be held inactive (high) while the chains shift, because with
 test_mode at 1 a reset reaches every flop directly. In shift mode every port
 budget is 20 ns, and the shift constraints are granite_eme_shift.sdc. The
-release run (run 09, commit 0ee2e5e) met shift mode at every corner, with a
-setup slack of at least 8.14 ns and a hold slack of at least 0.061 ns.
+release run of 1.0 (run 09, commit 0ee2e5e) met shift mode at every corner, with a
+setup slack of at least 8.14 ns and a hold slack of at least 0.061 ns, and so
+did 1.1 in run 11.

@@ -600,7 +600,10 @@ and its restart takes the initial record at P3, two edges later. Because the
 records are copied two edges after the enables and the step, every sample
 runs on one configuration, the one in the copy registers just before its P1
 edge. Samples before edge c + 1 use the old configuration and samples from
-c + 1 on the new one.
+c + 1 on the new one. From the unconfigured state (after power-up or a core
+reset) the configured bit rises at edge c + 2, so the first sample accepted is
+the one captured at edge c + 2, whose P1 edge is c + 3, and every sample
+captured before it is dropped.
 
 The status bits reach the ring through synchronizers, one bit each. The
 configuration data is held stable by the refusal of writes while busy, so it
