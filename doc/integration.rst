@@ -19,7 +19,7 @@ The figures come from the release run of 1.1 (run 11, commit ee06b58), one
 run 09 (sha256 68204a4d...), made the ECO of 1.1 on it (final DEF sha256
 9a3a6984295502734c1bf2df5dbd33f70f5b0178c053f7d400a4b9123fe471a0), built the
 hand-off views of both, passed sign-off of both with ``--release`` (SIGNOFF
-PASS, 30 checks each), and ran the project's own scripts on both. The figures
+PASS, 30 checks passed for 1.0 and 31 for 1.1), and ran the project's own scripts on both. The figures
 below are those of 1.1 unless a row says otherwise. Figures from the
 project's scripts, not from the sign-off command, are marked *own script*.
 

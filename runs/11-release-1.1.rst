@@ -39,30 +39,30 @@ report, the latency and repeat checks on the synthesized and final netlists,
 and the check of 1.0's final DEF. For 1.1 the equivalence job of the tools
 also proved the final netlist equal to the patched RTL.
 
-==========================  ==================  ==================
-Figure                      1.0, run 11         1.1, run 11
-==========================  ==================  ==================
-setup slack, slow           +0.944 ns           +0.944 ns
-setup slack, shift, slow    +8.140 ns           +8.140 ns
-hold slack, fast            +0.061 ns           +0.061 ns
-hold slack, slow            +0.199 ns           +0.199 ns
-clock latency, slow         2.69 ns             2.69 ns
-clock skew                  0.199 ns            0.199 ns
-port skew                   0.073 ns            0.074 ns
-power (workload window)     193.3 mW            193.3 mW
-of which the SRAMs          85.6 mW             85.6 mW
-of which the clock          29.8 mW             29.8 mW
-static drop, VDD / VSS      0.058% / 0.101%     0.058% / 0.101%
-current density, worst      12.5% (Metal1)      12.5% (Metal1)
-placed cells (no fill)      114,647             114,649
-logic cells (size bar)      97,041              96,158
-cells added, removed, moved n/a                 3, 1, 0
-nets rerouted               n/a                 11
-utilization after routing   56.3%               56.3%
-wire length                 5.884 m             5.885 m
-DRC markers, LVS            0, clean            0, clean
-results with state 7        none (1.0 bench)    776 in the workload
-==========================  ==================  ==================
+============================  ==================  ==================
+Figure                        1.0, run 11         1.1, run 11
+============================  ==================  ==================
+setup slack, slow             +0.944 ns           +0.944 ns
+setup slack, shift, slow      +8.140 ns           +8.140 ns
+hold slack, fast              +0.061 ns           +0.061 ns
+hold slack, slow              +0.199 ns           +0.199 ns
+clock latency, slow           2.69 ns             2.69 ns
+clock skew                    0.199 ns            0.199 ns
+port skew                     0.073 ns            0.074 ns
+power (workload window)       193.3 mW            193.3 mW
+of which the SRAMs            85.6 mW             85.6 mW
+of which the clock            29.8 mW             29.8 mW
+static drop, VDD / VSS        0.058% / 0.101%     0.058% / 0.101%
+current density, worst        12.5% (Metal1)      12.5% (Metal1)
+placed cells (no fill)        114,647             114,649
+logic cells (size bar)        97,041              96,158
+cells added, removed, moved   n/a                 3, 1, 0
+nets rerouted                 n/a                 11
+utilization after routing     56.3%               56.3%
+wire length                   5.884 m             5.885 m
+DRC markers, LVS              0, clean            0, clean
+results with state 7          none (1.0 bench)    776 in the workload
+============================  ==================  ==================
 
 Extra DRC rules on the ECO
 --------------------------
