@@ -22,7 +22,7 @@ core beside it.
     PASS build/eco/layout/views/granite_eme_fast.lib: 240 port checks within their windows of sign-off at fast_1p32V_m40C
     PASS build/eco/layout/views/granite_eme.v workload (3 s): latency_max_cycles 11 latency_min_cycles 11
       latency_checked 6144 repeat8_checked 254 repeat8_spacing_min_cycles 8 repeat8_spacing_max_cycles 8 stalls 0
-    [eqcheck] Verdict: EQUIVALENT (exit 0) on build/eco/layout/final.v against the patched RTL
+    equivalence: build/eco/layout/final.v against the RTL, log in build/eco/equiv/equiv.log
 
 Both sign-off runs used the release bars, and both record checks compared
 the run's figures with runs/signoff.csv and passed: 1.0's rebuilt figures
@@ -37,7 +37,8 @@ hold buffer census, the pin check on the abstracts and the final DEFs, the
 Liberty check at both corners, the constraint files read alone, the clock
 report, the latency and repeat checks on the synthesized and final netlists,
 and the check of 1.0's final DEF. For 1.1 the equivalence job of the tools
-also proved the final netlist equal to the patched RTL.
+also proved the final netlist equal to the patched RTL (its verdict is quoted
+in tools/README.rst).
 
 ============================  ==================  ==================
 Figure                        1.0, run 11         1.1, run 11
