@@ -6,11 +6,6 @@ THREADS := 8
 PYTHON := $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# Release 1.1 is an ECO on the final database of release 1.0. A make call with ECO_BASE set to
-# 1.0's layout folder builds in a folder of its own from the patched sources, and its final
-# layout comes from the ECO script in place of 1.0's layout stages.
-ECO_BASE :=
-
 .DELETE_ON_ERROR:
 .PHONY: all macros synth floorplan place resize cts route gds views picture equiv early ci \
 	signoff lock function sim check-macros test-check-macros check-floorplan test-check-floorplan model clean FORCE
@@ -132,7 +127,6 @@ endef
 floorplan: $(LAYOUT_DIR)/pdn.def
 place: $(LAYOUT_DIR)/placed.def
 
-ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/floorplan.sha256: FORCE $(NETLIST)
 	$(call stamp,flow/floorplan.tcl $(NETLIST) $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -150,7 +144,6 @@ $(LAYOUT_DIR)/placed.sha256: FORCE $(LAYOUT_DIR)/pdn.def
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
 	$(call layout_stage,place,flow/place.tcl)
-endif
 
 # the placed and final netlists, with the scan chains, for the equivalence, scan and reset checks
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.def
@@ -175,9 +168,9 @@ test-check-floorplan: $(MACRO_LIST)
 	  cat $(KIT_DIR)/bad_floorplan.log; echo "floorplan check failed on $(BAD_FLOORPLAN) for another reason"; exit 1; \
 	fi
 
-# equivalence of the placed netlist (the final one of the ECO) with the RTL
+# equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_NETLIST := $(LAYOUT_DIR)/$(if $(ECO_BASE),final,placed).v
+EQUIV_NETLIST := $(LAYOUT_DIR)/placed.v
 
 equiv: $(EQUIV_DIR)/passed
 
@@ -192,14 +185,9 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	@touch $@
 
 # macro list check on the release views, and on the bad case that it must reject
-# The ECO has no placed views of its own.
-ifeq ($(ECO_BASE),)
 PLACED_VIEWS := $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.def
-else
-PLACED_VIEWS :=
-endif
 
-check-macros: $(PLACED_VIEWS) $(if $(ECO_BASE),$(FINAL_NETLIST))
+check-macros: $(PLACED_VIEWS)
 	$(CHECK_MACROS) $(NETLIST) $(PLACED_VIEWS) \
 	  $(wildcard $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS))
 
@@ -254,7 +242,6 @@ route: $(ROUTED_DEF)
 repair: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/resized.sha256: FORCE $(LAYOUT_DIR)/placed.def
 	$(call stamp,flow/resize.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -282,18 +269,6 @@ $(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
 	$(call layout_stage,repair,flow/repair.tcl)
 	@grep '^repair' $(LAYOUT_DIR)/repair.log
 	@touch $@
-else
-# The ECO script edits 1.0's final database, which keeps 1.0's scan chains.
-$(LAYOUT_DIR)/final.sha256: FORCE $(ECO_BASE)/final.def
-	$(call stamp,flow/eco_no_call.tcl flow/wire_rc.tcl $(ECO_BASE)/final.def $(LAYOUT_VIEWS),$(LAYOUT))
-
-$(FINAL_DEF): LAYOUT_ENV += BASE_DB=$(ECO_BASE)/final.odb BASE_DIR=$(ECO_BASE)
-$(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
-	@mkdir -p $(LAYOUT_DIR)
-	$(call layout_stage,eco,flow/eco_no_call.tcl)
-	@grep '^eco' $(LAYOUT_DIR)/eco.log
-	cp $(ECO_BASE)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
-endif
 
 $(LAYOUT_DIR)/gds.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/gds.py $(FINAL_DEF) $(CELL_GDS) $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(PYTHON))
@@ -485,70 +460,19 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
-# close-up of the ECO's cells beside the res_state flops
-eco-cells-picture: $(LAYOUT_DIR)/eco_cells.png
-
-$(LAYOUT_DIR)/eco_cells.png: $(FINAL_DEF) flow/picture_eco.tcl
-	@echo "picture: flow/picture_eco.tcl, log in $(LAYOUT_DIR)/picture_eco.log"
-	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
-	  flow/picture_eco.tcl > $(LAYOUT_DIR)/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_eco.log; exit 1; }
-
 # feed points of the drop analysis, from the routed TopMetal1 straps
-# The ECO keeps 1.0's grid, so 1.1 is fed at the same points.
-ifeq ($(ECO_BASE),)
 SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
 
 signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) $@
-else
-SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-endif
 
-# release 1.1: patched sources and the ECO's own build folder
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SOURCES := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_MAKE = $(MAKE) --no-print-directory ECO_BASE=$(LAYOUT_DIR) BUILD=$(ECO_DIR) RTL_UNLISTED= \
-	RTL="$(addprefix $(ECO_SOURCES)/,$(RTL))" BENCH="$(addprefix $(ECO_SOURCES)/,$(BENCH))" \
-	SIGNOFF_CONFIG=$(ECO_CONFIG)
-
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(BENCH) $(wildcard tests/model/*),patch -p1)
-
-# The patched copy of the sources, and design.json naming it, for synthesis and sign-off of 1.1
-$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
-	@cp -r rtl tb $(ECO_SOURCES)/
-	@cp -r tests/model $(ECO_SOURCES)/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -d $(ECO_SOURCES) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  put = lambda path: "$(ECO_SOURCES)/" + path; \
-	  d["files"] = [put(f) for f in d["files"]]; d["bench"]["files"] = [put(f) for f in d["bench"]["files"]]; \
-	  d["model"] = put(d["model"]); json.dump(d, sys.stdout, indent=2)' > $@
-	@echo "eco: sources patched in $(ECO_SOURCES) by $(ECO_PATCHES)"
-
-eco-sources: $(ECO_DESIGN)
-
-# the ECO on 1.0's final database, and 1.1's GDS and hand-off views
-eco: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) synth gds views
-
-# pictures of the ECO's layout: the whole block and the new cells
-eco-picture: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) picture eco-cells-picture
-
-# Sign-off of one release: the sign-off command with the release bars, compared with the record
-# in runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
+# Sign-off: the sign-off command with the release bars, compared with the record in
+# runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
-	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency check-base-def \
-	$(if $(ECO_BASE),equiv)
+	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency
 
-release-checks: $(SIGNOFF_INPUTS)
+signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_RUN) || status=1; \
 	for step in $(OWN_SIGNOFF_CHECKS); do \
@@ -557,78 +481,29 @@ release-checks: $(SIGNOFF_INPUTS)
 	done; \
 	exit $$status
 
-# 1.1 is an ECO on 1.0's final database, so 1.0 must rebuild to the final DEF that run 09
-# signed off. The ECO's build checks the database that it started from.
-BASE_DEF := $(if $(ECO_BASE),$(ECO_BASE)/final.def,$(FINAL_DEF))
-BASE_DEF_SHA256 := 68204a4de733fb789964f72b8175816faaa79e9d062c5a659950503183a0dacd
-
-check-base-def: $(BASE_DEF)
-	@sha=$$(sha256sum $(BASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
-	  echo "PASS $(BASE_DEF): the final DEF of release 1.0 (run 09)"; \
-	else \
-	  echo "FAIL $(BASE_DEF): sha256 $$sha, not that of release 1.0 (run 09)"; exit 1; \
-	fi
-
-# The bad case is another DEF, which must be rejected.
-test-check-base-def:
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory check-base-def BASE_DEF=tests/cases/withdrawn_macro.def \
-	  > $(BUILD)/bad_base_def.log 2>&1; \
-	if [ $$? != 0 ] && grep -q '^FAIL tests/cases/withdrawn_macro.def: sha256' $(BUILD)/bad_base_def.log; then \
-	  echo "rejected as it must be: tests/cases/withdrawn_macro.def"; \
-	else \
-	  cat $(BUILD)/bad_base_def.log; echo "not rejected: tests/cases/withdrawn_macro.def"; exit 1; \
-	fi
-
-# lock, design, bench, mutants and coverage of 1.1, on the patched sources
-eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	  --out $(BUILD)/signoff/eco_function
-
-# every bench run of 1.1 from an all-ones start, with the RTL's assertions on
-eco-ones-start: $(ECO_DESIGN)
-	@$(ECO_MAKE) ones-start
-
-# the reference model check with the model of 1.1
-eco-model: $(ECO_DESIGN)
-	sh $(ECO_SOURCES)/tests/model/run.sh
-
-# The bench of 1.1 must fail on the RTL of 1.0, which sends no result for a disabled well.
-ECO_OLD_RTL_LOG := $(ECO_DIR)/old_rtl/workload.log
-
-test-eco-bench: $(ECO_DESIGN)
-	@mkdir -p $(dir $(ECO_OLD_RTL_LOG))
-	@$(MAKE) --no-print-directory sim TEST=workload BENCH="$(addprefix $(ECO_SOURCES)/,$(BENCH))" \
-	  > $(ECO_OLD_RTL_LOG) 2>&1; \
-	if tail -1 $(ECO_OLD_RTL_LOG) | grep -q '^BENCH FAIL' && \
-	    grep -q '^ERROR .*, disabled (expected state 7, no call)$$' $(ECO_OLD_RTL_LOG); then \
-	  echo "rejected as it must be: the RTL of 1.0 under the bench of 1.1"; \
-	else \
-	  tail -5 $(ECO_OLD_RTL_LOG); echo "the bench of 1.1 did not reject the RTL of 1.0 for its missing state-7 results"; exit 1; \
-	fi
-
-# both releases: 1.0 as built by its flow, and 1.1 as the ECO on it
-signoff: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
-	@status=0; \
-	echo "release 1.0: $(SIGNOFF_CONFIG)"; \
-	$(MAKE) --no-print-directory release-checks || status=1; \
-	echo "release 1.1: $(ECO_CONFIG)"; \
-	$(ECO_MAKE) release-checks || status=1; \
-	exit $$status
-
-# After a deliberate change of the figures, the sign-off command writes each configuration's
-# rows of runs/signoff.csv in place of comparing them, and the file is then committed.
-record-run: $(SIGNOFF_INPUTS)
+# After a deliberate change of the figures, the sign-off command writes the configuration's rows
+# of runs/signoff.csv in place of comparing them, and the file is then committed.
+record: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_RUN)
 
-record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
-	@status=0; \
-	$(MAKE) --no-print-directory record-run || status=1; \
-	$(ECO_MAKE) record-run || status=1; \
-	exit $$status
+# The bench must fail on the result stage of release 1.0, which sends no result for a disabled
+# well.
+NO_CALL_BAD := tests/cases/result_without_no_call.patch
+NO_CALL_DIR := $(BUILD)/no_call
 
-.PHONY: check-base-def test-check-base-def eco eco-picture eco-cells-picture eco-sources eco-function eco-ones-start eco-model test-eco-bench release-checks record record-run
+test-bench-no-call:
+	@rm -rf $(NO_CALL_DIR) && mkdir -p $(NO_CALL_DIR) && cp -r rtl $(NO_CALL_DIR)/
+	@patch -s -d $(NO_CALL_DIR) -p1 < $(NO_CALL_BAD) || { echo "$(NO_CALL_BAD) no longer applies"; exit 1; }
+	@$(MAKE) --no-print-directory sim TEST=workload RTL_UNLISTED= RTL="$(addprefix $(NO_CALL_DIR)/,$(RTL))" \
+	  > $(NO_CALL_DIR)/workload.log 2>&1; \
+	if tail -1 $(NO_CALL_DIR)/workload.log | grep -q '^BENCH FAIL' && \
+	    grep -q '^ERROR .*, disabled (expected state 7, no call)$$' $(NO_CALL_DIR)/workload.log; then \
+	  echo "rejected as it must be: $(NO_CALL_BAD)"; \
+	else \
+	  tail -5 $(NO_CALL_DIR)/workload.log; echo "not rejected for its missing state-7 results: $(NO_CALL_BAD)"; exit 1; \
+	fi
+
+.PHONY: record test-bench-no-call
 
 # scan shift through every chain of the scan-inserted netlist
 SCAN_DIR := $(BUILD)/scan
@@ -722,7 +597,7 @@ CENSUS_DIR := $(BUILD)/census
 CENSUS_DEFS = $(wildcard $(LAYOUT_DIR)/placed.def $(FINAL_DEF))
 
 # hold buffers by the class of endpoint they delay, after the tree and in the final layout
-HOLD_DEFS = $(if $(ECO_BASE),,$(LAYOUT_DIR)/cts.def) $(FINAL_DEF)
+HOLD_DEFS = $(LAYOUT_DIR)/cts.def $(FINAL_DEF)
 
 hold-census: $(FINAL_DEF)
 	@mkdir -p $(CENSUS_DIR)
@@ -734,7 +609,7 @@ hold-census: $(FINAL_DEF)
 	  echo "hold buffers of $$def"; cat $(CENSUS_DIR)/hold_$$stage.txt; \
 	done
 
-census: $(if $(ECO_BASE),$(FINAL_DEF),$(LAYOUT_DIR)/placed.def)
+census: $(LAYOUT_DIR)/placed.def
 	@mkdir -p $(CENSUS_DIR)
 	@for def in $(CENSUS_DEFS); do \
 	  stage=$$(basename $$def .def); \
@@ -838,8 +713,7 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function eco-function test-eco-bench model eco-model ones-start eco-ones-start test-ones-start \
-	test-check-base-def \
+CI_CHECKS := lock function test-bench-no-call model ones-start test-ones-start \
 	test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins
 CI_BUILDS := synth place
@@ -880,8 +754,4 @@ drc-extra: $(FINAL_GDS)
 	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/drc_extra
 
-# the same on the ECO's GDS, in build/eco/signoff/drc_extra
-eco-drc-extra: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) drc-extra
-
-.PHONY: drc-extra eco-drc-extra
+.PHONY: drc-extra

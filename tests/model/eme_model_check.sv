@@ -610,7 +610,7 @@ module eme_model_check;
     single(212, 158, 1'b0, expected, result, wide, stored);
     compare("matches at 8 and 10", expected, result, next, resp, winner, wide);
 
-    // a disabled well updates its record and sends no result
+    // a disabled well updates its record and sends a no-call result
     start_run(6, 64'h4A7A_4D02);
     single(205, 155, 1'b1, expected, result, prior, prior_stored);
     idle_until(20);
@@ -619,11 +619,7 @@ module eme_model_check;
       prior[s] = decode_record(prior_stored[s]);
     predict(prior, 212, 158, 6, next, resp, winner);
     single(212, 158, 1'b0, expected, result, wide, stored);
-    if (expected)
-      fail("disabled well: result sent");
-    for (int s = 0; s < STATES; s++)
-      if (wide[s] != next[s])
-        fail($sformatf("disabled well: state %0d record not updated", s));
+    compare("disabled well", expected, result, next, resp, 7, wide);
 
     // a sample while not configured leaves no trace
     start_run(6, 64'h4A7A_4D03);
@@ -660,7 +656,7 @@ module eme_model_check;
       fail("undefined record: result marked known");
 
     $display("");
-    $display("hazards: distances 1 to 14 with and without restart, two matches, disabled well,");
+    $display("hazards: distances 1 to 14 with and without restart, two matches, disabled well (state 7),");
     $display("not configured, core reset in flight, undefined record: %0d failures",
              failures - checked);
   endfunction
