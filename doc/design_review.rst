@@ -157,7 +157,7 @@ bench run (``+test=NAME``) or flow run that covers it.
      - Three mutants of the commit handshake survived, since no test timed how
        long COMMIT reads busy.
      - minor
-     - doc/interface.rst states the busy time, and the testbench checks it to
+     - Granite-EME interface states the busy time, and the testbench checks it to
        the cycle on every commit.
      - ``commit``, ``ring``, mutants
    * - DR-22
@@ -191,15 +191,15 @@ bench run (``+test=NAME``) or flow run that covers it.
      - The release run of 1.0 ran the sign-off command without
        ``--release``, so the release bars were never applied.
      - minor
-     - ``make signoff`` runs both configurations, 1.0's and the ECO's, with
-       ``--release``.
+     - ``make signoff`` runs the sign-off command with ``--release``, at
+       1.1's commit for both configurations, 1.0's and the ECO's.
      - release run of 1.1 (run 11)
    * - DR-27
      - Release 1.1 changes what a disabled well's sample gives, and the 1.0
        bench would pass an ECO that sent no result or the winner for it.
      - minor
-     - The bench and the model of 1.1 (eco/bench.patch) expect a state-7
-       result for every accepted sample of a disabled well. The new bench is
-       seen to fail on the RTL of 1.0.
+     - The testbench and the reference model expect a state-7 result for
+       every accepted sample of a disabled well. The bench is seen to fail
+       on the result stage of 1.0.
      - ``enables``, ``commit``, ``core_reset``, ``random``;
-       ``make test-eco-bench``
+       ``make test-bench-no-call``

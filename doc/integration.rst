@@ -4,38 +4,42 @@ Granite-EME integration notes
 Granite-EME is delivered as a flat hardened block of 3,464.64 x 2,309.58 um
 with ten SRAM macros, and the chip places 32 copies. This note gives what the
 chip needs to place, connect, feed, time, configure and test one copy. The
-ports and their behaviour are in doc/interface.rst, and the ring's frames and
-registers in the specification (doc/spec.rst, section Register ring).
+ports and their behaviour are in Granite-EME interface, and the ring's frames
+and registers in the Granite-EME specification, section Register ring.
 
-This note is for release 1.1. It differs from release 1.0 in one point that
-the chip sees: every accepted sample gives a result, with res_state 7 (no
-call) for a disabled well, where 1.0 gives none for a disabled well
-(doc/interface.rst, section Disabled wells). The layout of 1.1 is 1.0's with
-three cells added and one removed, so its pins, outline, clock tree, grid and
-timing at the ports are those of 1.0.
+Release 1.2, in progress on main, keeps the ports, pins and registers of
+release 1.1 on a new layout. Its layout has no release run yet, so the layout
+figures in this note are those of 1.1 (and of 1.0 where a row says so).
+Release 1.1 differs from 1.0 in one point that the chip sees: every accepted
+sample gives a result, with res_state 7 (no call) for a disabled well, where
+1.0 gives none for a disabled well (Granite-EME interface, section Disabled
+wells). The layout of 1.1 is 1.0's with three cells added and one removed, so
+its pins, outline, clock tree, grid and timing at the ports are those of 1.0.
 
 The figures come from the release run of 1.1 (run 11, commit ee06b58), one
-``make signoff`` from a clean checkout. It rebuilt 1.0 to its final DEF of
-run 09 (sha256 68204a4d...), made the ECO of 1.1 on it (final DEF sha256
-9a3a6984295502734c1bf2df5dbd33f70f5b0178c053f7d400a4b9123fe471a0), built the
-hand-off views of both, passed sign-off of both with ``--release`` (SIGNOFF
-PASS, 30 checks passed for 1.0 and 31 for 1.1), and ran the project's own scripts on both. The figures
-below are those of 1.1 unless a row says otherwise. Figures from the
-project's scripts, not from the sign-off command, are marked *own script*.
+``make signoff`` from a clean checkout of that commit. It rebuilt 1.0 to its
+final DEF of run 09 (sha256 68204a4d...), made the ECO of 1.1 on it (final DEF
+sha256 9a3a6984295502734c1bf2df5dbd33f70f5b0178c053f7d400a4b9123fe471a0),
+built the hand-off views of both, passed sign-off of both with ``--release``
+(SIGNOFF PASS, 30 checks passed for 1.0 and 31 for 1.1), and ran the project's
+own scripts on both. The figures below are those of 1.1 unless a row says
+otherwise. Figures from the project's scripts, not from the sign-off command,
+are marked *own script*.
 
 Views
 -----
 
-``make eco`` builds 1.0 and the ECO of 1.1 from a clean checkout and writes
-the hand-off views of 1.1 into build/eco/layout/views/. ``make views`` writes
-those of 1.0 into build/layout/views/. Every file is made from the routed
-layout, and none is committed.
+``make views`` writes the hand-off views into build/layout/views/. Every file
+is made from the routed layout, and none is committed. The views of 1.1 came
+from the ECO build of its own commit (ee06b58), which wrote them into
+build/eco/layout/views/. That build belongs to 1.1 and is rebuilt from its
+commit, as the project README describes in its section Earlier releases.
 
 =========================  ============================================  ==============================================
 File                       Contents                                      Made by
 =========================  ============================================  ==============================================
 granite_eme.gds            routed layout, merged with the kit's cells    flow/gds.py (KLayout), copied from
-                           and SRAMs                                     build/eco/layout/granite_eme.gds
+                           and SRAMs                                     build/layout/granite_eme.gds
 granite_eme.lef            abstract: outline, signal pins, supply        write_abstract_lef in the slow session of
                            pins, obstructions                            flow/views.tcl
 granite_eme.v              scan-inserted netlist, without fill cells     write_verilog in the slow session
@@ -43,8 +47,9 @@ granite_eme_pins.txt       pin order of each edge, with layer and        the slo
                            position
 granite_eme_slow.lib       timing view, slow corner, 1.08 V, 125 C       write_timing_model in a session of its own
 granite_eme_fast.lib       timing view, fast corner, 1.32 V, -40 C       write_timing_model in a session of its own
-granite_eme_slow.spef      parasitics, capacitance x 1.12                extraction in flow/eco_no_call.tcl (1.0:
-                                                                         flow/route.tcl)
+granite_eme_slow.spef      parasitics, capacitance x 1.12                extraction in flow/route.tcl, or in
+                                                                         flow/repair.tcl after a repair (1.1:
+                                                                         in the ECO script of its commit)
 granite_eme_typ.spef       parasitics, nominal                           the same
 granite_eme_fast.spef      parasitics, capacitance x 0.88                the same
 granite_eme_func.sdc       functional constraints                        write_sdc in flow/views_sdc.tcl

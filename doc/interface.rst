@@ -3,11 +3,12 @@ Granite-EME interface
 
 This is what the slice shows at its ports and in its ring registers. It is
 written to verify from. The arithmetic behind each result is in the
-specification (doc/spec.rst, sections Record formats and Per-sample
-arithmetic).
+Granite-EME specification, sections Record formats and Per-sample
+arithmetic.
 
-It describes release 1.1. Release 1.0 differs in one point only: it sends no
-result for a sample of a disabled well (section Disabled wells).
+It describes release 1.2, whose ports and registers behave exactly as those of
+release 1.1. Release 1.0 differs in one point only: it sends no result for a
+sample of a disabled well (section Disabled wells).
 
 Ports
 -----
@@ -114,7 +115,7 @@ already past their second edge keep the enable they captured.
 
 In release 1.0 a sample of a disabled well gives no result at all: res_valid
 stays low in cycle c + 11 and the result fields keep their last value. The
-record is updated in both releases in the same way, so a chip team that
+record is updated in the same way in every release, so a chip team that
 verifies 1.0 counts results only for enabled wells.
 
 Before the first commit

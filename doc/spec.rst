@@ -10,17 +10,17 @@ cycle at 100 MHz and never stalls. The chip carries 32 slices, so the slice is
 laid out once as a flat hardened block on IHP SG13G2 with ten two-port
 1024x32 SRAMs.
 
-This document is the plan of record, and it describes release 1.1. The RTL
-is frozen at commit 3282554, and from there on an RTL change needs a reason
-from a report, a review or a failing test. The only change in 1.0 is to the
-lanes' range assertions, which stay off until the reset has acted (DR-22);
-the synthesized netlist is the same. Release 1.1 sends a result for every
-accepted sample, with state 7 (no call) for a disabled well, where 1.0 sends
-none for a disabled well (section Results). It is made as an ECO on the
-routed database of 1.0 (section Release 1.1 ECO), so the RTL of 1.0 stays in
-rtl/ and the change is a patch in eco/. doc/interface.rst gives what is seen at
-the ports and registers, and doc/design_review.rst the faults found in the
-plan and the tests that cover them.
+This document is the plan of record. It describes the design as the sources
+hold it now, with the function of release 1.1: every accepted sample gives a
+result, and the result of a disabled well's sample has state 7 (no call).
+Release 1.0 sends no result for a disabled well, and nothing else differs
+(section Results). The RTL was frozen at commit 3282554, and from there on an
+RTL change needs a reason from a report, a review or a failing test. Before
+1.0 the only change was to the lanes' range assertions, which stay off until
+the reset has acted (DR-22) and leave the synthesized netlist as it was. The
+ports and registers as the chip sees them are given in Granite-EME interface,
+and the faults found in the plan, with the tests that cover them, in
+Granite-EME design review.
 
 Units and names
 ---------------
@@ -772,88 +772,30 @@ The outline follows from the census. Cells and macros take 4.11 mm2, and at
 52% the core is 7.90 mm2; a 3:2 core of whole rows and sites nearest that is
 3,441.60 by 2,294.46 um, the figures that the section Floorplan fixes.
 
-Release 1.1 ECO
----------------
+Releases
+--------
 
-Release 1.1 is made on the final database of 1.0, the routed and filled layout
-that run 09 signed off. 1.0's RTL, testbench, constraints and flow stay as
-they are, so make rebuilds that database exactly (the same final DEF), and the
-RTL and bench changes are patches in eco/ that make applies to a copy of the
-sources in build/eco/src.
+=======  ========  ==========  ==============================================================
+Release  Commit    Signed off  Content
+=======  ========  ==========  ==============================================================
+1.0      0ee2e5e   run 09      first release, no result for a disabled well
+1.1      ee06b58   run 11      state 7 for a disabled well, an all-layer ECO on 1.0's database
+1.2      main      not yet     the RTL function of 1.1 on a new layout, for lower power
+=======  ========  ==========  ==============================================================
 
-Gate change
-~~~~~~~~~~~
+Release 1.1 changed two lines of eme_resp. The result register is loaded by
+the P9 valid bit alone, where 1.0 also needed the well's enable, and res_state
+takes winner_p9 | ~enable_p9, which is 7 for a disabled well. It was made on
+the routed and filled database of 1.0 rather than a new layout. One
+sg13g2_and2_1 (the result load) was removed and three sg13g2_nand2b_1 were
+added, one for each bit of res_state, and no placed cell moved. 1.0 had no
+spare cells, so the new cells changed the front-end layers and every mask
+from Activ up was new. The ECO's script and its sign-off goals belong to
+commit ee06b58, and run 10 records how it was made.
 
-The RTL change is two lines in eme_resp. The result load loses its enable
-term, and res_state takes 7 in place of the winner for a disabled well:
-
-.. code-block:: text
-
-   1.0   result_load = valid_p9 & enable_p9        res_state.D = winner_p9
-   1.1   result_load = valid_p9                    res_state.D = enable_p9 ? winner_p9 : 7
-                                                               = winner_p9 | ~enable_p9
-
-In 1.0's final netlist the result load is one sg13g2_and2_1 (``_115427_``) of
-the valid bit (net ``net9838``, a buffered copy of ``u_input.valid[9]``) and
-the enable flop ``u_input.g_enable[9].enable_q``. It drives two pins: the D
-pin of ``u_resp.res_valid`` and the GATE pin of the result clock gate
-``u_resp.u_gate_result.icg``. For each bit i of res_state, winner | ~enable
-is exactly sg13g2_nand2b_1 with A_N = winner and B = enable
-(Y = !(!A_N & B)). The change is therefore:
-
-=======================  ==========================================================================
-Item                     Change
-=======================  ==========================================================================
-result load              the two loads of the and2's net move to the valid net (its fanout goes
-                         from 5 to 7, within the limit of 8)
-and2 ``_115427_``        unread, removed, with its output net
-res_state[0..2] D        each from a new sg13g2_nand2b_1 ``u_resp.no_call_i`` (A_N the winner
-                         net, B the enable net) through a new net ``u_resp.no_call_d_i``
-enable net               loses the and2 and gains three nand2b inputs (2 loads to 4)
-=======================  ==========================================================================
-
-So 3 cells are added and 1 is removed, and no placed cell moves. Eight nets
-lose their wires and are routed again: the valid net, the enable net, the
-three winner nets and the three new D nets. The router may move a neighbour's
-wires to make way, and sign-off also counts the removed net, so the number of
-rerouted nets is stated from the run (11 in run 10: the 8, the removed net and
-two neighbours).
-
-1.0 holds no spare cells, so this is an all-layer ECO: the new cells change
-the front-end layers, and every mask from Activ up is new. Each nand2b takes
-the place of the filler_8 nearest its flop, in the filler's row and
-orientation, and the three sites left over and the and2's five sites are
-filled again. Fill is not a cell of the netlist and is not counted below. A
-metal-only ECO on this block would need spare cells placed with 1.0 (for
-example a few nand2b, nor2, inverters and a flop with tied inputs in each
-region, set dont_touch), so that a change only rewires them on Metal1 to
-Metal5 and keeps the base layers.
-
-The script is flow/eco_no_call.tcl. It finds every object by query (the
-result clock gate's enable and its driver, the enable flop, the res_state
-flops), stops if the database does not have the structure above, and then
-edits, places, routes the touched nets incrementally, fills, extracts and
-writes the ECO's final database. Everything after that, the GDS and the
-hand-off views, is made by the same scripts as for 1.0.
-
-Targets of the ECO
-~~~~~~~~~~~~~~~~~~
-
-The ECO has its own sign-off configuration (signoff/granite_eme_eco.toml).
-It includes the same locked limits as 1.0 and freezes ports, pins, pin order,
-outline, clock tree and placement against 1.0's final DEF. The removed and2
-is its one exception. Its own goals are:
-
-==============  =====  ========================================================
-Figure          Bound  Source
-==============  =====  ========================================================
-cells_moved     0      placement is frozen, and the new cells go into free sites
-cells_added     3      the three nand2b of the gate change
-cells_removed   1      the and2 of the result load
-cells_resized   0      no cell is sized by the change
-nets_rerouted   11     the eight touched nets, the removed net and two neighbours
-                       that the router moved (run 10), stated as found
-==============  =====  ========================================================
+Release 1.2 keeps the RTL function of 1.1, and its ports and registers behave
+exactly as those of 1.1. It is a new layout of the block, made to recover
+power.
 
 Power
 -----
