@@ -14,6 +14,9 @@ module eme_bank
   input  logic [LAST_STAGE:0]        stage_valid,
   input  logic [WELL_W-1:0]          read_address,
   input  logic                       read_enable,
+  input  logic                       read_load,
+  input  logic                       p11_load,
+  input  logic                       p12_load,
   input  logic [3:0]                 select_p2,
   input  logic [SAMPLE_W-1:0]        x0_p2,
   input  logic [SAMPLE_W-1:0]        x1_p2,
@@ -175,14 +178,14 @@ module eme_bank
   // P2 read registers, one gate beside each macro
   eme_clock_gate u_gate_read_lo (
     .clk(clk),
-    .enable(stage_valid[1]),
+    .enable(read_load),
     .test_enable(test_mode),
     .gated_clk(read_lo_clk)
   );
 
   eme_clock_gate u_gate_read_hi (
     .clk(clk),
-    .enable(stage_valid[1]),
+    .enable(read_load),
     .test_enable(test_mode),
     .gated_clk(read_hi_clk)
   );
@@ -236,17 +239,18 @@ module eme_bank
     d1_p3 <= difference(x1_p2, floored.m1);
   end
 
-  // P11 and P12 copies of the update register
+  // P11 and P12 copies of the update register, loaded only for a repeat that
+  // will select them
   eme_clock_gate u_gate_p11 (
     .clk(clk),
-    .enable(stage_valid[10]),
+    .enable(p11_load),
     .test_enable(test_mode),
     .gated_clk(p11_clk)
   );
 
   eme_clock_gate u_gate_p12 (
     .clk(clk),
-    .enable(stage_valid[11]),
+    .enable(p12_load),
     .test_enable(test_mode),
     .gated_clk(p12_clk)
   );

@@ -2,7 +2,8 @@
 // and the wells to P10. The well in P0 is compared with the tracker and the
 // outcome is registered at P1: a match at P8, P9 or P10 selects a forwarded
 // record and suppresses the macro read, and a match at P1 to P7 is an illegal
-// repeat. Samples are dropped at P1 while the core is not configured.
+// repeat. The same outcome tells the banks when their read and copy registers
+// must load. Samples are dropped at P1 while the core is not configured.
 module eme_input
   import eme_pkg::*;
 (
@@ -20,6 +21,9 @@ module eme_input
   output logic [LAST_STAGE:0]        stage_valid,
   output logic [WELL_W-1:0]          read_address,
   output logic                       read_enable,
+  output logic                       read_load,
+  output logic                       p11_load,
+  output logic                       p12_load,
   output logic [STATES-1:0][3:0]     select_p2,
   output logic [SAMPLE_W-1:0]        x0_p2,
   output logic [SAMPLE_W-1:0]        x1_p2,
@@ -49,6 +53,7 @@ module eme_input
   logic forward;
   logic [3:0] select_p0;
   logic [STATES-1:0][3:0] select_p1;
+  logic read_p1;
 
   // stage clock gates
   for (genvar n = 0; n <= TRACKED; n++) begin : g_stage_gate
@@ -132,6 +137,24 @@ module eme_input
     enable_p1 <= enable_copy[well_p0];
     select_p1 <= {STATES{select_p0}};
   end
+
+  // loads of the banks' read and copy registers
+  // The P2 read registers take the macro data only after a macro read. The P11
+  // and P12 copies of the update register load only for a younger sample of the
+  // same well that will select them at P2: at a distance of 9 that sample is at
+  // P1 when the P11 copy loads, and at 10 it is at P0 then and at P1 when the
+  // P12 copy loads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_p1 <= 1'b0;
+    end else begin
+      read_p1 <= read_enable;
+    end
+  end
+
+  assign read_load = valid[1] & read_p1;
+  assign p11_load = valid[10] & (select_p1[0][1] | select_p0[2]);
+  assign p12_load = valid[11] & select_p1[0][2];
 
   // illegal repeat
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,9 +1,9 @@
 // Update lane of one state. At P5 the lane subtracts the covariance fields
 // from the whole-count squares and cross product of its likelihood lane. These
-// differences, d and the floored P3 record are carried to P9, which applies
-// the step 2^-k to every increment. At P10 each field takes one multiply by
-// the responsibility, a dither byte from the update LFSR below the rounding
-// point, and saturation to its limits.
+// differences, d and the floored P3 record wait in one of four slots until
+// P9, which applies the step 2^-k to every increment. At P10 each field takes
+// one multiply by the responsibility, a dither byte from the update LFSR below
+// the rounding point, and saturation to its limits.
 module eme_upd
   import eme_pkg::*;
 #(
@@ -92,18 +92,32 @@ module eme_upd
   end
 
   // Stage clock gates
-  logic [10:4] stage_clk;
+  logic clk_p4;
+  logic clk_p9;
+  logic clk_p10;
 
-  for (genvar n = 4; n <= 10; n++) begin : g_gate
-    eme_clock_gate u_gate (
-      .clk(clk),
-      .enable(stage_valid[n-1]),
-      .test_enable(test_mode),
-      .gated_clk(stage_clk[n])
-    );
-  end
+  eme_clock_gate u_gate_p4 (
+    .clk(clk),
+    .enable(stage_valid[3]),
+    .test_enable(test_mode),
+    .gated_clk(clk_p4)
+  );
 
-  // P4 to P8 carry
+  eme_clock_gate u_gate_p9 (
+    .clk(clk),
+    .enable(stage_valid[8]),
+    .test_enable(test_mode),
+    .gated_clk(clk_p9)
+  );
+
+  eme_clock_gate u_gate_p10 (
+    .clk(clk),
+    .enable(stage_valid[9]),
+    .test_enable(test_mode),
+    .gated_clk(clk_p10)
+  );
+
+  // P4 carry
   typedef struct packed {
     wide_record_t record;
     logic signed [DIFF_W-1:0] d0;
@@ -112,48 +126,62 @@ module eme_upd
   } carry_t;
 
   carry_t carry_p4;
-  carry_t carry_p5;
-  carry_t carry_p6;
-  carry_t carry_p7;
-  carry_t carry_p8;
 
-  always_ff @(posedge stage_clk[4]) begin
+  always_ff @(posedge clk_p4) begin
     carry_p4 <= '{record: record_p3, d0: d0_p3, d1: d1_p3, step: step_p3};
   end
 
-  // P5 to P8 covariance differences
+  // covariance differences
   typedef struct packed {
     logic signed [DELTA_W-1:0] v0;
     logic signed [DELTA_W-1:0] v1;
     logic signed [DELTA_W-1:0] c;
   } delta_t;
 
-  delta_t delta_p5;
-  delta_t delta_p6;
-  delta_t delta_p7;
-  delta_t delta_p8;
+  typedef struct packed {
+    carry_t carry;
+    delta_t delta;
+  } slot_t;
 
-  always_ff @(posedge stage_clk[5]) begin
-    carry_p5 <= carry_p4;
-    delta_p5.v0 <= variance_delta(square0_p4, carry_p4.record.v0);
-    delta_p5.v1 <= variance_delta(square1_p4, carry_p4.record.v1);
-    delta_p5.c <= cross_delta(cross_p4, carry_p4.record.c);
+  slot_t entry_p4;
+
+  assign entry_p4.carry = carry_p4;
+  assign entry_p4.delta.v0 = variance_delta(square0_p4, carry_p4.record.v0);
+  assign entry_p4.delta.v1 = variance_delta(square1_p4, carry_p4.record.v1);
+  assign entry_p4.delta.c = cross_delta(cross_p4, carry_p4.record.c);
+
+  // P5 to P8 wait in four slots
+  // A sample leaves P4 into the slot that the free-running count names, and is read
+  // back from that slot at the end of P8, four edges later, when the count has come
+  // round to it again. The pipeline never stalls, so no other sample writes that slot
+  // in between, and only one slot is clocked in a cycle where four shift stages were.
+  logic [1:0] slot_count;
+  logic [3:0] slot_clk;
+  slot_t slot [4];
+  slot_t entry_p8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+    end else begin
+      slot_count <= slot_count + 2'd1;
+    end
   end
 
-  always_ff @(posedge stage_clk[6]) begin
-    carry_p6 <= carry_p5;
-    delta_p6 <= delta_p5;
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    eme_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_valid[4] & (slot_count == 2'(k))),
+      .test_enable(test_mode),
+      .gated_clk(slot_clk[k])
+    );
+
+    always_ff @(posedge slot_clk[k]) begin
+      slot[k] <= entry_p4;
+    end
   end
 
-  always_ff @(posedge stage_clk[7]) begin
-    carry_p7 <= carry_p6;
-    delta_p7 <= delta_p6;
-  end
-
-  always_ff @(posedge stage_clk[8]) begin
-    carry_p8 <= carry_p7;
-    delta_p8 <= delta_p7;
-  end
+  assign entry_p8 = slot[slot_count];
 
   // P9 step
   logic signed [MEAN_STEP_W-1:0] step_m0_p9;
@@ -164,14 +192,14 @@ module eme_upd
   wide_record_t record_p9;
   logic [3:0] step_p9;
 
-  always_ff @(posedge stage_clk[9]) begin
-    step_m0_p9 <= MEAN_STEP_W'(signed'({carry_p8.d0, 8'b0}) >>> carry_p8.step);
-    step_m1_p9 <= MEAN_STEP_W'(signed'({carry_p8.d1, 8'b0}) >>> carry_p8.step);
-    step_v0_p9 <= COV_STEP_W'(signed'({delta_p8.v0, 8'b0}) >>> carry_p8.step);
-    step_v1_p9 <= COV_STEP_W'(signed'({delta_p8.v1, 8'b0}) >>> carry_p8.step);
-    step_c_p9 <= COV_STEP_W'(signed'({delta_p8.c, 8'b0}) >>> carry_p8.step);
-    record_p9 <= carry_p8.record;
-    step_p9 <= carry_p8.step;
+  always_ff @(posedge clk_p9) begin
+    step_m0_p9 <= MEAN_STEP_W'(signed'({entry_p8.carry.d0, 8'b0}) >>> entry_p8.carry.step);
+    step_m1_p9 <= MEAN_STEP_W'(signed'({entry_p8.carry.d1, 8'b0}) >>> entry_p8.carry.step);
+    step_v0_p9 <= COV_STEP_W'(signed'({entry_p8.delta.v0, 8'b0}) >>> entry_p8.carry.step);
+    step_v1_p9 <= COV_STEP_W'(signed'({entry_p8.delta.v1, 8'b0}) >>> entry_p8.carry.step);
+    step_c_p9 <= COV_STEP_W'(signed'({entry_p8.delta.c, 8'b0}) >>> entry_p8.carry.step);
+    record_p9 <= entry_p8.carry.record;
+    step_p9 <= entry_p8.carry.step;
   end
 
   // Update LFSR, eight steps for each sample entering P10
@@ -234,7 +262,7 @@ module eme_upd
     update_next.w = (new_w < 9'(WEIGHT_MIN)) ? WEIGHT_W'(WEIGHT_MIN) : (new_w > 9'(WEIGHT_MAX)) ? WEIGHT_W'(WEIGHT_MAX) : new_w[WEIGHT_W-1:0];
   end
 
-  always_ff @(posedge stage_clk[10]) begin
+  always_ff @(posedge clk_p10) begin
     update_record <= update_next;
   end
 

@@ -30,6 +30,9 @@ module granite_eme
   logic [LAST_STAGE:0] stage_valid;
   logic [WELL_W-1:0] read_address;
   logic read_enable;
+  logic read_load;
+  logic p11_load;
+  logic p12_load;
   logic [STATES-1:0][3:0] select_p2;
   logic [SAMPLE_W-1:0] x0_p2;
   logic [SAMPLE_W-1:0] x1_p2;
@@ -88,6 +91,9 @@ module granite_eme
     .stage_valid(stage_valid),
     .read_address(read_address),
     .read_enable(read_enable),
+    .read_load(read_load),
+    .p11_load(p11_load),
+    .p12_load(p12_load),
     .select_p2(select_p2),
     .x0_p2(x0_p2),
     .x1_p2(x1_p2),
@@ -109,6 +115,9 @@ module granite_eme
       .stage_valid(stage_valid),
       .read_address(read_address),
       .read_enable(read_enable),
+      .read_load(read_load),
+      .p11_load(p11_load),
+      .p12_load(p12_load),
       .select_p2(select_p2[s]),
       .x0_p2(x0_p2),
       .x1_p2(x1_p2),
