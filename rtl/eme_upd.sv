@@ -157,7 +157,7 @@ module eme_upd
   // in between, and only one slot is clocked in a cycle where four shift stages were.
   logic [1:0] slot_count;
   logic [3:0] slot_clk;
-  slot_t slot [4];
+  slot_t [3:0] slot;
   slot_t entry_p8;
 
   always_ff @(posedge clk or negedge rst_n) begin
