@@ -140,7 +140,7 @@ $(LAYOUT_DIR)/pdn.def: $(LAYOUT_DIR)/pdn.sha256
 	$(call layout_stage,pdn,flow/pdn.tcl)
 
 $(LAYOUT_DIR)/placed.sha256: FORCE $(LAYOUT_DIR)/pdn.def
-	$(call stamp,flow/place.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.def $(LAYOUT_VIEWS),$(LAYOUT))
+	$(call stamp,flow/place.tcl flow/spares.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.def $(LAYOUT_VIEWS),$(LAYOUT))
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
 	$(call layout_stage,place,flow/place.tcl)

@@ -19,8 +19,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
+# spare cells, fixed before global placement so that the placer works around them
+set density 0.60
+source [file join [file dirname [info script]] spares.tcl]
+spares_place $density
+
 # global placement
-global_placement -density 0.60 -timing_driven
+global_placement -density $density -timing_driven
 
 # scan chains
 source [file join [file dirname [info script]] scan.tcl]
@@ -29,6 +34,7 @@ scan_stitch_chains 8 $::env(OUT_DIR)/scan_chains.txt
 # legal placement
 detailed_placement
 check_placement
+spares_report
 
 # congestion estimate
 # A global route that accepts overflow gives the estimate, and its table goes to the log. The

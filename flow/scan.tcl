@@ -6,6 +6,12 @@ proc is_synchronizer_first_stage {name} {
   return [regexp {(^|[^[:alnum:]_])stage1([^[:alnum:]]|$)} $name]
 }
 
+# Spare cells (flow/spares.tcl) are named spare_*. Their flops stay as they are and join no
+# chain: their clock and scan pins are tied.
+proc is_spare_cell {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # Every flop is replaced by its scan twin (sg13g2_dfrbp_1 by sg13g2_sdfrbp_1 and so on) and its
 # scan enable goes to scan_en. The tool's own scan replacement crashes on IHP once the power
 # grid exists, so we swap on the database, before the grid is built.
@@ -21,6 +27,9 @@ proc scan_swap_flops {} {
       continue
     }
     set name [$inst getName]
+    if {[is_spare_cell $inst]} {
+      continue
+    }
     if {[is_synchronizer_first_stage $name]} {
       incr kept
       continue
@@ -149,7 +158,7 @@ proc scan_stitch_chains {chain_count report} {
     set flops($clock) {}
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
       set inst [sta::sta_to_db_inst $cell]
-      if {[$inst findITerm SCD] eq "NULL"} {
+      if {[$inst findITerm SCD] eq "NULL" || [is_spare_cell $inst]} {
         continue
       }
       if {[dict exists $domain_of $inst]} {
@@ -160,6 +169,9 @@ proc scan_stitch_chains {chain_count report} {
     }
   }
   foreach inst [$block getInsts] {
+    if {[is_spare_cell $inst]} {
+      continue
+    }
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $domain_of $inst]} {
       error "scan: [$inst getName] is clocked by neither clock"
     }

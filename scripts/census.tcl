@@ -65,10 +65,12 @@ while {$grown} {
 }
 
 # kinds
-set kinds {macros flops clock_gates ties clock_tree_buffers hold_buffers timing_buffers logic}
+# Spare cells and their own tie cells (flow/spares.tcl) are named spare_* and count apart.
+set kinds {macros flops clock_gates ties clock_tree_buffers hold_buffers timing_buffers spares
+  logic}
 set labels [dict create macros "macros" flops "flops" clock_gates "clock gates" ties "ties" \
   clock_tree_buffers "clock tree buffers" hold_buffers "hold buffers" \
-  timing_buffers "timing buffers" logic "logic"]
+  timing_buffers "timing buffers" spares "spares" logic "logic"]
 foreach kind $kinds {
   set count($kind) 0
   set area($kind) 0.0
@@ -97,6 +99,8 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set kind macros
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spares
   } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master_name]} {
     set kind flops
   } elseif {[string match *lgcp* $master_name]} {
