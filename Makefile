@@ -36,6 +36,7 @@ CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MEMORY_VIEWS := $(wildcard $(addprefix $(KIT)/sg13g2_sram/,lef/*.lef gds/*.gds lib/*.lib))
 
 # Content stamps. A stage's stamp holds the sha256 of its input files and settings and is
@@ -80,6 +81,7 @@ endif
 
 LIBS_SLOW = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 LIBS_FAST = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+LIBS_TYP = $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
 CHECK_MACROS = $(PYTHON) scripts/check_macros --list $(MACRO_LIST) --cells $(CELL_LEF) \
 	--memories $(KIT)/sg13g2_sram/lef
 
@@ -470,7 +472,8 @@ signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 # runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
-	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency
+	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency power-breakdown \
+	test-power-breakdown
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
@@ -485,6 +488,32 @@ signoff: $(SIGNOFF_INPUTS)
 # of runs/signoff.csv in place of comparing them, and the file is then committed.
 record: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_RUN)
+
+# Power of the final layout by class and unit, from the sign-off run's power of each instance
+# and its activity. It runs in OpenROAD, whose timer takes the activity of single pins that the
+# registers' clock-pin share needs.
+POWER_DIR := $(BUILD)/power
+POWER_BREAKDOWN = $(LAYOUT_ENV) LIBS_TYP="$(LIBS_TYP)" BREAKDOWN_DEF=$(FINAL_DEF) \
+	$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/power_breakdown.tcl
+
+power-breakdown: $(FINAL_DEF)
+	@mkdir -p $(POWER_DIR)
+	@echo "power breakdown: $(SIGNOFF_RUN), log in $(POWER_DIR)/breakdown.log"
+	@SIGNOFF_RUN=$(SIGNOFF_RUN) BREAKDOWN_REPORT=$(POWER_DIR)/breakdown.txt $(POWER_BREAKDOWN) \
+	  > $(POWER_DIR)/breakdown.log 2>&1 || { rm -f $(POWER_DIR)/breakdown.txt; tail -5 $(POWER_DIR)/breakdown.log; exit 1; }
+	@cat $(POWER_DIR)/breakdown.txt
+
+# The bad case is a sign-off run folder without a power table, which must fail.
+test-power-breakdown:
+	@mkdir -p $(POWER_DIR)/no_table/power
+	@SIGNOFF_RUN=$(POWER_DIR)/no_table $(POWER_BREAKDOWN) > $(POWER_DIR)/no_table.log 2>&1; \
+	if [ $$? = 1 ] && grep -q '^FAIL cannot read .*no_table/power/instances.tsv' $(POWER_DIR)/no_table.log; then \
+	  echo "rejected as it must be: a sign-off run without a power table"; \
+	else \
+	  cat $(POWER_DIR)/no_table.log; echo "a missing power table was not a failure"; exit 1; \
+	fi
+
+.PHONY: power-breakdown test-power-breakdown
 
 # The bench must fail on the result stage of release 1.0, which sends no result for a disabled
 # well.
