@@ -47,9 +47,13 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk_core"
 # The skew limit also bounds the skew that the builder spends on setup on purpose. At 0.15 ns
 # that skew put the capture clock 0.1 to 0.25 ns behind the launch on some 2,900 short paths,
 # and 3,311 hold buffers went in; at 0.05 ns the tree is 0.24 ns later but 1,510 went in.
+# The leaves aim at a slew of 0.15 ns at the slow corner, where the libraries alone give
+# 0.09 ns. The clock then costs 1.2 mW less and is 0.28 ns later, and the clock pins see
+# about 83 ps at the typical corner, against sign-off's limit of 150 ps.
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
+  -max_slew 0.15 \
   -max_skew 0.05
 report_cts -out_file $::env(OUT_DIR)/cts.rpt
 set_propagated_clock [all_clocks]
@@ -169,8 +173,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# timing repair
+# timing repair and power recovery
+# Cells off the critical paths are sized down for power, keeping 0.6 ns of setup slack at
+# this stage. Hold is repaired after that.
 repair_timing -setup
+repair_timing -recover_power 100 -setup_margin 0.6
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
