@@ -7,7 +7,9 @@ cases through it and reported the faults they could show. A second set of
 cases (DR-15 to DR-19) was found later by reading the plan and the
 requirements. DR-20 to DR-24 come from a read of the implementation before
 release 1.0, and DR-25 to DR-27 from a read of release 1.0 and of the change
-of release 1.1. Each row gives the failing case, its severity, the fix, and the
+of release 1.1. DR-28 to DR-35 come from a review of the power recovery plan
+of release 1.2 (specification, section Power recovery) by a reviewer who had
+only the requirements and that section. Each row gives the failing case, its severity, the fix, and the
 bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -203,3 +205,65 @@ bench run (``+test=NAME``) or flow run that covers it.
        on the result stage of 1.0.
      - ``enables``, ``commit``, ``core_reset``, ``random``;
        ``make test-bench-no-call``
+   * - DR-28
+     - The plan said the slot count needs no reset. Without one the count is
+       unknown after reset in a four-state simulation and stays so, and every
+       record written after a well's first sample is unknown.
+     - serious
+     - The count is reset with the core reset, and the plan says why.
+     - ``make check-xprop``; bench on RTL and netlists (``make
+       netlist-latency``)
+   * - DR-29
+     - The 38 spare flops have no clock and join no chain, so timing and the
+       full-scan checks see unclocked, unchained registers, and a loose waiver
+       would hide a real register that lost its clock or chain.
+     - moderate
+     - Spares are named spare_*, and the scan swap and stitching skip that
+       name alone. With clock and data tied and outputs open, sign-off's
+       structure and logic checks report nothing for them, so no waiver is
+       needed, and an unclocked functional register would still fail there.
+       Every chain is shifted through.
+     - sign-off logic and structure; ``make check-scan``; release run of 1.2
+   * - DR-30
+     - The plan let a used spare flop stay outside the chains, which leaves a
+       functional register unscanned.
+     - moderate
+     - A used spare flop is stitched into the nearest chain in the same
+       change, and the shift simulation is run again.
+     - specification, section Power recovery (a rule for the next change)
+   * - DR-31
+     - Spare cells and their tie cells serve no function in 1.2.
+     - minor
+     - None. They are asked for so that the next change can be metal-only,
+       and the specification and the sign-off configuration give that reason.
+     - specification, section Power recovery
+   * - DR-32
+     - The P11 copy's load for d = 10 is a new path from the tracker's P0
+       compare to the clock gates beside each bank, with no stated budget.
+     - minor
+     - The P0 well comes from the input register, so the path has a whole
+       cycle. Sign-off times it with every other path.
+     - sign-off slack, release run of 1.2
+   * - DR-33
+     - The plan did not say which registers make the 970 gated copy flops.
+       If the tracker's tags were among them, a stale tag would forward an
+       old record.
+     - minor
+     - The copies are two 97-bit records in each of five banks. The tracker's
+       well and valid registers load as in 1.1.
+     - ``repeat``, ``workload``, ``random``
+   * - DR-34
+     - The plan gave neither the corner nor the activity of the 180 mW
+       figure, nor the leaf share of the tree, and it counted the slots'
+       saving as if their data inputs stopped switching too.
+     - minor
+     - The plan names sign-off's typical-corner power with its own workload
+       simulation, gives the leaf and trunk figures of run 12, and a range
+       for the slot saving.
+     - run 13 (slot groups at 7.37 mW against 20.6 mW in 1.1)
+   * - DR-35
+     - The spare area share of 0.3% looked too low for about 1 mm2 of cells.
+     - none
+     - No change. The standard-cell area is 1.84 mm2 by sign-off's
+       cell_area_um2, so 6,171 um2 is 0.33%.
+     - sign-off placement figures of the release run

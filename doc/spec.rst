@@ -77,15 +77,17 @@ P10    update lanes, east edge     one multiply by the responsibility and an add
                                    field, dither, saturation (the update register); result
                                    register
 P11    banks                       the macros' write port captures the encoded P10 record;
-                                   copy P11 of the wide record
-P12    banks                       copy P12
+                                   copy P11 of the wide record, for a repeat at 9 or 10
+P12    banks                       copy P12, for a repeat at 10
 =====  ==========================  ==========================================================
 
 The work of the update lanes that does not depend on the responsibilities
 (the differences and the step shift) is done during P4 to P9. The
 distribution of work over P4 to P9 inside a unit is free, as long as the
 results below are exact. Only the stage boundaries P0 to P3 and P9 to P12
-are fixed, because the forwarding and the ports depend on them.
+are fixed, because the forwarding and the ports depend on them. The update
+lanes hold their values from P5 to P8 in four slots rather than four shift
+stages (section Power recovery).
 
 The loop from the forwarding mux (entering P3) to the update register (P10) is
 eight stages. A well that returns after eight cycles finds its own update in
@@ -444,7 +446,9 @@ P11 and P12 when B reaches the mux) and registers a one-hot select at P1,
 replicated for each bank, so that only the mux itself is on the loop. When B
 will take a forwarded record or the initial record, its read is not issued
 (A_MEN low at the P1 edge), so the two ports of a macro never meet on one
-address in one cycle. The SRAM wrapper asserts this in simulation.
+address in one cycle. The SRAM wrapper asserts this in simulation. The read
+registers then keep their contents, and the P11 and P12 copies load only when
+a younger sample will select them (section Power recovery).
 
 =============================  ================================================================
 Case                           Outcome
@@ -806,3 +810,175 @@ running north to south, which are the block's supply pins. TopMetal2 is left
 to the chip. The static drop limit of 3% per rail is for this block alone, fed
 at the points where the chip's TopMetal2 straps cross the TopMetal1 straps.
 The macros' VDD!, VDDARRAY! and VSS! join VDD and VSS.
+
+Power recovery (release 1.2)
+----------------------------
+
+Release 1.1 signed off at 193.3 mW over the workload's streaming window.
+Release 1.2 must reach 180 mW or less on the same workload and window, with
+every other limit and target of 1.0 unchanged and the same ports, pins and
+pin order. The figure is sign-off's power check at the typical corner
+(1.20 V, 25 C), with the activity of its own simulation of the workload on
+the final netlist. The plan below starts from the breakdown of 1.1's final
+layout in run 12:
+
+================================  =======
+Class                             mW
+================================  =======
+SRAM macros                       85.61
+register clock pins               42.85
+clock leaf buffers and wires      16.96
+clock trunk buffers and wires     12.44
+register data                     12.85
+logic and repair buffers          21.85
+clock gates                       0.43
+hold buffers                      0.35
+total                             193.34
+================================  =======
+
+Almost every core register is clocked in every cycle, because the workload
+sends a sample in 99.8% of its cycles and the stage clock gates follow the
+valid bits. A register that is clocked costs about 4.3 uW in its clock pin
+and a share of the leaf buffer that drives it, whether or not its data
+changes. The changes therefore aim at registers that load every cycle
+although a later stage reads them only one cycle in four, or rarely.
+
+Update lane slots
+~~~~~~~~~~~~~~~~~
+
+In 1.1 each update lane carries the P3 record, d and the step (131 bits) and
+the three covariance differences (63 bits) through shift stages P5 to P8, and
+only P9 reads them. In 1.2 a sample leaving P4 is written into one of four
+slots, chosen by a 2-bit count that advances every cycle, and P9 reads the
+slot that the count names four edges later. Because the pipeline never
+stalls, a sample that enters P4 at edge e always reaches P8 at edge e + 4,
+when the count has come round to the same slot, and the three samples in
+between write the other three slots. The read happens at the edge where the
+slot may be written again, so flop timing gives the old contents. Any start
+value of the count would work, but it is reset with the core reset, so that
+it is never unknown in a four-state simulation.
+Each slot has its own clock gate, enabled by the P4 valid bit and its count
+value, so one slot in four is clocked in a cycle.
+
+Example: a sample in P4 at edge 100 with the count at 2 is written into slot
+2. Samples at edges 101, 102 and 103 go to slots 3, 0 and 1. At edge 104 the
+count is 2 again, the sample is in P8, and the P9 registers load from slot 2
+while the next sample overwrites it.
+
+The number of flops stays the same (3,880 in five lanes). Their clock-pin
+power should fall to about a quarter, and their leaf buffers run one cycle in
+four. Their data inputs still see every new P4 value, because the four slots
+share one input net, so part of the data power stays. A 4:1 read mux of 194
+bits a lane is added. The expected saving is about 15 mW in the registers
+(12.5 to 15.5 mW, depending on how much data power stays), less about 1 mW
+for the muxes, and about 5 mW in the clock leaves (38% of the clocked
+registers, with three quarters of their 17.0 mW share of leaf power less the
+buffers that stay busy), about 19 mW in all.
+
+Copy and read registers loaded on demand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks' P11 and P12 copies of the wide record are read only by the
+forwarding mux, for a repeat of the same well at a distance of 9 or 10
+cycles. The tracker knows this in time: at d = 9 the younger sample is in P1
+when the P11 copy loads, and at d = 10 it is in P0 then and in P1 when the
+P12 copy loads. The input port therefore tells the banks to load the P11 copy
+for a P1 select of P11 or a P0 select of P12, and the P12 copy for a P1 select
+of P12. The P2 read registers load only after a macro read, which is skipped
+for a forwarded record or a restart. A load that is not needed is harmless, so
+the conditions may be wider than these but never narrower. The tracker's
+well and valid registers load as in 1.1. The workload has 275 repeats at 9
+or 10 of its 6,144 results, so the copies (97 bits each, 970 flops in the
+five banks, 4.65 mW) should fall to about 0.2 mW, a saving of about 4.4 mW.
+
+The load of the P11 copy for d = 10 comes from the tracker's compare in P0,
+and runs from the input port to the clock gates beside each bank. The P0
+well comes from the input register, not the pins, so this path has the whole
+cycle less the gates' enable setup. Sign-off times it with every other path. The read
+registers (1.5 mW) lose the forwarded cycles, about 0.1 to 0.3 mW.
+
+Changes judged and left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers cost 0.35 mW for all 1,980 of them, so repairing hold once on
+global-route parasitics would save almost nothing in power. Relaxing the
+clock skew limit from 0.05 to 0.15 ns saved about 7 mW in run 07 but nearly
+doubles the hold buffers and costs hold margin, and the two RTL changes above
+already reach the target. SRAM access is 44% of the power, but every valid
+sample must read and write each record once, and the reads that forwarding
+replaces are already skipped. Clock tree and sizing trials are in the run
+records, each judged on its figures.
+
+Budget
+~~~~~~
+
+==================================  ============
+Change                              Saving (mW)
+==================================  ============
+update lane slots                   about 19
+copies and read registers           about 4.5
+total                               about 23.5
+==================================  ============
+
+From 193.3 mW this gives about 170 mW, 10 mW under the target, which leaves
+room for the spare cells' leakage and for the differences between layouts.
+No change adds a stage or moves a stage boundary, so latency stays at 11
+cycles and the 8-cycle repeat is unchanged. The slot read mux sits in P8,
+which holds only the slot read, so it adds no logic to a critical path. We
+keep at least 0.5 ns of setup slack at the slow corner at sign-off.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 had to change every mask from Activ up, because 1.0 held no spare
+cells. From 1.2 on, the layout carries spare cells, so that the next change
+of a few gates only rewires them on Metal1 to Metal5 and keeps the base
+layers. A metal-only fix of this block typically needs a gate for each bit
+of a small field (the three nand2b of 1.1 on res_state), an enable term on a
+load or a clock gate's enable (an and2 is a nand2 and an inverter, an or2 a
+nor2 and an inverter), a mux bit for a new select or default, an inverter to
+turn a polarity, or a register bit for a flag. Each group holds enough for
+two fixes of each kind, and three nand2b for a change of the size of 1.1's.
+
+=======  ==================  =========  =====  ==========  ============
+Kind     Cell                Per group  Total  Area (um2)  Leakage (pW)
+=======  ==================  =========  =====  ==========  ============
+nand2b   sg13g2_nand2b_1     3          57     9.07        128.6
+nand2    sg13g2_nand2_1      2          38     7.26        81.2
+nor2     sg13g2_nor2_1       2          38     7.26        82.9
+inv      sg13g2_inv_1        2          38     5.44        63.0
+mux2     sg13g2_mux2_1       2          38     18.14       246.3
+flop     sg13g2_sdfrbpq_1    2          38     63.50       720.8
+tie      sg13g2_tielo        13         247    7.26        57.8
+=======  ==================  =========  =====  ==========  ============
+
+Area and leakage are each cell's, the leakage from the typical Liberty
+(1.20 V, 25 C). The flop is the design's own scan flop, so a new register bit
+can join a chain by metal too.
+
+A fix can only use spares within reach of short wires, and one unit's
+registers spread over up to a millimetre. Each unit therefore gets one group
+at the densest cluster of its registers (u_input, u_bank[0..4], u_lik[0..4],
+u_resp, u_upd[0..4] and u_ring), and the result register (u_resp.res_*) gets
+a group of its own, where the change of 1.1 was. That is 19 groups, 247
+spare cells and 247 tie cells. flow/spares.tcl finds each unit's registers by
+name after a first global placement, places the groups there as fixed cells,
+and then undoes that placement, so the placement proper works around them.
+
+Every input of a spare is tied low to a tie cell of its own beside it, and
+every output is left open. A spare flop is therefore held in reset with its
+clock low, is no sink of a clock tree, and joins no scan chain. The spares
+take 6,171 um2 (0.3% of the standard-cell area) and leak 67 nW at the
+typical corner, which is in the power figure. They do not switch.
+
+A metal-only change frees a spare's inputs from its tie and wires them on
+Metal1 to Metal5. A spare flop that is used must also get a clock from a
+nearby leaf of the tree and be stitched into the nearest chain in the same
+change (its SCD from the flop before it, its Q to the next flop's SCD, its
+SCE to scan_en), and the scan shift simulation is then run again.
+
+The spares serve no function in 1.2. They are there so that the next
+functional change can keep the base layers, which release 1.2 asks for.
+Sign-off's structure and logic checks report nothing for them, because their
+outputs drive nothing. A spare that a change wires to a load while one of its
+inputs is still tied would show there as a constant output.

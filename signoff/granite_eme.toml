@@ -55,6 +55,16 @@ workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
+# The spare cells (spare_*, flow/spares.tcl) are no finding of any check: their inputs are
+# tied and their outputs drive nothing. They are there for a later metal-only change. An
+# [[allow]] entry must match a finding, so none is listed for them.
+
+# Release 1.2 is a power recovery: 7% under release 1.1's 193.3 mW on the same workload and
+# window.
+[[goal]]
+figure = "power_mw"
+max = 180
+
 # The extra rules run on one core and took 75 minutes on this die, and a release of over 10,000
 # cells leaves them out. The main and back-end rules still run on every sign-off.
 [decks]
