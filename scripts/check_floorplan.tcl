@@ -401,8 +401,22 @@ check scan-chains {
     dict lappend lengths [lindex $clocks 0] $length
   }
 
+  # Spare flops wait for a later change, tied low and off the chains and clocks.
+  set spares 0
   foreach inst $standard_cells {
     if {[$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      if {[dict exists $on_chain $inst]} {
+        lappend problems "spare [$inst getName] on chain [dict get $on_chain $inst]"
+      }
+      foreach pin {CLK SCE} {
+        if {[driving_port [[$inst findITerm $pin] getNet]] ne "none"} {
+          lappend problems "spare [$inst getName] has $pin from a port"
+        }
+      }
       continue
     }
     if {![dict exists $on_chain $inst]} {
@@ -422,6 +436,7 @@ check scan-chains {
       lappend problems "$clock chains from $shortest to $longest"
     }
   }
+  lappend summary "$spares spare flops off the chains"
   if {$problems eq ""} {
     report scan-chains 1 [join $summary ", "]
   } else {
