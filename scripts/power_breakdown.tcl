@@ -214,7 +214,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set watts [signoff_watts $inst]
-  if {[$master isBlock]} {
+  if {[string match spare_* $name]} {
+    set class "spare cells and their ties"
+  } elseif {[$master isBlock]} {
     set class "SRAM macros"
   } elseif {[dict exists $clock_cells $inst]} {
     set class [clock_class $inst]
