@@ -7,33 +7,45 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in Granite-EME interface, and the ring's frames
 and registers in the Granite-EME specification, section Register ring.
 
-Release 1.2, in progress on main, keeps the ports, pins and registers of
-release 1.1 on a new layout. Its layout has no release run yet, so the layout
-figures in this note are those of 1.1 (and of 1.0 where a row says so).
-Release 1.1 differs from 1.0 in one point that the chip sees: every accepted
-sample gives a result, with res_state 7 (no call) for a disabled well, where
-1.0 gives none for a disabled well (Granite-EME interface, section Disabled
-wells). The layout of 1.1 is 1.0's with three cells added and one removed, so
-its pins, outline, clock tree, grid and timing at the ports are those of 1.0.
+Release 1.2 keeps the ports, pins, pin order and registers of release 1.1
+on a new layout, made to recover power. Release 1.1 differs from 1.0 in one
+point that the chip sees: every accepted sample gives a result, with
+res_state 7 (no call) for a disabled well, where 1.0 gives none for a
+disabled well (Granite-EME interface, section Disabled wells).
 
-The figures come from the release run of 1.1 (run 11, commit ee06b58), one
-``make signoff`` from a clean checkout of that commit. It rebuilt 1.0 to its
-final DEF of run 09 (sha256 68204a4d...), made the ECO of 1.1 on it (final DEF
-sha256 9a3a6984295502734c1bf2df5dbd33f70f5b0178c053f7d400a4b9123fe471a0),
-built the hand-off views of both, passed sign-off of both with ``--release``
-(SIGNOFF PASS, 30 checks passed for 1.0 and 31 for 1.1), and ran the project's
-own scripts on both. The figures below are those of 1.1 unless a row says
-otherwise. Figures from the project's scripts, not from the sign-off command,
-are marked *own script*.
+The figures come from the release run of 1.2 (run 15, commit 8265215), one
+``make signoff`` from a clean checkout of that commit, with the final DEF
+sha256 69597600ec1f45e83f3df6a22656c1b6746c522a43e7b67e173145dda3784e14. It
+built the hand-off views, passed sign-off with ``--release`` and ran the
+project's own scripts. Figures from the project's scripts, not from the
+sign-off command, are marked *own script*. Those of 1.1 are in the notes of
+its commit (ee06b58).
+
+What changed for the chip in 1.2
+--------------------------------
+
+- Timing views, abstract, netlist and SPEF are new, because the layout is
+  new. The pins keep their edges, layers, shapes and order, so the abstract's
+  pins are where they were.
+- The clock insertion delay at the slow corner is 2.53 ns on clk_core (2.69
+  ns in 1.1) and 1.55 ns on clk_ring, so the chip's tree must be balanced
+  against the new figures (section Clocks).
+- Power over the workload's window is 166.2 mW (193.3 mW in 1.1), and the
+  supply current falls with it (section Power). The supply pins and grid are
+  unchanged.
+- The block carries 19 groups of spare cells (247 gates and flops, each with
+  its own tie cell), named spare_*, for a later metal-only change. They are
+  fixed, tied off, out of the scan chains and draw no switching power
+  (Granite-EME specification, section Power recovery).
+- The scan chains are restitched (section Test).
 
 Views
 -----
 
 ``make views`` writes the hand-off views into build/layout/views/. Every file
-is made from the routed layout, and none is committed. The views of 1.1 came
-from the ECO build of its own commit (ee06b58), which wrote them into
-build/eco/layout/views/. That build belongs to 1.1 and is rebuilt from its
-commit, as the project README describes in its section Earlier releases.
+is made from the routed layout, and none is committed. The views of 1.1 and
+1.0 are rebuilt from their own commits, as the project README describes in its
+section Earlier releases.
 
 =========================  ============================================  ==============================================
 File                       Contents                                      Made by
@@ -104,7 +116,9 @@ the 0.040 ns allowed at slow. The two resets are not compared, because
 sign-off bounds them with a maximum delay from the pin, which a view cannot
 carry (see Port budgets). Nor is scan_out, which is not timed in functional
 mode. In run 11 the views of 1.1 passed the same 240 port checks at each
-corner against the ECO's sign-off run (*own script*).
+corner against the ECO's sign-off run (*own script*). In run 15 the slow view
+of 1.2 lies between 0.123 ns below and 0.002 ns above sign-off, and the fast
+view 0.063 ns to 0.001 ns below, over 240 port checks each (*own script*).
 
 Pins
 ----
@@ -146,44 +160,44 @@ from each clock pin, and balances its own tree against it.
 routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the release run of 1.1 (run 11, commit ee06b58, *own script*).
+from the release run of 1.2 (run 15, commit 8265215, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11505  2.617  2.695  2.814  0.197
-clk_core   slow    SRAM clock pins           20     2.032  2.146  2.269  0.237
-clk_core   slow    all                       11525  2.032  2.694  2.814  0.782
-clk_ring   slow    registers                 1421   1.495  1.544  1.569  0.074
-clk_core   fast    registers                 11505  1.121  1.167  1.206  0.085
-clk_core   fast    SRAM clock pins           20     0.897  0.938  0.976  0.079
-clk_core   fast    all                       11525  0.897  1.166  1.206  0.309
+clk_core   slow    registers                 11516  2.425  2.530  2.894  0.468
+clk_core   slow    SRAM clock pins           20     1.951  2.051  2.283  0.332
+clk_core   slow    all                       11536  1.951  2.529  2.894  0.943
+clk_ring   slow    registers                 1421   1.516  1.549  1.596  0.080
+clk_core   fast    registers                 11516  1.082  1.127  1.230  0.148
+clk_core   fast    SRAM clock pins           20     0.884  0.920  1.000  0.116
+clk_core   fast    all                       11536  0.884  1.126  1.230  0.346
 clk_ring   fast    registers                 1421   0.643  0.666  0.681  0.038
 =========  ======  ========================  =====  =====  =====  =====  =====
 
-clk_core has 11,525 sinks, 11,505 registers and the A_CLK and B_CLK pins of
+clk_core has 11,536 sinks, 11,516 registers and the A_CLK and B_CLK pins of
 the ten SRAMs. clk_ring has 1,421 sinks, all registers. The SRAMs hang on an
 earlier point of the tree than the registers on purpose, so they are clocked
-about 0.55 ns (slow) earlier, and the skew over all of clk_core's sinks is
-larger than over its registers alone.
+about 0.48 ns (slow) earlier, and the skew over all of clk_core's sinks is
+larger than over its registers alone. The register skew is larger than in
+1.1 (0.197 ns at slow) because the leaves aim at a slower edge and the
+update lanes' slot gates run one cycle in four. Only the registers on port
+paths need to lie near the mean, and they do within 0.094 ns at slow.
 
-The ECO's own extraction moves these figures by up to 3 ps from 1.0's
-(run 09), although the tree is the same. Sign-off in run 09 gives a mean
-register arrival of 2.689 ns (slow),
-1.716 ns (typical) and 1.164 ns (fast) on clk_core, and 1.540, 0.987 and
-0.666 ns on clk_ring, a register skew of 0.199 ns, a skew of 0.073 ns at the
-registers on port paths, and a clock slew of at most 57 ps at typical. These
-agree with the script's figures within 8 ps.
+Sign-off in run 15 gives a mean register arrival of 2.528 ns (slow),
+1.640 ns (typical) and 1.126 ns (fast) on clk_core, and 1.550, 0.991 and
+0.666 ns on clk_ring, a skew of 0.094 ns at the registers on port paths, and
+a clock slew of at most 84 ps at typical.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. At the slow corner, where that arrival is 2.689 ns on
-clk_core in the release runs, an input budget of 4.5 ns means that the data may
-reach the block's pin as late as 2.689 + 4.5 = 7.189 ns after the clock's edge
-at clk_core, and an output budget of 4.0 ns means that the block drives its
-pin no later than 10 + 2.689 - 4.0 = 8.689 ns after that edge. The timing views
+from the clock pin. At the slow corner, where that arrival is 2.528 ns on
+clk_core in the release run of 1.2, an input budget of 4.5 ns means that the
+data may reach the block's pin as late as 2.528 + 4.5 = 7.028 ns after the
+clock's edge at clk_core, and an output budget of 4.0 ns means that the block
+drives its pin no later than 10 + 2.528 - 4.0 = 8.528 ns after that edge. The timing views
 already hold this, as their arcs start at the clock pin.
 
 ==========================  ========  ========  =========  =============================
@@ -210,21 +224,20 @@ stage of its synchronizer, with no hold check, because the synchronizer
 takes any arrival. The chip must give the resets the same kind of bound. The
 timing views carry them as ordinary setup arcs, which is not the same thing.
 
-The worst port slack in functional mode in the release run of 1.1 (run 11,
-commit ee06b58) is below. It is the same to the picosecond as 1.0's in
-run 09, because the ECO touches no port path.
+The worst port slack in functional mode in the release run of 1.2 (run 15,
+commit 8265215) is below.
 
 ==========================  ================  ===============
 Ports                       Setup, slow (ns)  Hold, fast (ns)
 ==========================  ================  ===============
-smp_*                       2.969             0.149
-res_*                       3.354             0.250
-ring_in_*                   28.705            0.127
-ring_out_*                  28.843            0.190
-scan_in                     2.864             0.177
-scan_out (shift mode)       27.708            0.268
-rst_core_n (10 ns bound)    2.192
-rst_ring_n (10 ns bound)    3.408
+smp_*                       3.450             0.208
+res_*                       3.452             0.241
+ring_in_*                   28.664            0.145
+ring_out_*                  28.608            0.182
+scan_in                     3.160             0.184
+scan_out (shift mode)       27.775            0.263
+rst_core_n (10 ns bound)    2.478
+rst_ring_n (10 ns bound)    3.411
 ==========================  ================  ===============
 
 In functional mode test_mode holds scan_out low, so its row is taken from
@@ -306,14 +319,14 @@ signoff/power_sources.toml, which sign-off's drop analysis feeds.
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        193.3 mW          release run (run 11, commit ee06b58),
+power, workload window        166.2 mW          release run (run 15, commit 8265215),
                                                 typical corner
-of which the SRAMs            85.6 mW           release run (run 11, commit ee06b58)
-supply current at 1.20 V      161 mA            from the power above
-current per feed point        0.39 mA VDD,      the current above shared evenly (an
-                              0.43 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.058% (0.69 mV)  release run (run 11, commit ee06b58)
-static drop, VSS              0.101% (1.21 mV)  release run (run 11, commit ee06b58)
+of which the SRAMs            85.6 mW           release run (run 15, commit 8265215)
+supply current at 1.20 V      138.5 mA          from the power above
+current per feed point        0.34 mA VDD,      the current above shared evenly (an
+                              0.37 mA VSS       average, not a sign-off figure)
+static drop, VDD              0.103% (1.24 mV)  release run (run 15, commit 8265215)
+static drop, VSS              0.075% (0.90 mV)  release run (run 15, commit 8265215)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -328,22 +341,21 @@ Test
 
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
-placement writes into build/layout/scan_chains.txt. The ECO keeps 1.0's
-chains. The scan shift check of the release run of 1.1 (run 11, commit
-ee06b58, *own script*) passed on all eight chains of the final netlists of
-1.0 and 1.1.
+placement writes into build/layout/scan_chains.txt. The 38 spare flops join
+no chain. The scan shift check of the release run of 1.2 (run 15, commit
+8265215, *own script*) passed on all eight chains of the final netlist.
 
 =====  ========  ======
 Chain  Clock     Length
 =====  ========  ======
-0      clk_core  1643
-1      clk_core  1643
-2      clk_core  1643
-3      clk_core  1644
+0      clk_core  1644
+1      clk_core  1645
+2      clk_core  1645
+3      clk_core  1645
 4      clk_ring  1416
-5      clk_core  1643
-6      clk_core  1643
-7      clk_core  1644
+5      clk_core  1645
+6      clk_core  1645
+7      clk_core  1645
 =====  ========  ======
 
 =====  ==============================  ===================  ======================
@@ -357,6 +369,6 @@ test_mode bypasses the reset synchronizers and opens every clock gate. Both
 resets must be held inactive (high) while the chains shift, because with
 test_mode at 1 a reset reaches every flop directly. In shift mode every port
 budget is 20 ns, and the shift constraints are granite_eme_shift.sdc. The
-release run of 1.0 (run 09, commit 0ee2e5e) met shift mode at every corner, with a
-setup slack of at least 8.14 ns and a hold slack of at least 0.061 ns, and so
-did 1.1 in run 11.
+release run of 1.2 (run 15, commit 8265215) met shift mode at every corner,
+with a setup slack of at least 7.735 ns and a hold slack of at least
+0.095 ns.

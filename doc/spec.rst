@@ -772,6 +772,10 @@ of 8. By unit, one likelihood lane is about 7,400 cells, one update lane
 the input port 1,400 and the ring with the core copy about 8,700. Sign-off
 counts 97,041 cells without buffers and ties (run 05), within its bar.
 
+Release 1.2 synthesizes to 104,737 cells (run 14), about 3,900 more than
+1.1, most of them the update lanes' slot read muxes. Sign-off counts 99,979
+without buffers and ties.
+
 The outline follows from the census. Cells and macros take 4.11 mm2, and at
 52% the core is 7.90 mm2; a 3:2 core of whole rows and sites nearest that is
 3,441.60 by 2,294.46 um, the figures that the section Floorplan fixes.
@@ -784,7 +788,7 @@ Release  Commit    Signed off  Content
 =======  ========  ==========  ==============================================================
 1.0      0ee2e5e   run 09      first release, no result for a disabled well
 1.1      ee06b58   run 11      state 7 for a disabled well, an all-layer ECO on 1.0's database
-1.2      main      not yet     the RTL function of 1.1 on a new layout, for lower power
+1.2      8265215   run 15      the RTL function of 1.1 on a new layout, for lower power
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by
@@ -906,8 +910,11 @@ clock skew limit from 0.05 to 0.15 ns saved about 7 mW in run 07 but nearly
 doubles the hold buffers and costs hold margin, and the two RTL changes above
 already reach the target. SRAM access is 44% of the power, but every valid
 sample must read and write each record once, and the reads that forwarding
-replaces are already skipped. Clock tree and sizing trials are in the run
-records, each judged on its figures.
+replaces are already skipped. Two layout changes were tried and kept (run
+13): the clock leaves aim at a slew of 0.15 ns instead of the libraries'
+0.09 ns, which saved 1.2 mW for 0.28 ns of latency, and cells off the critical
+paths are sized down after the tree while 0.6 ns of setup slack is kept,
+which saved 0.4 mW.
 
 Budget
 ~~~~~~
@@ -926,6 +933,16 @@ No change adds a stage or moves a stage boundary, so latency stays at 11
 cycles and the 8-cycle repeat is unchanged. The slot read mux sits in P8,
 which holds only the slot read, so it adds no logic to a critical path. We
 keep at least 0.5 ns of setup slack at the slow corner at sign-off.
+
+Outcome
+~~~~~~~
+
+The release run (run 15) gives 166.2 mW, 27.1 mW under 1.1 and 13.8 mW under
+the target, with +0.874 ns of setup slack at the slow corner. By class, the
+register clock pins fell from 42.9 to 26.3 mW, the clock buffers and wires
+from 29.4 to 18.1 mW and the register data from 12.9 to 11.5 mW, while logic
+and repair buffers rose from 21.9 to 24.1 mW with the slot read muxes. The
+SRAMs stay at 85.6 mW.
 
 Spare cells
 ~~~~~~~~~~~

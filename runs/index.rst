@@ -21,13 +21,19 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 09   0ee2e5e     release       +0.944  0       +0.061  0         0     1.800        09-release.rst
 10   99a0e2d     ECO sign-off  +0.944  0       +0.061  0         0     1.800        10-eco.rst
 11   ee06b58     release 1.1   +0.944  0       +0.061  0         0     1.800        11-release-1.1.rst
+12   9c6fb2e     breakdown     n/a     n/a     n/a     n/a       n/a   n/a          12-power-breakdown.rst
+13   8753955     trial layout  +1.244  0       +0.049  0         n/a   n/a          13-power-trials.rst
+14   ed47922     record        +0.874  0       +0.095  0         0     1.838        14-spares-record.rst
+15   8265215     release 1.2   +0.874  0       +0.095  0         0     1.838        15-release-1.2.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the
 standard-cell area of the netlist (4.109 mm2 with the macros).
 
-Runs 06 to 09 and 11 are whole ``make signoff`` runs from clean checkouts.
+Runs 06 to 09, 11 and 15 are whole ``make signoff`` runs from clean
+checkouts, and run 14 is ``make record`` on main's build. Run 13's row is its
+trial r1, the RTL change alone.
 Run 10 is the ECO's own sign-off, and run 11 gives the ECO's row (1.0's
 rebuilt figures are the same as run 09's). Their
 overflow is the global router's and DRC counts sign-off's markers with the

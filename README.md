@@ -7,105 +7,117 @@ five responsibilities, the winning state and the well index to the basecaller.
 It takes one sample per cycle at 100 MHz and never stalls. The slice is a flat
 hardened block on IHP SG13G2 with ten two-port 1024x32 SRAMs, two per state.
 
-Main is the working line of **release 1.2**, a respin that lays the same
-block out anew to recover power. Its ports and registers behave exactly as
-those of release 1.1. On main, `make signoff` builds and signs off 1.2 only,
-and CI tests 1.2. 1.2 has no release run yet.
+**Release 1.2** is a respin that lays the same block out anew to recover
+power: 166.2 mW over the locked workload, against 193.3 mW for release 1.1
+and a target of at most 180 mW. Its ports, pins and registers behave exactly
+as those of 1.1. The update lanes keep their P5 to P8 values in four slots
+clocked in turn, the banks load their forwarding copies only when a repeat
+will read them, the clock leaves aim at a slower edge, cells off the critical
+paths are sized down, and 19 groups of spare cells are placed for a later
+metal-only change. Main builds and signs off 1.2 only.
 
-**Release 1.1 is commit ee06b58**, signed off by run 11. It sends a result
-for every accepted sample, with state 7 (no call) for a disabled well, and
-was made as an ECO on the routed database of release 1.0: three cells added,
-one removed, none moved. **Release 1.0 is commit 0ee2e5e** (run 09). Both
-are rebuilt from their own commits (section Earlier releases).
+**Release 1.1 is commit ee06b58** (run 11) and **release 1.0 is commit
+0ee2e5e** (run 09). Both are rebuilt from their own commits (section Earlier
+releases).
 
-![Routed layout of release 1.1: the SRAM pairs against the north and south edges and bank 4 in the middle row](doc/granite_eme.png)
+![Routed layout of release 1.2: the SRAM pairs against the north and south edges and bank 4 in the middle row](doc/granite_eme.png)
 
-The picture shows the final layout of 1.1, drawn at its commit. On main,
-`make picture` draws the current final layout. The
-[specification](doc/spec.rst) describes the design, with what each release
-changed in its section Releases. The ports and registers are in the
-[interface](doc/interface.rst), the faults found in the plan are in the
+The picture is the final layout of 1.2, drawn by `make picture`. The
+[specification](doc/spec.rst) describes the design and, in its section Power
+recovery, the plan of 1.2. The ports and registers are in the
+[interface](doc/interface.rst), the faults found in the plans are in the
 [design review](doc/design_review.rst), and the
 [integration notes](doc/integration.rst) give the hand-off views. The runs
 that decided something are in [runs/](runs/index.rst).
 
 ## Targets and results
 
-Every figure comes from run 11, the release run of 1.1: one `make signoff`
-from a clean checkout of commit ee06b58 with 8 threads. At that commit it
-rebuilt 1.0 from its sources, ran the ECO on 1.0's final database, wrote the
-GDS and views of both, ran the sign-off command of each with `--release`
-against runs/signoff.csv, and ran the project's own checks on each
-([runs/11-release-1.1.rst](runs/11-release-1.1.rst)).
+The 1.2 figures come from run 15, the release run of 1.2: one `make signoff`
+from a clean checkout of commit 8265215 with 8 threads, which built the
+design to GDS and views, ran the sign-off command with `--release` against
+runs/signoff.csv, and ran the project's own checks
+([runs/15-release-1.2.rst](runs/15-release-1.2.rst)). The 1.1 figures come
+from run 11.
 
-| Target | Required | 1.0 | 1.1 | Checked by |
+| Target | Required | 1.1 (run 11) | 1.2 (run 15) | Checked by |
 |---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | 10 ns, slack >= 0 | +0.944 ns | +0.944 ns | sign-off slack, func and shift |
-| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.061 ns (fast), +0.199 ns (slow) | +0.061 ns (fast), +0.199 ns (slow) | sign-off slack |
+| power over the workload's streaming window | at most 180 mW (1.2) | 193.3 mW | 166.2 mW | sign-off power, goals |
+| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | 10 ns, slack >= 0 | +0.944 ns | +0.874 ns | sign-off slack, func and shift |
+| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.061 ns (fast), +0.199 ns (slow) | +0.095 ns (fast), +0.277 ns (slow) | sign-off slack |
 | clk_ring 20 MHz, scan shift 20 MHz | met | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
-| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.073 ns | met, port skew 0.074 ns | sign-off sdc, clocks |
-| latency, sample to result | at most 11 cycles | 11 on all 6,144 results | 11 on all 6,144 results, 776 of them state 7 | bench, `make netlist-latency` |
-| repeat after 8 cycles without a stall | no stall | 254 repeats at 8 cycles, 0 stalls | 254 repeats at 8 cycles, 0 stalls | bench, `make netlist-latency` |
+| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.074 ns | met, port skew 0.094 ns | sign-off sdc, clocks |
+| latency, sample to result | at most 11 cycles | 11 on all 6,144 results, 776 of them state 7 | the same | bench, `make netlist-latency` |
+| repeat after 8 cycles without a stall | no stall | 254 repeats at 8 cycles, 0 stalls | the same | bench, `make netlist-latency` |
 | throughput | 100 M samples/s | 100 | 100 | bench (workload) |
-| outline | 3:2, long side west to east | 3,464.64 x 2,309.58 um, 8,001,863 um2 | the same (frozen) | floorplan check, sign-off goals, frozen |
-| starting utilization | 52% | 52.0% at floorplan, 56.3% after routing | 56.3% after routing | floorplan check, sign-off placement |
+| outline | 3:2, long side west to east | 3,464.64 x 2,309.58 um | the same (frozen) | floorplan check, sign-off goals |
+| starting utilization | 52% | 56.3% after routing | 52.5% at floorplan, 56.7% after routing | floorplan check, sign-off placement |
+| pins | 1.1's sides, shapes and order | integration notes' pin table | the same | `make check-pins` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
-| static drop per rail | at most 3% | 0.058% VDD, 0.101% VSS | 0.058% VDD, 0.101% VSS | sign-off ir |
-| DC current density | within the technology LEF | worst 12.5% of the limit (Metal1 rail) | worst 12.5% of the limit (Metal1 rail) | own check on sign-off's drop analysis |
-| DRC and LVS | clean, no waiver | 0 markers (main and back-end rules), LVS clean | 0 markers, LVS clean; extra rules 0 markers (run 10's layout, the same GDS) | sign-off drc, lvs; `make drc-extra` |
+| static drop per rail | at most 3% | 0.058% VDD, 0.101% VSS | 0.103% VDD, 0.075% VSS | sign-off ir |
+| DC current density | within the technology LEF | worst 12.5% of the limit | worst 12.4% of the limit (Metal1 rail) | own check on sign-off's drop analysis |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers (main and back-end rules), LVS clean; extra rules DRC_EXTRA | sign-off drc, lvs; `make drc-extra` |
 | only released macros in netlist, DEF, GDS | yes | yes | yes | `make check-macros` |
-| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,643 to 1,644 on clk_core, 1 x 1,416 on clk_ring | 1.0's chains, all 8 shift | floorplan check, `make check-scan` |
+| full scan, 8 chains, one clock each, 10% balance | yes | 1.0's chains, all 8 shift | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring, all 8 shift; 38 spare flops off the chains | floorplan check, `make check-scan` |
 | no unknown output after reset | yes | none | none | `make check-xprop` |
-| size | about 100,000 cells planned, sign-off bar 300,000 logic cells | 101,248 synthesized, 97,041 logic, 114,647 placed | 100,816 synthesized, 96,158 logic, 114,649 placed | sign-off size, placement |
+| size | about 100,000 cells planned, sign-off bar 300,000 logic cells | 100,816 synthesized, 96,158 logic, 114,649 placed | 104,737 synthesized, 99,979 logic, 119,379 placed | sign-off size, placement |
 
-The ECO of 1.1 had goals of its own, in the sign-off configuration of its
-commit:
+Power by class, from `make power-breakdown` on the sign-off power of each
+instance (runs 12 and 15):
 
-| ECO target | Bound | Run 11 |
+| Class | 1.1 (mW) | 1.2 (mW) |
 |---|---|---|
-| cells moved | 0 | 0 |
-| cells added | at most 3 | 3 (sg13g2_nand2b_1) |
-| cells removed | at most 1 | 1 (the and2 of the result load) |
-| cells resized | 0 | 0 |
-| nets rerouted | at most 11, stated from the run | 11 |
-| ports, pins, pin order, outline, clock tree, placement | unchanged from 1.0's final DEF | unchanged but the removed and2 |
+| SRAM macros | 85.61 | 85.61 |
+| register clock pins | 42.85 | 26.33 |
+| clock leaf buffers and wires | 16.96 | 10.95 |
+| clock trunk buffers and wires | 12.44 | 7.19 |
+| register data | 12.85 | 11.47 |
+| logic and repair buffers | 21.85 | 24.10 |
+| clock gates | 0.43 | 0.39 |
+| hold buffers | 0.35 | 0.16 |
+| spare cells and their ties | none | 0.00006 (61 nW) |
+| total | 193.34 | 166.20 |
 
-Power over the workload's streaming window is 193.3 mW in both releases, of
-which the SRAMs take 85.6 mW and the clock network 29.8 mW. The clock tree
-has 2.69 ns of latency at the slow corner and 0.199 ns of skew.
+The clock tree has 2.53 ns of latency at the slow corner (2.69 ns in 1.1).
 
 ## Status
 
-Release 1.2 is in progress. Release 1.1 is **signed off**: run 11 gave
-SIGNOFF PASS for the configurations of 1.0 and 1.1, each run with `--release`
-and its record check comparing with runs/signoff.csv as it stood at that
-commit, and every own script passed on both builds. 1.0 rebuilt to run 09's
-final DEF (sha256 68204a4d...). Nothing was left pending for 1.1.
+Release 1.2 is **signed off**: run 15 gave SIGNOFF PASS with `--release`,
+its record check comparing with runs/signoff.csv, and every own script
+passed. Nothing is pending.
 
-Known weaknesses of 1.1 and what its release did not check:
+Known weaknesses of 1.2 and what its release did not check:
 
-* The ECO adds cells, so it is an all-layer change: every mask from Activ up
-  is new. 1.0 holds no spare cells, so a metal-only ECO was not possible
-  (specification, section Releases).
-* The kit's extra DRC rules ran once on the ECO's GDS, from run 10's build
-  (the same final DEF, sha256 9a3a6984..., as the release run), not in the
-  release run itself. The DRC decks take the SRAMs as black boxes, and the
-  density rules were not run.
-* The router moved two neighbouring nets while it routed the ECO's eight
-  nets. The nets_rerouted bound of 11 is the figure found, not one derived
-  before the run.
-* The RTL of 1.1 synthesizes to a netlist of another structure than 1.0's
-  (100,816 against 101,248 cells). The layout carries 1.0's netlist with the
-  gate change, and sign-off's equiv and rtl checks and the tools' equivalence
-  job prove it against the synthesized and the plain RTL of 1.1.
-* Hold at the fast corner passes by +0.061 ns, as in 1.0.
-* The testbench checks a commit that overlaps a core reset only for a
-  clean switch and for no accepted sample before the third edge after the
-  reset; the specification gives no cycle by which such a commit completes.
+* The spare groups are anchored by a first placement that is then undone,
+  and the placement proper does not land every unit's registers at the same
+  spot. In the release layout the result group lies 123 um from the nearest
+  result register and the group of update lane 3 150 um from its nearest
+  register, against 11 to 81 um for the other groups. No metal-only change
+  was tried on the spares.
+* The spares' dont_touch mark lives only in the placement stage's database.
+  The later stages keep them because they are fixed and on no timed path,
+  which a stage-by-stage comparison of a trial layout's DEF files confirmed,
+  but no check holds.
+* The mutant sample of sign-off differs with the RTL. A trial on 8753955
+  left three survivors that the locked bench cannot kill: the configured
+  synchronizer's second stage without reset, and the test_mode bypass of
+  both reset synchronizers stuck at one value. The release run's sample
+  killed all its mutants. A test that holds test_mode high with a reset
+  would catch the bypass mutants, and one that reads configured right after
+  a ring reset the other. The bench is locked, so none was added.
+* Hold at the fast corner passes by +0.095 ns, after the repair stage added
+  hold buffers on the routed database.
+* The DRC decks take the SRAMs as black boxes, and the density rules were
+  not run.
+* The power figure is sign-off's, at the typical corner, without glitch
+  power. The breakdown's register clock-pin share comes from the project's
+  own session with sign-off's activity.
 * The liberty check allows a timing view up to 12% of the clock's insertion
   delay less slack than sign-off at a port, the clock reconvergence credit
   that a view cannot carry, and it skips rst_core_n and rst_ring_n, which
   sign-off bounds by a maximum delay that a view cannot carry.
+* The testbench checks a commit that overlaps a core reset only for a clean
+  switch and for no accepted sample before the third edge after the reset;
+  the specification gives no cycle by which such a commit completes.
 * The RTL's range assertions read a register that only they use; synthesis
   removes it.
 
@@ -119,11 +131,12 @@ layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against 1.0's result stage, the model check, the all-ones starts, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
-| `make signoff` | the whole flow to GDS and views, the sign-off command with `--release`, and the own checks |
+| `make signoff` | the whole flow of 1.2 to GDS and views, the sign-off command with `--release`, and the own checks |
 | `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run folder of their own (about 70 minutes) |
 | `make hold-census` | hold buffers by endpoint class, after the tree and in the final layout |
+| `make power-breakdown` | power of the final layout by class and unit, and registers by stage group, from the sign-off run's power of each instance |
 | `make picture` | the picture of the final layout |
 | `make views` | the hand-off views in build/layout/views/: GDS, abstract, netlist, pin order, timing views, SPEF and constraints of each mode (integration notes) |
 | `make check-pins` | the pins of the abstract and the routed DEF against the pin table of the integration notes |
