@@ -72,7 +72,18 @@ over registers, repair buffers and logic.
 Extra DRC rules
 ---------------
 
-EXTRA_DRC_LINES
+The kit's extra DRC rules ran once on this run's GDS, beside the release
+run, in a run folder of their own (the configuration with ``extra_rules =
+true``, ``--only drc``, on one core):
+
+::
+
+   PASS  drc          3 of 3 items passed, 4502 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+862 rules gave 0 markers, and the GDS holds every shape and cell of the
+database.
 
 What was not checked
 --------------------

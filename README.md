@@ -55,7 +55,7 @@ from run 11.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
 | static drop per rail | at most 3% | 0.058% VDD, 0.101% VSS | 0.103% VDD, 0.075% VSS | sign-off ir |
 | DC current density | within the technology LEF | worst 12.5% of the limit | worst 12.4% of the limit (Metal1 rail) | own check on sign-off's drop analysis |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers (main and back-end rules), LVS clean; extra rules DRC_EXTRA | sign-off drc, lvs; `make drc-extra` |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers (main and back-end rules), LVS clean; extra rules 0 markers on run 15's GDS | sign-off drc, lvs; `make drc-extra` |
 | only released macros in netlist, DEF, GDS | yes | yes | yes | `make check-macros` |
 | full scan, 8 chains, one clock each, 10% balance | yes | 1.0's chains, all 8 shift | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring, all 8 shift; 38 spare flops off the chains | floorplan check, `make check-scan` |
 | no unknown output after reset | yes | none | none | `make check-xprop` |
