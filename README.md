@@ -93,6 +93,10 @@ Known weaknesses of 1.2 and what its release did not check:
   result register and the group of update lane 3 150 um from its nearest
   register, against 11 to 81 um for the other groups. No metal-only change
   was tried on the spares.
+* The spares are not listed under [[allow]] in the sign-off configuration.
+  Sign-off reports no finding for them, because their inputs are tied and
+  their outputs drive nothing, and an [[allow]] entry that matches no
+  finding fails the check. The configuration says so in a comment.
 * The spares' dont_touch mark lives only in the placement stage's database.
   The later stages keep them because they are fixed and on no timed path,
   which a stage-by-stage comparison of a trial layout's DEF files confirmed,
