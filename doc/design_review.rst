@@ -267,3 +267,42 @@ bench run (``+test=NAME``) or flow run that covers it.
      - No change. The standard-cell area is 1.84 mm2 by sign-off's
        cell_area_um2, so 6,171 um2 is 0.33%.
      - sign-off placement figures of the release run
+   * - DR-36
+     - clk_core register skew at the slow corner rose from 0.197 ns (1.1) to
+       0.468 ns (1.2, clock report of run 15) against the tree's 0.05 ns aim,
+       and no record said why. 11,390 of the 11,516 registers lie within
+       0.198 ns as in 1.1. The tail is 126 registers below three
+       sg13g2_buf_2 leaves that flow/cts.tcl also loads with an SRAM clock
+       tap after the tree is built. With the 0.15 ns leaf slew aim such
+       leaves drive a lone clock gate, and the worst (clkbuf_leaf_26_clk_core,
+       with a 645 um tap wire to sram_clock_buffer9) has a 0.358 ns edge and
+       puts u_bank[0]'s 32 read_lo_p2 registers 0.36 ns after the mean. The
+       slot registers of the update lanes arrive inside the bulk, behind one
+       gate like every gated register.
+     - minor
+     - None in 1.3, which keeps 1.2's tree. The tail accounts for 14 of the
+       1,709 hold buffers and takes at most 0.37 ns from setup paths that
+       keep 1.2 ns or more. The block's worst setup (+0.874 ns) and hold
+       (+0.095 ns) paths lie outside it. A later layout should take the SRAM
+       taps only from strong leaves or trunk nets and resize a leaf whose
+       edge exceeds the aim once the taps are in (untried).
+     - ``make clock-report``, sign-off timing of run 15, run 16 (the
+       grouping by leaf)
+   * - DR-37
+     - No metal-only change had been tried on the spare groups of 1.2, so
+       their reach and tie scheme were unproven.
+     - minor
+     - Release 1.3 is that trial. One mux2 of the u_input group took the
+       change, 106 um from its register and 140 um from the old D driver.
+       The restart register is 1.26 mm away at the west edge, and the spare
+       reached its value on the last net of its buffer tree, whose trunk
+       passes 120 um away. Because every spare has its own tie net, freeing
+       two inputs rerouted one tie net and touched no other spare, and the
+       mux's third input stayed tied low as the constant that the change
+       needs. The groups hold no tie-high, so a change that needs a constant
+       1 must invert the tie net with a spare. A change that uses a spare
+       flop must also connect its clock to a nearby leaf of the tree, which
+       adds a sink that the frozen clock_tree check must list with a reason,
+       its reset to the core reset tree, and its scan pins into the nearest
+       chain, with the scan shift simulation run again.
+     - run 16, the ECO's sign-off (frozen and goals) in run 17

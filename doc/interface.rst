@@ -84,10 +84,13 @@ sample A of the same well by d cycles.
 =========  ==================================================================
 d          Outcome for B
 =========  ==================================================================
-1 to 7     outside the contract. B runs on the record as the memory holds it
-           at B's second edge, which does not include A's update. A's update
-           is lost, B's write-back wins, and the illegal-repeat status bit is
-           set. B's result is still sent.
+1 to 7     outside the contract unless B restarts. B runs on the record as the
+           memory holds it at B's second edge, which does not include A's
+           update. A's update is lost, B's write-back wins, and the
+           illegal-repeat status bit is set. B's result is still sent. When B
+           has smp_restart set, B runs on the initial records, its write-back
+           replaces A's as a restart asks, and from release 1.3 the bit is not
+           set (releases 1.0 to 1.2 set it).
 8, 9, 10   B runs on A's updated record in its wide format (the variances and
            the cross term not yet rounded to their float codes).
 11 and up  B runs on A's updated record as stored (encoded).
@@ -95,7 +98,9 @@ d          Outcome for B
 
 When several earlier samples of the well lie at 8, 9 or 10 cycles, B takes
 the youngest of them. When B has smp_restart set, B takes the initial records
-whatever lies ahead of it.
+whatever lies ahead of it. Whether A itself was a restart makes no
+difference to B, so a plain B at 1 to 7 cycles after a restart sets the bit,
+also when a match at 8 to 10 is forwarded to it.
 
 Disabled wells
 ~~~~~~~~~~~~~~
@@ -189,8 +194,9 @@ Status
 STATUS bit         Set by, cleared by
 =================  =====================================================================
 0 configured       set when the core has copied a configuration, cleared by a core reset
-1 illegal repeat   set by a sample that repeats its well within 1 to 7 cycles, cleared by
-                   a commit or a core reset
+1 illegal repeat   set by a sample without smp_restart that repeats its well within 1 to 7
+                   cycles, cleared by a commit or a core reset. In releases 1.0 to 1.2 a
+                   restart within 1 to 7 cycles sets it too.
 2 clamp            set when a lane drops the cross term (normalized determinant below
                    1/16), cleared by a commit or a core reset
 =================  =====================================================================

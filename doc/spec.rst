@@ -461,7 +461,8 @@ d from 1 to 7                  B computes on the record as the macro holds it at
                                and the illegal-repeat status bit is set
 two or three matches           the youngest record wins (P10 before P11 before P12)
 d 1 to 7 with a match 8 to 10  the match at 8 to 10 is forwarded as usual, and the illegal-repeat
-                               bit is set. A restart within 1 to 7 cycles also sets the bit.
+                               bit is set. A restart within 1 to 7 cycles sets it only up to
+                               release 1.2 (section Release 1.3 ECO).
 well disabled                  the record is read, updated and written back as usual, and the
                                result carries state 7 (no call). Release 1.0 sends no result.
 not configured                 the sample is dropped at P1: no result, no write-back, no
@@ -789,6 +790,7 @@ Release  Commit    Signed off  Content
 1.0      0ee2e5e   run 09      first release, no result for a disabled well
 1.1      ee06b58   run 11      state 7 for a disabled well, an all-layer ECO on 1.0's database
 1.2      8265215   run 15      the RTL function of 1.1 on a new layout, for lower power
+1.3      (below)   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by
@@ -804,6 +806,10 @@ commit ee06b58, and run 10 records how it was made.
 Release 1.2 keeps the RTL function of 1.1, and its ports and registers behave
 exactly as those of 1.1. It is a new layout of the block, made to recover
 power.
+
+Release 1.3 changes one term of eme_input, so that a restart never sets the
+illegal-repeat bit. It rewires one spare cell of 1.2 on Metal1 to Metal5 and
+keeps every other mask (section Release 1.3 ECO).
 
 Power
 -----
@@ -999,3 +1005,154 @@ functional change can keep the base layers, which release 1.2 asks for.
 Sign-off's structure and logic checks report nothing for them, because their
 outputs drive nothing. A spare that a change wires to a load while one of its
 inputs is still tied would show there as a constant output.
+
+Release 1.3 ECO
+---------------
+
+The host reads STATUS bit 1 (illegal repeat) as a fault of the front end. Up
+to release 1.2 a sample with smp_restart set sets the bit like any other
+when it follows a sample of its well by 1 to 7 cycles, although a restart
+asks for exactly what then happens. From release 1.3 a restart never sets
+the bit. A sample without restart at 1 to 7 cycles from an earlier sample of
+its well sets it as before, also when that earlier sample was a restart and
+also when a match at 8 to 10 is forwarded. Results, records, forwarding, the
+memory ports, the other status bits and the ring are those of 1.2, and so
+are the latency of 11 cycles and the repeat at 8.
+
+The change is one term in eme_input, made as a metal-only ECO on the routed
+database of 1.2 with one of its spare cells. The RTL and bench changes are
+the patches eco/rtl.patch and eco/bench.patch, which make applies to a copy
+in build/eco, so that 1.2's own sources, constraints and scripts stay as
+they are and still rebuild 1.2's final DEF.
+
+Restarts at every distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first check that a restart at any distance from the previous sample of
+its well loses nothing and meets no port of a macro. Sample R has
+smp_restart set and follows sample A of the same well by d cycles. R's
+select at P1 is the initial record whatever else matches, and its macro
+read is never issued (read_enable is low for a restart), so R adds no read
+to any cycle and its read registers do not load. Its P11 and P12 copies are
+never asked for, because p11_load and p12_load follow a select that a
+restart does not make. Every valid sample writes back once, at its P11
+edge, so A writes at t + 11 and R at t + d + 11, and R's record is the one
+left in the macros, which is what a restart asks for. Nothing that a later
+sample needs is lost: a sample C at 8 to 10 cycles after R takes R's wide
+record, and one at 11 or more reads R's write-back.
+
+=====================================  ==============  ==========  ==============  ==============
+Case                                   B's record      B's read    Bit, 1.0-1.2    Bit, 1.3
+=====================================  ==============  ==========  ==============  ==============
+B restart, A at d = 1 to 7             initial         none        set             not set
+B restart, A at d = 8, 9, 10           initial         none        not set         not set
+B restart, A at d = 11 and up          initial         none        not set         not set
+B restart, A at 1 to 7, A' at 8 to 10  initial         none        set             not set
+B plain, A restart at d = 1 to 7       macro, stale    at P1       set             set
+B plain, A restart at d = 8, 9, 10     A's wide        none        not set         not set
+B plain, A at 1 to 7, A' at 8 to 10    A' forwarded    none        set             set
+=====================================  ==============  ==========  ==============  ==============
+
+A and A' are earlier samples of B's well, and B's write-back replaces theirs
+in every row. The only macro read is that of a plain B with no match at 8 to
+10, and it never meets a write-back on its address, because a write at the
+same edge (d = 10) always comes with a forwarded record. A stale record
+(the macro read before A's write-back) is what the bit reports, and it only
+happens for a plain sample.
+
+Gate change
+~~~~~~~~~~~
+
+The register is u_input.illegal_event (sg13g2_sdfrbpq_1), and its D net
+(_060534_ in 1.2's database) is driven by an sg13g2_nor2b_1 that computes
+valid[0] & configured & |match[7:1] and has the register as its only load.
+The new term is ~restart_p0, so the new D is the old D while restart_p0 is
+low and 0 while it is high. One sg13g2_mux2_1 of u_input's spare group does
+exactly that: S takes the restart, A0 the old D net, A1 stays on the spare's
+own tie-low net, and X drives the register's D on a new net. A nand2b and an
+inverter, or an inverter and a nor2, would do the same with two spares and
+one more net.
+
+The restart register u_input.restart_p0 sits at the west edge (x = 407 um),
+near the sample pins, while the illegal-repeat register and the input group
+of spares are at about x = 1,670 to 1,760 um. Its Q reaches the banks' select
+registers and the read-enable logic through three buffers (load_slew2733,
+rebuffer17033, rebuffer17034), and every net of that tree carries the same
+value. The spare's S therefore joins the tree's last net (net17034), whose
+trunk passes about 120 um south of the spare, rather than run 1.3 mm from the
+register.
+
+=============================  ===========================================================
+Object                         In 1.2's final database
+=============================  ===========================================================
+register                       u_input.illegal_event$_DFF_PP0_ at 1,756.8, 1,251.2 um
+old D net and driver           _060534_ from _152149_ (sg13g2_nor2b_1) at 1,759.2, 1,183.1 um
+restart net                    net17034 from rebuffer17034 (sg13g2_buf_4), 7 loads
+spare                          spare_input_mux2_0 (sg13g2_mux2_1) at 1,668.0, 1,232.3 um
+distance from the spare        139.5 um to the driver, 105.9 um to the register D pin,
+                               280.0 um to the nearest pin of net17034 (_102961_ A)
+=============================  ===========================================================
+
+The other mux2 of the group (spare_input_mux2_1) lies 12 um further from the
+three pins in all, so the script takes spare_input_mux2_0. It finds each of
+these objects by query, and it stops if the D net has other loads, if the
+spare is not free (an input off its own tie net or an output in use), or if
+the tie net has another driver.
+
+Four nets change, and these are the only ones routed again:
+
+=============================  ===========================================================
+Net                            Change
+=============================  ===========================================================
+_060534_                       loses the register's D pin, gains the spare's A0
+net17034                       gains the spare's S
+spare_input_mux2_0_tie_lo      loses A0 and S, keeps the tie cell and A1
+u_input.illegal_event_next     new: the spare's X to the register's D
+=============================  ===========================================================
+
+No cell is added, removed, moved or resized, fillers and tie cells
+included, so the sign-off goals for cells_added, cells_removed, cells_moved
+and cells_resized are 0 and nets_rerouted is at most 4. The spare's timing
+is far from any limit. Through A0 the worst path has 4.35 ns of setup slack
+at the slow corner and 0.43 ns of hold slack at the fast one, and through S
+(from restart_p0 over three buffers) 6.33 ns and 0.78 ns, by the ECO's own
+timing reports (eco_setup.rpt and eco_hold.rpt in build/eco/layout).
+
+Routing
+~~~~~~~
+
+The router moves other nets' wires to make way, fixed or dont_touch ones
+too, and it would then reroute more than the four nets. The ECO therefore
+routes in a scratch session from the edited DEF, in which every other net
+becomes a special net with its wires as special shapes of the same size, so
+that the router sees them only as obstructions. The four nets are routed on
+Metal2 to Metal5 with pin access on Metal1, with the flow's global-route
+settings. An antenna violation may only be mended by wire, so antenna repair
+runs with jumpers alone, and the detailed router's own repair put one jumper
+(a short hop up to Metal5) on one net. flow/eco_splice.py then copies the
+four nets' new wiring into the edited DEF and stops if any cell or any other
+net differs from 1.2's final DEF. The result keeps every mask below Metal1
+and above Metal5 and changes Metal1 (via enclosures only) to Metal5 and
+Via1 to Via4.
+
+=============================  ==========  ==========  ===============================
+Net                            1.2 (um)    1.3 (um)    Layers in 1.3
+=============================  ==========  ==========  ===============================
+_060534_                       72.7        149.5       Metal3 to Metal5
+net17034                       1,509.6     1,574.6     Metal2 to Metal5
+spare_input_mux2_0_tie_lo      7.0         3.8         Metal2, Metal3
+u_input.illegal_event_next     (new)       105.8       Metal3 to Metal5
+=============================  ==========  ==========  ===============================
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+signoff/granite_eme_eco.toml includes the same locked limits and 1.2's feed
+points, keeps the power goal of 180 mW, and has a [frozen] table on 1.2's
+final DEF that keeps ports, pins, pin order, outline, clock tree, placement
+and base layers. The table's layers key names the layers that must stay
+unchanged, so it lists TopVia1, TopMetal1, TopVia2 and TopMetal2, and the
+signal layers Metal1 to Metal5 with Via1 to Via4 are the ones left free.
+Sign-off's equivalence compares the ECO's final netlist with the synthesized
+patched RTL, and its RTL check with the patched RTL. The project's own
+equivalence job proves the final netlist equal to the patched RTL.
