@@ -601,7 +601,7 @@ eco-model: $(ECO_DESIGN)
 
 # The bench of 1.3 must fail on the RTL of 1.2, whose restarts set the illegal-repeat bit.
 ECO_OLD_RTL_LOG := $(ECO_DIR)/old_rtl/restart.log
-ECO_OLD_RTL_ERROR := ^ERROR .*illegal-repeat
+ECO_OLD_RTL_ERROR := ^ERROR .*: STATUS illegal-repeat bit is 1 after a restart 3 cycles after a plain sample, expected 0$$
 
 test-eco-bench: $(ECO_DESIGN)
 	@mkdir -p $(dir $(ECO_OLD_RTL_LOG))
