@@ -498,6 +498,14 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# close-up of the ECO's changed nets around the spare
+eco-nets-picture: $(LAYOUT_DIR)/eco_nets.png
+
+$(LAYOUT_DIR)/eco_nets.png: $(FINAL_DEF) flow/picture_eco.tcl
+	@echo "picture: flow/picture_eco.tcl, log in $(LAYOUT_DIR)/picture_eco.log"
+	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  flow/picture_eco.tcl > $(LAYOUT_DIR)/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_eco.log; exit 1; }
+
 # feed points of the drop analysis, from the routed TopMetal1 straps
 # The ECO keeps 1.2's grid, so 1.3 is fed at the same points.
 ifeq ($(ECO_BASE),)
@@ -542,9 +550,9 @@ eco-sources: $(ECO_DESIGN)
 eco: $(FINAL_DEF) $(ECO_DESIGN)
 	@$(ECO_MAKE) synth gds views
 
-# picture of the ECO's layout
+# pictures of the ECO's layout: the whole block and the changed nets
 eco-picture: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) picture
+	@$(ECO_MAKE) picture eco-nets-picture
 
 # Sign-off: the sign-off command with the release bars, compared with the record in
 # runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
@@ -634,7 +642,7 @@ record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
 	exit $$status
 
 .PHONY: check-base-def test-check-base-def eco eco-picture eco-sources eco-function eco-ones-start \
-	eco-model test-eco-bench release-checks record record-run
+	eco-model test-eco-bench release-checks record record-run eco-nets-picture
 
 # Power of the final layout by class and unit, from the sign-off run's power of each instance
 # and its activity. It runs in OpenROAD, whose timer takes the activity of single pins that the
