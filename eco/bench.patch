@@ -368,3 +368,16 @@
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
  
+--- a/tests/model/eme_model_check.sv
++++ b/tests/model/eme_model_check.sv
+@@ -573,8 +573,9 @@
+     single(212, 158, restart, expected, result, wide, stored);
+     compare(name, expected, result, next, resp, winner, wide);
+ 
++    // a restart sets no illegal-repeat bit at any distance
+     model.get_status(certain, possible);
+-    if (certain[1] != (distance < 8) || possible[1] != (distance < 8))
++    if (certain[1] != (distance < 8 && !restart) || possible[1] != (distance < 8 && !restart))
+       fail($sformatf("%s: illegal-repeat bit %0d", name, certain[1]));
+   endfunction
+ 
