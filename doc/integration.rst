@@ -7,19 +7,46 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in Granite-EME interface, and the ring's frames
 and registers in the Granite-EME specification, section Register ring.
 
-Release 1.2 keeps the ports, pins, pin order and registers of release 1.1
-on a new layout, made to recover power. Release 1.1 differs from 1.0 in one
+Release 1.3 is release 1.2 with one change that the host sees: a sample with
+smp_restart set never sets the illegal-repeat bit of STATUS (Granite-EME
+interface, section Status). It was made as a metal-only ECO on 1.2's routed
+database, so the chip sees 1.2's block in every other respect. Release 1.2
+keeps the ports, pins, pin order and registers of release 1.1 on a new
+layout, made to recover power. Release 1.1 differs from 1.0 in one
 point that the chip sees: every accepted sample gives a result, with
 res_state 7 (no call) for a disabled well, where 1.0 gives none for a
 disabled well (Granite-EME interface, section Disabled wells).
 
-The figures come from the release run of 1.2 (run 15, commit 8265215), one
-``make signoff`` from a clean checkout of that commit, with the final DEF
-sha256 69597600ec1f45e83f3df6a22656c1b6746c522a43e7b67e173145dda3784e14. It
-built the hand-off views, passed sign-off with ``--release`` and ran the
-project's own scripts. Figures from the project's scripts, not from the
-sign-off command, are marked *own script*. Those of 1.1 are in the notes of
-its commit (ee06b58).
+The figures come from the release run of 1.3 (run 17, commit bf4df36), one
+``make signoff`` from a clean checkout of that commit. It rebuilt 1.2 to the
+final DEF of run 15 (sha256 69597600...), ran the ECO on it to 1.3's final
+DEF (sha256 c6ec75e8...), built the hand-off views of both, passed sign-off
+with ``--release`` for both and ran the project's own scripts. Every figure
+that the sections below cite from run 15 came out the same in run 17 to the
+digits shown, except the worst setup slack (+0.873 ns against +0.874 ns), so
+it stands for 1.3 as well. That includes the clock report, the Liberty check
+(240 port checks a corner, slow view 0.123 ns below to 0.002 ns above
+sign-off, fast view 0.063 to 0.001 ns below), power, drop and the scan
+chains. Figures from the
+project's scripts, not from the sign-off command, are marked *own script*.
+Those of 1.1 are in the notes of its commit (ee06b58).
+
+What changed for the chip in 1.3
+--------------------------------
+
+- STATUS bit 1 (illegal repeat) is no longer set by a restart. A plain sample
+  within 1 to 7 cycles of an earlier sample of its well sets it as before.
+  Results, records and every other register are 1.2's.
+- The layout is 1.2's with four nets rewired on Metal1 to Metal5 and Via1 to
+  Via4 around one spare sg13g2_mux2_1 (spare_input_mux2_0, now in use). Sign-off's
+  frozen check found every mask below Metal1 and TopVia1 to TopMetal2 unchanged,
+  and the same cells in the same places. A mask shop needs new Metal1 to Metal5
+  and Via1 to Via4 masks only (Metal1 for via enclosures at the pins).
+- The timing views, netlist and SPEF are written again from the ECO's
+  database. Port timing, clock latency and skew, power and drop are 1.2's
+  within the rounding of the tables below, and the abstract's pins, outline
+  and obstructions are 1.2's.
+- The scan chains are 1.2's.
 
 What changed for the chip in 1.2
 --------------------------------
@@ -42,8 +69,9 @@ What changed for the chip in 1.2
 Views
 -----
 
-``make views`` writes the hand-off views into build/layout/views/. Every file
-is made from the routed layout, and none is committed. The views of 1.1 and
+``make views`` writes the hand-off views of 1.2 into build/layout/views/, and
+``make eco`` those of 1.3 into build/eco/layout/views/. Every file is made
+from the routed layout, and none is committed. The views of 1.1 and
 1.0 are rebuilt from their own commits, as the project README describes in its
 section Earlier releases.
 
@@ -60,8 +88,8 @@ granite_eme_pins.txt       pin order of each edge, with layer and        the slo
 granite_eme_slow.lib       timing view, slow corner, 1.08 V, 125 C       write_timing_model in a session of its own
 granite_eme_fast.lib       timing view, fast corner, 1.32 V, -40 C       write_timing_model in a session of its own
 granite_eme_slow.spef      parasitics, capacitance x 1.12                extraction in flow/route.tcl, or in
-                                                                         flow/repair.tcl after a repair (1.1:
-                                                                         in the ECO script of its commit)
+                                                                         flow/repair.tcl after a repair (1.3:
+                                                                         flow/eco_finish.tcl)
 granite_eme_typ.spef       parasitics, nominal                           the same
 granite_eme_fast.spef      parasitics, capacitance x 0.88                the same
 granite_eme_func.sdc       functional constraints                        write_sdc in flow/views_sdc.tcl
@@ -180,9 +208,10 @@ the ten SRAMs. clk_ring has 1,421 sinks, all registers. The SRAMs hang on an
 earlier point of the tree than the registers on purpose, so they are clocked
 about 0.48 ns (slow) earlier, and the skew over all of clk_core's sinks is
 larger than over its registers alone. The register skew is larger than in
-1.1 (0.197 ns at slow) because the leaves aim at a slower edge and the
-update lanes' slot gates run one cycle in four. Only the registers on port
-paths need to lie near the mean, and they do within 0.094 ns at slow.
+1.1 (0.197 ns at slow) because 126 registers hang on three weak leaves that
+also drive an SRAM clock tap (Granite-EME design review, DR-36). The others
+lie within 0.198 ns. Only the registers on port paths need to lie near the
+mean, and they do within 0.094 ns at slow.
 
 Sign-off in run 15 gives a mean register arrival of 2.528 ns (slow),
 1.640 ns (typical) and 1.126 ns (fast) on clk_core, and 1.550, 0.991 and

@@ -790,7 +790,7 @@ Release  Commit    Signed off  Content
 1.0      0ee2e5e   run 09      first release, no result for a disabled well
 1.1      ee06b58   run 11      state 7 for a disabled well, an all-layer ECO on 1.0's database
 1.2      8265215   run 15      the RTL function of 1.1 on a new layout, for lower power
-1.3      (below)   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
+1.3      bf4df36   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by

@@ -25,14 +25,18 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 13   8753955     trial layout  +1.244  0       +0.049  0         n/a   n/a          13-power-trials.rst
 14   ed47922     record        +0.874  0       +0.095  0         0     1.838        14-spares-record.rst
 15   8265215     release 1.2   +0.874  0       +0.095  0         0     1.838        15-release-1.2.rst
+16   986a351     ECO record    +0.873  0       +0.095  0         0     1.838        16-eco-restart.rst
+17   bf4df36   release 1.3   +0.873  0       +0.095  0         0     1.838        17-release-1.3.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the
 standard-cell area of the netlist (4.109 mm2 with the macros).
 
-Runs 06 to 09, 11 and 15 are whole ``make signoff`` runs from clean
-checkouts, and run 14 is ``make record`` on main's build. Run 13's row is its
+Runs 06 to 09, 11, 15 and 17 are whole ``make signoff`` runs from clean
+checkouts, and run 14 is ``make record`` on main's build. Run 16 is the
+ECO's sign-off with ``--record`` on main's build, and its overflow is that of
+the ECO's own global route of four nets. Run 13's row is its
 trial r1, the RTL change alone.
 Run 10 is the ECO's own sign-off, and run 11 gives the ECO's row (1.0's
 rebuilt figures are the same as run 09's). Their
