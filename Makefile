@@ -6,11 +6,6 @@ THREADS := 8
 PYTHON := $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# Release 1.3 is an ECO on the final database of release 1.2. A make call with ECO_BASE set to
-# 1.2's layout folder builds in a folder of its own from the patched sources, and its final
-# layout comes from the ECO scripts in place of 1.2's layout stages.
-ECO_BASE :=
-
 .DELETE_ON_ERROR:
 .PHONY: all macros synth floorplan place resize cts route gds views picture equiv early ci \
 	signoff lock function sim check-macros test-check-macros check-floorplan test-check-floorplan model clean FORCE
@@ -19,7 +14,7 @@ all: place
 
 include tools/tools.mk
 
-# design sources and clocks, from design.json (the ECO's patched copy names its own)
+# design sources and clocks, from design.json
 DESIGN_JSON := design.json
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL := $(call design,d["files"])
@@ -135,7 +130,6 @@ endef
 floorplan: $(LAYOUT_DIR)/pdn.def
 place: $(LAYOUT_DIR)/placed.def
 
-ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/floorplan.sha256: FORCE $(NETLIST)
 	$(call stamp,flow/floorplan.tcl $(NETLIST) $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -153,7 +147,6 @@ $(LAYOUT_DIR)/placed.sha256: FORCE $(LAYOUT_DIR)/pdn.def
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
 	$(call layout_stage,place,flow/place.tcl)
-endif
 
 # the placed and final netlists, with the scan chains, for the equivalence, scan and reset checks
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.def
@@ -178,9 +171,10 @@ test-check-floorplan: $(MACRO_LIST)
 	  cat $(KIT_DIR)/bad_floorplan.log; echo "floorplan check failed on $(BAD_FLOORPLAN) for another reason"; exit 1; \
 	fi
 
-# equivalence of the placed netlist (the final one of the ECO) with the RTL
+# equivalence of the placed netlist with the RTL; equiv-final checks the final netlist in a
+# folder of its own
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_NETLIST := $(LAYOUT_DIR)/$(if $(ECO_BASE),final,placed).v
+EQUIV_NETLIST := $(LAYOUT_DIR)/placed.v
 
 equiv: $(EQUIV_DIR)/passed
 
@@ -195,14 +189,9 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	@touch $@
 
 # macro list check on the release views, and on the bad case that it must reject
-# The ECO has no placed views of its own.
-ifeq ($(ECO_BASE),)
 PLACED_VIEWS := $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/placed.def
-else
-PLACED_VIEWS :=
-endif
 
-check-macros: $(PLACED_VIEWS) $(if $(ECO_BASE),$(FINAL_NETLIST))
+check-macros: $(PLACED_VIEWS)
 	$(CHECK_MACROS) $(NETLIST) $(PLACED_VIEWS) \
 	  $(wildcard $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS))
 
@@ -257,7 +246,6 @@ route: $(ROUTED_DEF)
 repair: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/resized.sha256: FORCE $(LAYOUT_DIR)/placed.def
 	$(call stamp,flow/resize.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -285,28 +273,6 @@ $(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
 	$(call layout_stage,repair,flow/repair.tcl)
 	@grep '^repair' $(LAYOUT_DIR)/repair.log
 	@touch $@
-else
-# The ECO edits 1.2's final database, routes the changed nets in a scratch session, splices
-# their wiring into the edited DEF and extracts the result. 1.2's scan chains are kept.
-ECO_SCRIPTS := flow/eco_restart.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/wire_rc.tcl
-
-$(LAYOUT_DIR)/final.sha256: FORCE $(ECO_BASE)/final.def
-	$(call stamp,$(ECO_SCRIPTS) $(ECO_BASE)/final.def $(LAYOUT_VIEWS),$(LAYOUT) $(PYTHON))
-
-$(FINAL_DEF): LAYOUT_ENV += BASE_DB=$(ECO_BASE)/final.odb
-$(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
-	@mkdir -p $(LAYOUT_DIR)
-	$(call layout_stage,eco_edit,flow/eco_restart.tcl)
-	@grep '^eco' $(LAYOUT_DIR)/eco_edit.log
-	$(call layout_stage,eco_route,flow/eco_route.tcl)
-	@grep '^eco route' $(LAYOUT_DIR)/eco_route.log
-	$(PYTHON) flow/eco_splice.py --base $(ECO_BASE)/final.def --edit $(LAYOUT_DIR)/eco_edit.def \
-	  --routed $(LAYOUT_DIR)/eco_routed.def --nets $(LAYOUT_DIR)/eco_nets.txt --out $@ \
-	  --report $(LAYOUT_DIR)/eco_changes.txt
-	$(call layout_stage,eco_finish,flow/eco_finish.tcl)
-	@grep '^eco final' $(LAYOUT_DIR)/eco_finish.log
-	cp $(ECO_BASE)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
-endif
 
 $(LAYOUT_DIR)/gds.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/gds.py $(FINAL_DEF) $(CELL_GDS) $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(PYTHON))
@@ -498,68 +464,18 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
-# close-up of the ECO's changed nets around the spare
-eco-nets-picture: $(LAYOUT_DIR)/eco_nets.png
-
-$(LAYOUT_DIR)/eco_nets.png: $(FINAL_DEF) flow/picture_eco.tcl
-	@echo "picture: flow/picture_eco.tcl, log in $(LAYOUT_DIR)/picture_eco.log"
-	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
-	  flow/picture_eco.tcl > $(LAYOUT_DIR)/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_eco.log; exit 1; }
-
 # feed points of the drop analysis, from the routed TopMetal1 straps
-# The ECO keeps 1.2's grid, so 1.3 is fed at the same points.
-ifeq ($(ECO_BASE),)
 SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
 
 signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) $@
-else
-SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-endif
-
-# release 1.3: patched sources and the ECO's own build folder
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SOURCES := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_MAKE = $(MAKE) --no-print-directory ECO_BASE=$(LAYOUT_DIR) BUILD=$(ECO_DIR) RTL_UNLISTED= \
-	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_CONFIG)
-
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(BENCH) $(wildcard tests/model/*),patch -p1)
-
-# The patched copy of the sources, and design.json naming it, for synthesis and sign-off of 1.3.
-# The bench patch may also add bench runs to design.json.
-$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
-	@cp -r rtl tb design.json $(ECO_SOURCES)/
-	@cp -r tests/model $(ECO_SOURCES)/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -d $(ECO_SOURCES) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@python3 -c 'import json, sys; d = json.load(open("$(ECO_SOURCES)/design.json")); \
-	  put = lambda path: "$(ECO_SOURCES)/" + path; \
-	  d["files"] = [put(f) for f in d["files"]]; d["bench"]["files"] = [put(f) for f in d["bench"]["files"]]; \
-	  d["model"] = put(d["model"]); json.dump(d, sys.stdout, indent=2)' > $@
-	@echo "eco: sources patched in $(ECO_SOURCES) by $(ECO_PATCHES)"
-
-eco-sources: $(ECO_DESIGN)
-
-# the ECO on 1.2's final database, and 1.3's GDS and hand-off views
-eco: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) synth gds views
-
-# pictures of the ECO's layout: the whole block and the changed nets
-eco-picture: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) picture eco-nets-picture
 
 # Sign-off: the sign-off command with the release bars, compared with the record in
 # runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
 	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency power-breakdown \
-	test-power-breakdown check-base-def $(if $(ECO_BASE),equiv)
+	test-power-breakdown equiv-final
 
 release-checks: $(SIGNOFF_INPUTS)
 	@status=0; \
@@ -570,79 +486,35 @@ release-checks: $(SIGNOFF_INPUTS)
 	done; \
 	exit $$status
 
-# 1.3 is an ECO on 1.2's final database, so 1.2 must rebuild to the final DEF that run 15
-# signed off. The ECO's build checks the database that it started from.
-BASE_DEF := $(if $(ECO_BASE),$(ECO_BASE)/final.def,$(FINAL_DEF))
-BASE_DEF_SHA256 := 69597600ec1f45e83f3df6a22656c1b6746c522a43e7b67e173145dda3784e14
+signoff: release-checks
 
-check-base-def: $(BASE_DEF)
-	@sha=$$(sha256sum $(BASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
-	  echo "PASS $(BASE_DEF): the final DEF of release 1.2 (run 15)"; \
+# equivalence of the final netlist with the RTL
+equiv-final: $(FINAL_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_final
+
+# The bench must fail on the input stage of releases 1.0 to 1.2, whose restarts set the
+# illegal-repeat bit.
+RESTART_BAD := tests/cases/restart_sets_illegal_repeat.patch
+RESTART_DIR := $(BUILD)/restart_bad
+RESTART_BAD_ERROR := ^ERROR .*: STATUS illegal-repeat bit is 1 after a restart 3 cycles after a plain sample, expected 0$$
+
+test-bench-restart:
+	@rm -rf $(RESTART_DIR) && mkdir -p $(RESTART_DIR) && cp -r rtl $(RESTART_DIR)/
+	@patch -s -d $(RESTART_DIR) -p1 < $(RESTART_BAD) || { echo "$(RESTART_BAD) no longer applies"; exit 1; }
+	@$(MAKE) --no-print-directory sim TEST=restart RTL_UNLISTED= RTL="$(addprefix $(RESTART_DIR)/,$(RTL))" \
+	  > $(RESTART_DIR)/restart.log 2>&1; \
+	if tail -1 $(RESTART_DIR)/restart.log | grep -q '^BENCH FAIL' && grep -q '$(RESTART_BAD_ERROR)' $(RESTART_DIR)/restart.log; then \
+	  echo "rejected as it must be: $(RESTART_BAD)"; \
 	else \
-	  echo "FAIL $(BASE_DEF): sha256 $$sha, not that of release 1.2 (run 15)"; exit 1; \
+	  tail -5 $(RESTART_DIR)/restart.log; echo "not rejected for its illegal-repeat bit: $(RESTART_BAD)"; exit 1; \
 	fi
 
-# The bad case is another DEF, which must be rejected.
-test-check-base-def:
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory check-base-def BASE_DEF=tests/cases/withdrawn_macro.def \
-	  > $(BUILD)/bad_base_def.log 2>&1; \
-	if [ $$? != 0 ] && grep -q '^FAIL tests/cases/withdrawn_macro.def: sha256' $(BUILD)/bad_base_def.log; then \
-	  echo "rejected as it must be: tests/cases/withdrawn_macro.def"; \
-	else \
-	  cat $(BUILD)/bad_base_def.log; echo "not rejected: tests/cases/withdrawn_macro.def"; exit 1; \
-	fi
-
-# lock, design, bench, mutants and coverage of 1.3, on the patched sources
-eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	  --out $(BUILD)/signoff/eco_function
-
-# every bench run of 1.3 from an all-ones start, with the RTL's assertions on
-eco-ones-start: $(ECO_DESIGN)
-	@$(ECO_MAKE) ones-start
-
-# the reference model check with the model of 1.3
-eco-model: $(ECO_DESIGN)
-	sh $(ECO_SOURCES)/tests/model/run.sh
-
-# The bench of 1.3 must fail on the RTL of 1.2, whose restarts set the illegal-repeat bit.
-ECO_OLD_RTL_LOG := $(ECO_DIR)/old_rtl/restart.log
-ECO_OLD_RTL_ERROR := ^ERROR .*: STATUS illegal-repeat bit is 1 after a restart 3 cycles after a plain sample, expected 0$$
-
-test-eco-bench: $(ECO_DESIGN)
-	@mkdir -p $(dir $(ECO_OLD_RTL_LOG))
-	@$(MAKE) --no-print-directory sim TEST=restart DESIGN_JSON=$(ECO_DESIGN) RTL_UNLISTED= \
-	  RTL="$(RTL)" > $(ECO_OLD_RTL_LOG) 2>&1; \
-	if tail -1 $(ECO_OLD_RTL_LOG) | grep -q '^BENCH FAIL' && grep -q '$(ECO_OLD_RTL_ERROR)' $(ECO_OLD_RTL_LOG); then \
-	  echo "rejected as it must be: the RTL of 1.2 under the bench of 1.3"; \
-	else \
-	  tail -5 $(ECO_OLD_RTL_LOG); echo "the bench of 1.3 did not reject the RTL of 1.2 for its illegal-repeat bit"; exit 1; \
-	fi
-
-# both releases: 1.2 as built by its flow, and 1.3 as the ECO on it
-signoff: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
-	@status=0; \
-	echo "release 1.2: $(SIGNOFF_CONFIG)"; \
-	$(MAKE) --no-print-directory release-checks || status=1; \
-	echo "release 1.3: $(ECO_CONFIG)"; \
-	$(ECO_MAKE) release-checks || status=1; \
-	exit $$status
-
-# After a deliberate change of the figures, the sign-off command writes each configuration's
-# rows of runs/signoff.csv in place of comparing them, and the file is then committed.
-record-run: $(SIGNOFF_INPUTS)
+# After a deliberate change of the figures, the sign-off command writes the rows of
+# runs/signoff.csv in place of comparing them, and the file is then committed.
+record: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_RUN)
 
-record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
-	@status=0; \
-	$(MAKE) --no-print-directory record-run || status=1; \
-	$(ECO_MAKE) record-run || status=1; \
-	exit $$status
-
-.PHONY: check-base-def test-check-base-def eco eco-picture eco-sources eco-function eco-ones-start \
-	eco-model test-eco-bench release-checks record record-run eco-nets-picture
+.PHONY: release-checks record equiv-final test-bench-restart
 
 # Power of the final layout by class and unit, from the sign-off run's power of each instance
 # and its activity. It runs in OpenROAD, whose timer takes the activity of single pins that the
@@ -781,7 +653,7 @@ CENSUS_DIR := $(BUILD)/census
 CENSUS_DEFS = $(wildcard $(LAYOUT_DIR)/placed.def $(FINAL_DEF))
 
 # hold buffers by the class of endpoint they delay, after the tree and in the final layout
-HOLD_DEFS = $(if $(ECO_BASE),,$(LAYOUT_DIR)/cts.def) $(FINAL_DEF)
+HOLD_DEFS = $(LAYOUT_DIR)/cts.def $(FINAL_DEF)
 
 hold-census: $(FINAL_DEF)
 	@mkdir -p $(CENSUS_DIR)
@@ -793,7 +665,7 @@ hold-census: $(FINAL_DEF)
 	  echo "hold buffers of $$def"; cat $(CENSUS_DIR)/hold_$$stage.txt; \
 	done
 
-census: $(if $(ECO_BASE),$(FINAL_DEF),$(LAYOUT_DIR)/placed.def)
+census: $(LAYOUT_DIR)/placed.def
 	@mkdir -p $(CENSUS_DIR)
 	@for def in $(CENSUS_DEFS); do \
 	  stage=$$(basename $$def .def); \
@@ -897,8 +769,8 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function eco-function test-bench-no-call test-eco-bench model eco-model ones-start \
-	eco-ones-start test-ones-start test-check-base-def test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
+CI_CHECKS := lock function test-bench-no-call test-bench-restart model ones-start \
+	test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
@@ -939,9 +811,3 @@ drc-extra: $(FINAL_GDS)
 	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/drc_extra
 
 .PHONY: drc-extra
-
-# the same on the ECO's GDS, in build/eco/signoff/drc_extra
-eco-drc-extra: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) drc-extra
-
-.PHONY: drc-extra eco-drc-extra

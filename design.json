@@ -54,7 +54,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=repeat",
+      "+test=restart",
       "+test=enables",
       "+test=extreme",
       "+test=ring",

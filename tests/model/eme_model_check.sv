@@ -573,8 +573,9 @@ module eme_model_check;
     single(212, 158, restart, expected, result, wide, stored);
     compare(name, expected, result, next, resp, winner, wide);
 
+    // a restart sets no illegal-repeat bit at any distance
     model.get_status(certain, possible);
-    if (certain[1] != (distance < 8) || possible[1] != (distance < 8))
+    if (certain[1] != (distance < 8 && !restart) || possible[1] != (distance < 8 && !restart))
       fail($sformatf("%s: illegal-repeat bit %0d", name, certain[1]));
   endfunction
 
