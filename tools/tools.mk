@@ -45,3 +45,9 @@ SIM_ASSERTION_FAILED := assertion failed
 # The testbench on a gate netlist, four states from X, with the kit's functional models. The
 # netlist, the design's packages, the bench files and the plusargs follow on the command line.
 BENCH_GATE_SIM = $(GATE_SIM) --top $(BENCH_TOP)
+
+# Busy window of COMMIT over a sweep of clk_core phases (tests/commit): the ring unit alone,
+# four states, with the kit's functional models. The design's files and the plusargs
+# (+period_ns, +min, +max) follow on the command line.
+COMMIT_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --top commit_window_tb \
+	$(addprefix -v ,$(SIM_MODELS)) tests/commit/commit_window_tb.sv
