@@ -464,6 +464,13 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# the placed block, for judging a floorplan before the tree and routing
+picture-placed: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+	@$(LAYOUT_ENV) PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  flow/picture.tcl > $(LAYOUT_DIR)/picture_placed.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_placed.log; exit 1; }
+
 # feed points of the drop analysis, from the routed TopMetal1 straps
 SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
 
@@ -560,6 +567,41 @@ test-bench-no-call:
 	fi
 
 .PHONY: record test-bench-no-call
+
+# Busy window of COMMIT on the ring unit alone, over 64 phases of clk_core against clk_ring and
+# the locked bench's 2.3 ns, against the bound of the specification (section Commit, Busy
+# window), given as PERIOD:MIN:MAX: 9 ring cycles at 10 ns, 8 at 8.333 ns, and 8 or 9 by phase
+# at 9 ns. The bad case is the claim of exactly 9 at 8.333 ns, which must fail on the window.
+COMMIT_WINDOW_DIR := $(BUILD)/commit_window
+COMMIT_WINDOW_RUNS := 10:9:9 8.333:8:8 9:8:9
+COMMIT_WINDOW_BAD := 8.333:9:9
+COMMIT_WINDOW_BAD_FAIL := ^FAIL clk_core 8.333 ns, clk_ring 50.000 ns, phase [0-9.]* ns: COMMIT busy for 8 ring cycles, outside the bound 9 to 9$$
+
+# commit_window_run,PERIOD:MIN:MAX,LOG
+define commit_window_run
+set -- $$(echo $(1) | tr : ' '); timeout 120 $(COMMIT_SIM) $(RTL) +period_ns=$$1 +min=$$2 +max=$$3 > $(2) 2>&1
+endef
+
+test-commit-window:
+	@mkdir -p $(COMMIT_WINDOW_DIR)
+	@for run in $(COMMIT_WINDOW_RUNS); do \
+	  log=$(COMMIT_WINDOW_DIR)/period_$${run%%:*}.log; \
+	  $(call commit_window_run,$$run,$$log); \
+	  if [ $$? = 0 ] && [ "$$(tail -1 $$log)" = "COMMIT WINDOW PASS" ]; then \
+	    echo "PASS $$(grep '^commit window, ' $$log)"; \
+	  else \
+	    grep -m 5 '^FAIL' $$log; tail -3 $$log; echo "FAIL commit window $$run, log in $$log"; exit 1; \
+	  fi; \
+	done
+	@log=$(COMMIT_WINDOW_DIR)/wrong_bound.log; \
+	$(call commit_window_run,$(COMMIT_WINDOW_BAD),$$log); \
+	if [ $$? != 0 ] && grep -q '^COMMIT WINDOW FAIL$$' $$log && grep -q '$(COMMIT_WINDOW_BAD_FAIL)' $$log; then \
+	  echo "rejected as it must be: bound $(COMMIT_WINDOW_BAD), $$(grep -m 1 '$(COMMIT_WINDOW_BAD_FAIL)' $$log)"; \
+	else \
+	  tail -5 $$log; echo "not rejected for its window: bound $(COMMIT_WINDOW_BAD), log in $$log"; exit 1; \
+	fi
+
+.PHONY: test-commit-window
 
 # scan shift through every chain of the scan-inserted netlist
 SCAN_DIR := $(BUILD)/scan
@@ -769,7 +811,7 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function test-bench-no-call test-bench-restart model ones-start \
+CI_CHECKS := lock function test-bench-no-call test-bench-restart test-commit-window model ones-start \
 	test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins
 CI_BUILDS := synth place

@@ -172,15 +172,44 @@ the core has ended, and then done when the core holds the new configuration
 (configured bit 1), or failed when it does not. A failed commit can only
 follow a core reset during the handshake. The host then commits again.
 
-COMMIT reads busy for exactly 9 clk_ring cycles. We count ring cycles from
-the idle cycle that ends the COMMIT write frame on ring_in (cycle 0). A read
-of COMMIT whose byte 4 is on ring_in in cycles 1 to 9 returns busy, and one
-whose byte 4 arrives in cycle 10 or later returns done or failed. Inside the
-slice, busy is set at the edge at which the write takes effect (the end of
-cycle 1) and clears at the ninth clk_ring edge after it. With the one idle
-cycle that must separate frames, the earliest read has its byte 4 in cycle 5.
-The count holds at the functional clock rates while clk_core runs out of
-reset through the handshake. A core reset during the handshake lengthens it.
+At the specified clock rates (clk_core 10 ns, clk_ring 50 ns), COMMIT reads
+busy for 9 clk_ring cycles at every phase between the two clocks: the bound
+on the busy window is 9 to 9 there. We count ring cycles from the idle cycle
+that ends the COMMIT write frame on ring_in (cycle 0). A read of COMMIT whose
+byte 4 is on ring_in in cycles 1 to 9 returns busy, and one whose byte 4
+arrives in cycle 10 or later returns done or failed. Inside the slice, busy
+is set at the edge at which the write takes effect (the end of cycle 1) and
+clears at the ninth clk_ring edge after it. With the one idle cycle that
+must separate frames, the earliest read has its byte 4 in cycle 5. The count
+holds while clk_core runs out of reset through the handshake. A core reset
+during the handshake lengthens it.
+
+The window comes from the handshake's two-flop synchronizers in both
+directions, so it depends on the clk_core period T_core. For any phase,
+COMMIT reads busy for N clk_ring cycles with
+
+.. code-block:: text
+
+   8 + floor(5 T_core / 50 ns) + floor(2 T_core / 50 ns)  <=  N
+   N  <=  8 + floor(6 T_core / 50 ns) + floor(3 T_core / 50 ns)
+
+(Granite-EME specification, section Commit, Busy window).
+
+===================================  ====================================
+T_core                               COMMIT reads busy for
+===================================  ====================================
+below 50/6 ns (8.333 ns included)    8 cycles, at every phase
+50/6 ns to below 10 ns               8 or 9 cycles, depending on the phase
+10 ns to below 50/3 ns (16.67 ns)    9 cycles, at every phase
+===================================  ====================================
+
+A host that may run clk_core faster than 10 ns reads COMMIT until busy
+clears rather than timing it. On silicon the crossings' path delays can add
+one cycle at some phases where T_core lies just below a step of the table:
+8.333 ns is 0.3 ps below 50/6 ns, so a commit there may also read busy for 9
+cycles. At 10 ns the delays, within their 10 ns limits, keep the count at 9
+at every phase on silicon too. The handshake is the same in releases 1.0 to
+1.3, so the count and its bound hold for all of them.
 
 Samples that reach their second edge before the core copies the new
 configuration run on the old one, and later samples run on the new one. A

@@ -598,7 +598,8 @@ The core never reads the ring-side registers directly. It works from a copy.
    1 sets done, 0 sets failed, and busy clears. The wait lets a core reset
    that fell late in the handshake reach the configured bit first. At the
    functional clock rates, COMMIT reads busy for 9 clk_ring cycles from the
-   edge at which the write takes effect.
+   edge at which the write takes effect, at every phase of clk_core (Busy
+   window below).
 
 A sample captures its enable bit and its step at its P1 edge and carries them,
 and its restart takes the initial record at P3, two edges later. Because the
@@ -613,6 +614,78 @@ captured before it is dropped.
 The status bits reach the ring through synchronizers, one bit each. The
 configuration data is held stable by the refusal of writes while busy, so it
 crosses as data qualified by the request.
+
+Busy window
+^^^^^^^^^^^
+
+How long COMMIT reads busy follows from the register stages of steps 1 to 4,
+for a clk_core period T (10 ns specified), the clk_ring period R (50 ns) and
+any phase between the clocks. Ring edge k ends ring cycle k, counted as the
+interface counts it: cycle 0 is the idle cycle that ends the COMMIT write
+frame on ring_in. The framer's input register takes that idle at edge 0, so
+the write strobe is up in cycle 1 and busy is set at edge 1. A read whose
+byte 4 is on ring_in in cycle k is taken into the input register at edge k,
+and its output register takes the COMMIT bits as they stand after edge k. So
+if busy clears at edge N + 1, the reads of cycles 1 to N return busy, and N
+is the busy window. Times below are taken from edge 1. Each capture is at the
+first edge of the capturing clock after the edge that changed the signal.
+
+1. Edge 1 raises the request. The first flop of the request synchronizer
+   takes it at the first clk_core edge after edge 1, w1 later (0 < w1 <= T).
+2. The second synchronizer flop takes it one core edge later, and edge c of
+   the commit's step 2 is the next. The acknowledge rises at c + 3, 5 T after
+   the first flop's edge, at w1 + 5 T.
+3. The first flop of the acknowledge synchronizer takes it at ring edge
+   1 + A, with A = floor((w1 + 5 T) / R) + 1. The second flop follows at the
+   next edge, and the request falls at the one after, edge 3 + A.
+4. The core's first flop takes the fall at the first clk_core edge after
+   that, w3 later (0 < w3 <= T). request_core falls one core edge later,
+   and the acknowledge at the next, w3 + 2 T after edge 3 + A.
+5. The acknowledge synchronizer takes the fall at ring edge 3 + A + B, with
+   B = floor((w3 + 2 T) / R) + 1, and shows it at the next edge. Settle
+   starts at the edge after (01), moves on (10), and busy clears at the
+   edge after that, edge 7 + A + B.
+
+So N = 6 + A + B, and with w1 and w3 anywhere in (0, T], whatever the
+phase:
+
+.. code-block:: text
+
+   N     = 8 + floor((5 T + w1) / R) + floor((2 T + w3) / R)
+   N min = 8 + floor(5 T / R) + floor(2 T / R)
+   N max = 8 + floor(6 T / R) + floor(3 T / R)
+
+=====================  =====  =====  ===========================================
+clk_core period T      N min  N max  Note
+=====================  =====  =====  ===========================================
+T < R / 6              8      8      8.333 ns: 6 T = 49.998 ns, 2 ps below R
+R / 6 <= T < R / 5     8      9      by phase; at 9 ns 8 when w1 < 5 ns, else 9
+R / 5 <= T < R / 3     9      9      10 ns, the specified rate, up to 16.7 ns
+=====================  =====  =====  ===========================================
+
+The framer's registers and the settle stages are fixed ring edges. Only the
+two crossings into clk_core (w1, w3) and the two back into clk_ring (the
+floors) depend on the phase. At 10 ns, 5 T equals R, so the acknowledge
+always rises between edges 2 and 3 and falls within the ring cycle after the
+request's fall: the window is 9 at every phase, and the locked bench's single
+phase (clk_ring 2.3 ns after clk_core) sees the only value there is.
+
+On silicon a signal reaches the other domain a path delay after its
+launching edge, and a first synchronizer flop that samples a change within
+its setup and hold window settles to either value. A delay only moves a
+capture later, so the minimum holds. The maximum holds with 6 T and 3 T each
+raised by D, the path delays and setup times of the two crossings in the
+term, which the two 10 ns max-delay limits keep to 20 ns at most (section
+Clocks, resets and modes). At 10 ns, 6 T + D stays below 2 R and 3 T + D
+below R while D is below 20 ns, which any positive slack on the limits
+gives, so the window stays 9. At 8.333 ns a D of more than 2 ps lets the
+acknowledge miss ring edge 2 at the phases where w1 is near T, so silicon may
+read busy for 9 there, where the RTL reads 8 at every phase. The handshake
+RTL (eme_ring, eme_ring_core, eme_sync, eme_ring_framer) and these limits are
+the same in releases 1.0 to 1.3, so the window holds for all of them.
+make test-commit-window measures it on the ring unit at 10, 8.333 and 9 ns,
+over 64 phases and the locked bench's 2.3 ns, and compares each phase with
+the bound and with the formula above.
 
 Clocks, resets and modes
 ------------------------
