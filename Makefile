@@ -430,29 +430,53 @@ test-check-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).v $(FINAL_D
 	  cat $(LIBERTY_DIR)/no_run.log; echo "a missing sign-off run was not a failure"; exit 1; \
 	fi
 
-# Clock insertion delay and skew at every register and SRAM clock pin, from the routed DEF
-# and SPEF with the functional constraints, one corner a session. The report names the
-# commit and the routed DEF that it measured.
+# Clock insertion delay, skew and edge at every register, clock gate and SRAM clock pin, from
+# the routed DEF and SPEF with the functional constraints, one corner a session. It fails if the
+# clk_core register skew at slow passes its aim or an edge at typical passes 150 ps
+# (specification, section Compact derivative). The report names the commit and the routed DEF
+# that it measured.
 CLOCK_DIR := $(BUILD)/clock
 CLOCK_REPORT := $(CLOCK_DIR)/clock_report.txt
+CLOCK_CORNERS := slow typ fast
+CLOCK_LIMITS := CLOCK_SKEW_AIM=0.20 CLOCK_EDGE_LIMIT=0.150
+
+# clock_corner,CORNER,LIMITS,TEXT,LOG
+define clock_corner
+CLOCK_CORNER=$(1) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/$(TOP)_final_$(1).spef \
+  CLOCK_TEXT=$(3) $(2) LIBS_TYP="$(LIBS_TYP)" $(LAYOUT_ENV) $(LAYOUT) scripts/clock_report.tcl > $(4) 2>&1
+endef
 
 clock-report: $(FINAL_DEF)
 	@mkdir -p $(CLOCK_DIR)
-	@for corner in $(VIEW_CORNERS); do \
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
 	  echo "clock report: $$corner corner, log in $(CLOCK_DIR)/$$corner.log"; \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/$(TOP)_final_$$corner.spef \
-	    CLOCK_TEXT=$(CLOCK_DIR)/$$corner.txt $(LAYOUT_ENV) $(LAYOUT) scripts/clock_report.tcl \
-	    > $(CLOCK_DIR)/$$corner.log 2>&1 || { rm -f $(CLOCK_DIR)/$$corner.txt; tail -20 $(CLOCK_DIR)/$$corner.log; exit 1; }; \
-	done
-	@{ echo "Clock insertion delay and skew of $(TOP)"; \
+	  $(call clock_corner,$$corner,$(CLOCK_LIMITS),$(CLOCK_DIR)/$$corner.txt,$(CLOCK_DIR)/$$corner.log) || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CLOCK_DIR)/$$corner.log; \
+	  test -s $(CLOCK_DIR)/$$corner.txt || { tail -20 $(CLOCK_DIR)/$$corner.log; status=1; }; \
+	done; \
+	{ echo "Clock insertion delay, skew and edge of $(TOP)"; \
 	  echo "commit $$(git describe --always --dirty), $(FINAL_DEF) sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"; \
 	  echo "Arrival at each sink's clock pin after the rising edge at the clock port, in ns, with the functional"; \
 	  echo "constraints (sg13g2_buf_4 driving the port, derates 0.95 and 1.05). min, mean, max and skew use the"; \
-	  echo "arrival midway between early and late; early_min and late_max are the derated extremes. The SRAM rows"; \
-	  echo "count the A_CLK and B_CLK pins of the ten macros."; \
-	  for corner in $(VIEW_CORNERS); do echo; echo "$$corner corner, parasitics $(LAYOUT_DIR)/$(TOP)_final_$$corner.spef"; \
-	    cat $(CLOCK_DIR)/$$corner.txt; done; } > $(CLOCK_REPORT)
-	@cat $(CLOCK_REPORT)
+	  echo "arrival midway between early and late; early_min and late_max are the derated extremes, edge_max the"; \
+	  echo "slowest rising edge. Clock gates count apart from the registers, and the SRAM rows count the A_CLK"; \
+	  echo "and B_CLK pins of the ten macros."; \
+	  for corner in $(CLOCK_CORNERS); do echo; echo "$$corner corner, parasitics $(LAYOUT_DIR)/$(TOP)_final_$$corner.spef"; \
+	    cat $(CLOCK_DIR)/$$corner.txt; grep -E '^(PASS|FAIL)' $(CLOCK_DIR)/$$corner.log; done; } > $(CLOCK_REPORT); \
+	cat $(CLOCK_REPORT); \
+	exit $$status
+
+# The bad case is the typical corner with a 20 ps edge limit, which every clock pin must break.
+test-clock-report: $(FINAL_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	@$(call clock_corner,typ,CLOCK_SKEW_AIM=0.20 CLOCK_EDGE_LIMIT=0.020,$(CLOCK_DIR)/bad.txt,$(CLOCK_DIR)/bad.log); \
+	if [ $$? = 1 ] && grep -q '^FAIL clk_core clock gate clock pins ([0-9]*): edge 0\.[0-9]* ns at typical, limit 0\.020 ns' $(CLOCK_DIR)/bad.log \
+	    && grep -q '^FAIL clk_core register clock pins: edge' $(CLOCK_DIR)/bad.log; then \
+	  echo "rejected as it must be: the typical corner with a 20 ps edge limit"; \
+	else \
+	  tail -5 $(CLOCK_DIR)/bad.log; echo "a 20 ps edge limit was not a failure"; exit 1; \
+	fi
 
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
@@ -463,6 +487,14 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	@echo "picture: flow/picture.tcl, log in $(LAYOUT_DIR)/picture.log"
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# congestion map of the clock tree stage's global route, for judging a floorplan
+picture-congestion: $(LAYOUT_DIR)/cts_congestion.png
+
+$(LAYOUT_DIR)/cts_congestion.png: $(LAYOUT_DIR)/cts.def flow/picture_congestion.tcl
+	@$(LAYOUT_ENV) PICTURE_STAGE=cts QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  flow/picture_congestion.tcl > $(LAYOUT_DIR)/picture_congestion.log 2>&1 || \
+	  { tail -20 $(LAYOUT_DIR)/picture_congestion.log; exit 1; }
 
 # the placed block, for judging a floorplan before the tree and routing
 picture-placed: $(LAYOUT_DIR)/placed.png
@@ -481,8 +513,8 @@ signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 # runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
-	check-liberty test-check-liberty test-check-sdc clock-report netlist-latency power-breakdown \
-	test-power-breakdown equiv-final
+	check-liberty test-check-liberty test-check-sdc clock-report test-clock-report netlist-latency \
+	power-breakdown test-power-breakdown equiv-final
 
 release-checks: $(SIGNOFF_INPUTS)
 	@status=0; \
@@ -718,7 +750,7 @@ census: $(LAYOUT_DIR)/placed.def
 
 .PHONY: check-scan test-check-scan check-xprop test-check-xprop check-em test-check-em census \
 	hold-census repair test-check-sdc check-pins test-check-pins check-liberty test-check-liberty \
-	clock-report
+	clock-report test-clock-report
 
 # every bench run from an all-ones start of the design, with the RTL's assertions on
 ONES_DIR := $(BUILD)/ones

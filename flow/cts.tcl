@@ -24,11 +24,132 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 set_dont_use {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_*}
 estimate_parasitics -placement
 
+# spare flops
+# Each spare flop takes the clock of the nearest register of its group and the nearest net of
+# that clock's reset tree, so that a later metal-only change can use it without adding a
+# clock-tree sink. Its D, SCD and SCE stay on its tie cell, and it joins no scan chain
+# (specification, section Compact derivative).
+source [file join [file dirname [info script]] spares.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc register_clock {inst} {
+  set pin [get_pins -quiet "[spare_plain_name $inst]/CLK"]
+  if {[llength $pin] != 1} {
+    error "cts: no clock pin found on [$inst getName]"
+  }
+  return [get_full_name [get_property $pin clocks]]
+}
+
+proc distance_to {flop inst} {
+  lassign [$flop getLocation] flop_x flop_y
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+}
+
+# The nets of each clock's reset tree, from the registers' reset pins up through buffers and
+# inverters to the synchronizer's output mux. Repair buffers the tie cells of registers
+# without a reset in the same way, so only trees that end on no tie cell count.
+set registers {}
+foreach cell [all_registers -edge_triggered] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match spare_* [$inst getName]]} {
+    lappend registers $inst
+  }
+}
+set reset_nets [dict create]
+foreach inst $registers {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    continue
+  }
+  set chain {}
+  set net [$reset getNet]
+  set source none
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lappend chain $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [[[$driver getInst] getMaster] getName]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} $source]} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {[string match sg13g2_tie* $source] || $source eq "none"} {
+    continue
+  }
+  set clock [register_clock $inst]
+  foreach net $chain {
+    dict set reset_nets $clock [$net getName] $net
+  }
+}
+
+foreach {region prefix} $spare_regions {
+  set group {}
+  foreach inst $registers {
+    if {[string equal -length [string length $prefix] $prefix [spare_plain_name $inst]]} {
+      lappend group $inst
+    }
+  }
+  foreach flop [$block getInsts] {
+    if {![regexp "^spare_${region}_flop_\\d+\$" [$flop getName]]} {
+      continue
+    }
+    set nearest ""
+    foreach inst $group {
+      if {$nearest eq "" || [distance_to $flop $inst] < [distance_to $flop $nearest]} {
+        set nearest $inst
+      }
+    }
+    set clock [register_clock $nearest]
+
+    # the reset net with a pin nearest to the flop, of those with room for one more load
+    set reset_net ""
+    set distance 0
+    dict for {name net} [dict get $reset_nets $clock] {
+      if {[input_loads $net] >= 8} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set away [distance_to $flop [$iterm getInst]]
+        if {$reset_net eq "" || $away < $distance} {
+          set reset_net $net
+          set distance $away
+        }
+      }
+    }
+    if {$reset_net eq ""} {
+      error "cts: no reset net on $clock with room for [$flop getName]"
+    }
+
+    set clock_net [[$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]] getNet]
+    foreach {pin net} [list CLK $clock_net RESET_B $reset_net] {
+      set iterm [$flop findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "cts: %s on %s and reset net %s, %.1f um away" [$flop getName] $clock \
+      [$reset_net getName] [expr {double($distance) / $dbu}]]
+  }
+}
+
 # SRAM clock pins off the tree
 # The builder would balance the SRAMs with the registers. We take their clock pins off
 # clk_core while the tree is built and hang them on an earlier point of it afterwards.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set sram_clock_pins {}
 foreach iterm [[$block findNet clk_core] getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -59,13 +180,14 @@ report_cts -out_file $::env(OUT_DIR)/cts.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM clock taps
+# SRAM clock buffers
 # The read data takes 7.4 ns of the 10 at the slow corner, and the SRAM inputs need about
 # 0.9 ns of hold there. Clocking the SRAMs earlier than the registers helps both, so each
-# pair of clock pins gets its own buffer, fed from the register tree of clk_core at about
-# sram_lead ns ahead of the mean register latency. Only buffers before any clock gate count
-# as the register tree, and a tap net keeps its fanout within 8. A far tap costs wire, so
-# each 100 um away counts like 50 ps off the target.
+# SRAM's two clock pins get a buffer of their own, fed from the tree of clk_core at about
+# sram_lead ns ahead of the mean register latency. Only nets between tree buffers are taken,
+# never a leaf: in 1.2 the taps on three leaves delayed their 126 registers and the register
+# skew rose from 0.20 to 0.47 ns. A tap net keeps its fanout within 8, and a far tap costs
+# wire, so each 100 um away counts like 50 ps off the target.
 set sram_lead 0.6
 
 set tree_nets {}
@@ -73,16 +195,23 @@ set pending [list [$block findNet clk_core]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  set inner 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set output [[$inst findITerm X] getNet]
-    lappend tree_nets $output
-    lappend pending $output
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set inner 0
+      continue
+    }
+    lappend pending [[$inst findITerm X] getNet]
+  }
+  if {$inner && [$net getName] ne "clk_core"} {
+    lappend tree_nets $net
   }
 }
+puts "cts: [llength $tree_nets] clk_core nets drive only tree buffers"
 
 set latencies {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
@@ -90,21 +219,17 @@ foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
 }
 set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set tap_target [expr {$register_latency - $sram_lead}]
-puts [format "cts: clk_core registers at %.3f ns, SRAM taps aimed at %.3f ns" \
+puts [format "cts: clk_core registers at %.3f ns, SRAM buffers aimed at %.3f ns" \
   $register_latency $tap_target]
 
-proc net_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
+# A chain of buffers from the tap to the SRAM: one beside the SRAM's clock pins and one more
+# for every started 400 um of the way, so that the tree net takes a single buffer input and
+# no long wire. Each buffer is taken at 0.15 ns at the slow corner.
+set stage_length 400.0
+set stage_delay 0.15
 
 proc tap_sram {sram pins} {
-  global block dbu tree_nets tap_target
+  global block dbu tree_nets tap_target stage_length stage_delay
   set x 0.0
   set y 0.0
   foreach iterm $pins {
@@ -112,37 +237,50 @@ proc tap_sram {sram pins} {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
   }
+  set y [expr {$y + ([$sram getOrient] eq "R0" ? -45.0 : 45.0)}]
 
-  # The new buffer adds about 0.15 ns, so the tap is taken that much ahead of the target.
   set best ""
   set best_error 1e9
   foreach net $tree_nets {
-    if {[net_loads $net] >= 8} {
+    if {[input_loads $net] >= 8} {
       continue
     }
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x / $dbu - $x) + abs($driver_y / $dbu - $y)}]
+    set driver_x [expr {$driver_x / $dbu}]
+    set driver_y [expr {$driver_y / $dbu}]
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set stages [expr {1 + int(ceil($distance / $stage_length))}]
     set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
-    set error [expr {abs($arrival + 0.15 - $tap_target) + $distance / 2000.0}]
+    set error [expr {abs($arrival + $stages * $stage_delay - $tap_target) + $distance / 4000.0}]
     if {$error < $best_error} {
-      set best $net
+      set best [list $net $driver_x $driver_y $stages]
       set best_error $error
     }
   }
   if {$best eq ""} {
-    error "cts: no register tree net with room for [$sram getName]"
+    error "cts: no tree net with room for [$sram getName]"
   }
+  lassign $best net driver_x driver_y stages
 
+  # The buffers go in from the SRAM back to the tap, evenly along the way.
   set load_pins {}
   foreach iterm $pins {
-    $iterm connect $best
+    $iterm connect $net
     lappend load_pins [$sram getName]/[[$iterm getMTerm] getName]
   }
-  set away [expr {[$sram getOrient] eq "R0" ? -45.0 : 45.0}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $load_pins] \
-    -location [list $x [expr {$y + $away}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
+  set load [lindex $pins 0]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set share [expr {double($stage) / $stages}]
+    set location [list [expr {$driver_x + $share * ($x - $driver_x)}] \
+      [expr {$driver_y + $share * ($y - $driver_y)}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $load_pins] -location $location \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+    set buffer [[[$load getNet] getFirstOutput] getInst]
+    set load [$buffer findITerm A]
+    set load_pins [list [$buffer getName]/A]
+  }
+  puts [format "cts: %s from %s through %d buffers" [$sram getName] [$net getName] $stages]
 }
 
 set pins_by_sram [dict create]

@@ -18,14 +18,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The outline is frozen with the RTL (specification, section Floorplan): a 3:2 core of
-# 7,170 sites by 607 rows, derived once from the frozen netlist at 52% utilization, with
-# margins of whole rows and sites. It is not recomputed from the netlist, so that a later
-# synthesis or ECO cannot move the die; the netlist's utilization is only reported.
+# Release 2.0's outline is fixed here as whole sites and rows (specification, section Compact
+# derivative): a 3:2 die of at most 6.4 mm2, with the margins of 1.x. It is not recomputed from
+# the netlist, so that a later synthesis or ECO cannot move the die; the netlist's utilization
+# is only reported.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {7170 * $site_width}]
-set core_height [expr {607 * $row_height}]
+set core_width [expr {6412 * $site_width}]
+set core_height [expr {542 * $row_height}]
 set margin_y 7.56
 set margin_x 11.52
 set design_area 0.0
@@ -128,15 +128,16 @@ place_sram [dict get $srams 3 hi] [expr {$east_x + $next}] $south_y MX
 
 # Bank 4 splits the middle row into three equal spans: the input port to the west, the
 # responsibility channel in the centre and the result register to the east. Its pins face
-# south, and the free height is shared 2:3 between the band above it (lanes 0 and 1) and the
-# band below it (lanes 2, 3 and 4).
+# north, and the free height is shared 2:3 between the band below it (lanes 2 and 3) and the
+# band above it (lanes 0, 1 and 4). Facing south, with lane 4 in the south band, global
+# routing overflowed at bank 4's pin channel with the 1.x routing reserve (run 18).
 set span [expr {($core_width - 2 * $sram_width) / 3.0}]
 set band_bottom [expr {$core_lly + $sram_height + $pin_halo}]
 set band_top [expr {$core_ury - $sram_height - $pin_halo}]
 set free_height [expr {$band_top - $band_bottom - $sram_height - $halo - $pin_halo}]
-set middle_y [expr {$band_bottom + 0.6 * $free_height + $pin_halo}]
-place_sram [dict get $srams 4 lo] [expr {$core_llx + $span}] $middle_y R0
-place_sram [dict get $srams 4 hi] [expr {$core_llx + 2 * $span + $sram_width}] $middle_y R0
+set middle_y [expr {$band_bottom + 0.4 * $free_height + $halo}]
+place_sram [dict get $srams 4 lo] [expr {$core_llx + $span}] $middle_y MX
+place_sram [dict get $srams 4 hi] [expr {$core_llx + 2 * $span + $sram_width}] $middle_y MX
 
 # Rows, and with them the Metal1 rails, stop one halo short of every SRAM, so that no rail ends
 # against an SRAM with no via up.

@@ -25,7 +25,7 @@ source [file join [file dirname [info script]] spares.tcl]
 spares_place $density
 
 # global placement
-global_placement -density $density -timing_driven
+global_placement -density $density -timing_driven -routability_driven
 
 # scan chains
 source [file join [file dirname [info script]] scan.tcl]

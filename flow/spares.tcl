@@ -173,7 +173,7 @@ proc spares_place {density} {
   set db [ord::get_db]
   set block [ord::get_db_block]
 
-  global_placement -density $density -timing_driven
+  global_placement -density $density -timing_driven -routability_driven
   set anchors [spare_anchors $spare_regions]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -196,17 +196,17 @@ check utilization {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set percent [expr {100.0 * $area / $core_area}]
-  report utilization [expr {abs($percent - 52.0) <= 2.0}] \
-    [format "%.1f%% at floorplan (52 +- 2), %.0f um2 of cells and macros in %.0f um2" $percent $area $core_area]
+  report utilization [expr {abs($percent - 66.0) <= 2.0}] \
+    [format "%.1f%% at floorplan (66 +- 2), %.0f um2 of cells and macros in %.0f um2" $percent $area $core_area]
 }
 
 # outline
-# The die and the core are frozen with the RTL (specification, section Floorplan).
+# The die and the core of release 2.0 (specification, section Compact derivative).
 check outline {
   set die [$block getDieArea]
   set core [$block getCoreArea]
-  set wanted_die {0 0 3464.64 2309.58}
-  set wanted_core {11.52 7.56 3453.12 2302.02}
+  set wanted_die {0 0 3100.80 2063.88}
+  set wanted_core {11.52 7.56 3089.28 2056.32}
   set moved {}
   foreach {name box wanted} [list die $die $wanted_die core $core $wanted_core] {
     set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -29,7 +29,7 @@ def expand(item):
 
 
 def read_notes(path):
-    """The table under the heading Pins: {edge: (layer, pitch_um, [pins])}."""
+    """The table under the heading Pins: {edge: (layer, pitch_um, first_um, [pins])}."""
     lines = open(path).read().split("\n")
     try:
         start = next(i for i in range(len(lines) - 1)
@@ -42,8 +42,8 @@ def read_notes(path):
     first, header, last = borders[:3]
     spans = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[first])]
     titles = [lines[first + 1][a:b if n < len(spans) - 1 else None].strip() for n, (a, b) in enumerate(spans)]
-    if len(spans) != 4 or [t.split()[0] for t in titles] != ["Edge", "Layer", "Pitch", "Order"]:
-        raise Unreadable(f"{path}:{first + 2}: the pin table's columns are not Edge, Layer, Pitch, Order")
+    if len(spans) != 5 or [t.split()[0] for t in titles] != ["Edge", "Layer", "Pitch", "First", "Order"]:
+        raise Unreadable(f"{path}:{first + 2}: the pin table's columns are not Edge, Layer, Pitch, First, Order")
     rows = []
     for number in range(header + 1, last):
         line = lines[number]
@@ -52,20 +52,24 @@ def read_notes(path):
         cells = [line[a:b if n < len(spans) - 1 else None].strip() for n, (a, b) in enumerate(spans)]
         if cells[0]:
             rows.append([number + 1] + cells)
-        elif rows and not cells[1] and not cells[2]:
-            rows[-1][4] += " " + cells[3]
+        elif rows and not cells[1] and not cells[2] and not cells[3]:
+            rows[-1][5] += " " + cells[4]
         else:
             raise Unreadable(f"{path}:{number + 1}: cannot read the table line")
     table = {}
-    for number, edge, layer, pitch, order in rows:
+    for number, edge, layer, pitch, first, order in rows:
         if edge not in EDGES or edge in table:
             raise Unreadable(f"{path}:{number}: '{edge}' is not one of the four edges, or is repeated")
         try:
             pitch_um = float(pitch)
         except ValueError:
             raise Unreadable(f"{path}:{number}: the pitch '{pitch}' is not a number")
+        try:
+            first_um = float(first.replace(",", ""))
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: the first pin's place '{first}' is not a number")
         pins = [pin for item in order.split(",") for pin in expand(item.strip())]
-        table[edge] = (layer, pitch_um, pins)
+        table[edge] = (layer, pitch_um, first_um, pins)
     if set(table) != set(EDGES):
         raise Unreadable(f"{path}: the pin table lacks {', '.join(e for e in EDGES if e not in table)}")
     return table
@@ -173,7 +177,7 @@ def on_edge(die, rect):
 def compare(kind, path, die, pins, table):
     """FAIL lines for the signal pins of one file."""
     failures = []
-    wanted = {pin: edge for edge, (_, _, names) in table.items() for pin in names}
+    wanted = {pin: edge for edge, (_, _, _, names) in table.items() for pin in names}
     signals = {name: shapes for name, (use, shapes) in pins.items() if use not in ("POWER", "GROUND")}
     for name in sorted(set(wanted) - set(signals)):
         failures.append(f"{kind}: {name} is missing")
@@ -198,7 +202,7 @@ def compare(kind, path, die, pins, table):
         found[edge].append((along, name))
 
     for edge in EDGES:
-        layer, pitch, names = table[edge]
+        layer, pitch, first_um, names = table[edge]
         # west and east run from north to south, north and south from west to east
         placed = sorted(found[edge], reverse=edge in ("west", "east"))
         order = [name for _, name in placed if wanted.get(name) == edge]
@@ -210,6 +214,9 @@ def compare(kind, path, die, pins, table):
             if abs(abs(second - first) - pitch) > GRID_UM:
                 failures.append(f"{kind} {edge}: {name_b} is {abs(second - first):.3f} um from {name_a}, "
                                 f"the notes give a pitch of {pitch} um")
+        if placed and abs(placed[0][0] - first_um) > GRID_UM:
+            failures.append(f"{kind} {edge}: the first pin, {placed[0][1]}, is at {placed[0][0]:.3f} um, "
+                            f"the notes give {first_um:.3f} um")
         if placed:
             middle = (die[1] + die[3]) / 2 if edge in ("west", "east") else (die[0] + die[2]) / 2
             offset = (placed[0][0] + placed[-1][0]) / 2 - middle

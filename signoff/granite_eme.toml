@@ -59,11 +59,16 @@ to_ns = "stream_end_ns"
 # tied and their outputs drive nothing. They are there for a later metal-only change. An
 # [[allow]] entry must match a finding, so none is listed for them.
 
-# Release 1.2 is a power recovery: 7% under release 1.1's 193.3 mW on the same workload and
-# window.
+# power of release 1.2 and later, 7% under release 1.1's 193.3 mW on the same workload and
+# window
 [[goal]]
 figure = "power_mw"
 max = 180
+
+# release 2.0, the compact derivative: a 3:2 outline in at most 6.4 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6400000
 
 # The extra rules run on one core and took 75 minutes on this die, and a release of over 10,000
 # cells leaves them out. The main and back-end rules still run on every sign-off.

@@ -1,5 +1,6 @@
-# Bad case for scripts/check_pins.py: the abstract of commit c2ea730, without its antenna
-# figures, with a TopMetal2 obstruction added by hand over the whole block.
+# Bad case for scripts/check_pins.py: release 2.0's abstract, without its antenna figures, with
+# a TopMetal2 obstruction over the whole block.
+# generated-by: laypnr 0.25.0 source=a6fef608b6be
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -10,46 +11,43 @@ END UNITS
 MACRO granite_eme
   FOREIGN granite_eme 0 0 ;
   CLASS BLOCK ;
-  SIZE 3464.64 BY 2309.58 ;
+  SIZE 3100.8 BY 2063.88 ;
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  3357.12 7.34 3363.12 2302.24 ;
-        RECT  3256.32 7.34 3262.32 2302.24 ;
-        RECT  3155.52 7.34 3161.52 2302.24 ;
-        RECT  3054.72 7.34 3060.72 2302.24 ;
-        RECT  2953.92 7.34 2959.92 2302.24 ;
-        RECT  2853.12 7.34 2859.12 2302.24 ;
-        RECT  2752.32 7.34 2758.32 2302.24 ;
-        RECT  2651.52 7.34 2657.52 2302.24 ;
-        RECT  2550.72 7.34 2556.72 2302.24 ;
-        RECT  2449.92 7.34 2455.92 2302.24 ;
-        RECT  2349.12 7.34 2355.12 2302.24 ;
-        RECT  2248.32 7.34 2254.32 2302.24 ;
-        RECT  2147.52 7.34 2153.52 2302.24 ;
-        RECT  2046.72 7.34 2052.72 2302.24 ;
-        RECT  1945.92 7.34 1951.92 2302.65 ;
-        RECT  1845.12 7.34 1851.12 2302.65 ;
-        RECT  1744.32 7.34 1750.32 2302.65 ;
-        RECT  1643.52 7.34 1649.52 2302.65 ;
-        RECT  1542.72 7.34 1548.72 2302.65 ;
-        RECT  1441.92 7.34 1447.92 2302.65 ;
-        RECT  1341.12 7.34 1347.12 2302.24 ;
-        RECT  1240.32 7.34 1246.32 2302.24 ;
-        RECT  1139.52 7.34 1145.52 2302.24 ;
-        RECT  1038.72 7.34 1044.72 2302.24 ;
-        RECT  937.92 7.34 943.92 2302.24 ;
-        RECT  837.12 7.34 843.12 2302.24 ;
-        RECT  736.32 7.34 742.32 2302.24 ;
-        RECT  635.52 7.34 641.52 2302.24 ;
-        RECT  534.72 7.34 540.72 2302.24 ;
-        RECT  433.92 7.34 439.92 2302.24 ;
-        RECT  333.12 7.34 339.12 2302.24 ;
-        RECT  232.32 7.34 238.32 2302.24 ;
-        RECT  131.52 7.34 137.52 2302.24 ;
-        RECT  30.72 7.34 36.72 2302.24 ;
+        RECT  3054.72 7.34 3060.72 2056.54 ;
+        RECT  2953.92 7.34 2959.92 2056.54 ;
+        RECT  2853.12 7.34 2859.12 2056.54 ;
+        RECT  2752.32 7.34 2758.32 2056.54 ;
+        RECT  2651.52 7.34 2657.52 2056.54 ;
+        RECT  2550.72 7.34 2556.72 2056.54 ;
+        RECT  2449.92 7.34 2455.92 2056.54 ;
+        RECT  2349.12 7.34 2355.12 2056.54 ;
+        RECT  2248.32 7.34 2254.32 2056.54 ;
+        RECT  2147.52 7.34 2153.52 2056.54 ;
+        RECT  2046.72 7.34 2052.72 2056.54 ;
+        RECT  1945.92 7.34 1951.92 2056.54 ;
+        RECT  1845.12 7.34 1851.12 2056.54 ;
+        RECT  1744.32 7.34 1750.32 2056.54 ;
+        RECT  1643.52 7.34 1649.52 2056.54 ;
+        RECT  1542.72 7.34 1548.72 2056.54 ;
+        RECT  1441.92 7.34 1447.92 2056.54 ;
+        RECT  1341.12 7.34 1347.12 2056.54 ;
+        RECT  1240.32 7.34 1246.32 2056.54 ;
+        RECT  1139.52 7.34 1145.52 2056.54 ;
+        RECT  1038.72 7.34 1044.72 2056.54 ;
+        RECT  937.92 7.34 943.92 2056.54 ;
+        RECT  837.12 7.34 843.12 2056.54 ;
+        RECT  736.32 7.34 742.32 2056.54 ;
+        RECT  635.52 7.34 641.52 2056.54 ;
+        RECT  534.72 7.34 540.72 2056.54 ;
+        RECT  433.92 7.34 439.92 2056.54 ;
+        RECT  333.12 7.34 339.12 2056.54 ;
+        RECT  232.32 7.34 238.32 2056.54 ;
+        RECT  131.52 7.34 137.52 2056.54 ;
+        RECT  30.72 7.34 36.72 2056.54 ;
     END
   END VDD
   PIN VSS
@@ -57,40 +55,36 @@ MACRO granite_eme
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  3407.52 7.34 3413.52 2302.24 ;
-        RECT  3306.72 7.34 3312.72 2302.24 ;
-        RECT  3205.92 7.34 3211.92 2302.24 ;
-        RECT  3105.12 7.34 3111.12 2302.24 ;
-        RECT  3004.32 7.34 3010.32 2302.24 ;
-        RECT  2903.52 7.34 2909.52 2302.24 ;
-        RECT  2802.72 7.34 2808.72 2302.24 ;
-        RECT  2701.92 7.34 2707.92 2302.24 ;
-        RECT  2601.12 7.34 2607.12 2302.24 ;
-        RECT  2500.32 7.34 2506.32 2302.24 ;
-        RECT  2399.52 7.34 2405.52 2302.24 ;
-        RECT  2298.72 7.34 2304.72 2302.24 ;
-        RECT  2197.92 7.34 2203.92 2302.24 ;
-        RECT  2097.12 7.34 2103.12 2302.24 ;
-        RECT  1996.32 6.93 2002.32 2302.24 ;
-        RECT  1895.52 6.93 1901.52 2302.24 ;
-        RECT  1794.72 6.93 1800.72 2302.24 ;
-        RECT  1693.92 6.93 1699.92 2302.24 ;
-        RECT  1593.12 6.93 1599.12 2302.24 ;
-        RECT  1492.32 6.93 1498.32 2302.24 ;
-        RECT  1391.52 7.34 1397.52 2302.24 ;
-        RECT  1290.72 7.34 1296.72 2302.24 ;
-        RECT  1189.92 7.34 1195.92 2302.24 ;
-        RECT  1089.12 7.34 1095.12 2302.24 ;
-        RECT  988.32 7.34 994.32 2302.24 ;
-        RECT  887.52 7.34 893.52 2302.24 ;
-        RECT  786.72 7.34 792.72 2302.24 ;
-        RECT  685.92 7.34 691.92 2302.24 ;
-        RECT  585.12 7.34 591.12 2302.24 ;
-        RECT  484.32 7.34 490.32 2302.24 ;
-        RECT  383.52 7.34 389.52 2302.24 ;
-        RECT  282.72 7.34 288.72 2302.24 ;
-        RECT  181.92 7.34 187.92 2302.24 ;
-        RECT  81.12 7.34 87.12 2302.24 ;
+        RECT  3004.32 7.34 3010.32 2056.54 ;
+        RECT  2903.52 7.34 2909.52 2056.54 ;
+        RECT  2802.72 7.34 2808.72 2056.54 ;
+        RECT  2701.92 7.34 2707.92 2056.54 ;
+        RECT  2601.12 7.34 2607.12 2056.54 ;
+        RECT  2500.32 7.34 2506.32 2056.54 ;
+        RECT  2399.52 7.34 2405.52 2056.54 ;
+        RECT  2298.72 7.34 2304.72 2056.54 ;
+        RECT  2197.92 7.34 2203.92 2056.54 ;
+        RECT  2097.12 7.34 2103.12 2056.54 ;
+        RECT  1996.32 7.34 2002.32 2056.54 ;
+        RECT  1895.52 7.34 1901.52 2056.54 ;
+        RECT  1794.72 7.34 1800.72 2056.54 ;
+        RECT  1693.92 7.34 1699.92 2056.54 ;
+        RECT  1593.12 6.93 1599.12 2056.95 ;
+        RECT  1492.32 6.93 1498.32 2056.95 ;
+        RECT  1391.52 7.34 1397.52 2056.54 ;
+        RECT  1290.72 7.34 1296.72 2056.54 ;
+        RECT  1189.92 7.34 1195.92 2056.54 ;
+        RECT  1089.12 7.34 1095.12 2056.54 ;
+        RECT  988.32 7.34 994.32 2056.54 ;
+        RECT  887.52 7.34 893.52 2056.54 ;
+        RECT  786.72 7.34 792.72 2056.54 ;
+        RECT  685.92 7.34 691.92 2056.54 ;
+        RECT  585.12 7.34 591.12 2056.54 ;
+        RECT  484.32 7.34 490.32 2056.54 ;
+        RECT  383.52 7.34 389.52 2056.54 ;
+        RECT  282.72 7.34 288.72 2056.54 ;
+        RECT  181.92 7.34 187.92 2056.54 ;
+        RECT  81.12 7.34 87.12 2056.54 ;
     END
   END VSS
   PIN clk_core
@@ -98,7 +92,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1176.74 0.72 1176.94 ;
+        RECT  0 1053.26 0.72 1053.46 ;
     END
   END clk_core
   PIN clk_ring
@@ -106,7 +100,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1730.78 2308.86 1730.98 2309.58 ;
+        RECT  1549.34 2063.16 1549.54 2063.88 ;
     END
   END clk_ring
   PIN res_resp[0]
@@ -114,7 +108,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1186.82 3464.64 1187.02 ;
+        RECT  3100.08 1063.34 3100.8 1063.54 ;
     END
   END res_resp[0]
   PIN res_resp[10]
@@ -122,7 +116,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1161.62 3464.64 1161.82 ;
+        RECT  3100.08 1038.14 3100.8 1038.34 ;
     END
   END res_resp[10]
   PIN res_resp[11]
@@ -130,7 +124,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1159.1 3464.64 1159.3 ;
+        RECT  3100.08 1035.62 3100.8 1035.82 ;
     END
   END res_resp[11]
   PIN res_resp[12]
@@ -138,7 +132,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1156.58 3464.64 1156.78 ;
+        RECT  3100.08 1033.1 3100.8 1033.3 ;
     END
   END res_resp[12]
   PIN res_resp[13]
@@ -146,7 +140,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1154.06 3464.64 1154.26 ;
+        RECT  3100.08 1030.58 3100.8 1030.78 ;
     END
   END res_resp[13]
   PIN res_resp[14]
@@ -154,7 +148,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1151.54 3464.64 1151.74 ;
+        RECT  3100.08 1028.06 3100.8 1028.26 ;
     END
   END res_resp[14]
   PIN res_resp[15]
@@ -162,7 +156,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1149.02 3464.64 1149.22 ;
+        RECT  3100.08 1025.54 3100.8 1025.74 ;
     END
   END res_resp[15]
   PIN res_resp[16]
@@ -170,7 +164,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1146.5 3464.64 1146.7 ;
+        RECT  3100.08 1023.02 3100.8 1023.22 ;
     END
   END res_resp[16]
   PIN res_resp[17]
@@ -178,7 +172,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1143.98 3464.64 1144.18 ;
+        RECT  3100.08 1020.5 3100.8 1020.7 ;
     END
   END res_resp[17]
   PIN res_resp[18]
@@ -186,7 +180,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1141.46 3464.64 1141.66 ;
+        RECT  3100.08 1017.98 3100.8 1018.18 ;
     END
   END res_resp[18]
   PIN res_resp[19]
@@ -194,7 +188,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1138.94 3464.64 1139.14 ;
+        RECT  3100.08 1015.46 3100.8 1015.66 ;
     END
   END res_resp[19]
   PIN res_resp[1]
@@ -202,7 +196,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1184.3 3464.64 1184.5 ;
+        RECT  3100.08 1060.82 3100.8 1061.02 ;
     END
   END res_resp[1]
   PIN res_resp[20]
@@ -210,7 +204,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1136.42 3464.64 1136.62 ;
+        RECT  3100.08 1012.94 3100.8 1013.14 ;
     END
   END res_resp[20]
   PIN res_resp[21]
@@ -218,7 +212,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1133.9 3464.64 1134.1 ;
+        RECT  3100.08 1010.42 3100.8 1010.62 ;
     END
   END res_resp[21]
   PIN res_resp[22]
@@ -226,7 +220,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1131.38 3464.64 1131.58 ;
+        RECT  3100.08 1007.9 3100.8 1008.1 ;
     END
   END res_resp[22]
   PIN res_resp[23]
@@ -234,7 +228,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1128.86 3464.64 1129.06 ;
+        RECT  3100.08 1005.38 3100.8 1005.58 ;
     END
   END res_resp[23]
   PIN res_resp[24]
@@ -242,7 +236,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1126.34 3464.64 1126.54 ;
+        RECT  3100.08 1002.86 3100.8 1003.06 ;
     END
   END res_resp[24]
   PIN res_resp[25]
@@ -250,7 +244,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1123.82 3464.64 1124.02 ;
+        RECT  3100.08 1000.34 3100.8 1000.54 ;
     END
   END res_resp[25]
   PIN res_resp[26]
@@ -258,7 +252,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1121.3 3464.64 1121.5 ;
+        RECT  3100.08 997.82 3100.8 998.02 ;
     END
   END res_resp[26]
   PIN res_resp[27]
@@ -266,7 +260,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1118.78 3464.64 1118.98 ;
+        RECT  3100.08 995.3 3100.8 995.5 ;
     END
   END res_resp[27]
   PIN res_resp[28]
@@ -274,7 +268,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1116.26 3464.64 1116.46 ;
+        RECT  3100.08 992.78 3100.8 992.98 ;
     END
   END res_resp[28]
   PIN res_resp[29]
@@ -282,7 +276,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1113.74 3464.64 1113.94 ;
+        RECT  3100.08 990.26 3100.8 990.46 ;
     END
   END res_resp[29]
   PIN res_resp[2]
@@ -290,7 +284,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1181.78 3464.64 1181.98 ;
+        RECT  3100.08 1058.3 3100.8 1058.5 ;
     END
   END res_resp[2]
   PIN res_resp[30]
@@ -298,7 +292,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1111.22 3464.64 1111.42 ;
+        RECT  3100.08 987.74 3100.8 987.94 ;
     END
   END res_resp[30]
   PIN res_resp[31]
@@ -306,7 +300,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1108.7 3464.64 1108.9 ;
+        RECT  3100.08 985.22 3100.8 985.42 ;
     END
   END res_resp[31]
   PIN res_resp[32]
@@ -314,7 +308,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1106.18 3464.64 1106.38 ;
+        RECT  3100.08 982.7 3100.8 982.9 ;
     END
   END res_resp[32]
   PIN res_resp[33]
@@ -322,7 +316,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1103.66 3464.64 1103.86 ;
+        RECT  3100.08 980.18 3100.8 980.38 ;
     END
   END res_resp[33]
   PIN res_resp[34]
@@ -330,7 +324,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1101.14 3464.64 1101.34 ;
+        RECT  3100.08 977.66 3100.8 977.86 ;
     END
   END res_resp[34]
   PIN res_resp[35]
@@ -338,7 +332,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1098.62 3464.64 1098.82 ;
+        RECT  3100.08 975.14 3100.8 975.34 ;
     END
   END res_resp[35]
   PIN res_resp[36]
@@ -346,7 +340,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1096.1 3464.64 1096.3 ;
+        RECT  3100.08 972.62 3100.8 972.82 ;
     END
   END res_resp[36]
   PIN res_resp[37]
@@ -354,7 +348,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1093.58 3464.64 1093.78 ;
+        RECT  3100.08 970.1 3100.8 970.3 ;
     END
   END res_resp[37]
   PIN res_resp[38]
@@ -362,7 +356,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1091.06 3464.64 1091.26 ;
+        RECT  3100.08 967.58 3100.8 967.78 ;
     END
   END res_resp[38]
   PIN res_resp[39]
@@ -370,7 +364,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1088.54 3464.64 1088.74 ;
+        RECT  3100.08 965.06 3100.8 965.26 ;
     END
   END res_resp[39]
   PIN res_resp[3]
@@ -378,7 +372,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1179.26 3464.64 1179.46 ;
+        RECT  3100.08 1055.78 3100.8 1055.98 ;
     END
   END res_resp[3]
   PIN res_resp[4]
@@ -386,7 +380,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1176.74 3464.64 1176.94 ;
+        RECT  3100.08 1053.26 3100.8 1053.46 ;
     END
   END res_resp[4]
   PIN res_resp[5]
@@ -394,7 +388,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1174.22 3464.64 1174.42 ;
+        RECT  3100.08 1050.74 3100.8 1050.94 ;
     END
   END res_resp[5]
   PIN res_resp[6]
@@ -402,7 +396,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1171.7 3464.64 1171.9 ;
+        RECT  3100.08 1048.22 3100.8 1048.42 ;
     END
   END res_resp[6]
   PIN res_resp[7]
@@ -410,7 +404,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1169.18 3464.64 1169.38 ;
+        RECT  3100.08 1045.7 3100.8 1045.9 ;
     END
   END res_resp[7]
   PIN res_resp[8]
@@ -418,7 +412,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1166.66 3464.64 1166.86 ;
+        RECT  3100.08 1043.18 3100.8 1043.38 ;
     END
   END res_resp[8]
   PIN res_resp[9]
@@ -426,7 +420,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1164.14 3464.64 1164.34 ;
+        RECT  3100.08 1040.66 3100.8 1040.86 ;
     END
   END res_resp[9]
   PIN res_state[0]
@@ -434,7 +428,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1219.58 3464.64 1219.78 ;
+        RECT  3100.08 1096.1 3100.8 1096.3 ;
     END
   END res_state[0]
   PIN res_state[1]
@@ -442,7 +436,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1217.06 3464.64 1217.26 ;
+        RECT  3100.08 1093.58 3100.8 1093.78 ;
     END
   END res_state[1]
   PIN res_state[2]
@@ -450,7 +444,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1214.54 3464.64 1214.74 ;
+        RECT  3100.08 1091.06 3100.8 1091.26 ;
     END
   END res_state[2]
   PIN res_valid
@@ -458,7 +452,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1222.1 3464.64 1222.3 ;
+        RECT  3100.08 1098.62 3100.8 1098.82 ;
     END
   END res_valid
   PIN res_well[0]
@@ -466,7 +460,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1212.02 3464.64 1212.22 ;
+        RECT  3100.08 1088.54 3100.8 1088.74 ;
     END
   END res_well[0]
   PIN res_well[1]
@@ -474,7 +468,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1209.5 3464.64 1209.7 ;
+        RECT  3100.08 1086.02 3100.8 1086.22 ;
     END
   END res_well[1]
   PIN res_well[2]
@@ -482,7 +476,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1206.98 3464.64 1207.18 ;
+        RECT  3100.08 1083.5 3100.8 1083.7 ;
     END
   END res_well[2]
   PIN res_well[3]
@@ -490,7 +484,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1204.46 3464.64 1204.66 ;
+        RECT  3100.08 1080.98 3100.8 1081.18 ;
     END
   END res_well[3]
   PIN res_well[4]
@@ -498,7 +492,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1201.94 3464.64 1202.14 ;
+        RECT  3100.08 1078.46 3100.8 1078.66 ;
     END
   END res_well[4]
   PIN res_well[5]
@@ -506,7 +500,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1199.42 3464.64 1199.62 ;
+        RECT  3100.08 1075.94 3100.8 1076.14 ;
     END
   END res_well[5]
   PIN res_well[6]
@@ -514,7 +508,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1196.9 3464.64 1197.1 ;
+        RECT  3100.08 1073.42 3100.8 1073.62 ;
     END
   END res_well[6]
   PIN res_well[7]
@@ -522,7 +516,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1194.38 3464.64 1194.58 ;
+        RECT  3100.08 1070.9 3100.8 1071.1 ;
     END
   END res_well[7]
   PIN res_well[8]
@@ -530,7 +524,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1191.86 3464.64 1192.06 ;
+        RECT  3100.08 1068.38 3100.8 1068.58 ;
     END
   END res_well[8]
   PIN res_well[9]
@@ -538,7 +532,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3463.92 1189.34 3464.64 1189.54 ;
+        RECT  3100.08 1065.86 3100.8 1066.06 ;
     END
   END res_well[9]
   PIN ring_in_data[0]
@@ -546,7 +540,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1707.74 2308.86 1707.94 2309.58 ;
+        RECT  1526.3 2063.16 1526.5 2063.88 ;
     END
   END ring_in_data[0]
   PIN ring_in_data[1]
@@ -554,7 +548,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1710.62 2308.86 1710.82 2309.58 ;
+        RECT  1529.18 2063.16 1529.38 2063.88 ;
     END
   END ring_in_data[1]
   PIN ring_in_data[2]
@@ -562,7 +556,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1713.5 2308.86 1713.7 2309.58 ;
+        RECT  1532.06 2063.16 1532.26 2063.88 ;
     END
   END ring_in_data[2]
   PIN ring_in_data[3]
@@ -570,7 +564,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1716.38 2308.86 1716.58 2309.58 ;
+        RECT  1534.94 2063.16 1535.14 2063.88 ;
     END
   END ring_in_data[3]
   PIN ring_in_data[4]
@@ -578,7 +572,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1719.26 2308.86 1719.46 2309.58 ;
+        RECT  1537.82 2063.16 1538.02 2063.88 ;
     END
   END ring_in_data[4]
   PIN ring_in_data[5]
@@ -586,7 +580,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1722.14 2308.86 1722.34 2309.58 ;
+        RECT  1540.7 2063.16 1540.9 2063.88 ;
     END
   END ring_in_data[5]
   PIN ring_in_data[6]
@@ -594,7 +588,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1725.02 2308.86 1725.22 2309.58 ;
+        RECT  1543.58 2063.16 1543.78 2063.88 ;
     END
   END ring_in_data[6]
   PIN ring_in_data[7]
@@ -602,7 +596,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1727.9 2308.86 1728.1 2309.58 ;
+        RECT  1546.46 2063.16 1546.66 2063.88 ;
     END
   END ring_in_data[7]
   PIN ring_in_valid
@@ -610,7 +604,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1704.86 2308.86 1705.06 2309.58 ;
+        RECT  1523.42 2063.16 1523.62 2063.88 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -618,7 +612,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1739.42 2308.86 1739.62 2309.58 ;
+        RECT  1557.98 2063.16 1558.18 2063.88 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -626,7 +620,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1742.3 2308.86 1742.5 2309.58 ;
+        RECT  1560.86 2063.16 1561.06 2063.88 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -634,7 +628,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1745.18 2308.86 1745.38 2309.58 ;
+        RECT  1563.74 2063.16 1563.94 2063.88 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -642,7 +636,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1748.06 2308.86 1748.26 2309.58 ;
+        RECT  1566.62 2063.16 1566.82 2063.88 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -650,7 +644,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1750.94 2308.86 1751.14 2309.58 ;
+        RECT  1569.5 2063.16 1569.7 2063.88 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -658,7 +652,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1753.82 2308.86 1754.02 2309.58 ;
+        RECT  1572.38 2063.16 1572.58 2063.88 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -666,7 +660,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1756.7 2308.86 1756.9 2309.58 ;
+        RECT  1575.26 2063.16 1575.46 2063.88 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -674,7 +668,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1759.58 2308.86 1759.78 2309.58 ;
+        RECT  1578.14 2063.16 1578.34 2063.88 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -682,7 +676,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1736.54 2308.86 1736.74 2309.58 ;
+        RECT  1555.1 2063.16 1555.3 2063.88 ;
     END
   END ring_out_valid
   PIN rst_core_n
@@ -690,7 +684,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1174.22 0.72 1174.42 ;
+        RECT  0 1050.74 0.72 1050.94 ;
     END
   END rst_core_n
   PIN rst_ring_n
@@ -698,7 +692,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1733.66 2308.86 1733.86 2309.58 ;
+        RECT  1552.22 2063.16 1552.42 2063.88 ;
     END
   END rst_ring_n
   PIN scan_en
@@ -706,7 +700,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1707.74 0 1707.94 0.72 ;
+        RECT  1526.3 0 1526.5 0.72 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -714,7 +708,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1713.5 0 1713.7 0.72 ;
+        RECT  1532.06 0 1532.26 0.72 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -722,7 +716,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1719.26 0 1719.46 0.72 ;
+        RECT  1537.82 0 1538.02 0.72 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -730,7 +724,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1725.02 0 1725.22 0.72 ;
+        RECT  1543.58 0 1543.78 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -738,7 +732,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1730.78 0 1730.98 0.72 ;
+        RECT  1549.34 0 1549.54 0.72 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -746,7 +740,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1736.54 0 1736.74 0.72 ;
+        RECT  1555.1 0 1555.3 0.72 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -754,7 +748,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1742.3 0 1742.5 0.72 ;
+        RECT  1560.86 0 1561.06 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -762,7 +756,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1748.06 0 1748.26 0.72 ;
+        RECT  1566.62 0 1566.82 0.72 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -770,7 +764,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1753.82 0 1754.02 0.72 ;
+        RECT  1572.38 0 1572.58 0.72 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -778,7 +772,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1716.38 0 1716.58 0.72 ;
+        RECT  1534.94 0 1535.14 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -786,7 +780,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1722.14 0 1722.34 0.72 ;
+        RECT  1540.7 0 1540.9 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -794,7 +788,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1727.9 0 1728.1 0.72 ;
+        RECT  1546.46 0 1546.66 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -802,7 +796,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1733.66 0 1733.86 0.72 ;
+        RECT  1552.22 0 1552.42 0.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -810,7 +804,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1739.42 0 1739.62 0.72 ;
+        RECT  1557.98 0 1558.18 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -818,7 +812,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1745.18 0 1745.38 0.72 ;
+        RECT  1563.74 0 1563.94 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -826,7 +820,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1750.94 0 1751.14 0.72 ;
+        RECT  1569.5 0 1569.7 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -834,7 +828,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1756.7 0 1756.9 0.72 ;
+        RECT  1575.26 0 1575.46 0.72 ;
     END
   END scan_out[7]
   PIN smp_restart
@@ -842,7 +836,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1204.46 0.72 1204.66 ;
+        RECT  0 1080.98 0.72 1081.18 ;
     END
   END smp_restart
   PIN smp_valid
@@ -850,7 +844,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1206.98 0.72 1207.18 ;
+        RECT  0 1083.5 0.72 1083.7 ;
     END
   END smp_valid
   PIN smp_well[0]
@@ -858,7 +852,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1201.94 0.72 1202.14 ;
+        RECT  0 1078.46 0.72 1078.66 ;
     END
   END smp_well[0]
   PIN smp_well[1]
@@ -866,7 +860,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1199.42 0.72 1199.62 ;
+        RECT  0 1075.94 0.72 1076.14 ;
     END
   END smp_well[1]
   PIN smp_well[2]
@@ -874,7 +868,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1196.9 0.72 1197.1 ;
+        RECT  0 1073.42 0.72 1073.62 ;
     END
   END smp_well[2]
   PIN smp_well[3]
@@ -882,7 +876,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1194.38 0.72 1194.58 ;
+        RECT  0 1070.9 0.72 1071.1 ;
     END
   END smp_well[3]
   PIN smp_well[4]
@@ -890,7 +884,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1191.86 0.72 1192.06 ;
+        RECT  0 1068.38 0.72 1068.58 ;
     END
   END smp_well[4]
   PIN smp_well[5]
@@ -898,7 +892,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1189.34 0.72 1189.54 ;
+        RECT  0 1065.86 0.72 1066.06 ;
     END
   END smp_well[5]
   PIN smp_well[6]
@@ -906,7 +900,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1186.82 0.72 1187.02 ;
+        RECT  0 1063.34 0.72 1063.54 ;
     END
   END smp_well[6]
   PIN smp_well[7]
@@ -914,7 +908,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1184.3 0.72 1184.5 ;
+        RECT  0 1060.82 0.72 1061.02 ;
     END
   END smp_well[7]
   PIN smp_well[8]
@@ -922,7 +916,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1181.78 0.72 1181.98 ;
+        RECT  0 1058.3 0.72 1058.5 ;
     END
   END smp_well[8]
   PIN smp_well[9]
@@ -930,7 +924,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1179.26 0.72 1179.46 ;
+        RECT  0 1055.78 0.72 1055.98 ;
     END
   END smp_well[9]
   PIN smp_x0[0]
@@ -938,7 +932,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1171.7 0.72 1171.9 ;
+        RECT  0 1048.22 0.72 1048.42 ;
     END
   END smp_x0[0]
   PIN smp_x0[10]
@@ -946,7 +940,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1146.5 0.72 1146.7 ;
+        RECT  0 1023.02 0.72 1023.22 ;
     END
   END smp_x0[10]
   PIN smp_x0[11]
@@ -954,7 +948,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1143.98 0.72 1144.18 ;
+        RECT  0 1020.5 0.72 1020.7 ;
     END
   END smp_x0[11]
   PIN smp_x0[12]
@@ -962,7 +956,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1141.46 0.72 1141.66 ;
+        RECT  0 1017.98 0.72 1018.18 ;
     END
   END smp_x0[12]
   PIN smp_x0[13]
@@ -970,7 +964,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1138.94 0.72 1139.14 ;
+        RECT  0 1015.46 0.72 1015.66 ;
     END
   END smp_x0[13]
   PIN smp_x0[1]
@@ -978,7 +972,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1169.18 0.72 1169.38 ;
+        RECT  0 1045.7 0.72 1045.9 ;
     END
   END smp_x0[1]
   PIN smp_x0[2]
@@ -986,7 +980,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1166.66 0.72 1166.86 ;
+        RECT  0 1043.18 0.72 1043.38 ;
     END
   END smp_x0[2]
   PIN smp_x0[3]
@@ -994,7 +988,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1164.14 0.72 1164.34 ;
+        RECT  0 1040.66 0.72 1040.86 ;
     END
   END smp_x0[3]
   PIN smp_x0[4]
@@ -1002,7 +996,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1161.62 0.72 1161.82 ;
+        RECT  0 1038.14 0.72 1038.34 ;
     END
   END smp_x0[4]
   PIN smp_x0[5]
@@ -1010,7 +1004,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1159.1 0.72 1159.3 ;
+        RECT  0 1035.62 0.72 1035.82 ;
     END
   END smp_x0[5]
   PIN smp_x0[6]
@@ -1018,7 +1012,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1156.58 0.72 1156.78 ;
+        RECT  0 1033.1 0.72 1033.3 ;
     END
   END smp_x0[6]
   PIN smp_x0[7]
@@ -1026,7 +1020,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1154.06 0.72 1154.26 ;
+        RECT  0 1030.58 0.72 1030.78 ;
     END
   END smp_x0[7]
   PIN smp_x0[8]
@@ -1034,7 +1028,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1151.54 0.72 1151.74 ;
+        RECT  0 1028.06 0.72 1028.26 ;
     END
   END smp_x0[8]
   PIN smp_x0[9]
@@ -1042,7 +1036,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1149.02 0.72 1149.22 ;
+        RECT  0 1025.54 0.72 1025.74 ;
     END
   END smp_x0[9]
   PIN smp_x1[0]
@@ -1050,7 +1044,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1136.42 0.72 1136.62 ;
+        RECT  0 1012.94 0.72 1013.14 ;
     END
   END smp_x1[0]
   PIN smp_x1[10]
@@ -1058,7 +1052,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1111.22 0.72 1111.42 ;
+        RECT  0 987.74 0.72 987.94 ;
     END
   END smp_x1[10]
   PIN smp_x1[11]
@@ -1066,7 +1060,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1108.7 0.72 1108.9 ;
+        RECT  0 985.22 0.72 985.42 ;
     END
   END smp_x1[11]
   PIN smp_x1[12]
@@ -1074,7 +1068,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1106.18 0.72 1106.38 ;
+        RECT  0 982.7 0.72 982.9 ;
     END
   END smp_x1[12]
   PIN smp_x1[13]
@@ -1082,7 +1076,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1103.66 0.72 1103.86 ;
+        RECT  0 980.18 0.72 980.38 ;
     END
   END smp_x1[13]
   PIN smp_x1[1]
@@ -1090,7 +1084,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1133.9 0.72 1134.1 ;
+        RECT  0 1010.42 0.72 1010.62 ;
     END
   END smp_x1[1]
   PIN smp_x1[2]
@@ -1098,7 +1092,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1131.38 0.72 1131.58 ;
+        RECT  0 1007.9 0.72 1008.1 ;
     END
   END smp_x1[2]
   PIN smp_x1[3]
@@ -1106,7 +1100,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1128.86 0.72 1129.06 ;
+        RECT  0 1005.38 0.72 1005.58 ;
     END
   END smp_x1[3]
   PIN smp_x1[4]
@@ -1114,7 +1108,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1126.34 0.72 1126.54 ;
+        RECT  0 1002.86 0.72 1003.06 ;
     END
   END smp_x1[4]
   PIN smp_x1[5]
@@ -1122,7 +1116,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1123.82 0.72 1124.02 ;
+        RECT  0 1000.34 0.72 1000.54 ;
     END
   END smp_x1[5]
   PIN smp_x1[6]
@@ -1130,7 +1124,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1121.3 0.72 1121.5 ;
+        RECT  0 997.82 0.72 998.02 ;
     END
   END smp_x1[6]
   PIN smp_x1[7]
@@ -1138,7 +1132,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1118.78 0.72 1118.98 ;
+        RECT  0 995.3 0.72 995.5 ;
     END
   END smp_x1[7]
   PIN smp_x1[8]
@@ -1146,7 +1140,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1116.26 0.72 1116.46 ;
+        RECT  0 992.78 0.72 992.98 ;
     END
   END smp_x1[8]
   PIN smp_x1[9]
@@ -1154,7 +1148,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1113.74 0.72 1113.94 ;
+        RECT  0 990.26 0.72 990.46 ;
     END
   END smp_x1[9]
   PIN test_mode
@@ -1162,24 +1156,25 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1710.62 0 1710.82 0.72 ;
+        RECT  1529.18 0 1529.38 0.72 ;
     END
   END test_mode
   OBS
     LAYER Metal1 ;
-     RECT  0 0 3464.64 2309.58 ;
+     RECT  0 0 3100.8 2063.88 ;
     LAYER Metal2 ;
-     RECT  0 0 3464.64 2309.58 ;
+     RECT  0 0 3100.8 2063.88 ;
     LAYER Metal3 ;
-     RECT  0 0 3464.64 2309.58 ;
+     RECT  0 0 3100.8 2063.88 ;
     LAYER Metal4 ;
-     RECT  0 0 3464.64 2309.58 ;
+     RECT  0 0 3100.8 2063.88 ;
     LAYER Metal5 ;
-     RECT  0 0 3464.64 2309.58 ;
+     RECT  0 0 3100.8 2063.88 ;
     LAYER TopMetal1 ;
-     RECT  0 0 3464.64 2309.58 ;
+     RECT  0 0 3100.8 2063.88 ;
     LAYER TopMetal2 ;
-     RECT  0 0 3464.64 2309.58 ;
+     RECT  0 0 3100.80 2063.88 ;
   END
 END granite_eme
 END LIBRARY
+
