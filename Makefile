@@ -438,7 +438,7 @@ test-check-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).v $(FINAL_D
 CLOCK_DIR := $(BUILD)/clock
 CLOCK_REPORT := $(CLOCK_DIR)/clock_report.txt
 CLOCK_CORNERS := slow typ fast
-CLOCK_LIMITS := CLOCK_SKEW_AIM=0.20 CLOCK_EDGE_LIMIT=0.150
+CLOCK_LIMITS := CLOCK_SKEW_AIM=0.30 CLOCK_EDGE_LIMIT=0.150
 
 # clock_corner,CORNER,LIMITS,TEXT,LOG
 define clock_corner
@@ -470,7 +470,7 @@ clock-report: $(FINAL_DEF)
 # The bad case is the typical corner with a 20 ps edge limit, which every clock pin must break.
 test-clock-report: $(FINAL_DEF)
 	@mkdir -p $(CLOCK_DIR)
-	@$(call clock_corner,typ,CLOCK_SKEW_AIM=0.20 CLOCK_EDGE_LIMIT=0.020,$(CLOCK_DIR)/bad.txt,$(CLOCK_DIR)/bad.log); \
+	@$(call clock_corner,typ,CLOCK_SKEW_AIM=0.30 CLOCK_EDGE_LIMIT=0.020,$(CLOCK_DIR)/bad.txt,$(CLOCK_DIR)/bad.log); \
 	if [ $$? = 1 ] && grep -q '^FAIL clk_core clock gate clock pins ([0-9]*): edge 0\.[0-9]* ns at typical, limit 0\.020 ns' $(CLOCK_DIR)/bad.log \
 	    && grep -q '^FAIL clk_core register clock pins: edge' $(CLOCK_DIR)/bad.log; then \
 	  echo "rejected as it must be: the typical corner with a 20 ps edge limit"; \

@@ -162,7 +162,7 @@ and notation. The views build also writes the order with every pin's position
 into granite_eme_pins.txt.
 
 In release 2.0 each edge keeps 1.x's ports, order, layer, pitch and shapes,
-and the pins follow the new edges of the 3,100.80 by 2,063.88 um die. In 1.x
+and the pins follow the new edges of the 3,097.92 by 2,063.88 um die. In 1.x
 (a die of 3,464.64 by 2,309.58 um) the first pins lay at y 1207.08 (west),
 1222.20 (east) and at x 1704.96 (north), 1707.84 (south).
 
@@ -172,9 +172,9 @@ Edge   Layer   Pitch um  First um  Order
 west   Metal3  2.52      1083.600  smp_valid, smp_restart, smp_well[0..9], clk_core,
                                    rst_core_n, smp_x0[0..13], smp_x1[0..13]
 east   Metal3  2.52      1098.720  res_valid, res_state[0..2], res_well[0..9], res_resp[0..39]
-north  Metal2  2.88      1523.520  ring_in_valid, ring_in_data[0..7], clk_ring, rst_ring_n,
+north  Metal2  2.88      1520.640  ring_in_valid, ring_in_data[0..7], clk_ring, rst_ring_n,
                                    ring_out_valid, ring_out_data[0..7]
-south  Metal2  2.88      1526.400  scan_en, test_mode, scan_in[0], scan_out[0], scan_in[1],
+south  Metal2  2.88      1523.520  scan_en, test_mode, scan_in[0], scan_out[0], scan_in[1],
                                    scan_out[1], scan_in[2], scan_out[2], scan_in[3],
                                    scan_out[3], scan_in[4], scan_out[4], scan_in[5],
                                    scan_out[5], scan_in[6], scan_out[6], scan_in[7],

@@ -222,9 +222,10 @@ set tap_target [expr {$register_latency - $sram_lead}]
 puts [format "cts: clk_core registers at %.3f ns, SRAM buffers aimed at %.3f ns" \
   $register_latency $tap_target]
 
-# A chain of buffers from the tap to the SRAM: one beside the SRAM's clock pins and one more
-# for every started 400 um of the way, so that the tree net takes a single buffer input and
-# no long wire. Each buffer is taken at 0.15 ns at the slow corner.
+# A chain of buffers from the tap to the SRAM: one beside the tap's driver, one beside the
+# SRAM's clock pins and one more for every started 400 um of the way, so that the tree net
+# takes a single buffer input and no long wire. Each buffer is taken at 0.15 ns at the slow
+# corner.
 set stage_length 400.0
 set stage_delay 0.15
 
@@ -250,7 +251,7 @@ proc tap_sram {sram pins} {
     set driver_x [expr {$driver_x / $dbu}]
     set driver_y [expr {$driver_y / $dbu}]
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set stages [expr {1 + int(ceil($distance / $stage_length))}]
+    set stages [expr {2 + int(ceil($distance / $stage_length))}]
     set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
     set error [expr {abs($arrival + $stages * $stage_delay - $tap_target) + $distance / 4000.0}]
     if {$error < $best_error} {
@@ -263,7 +264,8 @@ proc tap_sram {sram pins} {
   }
   lassign $best net driver_x driver_y stages
 
-  # The buffers go in from the SRAM back to the tap, evenly along the way.
+  # The buffers go in from the SRAM back to the tap: the last beside the SRAM, the first beside
+  # the tap's driver, and the others evenly between.
   set load_pins {}
   foreach iterm $pins {
     $iterm connect $net
@@ -271,7 +273,7 @@ proc tap_sram {sram pins} {
   }
   set load [lindex $pins 0]
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set share [expr {double($stage) / $stages}]
+    set share [expr {$stages == 1 ? 1.0 : double($stage - 1) / ($stages - 1)}]
     set location [list [expr {$driver_x + $share * ($x - $driver_x)}] \
       [expr {$driver_y + $share * ($y - $driver_y)}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $load_pins] -location $location \

@@ -24,7 +24,7 @@ set dbu [$block getDbUnitsPerMicron]
 # is only reported.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {6412 * $site_width}]
+set core_width [expr {6406 * $site_width}]
 set core_height [expr {542 * $row_height}]
 set margin_y 7.56
 set margin_x 11.52

@@ -19,13 +19,17 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
-# spare cells, fixed before global placement so that the placer works around them
-set density 0.60
-source [file join [file dirname [info script]] spares.tcl]
-spares_place $density
-
 # global placement
-global_placement -density $density -timing_driven -routability_driven
+# The placer swells cells where routes would fill more than 90% of the tracks, not 100%,
+# because the clock trees (about 2,700 buffers and 510 mm of wire) and repair come after it.
+# Aimed at 100%, global routing after the tree left one to three edges over the reserve
+# (run 18).
+set density 0.60
+global_placement -density $density -timing_driven -routability_driven -routability_target_rc_metric 0.9
+
+# spare cells, beside the registers of their units
+source [file join [file dirname [info script]] spares.tcl]
+spares_place
 
 # scan chains
 source [file join [file dirname [info script]] scan.tcl]
@@ -34,6 +38,7 @@ scan_stitch_chains 8 $::env(OUT_DIR)/scan_chains.txt
 # legal placement
 detailed_placement
 check_placement
+spares_fix
 spares_report
 
 # congestion estimate

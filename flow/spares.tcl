@@ -162,25 +162,16 @@ proc spare_free_spot {rows occupied width x y} {
   return $best
 }
 
-# Creates the spare groups, fixed at their regions' registers, with their inputs tied and
-# set dont_touch. The registers' positions come from a first run of the flow's own global
-# placement at the same density. Its cells are then unplaced, and the flow's global placement
-# runs again around the fixed spares, from the netlist that the first run buffered and sized.
-# A placement of the netlist as synthesized, without those repairs, put the lanes elsewhere
-# (lanes 3 and 4 swapped sides), so only the same placement tells where the registers go.
-proc spares_place {density} {
+# Creates the spare groups at their regions' registers as the global placement put them, with
+# their inputs tied and set dont_touch. Legalization then moves them as little as any cell,
+# and spares_fix holds them in place for the later stages. In 1.2 the spares were fixed at
+# the places of a first global placement and a second one ran around them, which on the
+# 6.4 mm2 die left two groups 130 and 210 um from their nearest register.
+proc spares_place {} {
   global spare_kinds spare_tie spare_regions
   set db [ord::get_db]
   set block [ord::get_db_block]
-
-  global_placement -density $density -timing_driven -routability_driven
   set anchors [spare_anchors $spare_regions]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus NONE
-      $inst setLocation 0 0
-    }
-  }
 
   set rows [$block getRows]
   set occupied [dict create]
@@ -242,7 +233,7 @@ proc spares_place {density} {
       foreach placed [list $inst $tie] left [list $at [expr {$at + $width}]] {
         $placed setOrient [$row getOrient]
         $placed setLocation $left $row_y
-        $placed setPlacementStatus FIRM
+        $placed setPlacementStatus PLACED
         lappend names [$placed getName]
       }
       lappend names [$net getName]
@@ -251,6 +242,14 @@ proc spares_place {density} {
   }
   set_dont_touch $names
   puts "spares: $count spare cells in [expr {[llength $spare_regions] / 2}] groups"
+}
+
+proc spares_fix {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
 }
 
 # Reports how near each group lies to its region's registers once the flow has placed them.

@@ -205,8 +205,8 @@ check utilization {
 check outline {
   set die [$block getDieArea]
   set core [$block getCoreArea]
-  set wanted_die {0 0 3100.80 2063.88}
-  set wanted_core {11.52 7.56 3089.28 2056.32}
+  set wanted_die {0 0 3097.92 2063.88}
+  set wanted_core {11.52 7.56 3086.40 2056.32}
   set moved {}
   foreach {name box wanted} [list die $die $wanted_die core $core $wanted_core] {
     set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

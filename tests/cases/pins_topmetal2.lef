@@ -11,7 +11,7 @@ END UNITS
 MACRO granite_eme
   FOREIGN granite_eme 0 0 ;
   CLASS BLOCK ;
-  SIZE 3100.8 BY 2063.88 ;
+  SIZE 3097.92 BY 2063.88 ;
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
@@ -100,7 +100,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1549.34 2063.16 1549.54 2063.88 ;
+        RECT  1546.46 2063.16 1546.66 2063.88 ;
     END
   END clk_ring
   PIN res_resp[0]
@@ -108,7 +108,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1063.34 3100.8 1063.54 ;
+        RECT  3097.2 1063.34 3097.92 1063.54 ;
     END
   END res_resp[0]
   PIN res_resp[10]
@@ -116,7 +116,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1038.14 3100.8 1038.34 ;
+        RECT  3097.2 1038.14 3097.92 1038.34 ;
     END
   END res_resp[10]
   PIN res_resp[11]
@@ -124,7 +124,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1035.62 3100.8 1035.82 ;
+        RECT  3097.2 1035.62 3097.92 1035.82 ;
     END
   END res_resp[11]
   PIN res_resp[12]
@@ -132,7 +132,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1033.1 3100.8 1033.3 ;
+        RECT  3097.2 1033.1 3097.92 1033.3 ;
     END
   END res_resp[12]
   PIN res_resp[13]
@@ -140,7 +140,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1030.58 3100.8 1030.78 ;
+        RECT  3097.2 1030.58 3097.92 1030.78 ;
     END
   END res_resp[13]
   PIN res_resp[14]
@@ -148,7 +148,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1028.06 3100.8 1028.26 ;
+        RECT  3097.2 1028.06 3097.92 1028.26 ;
     END
   END res_resp[14]
   PIN res_resp[15]
@@ -156,7 +156,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1025.54 3100.8 1025.74 ;
+        RECT  3097.2 1025.54 3097.92 1025.74 ;
     END
   END res_resp[15]
   PIN res_resp[16]
@@ -164,7 +164,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1023.02 3100.8 1023.22 ;
+        RECT  3097.2 1023.02 3097.92 1023.22 ;
     END
   END res_resp[16]
   PIN res_resp[17]
@@ -172,7 +172,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1020.5 3100.8 1020.7 ;
+        RECT  3097.2 1020.5 3097.92 1020.7 ;
     END
   END res_resp[17]
   PIN res_resp[18]
@@ -180,7 +180,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1017.98 3100.8 1018.18 ;
+        RECT  3097.2 1017.98 3097.92 1018.18 ;
     END
   END res_resp[18]
   PIN res_resp[19]
@@ -188,7 +188,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1015.46 3100.8 1015.66 ;
+        RECT  3097.2 1015.46 3097.92 1015.66 ;
     END
   END res_resp[19]
   PIN res_resp[1]
@@ -196,7 +196,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1060.82 3100.8 1061.02 ;
+        RECT  3097.2 1060.82 3097.92 1061.02 ;
     END
   END res_resp[1]
   PIN res_resp[20]
@@ -204,7 +204,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1012.94 3100.8 1013.14 ;
+        RECT  3097.2 1012.94 3097.92 1013.14 ;
     END
   END res_resp[20]
   PIN res_resp[21]
@@ -212,7 +212,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1010.42 3100.8 1010.62 ;
+        RECT  3097.2 1010.42 3097.92 1010.62 ;
     END
   END res_resp[21]
   PIN res_resp[22]
@@ -220,7 +220,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1007.9 3100.8 1008.1 ;
+        RECT  3097.2 1007.9 3097.92 1008.1 ;
     END
   END res_resp[22]
   PIN res_resp[23]
@@ -228,7 +228,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1005.38 3100.8 1005.58 ;
+        RECT  3097.2 1005.38 3097.92 1005.58 ;
     END
   END res_resp[23]
   PIN res_resp[24]
@@ -236,7 +236,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1002.86 3100.8 1003.06 ;
+        RECT  3097.2 1002.86 3097.92 1003.06 ;
     END
   END res_resp[24]
   PIN res_resp[25]
@@ -244,7 +244,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1000.34 3100.8 1000.54 ;
+        RECT  3097.2 1000.34 3097.92 1000.54 ;
     END
   END res_resp[25]
   PIN res_resp[26]
@@ -252,7 +252,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 997.82 3100.8 998.02 ;
+        RECT  3097.2 997.82 3097.92 998.02 ;
     END
   END res_resp[26]
   PIN res_resp[27]
@@ -260,7 +260,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 995.3 3100.8 995.5 ;
+        RECT  3097.2 995.3 3097.92 995.5 ;
     END
   END res_resp[27]
   PIN res_resp[28]
@@ -268,7 +268,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 992.78 3100.8 992.98 ;
+        RECT  3097.2 992.78 3097.92 992.98 ;
     END
   END res_resp[28]
   PIN res_resp[29]
@@ -276,7 +276,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 990.26 3100.8 990.46 ;
+        RECT  3097.2 990.26 3097.92 990.46 ;
     END
   END res_resp[29]
   PIN res_resp[2]
@@ -284,7 +284,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1058.3 3100.8 1058.5 ;
+        RECT  3097.2 1058.3 3097.92 1058.5 ;
     END
   END res_resp[2]
   PIN res_resp[30]
@@ -292,7 +292,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 987.74 3100.8 987.94 ;
+        RECT  3097.2 987.74 3097.92 987.94 ;
     END
   END res_resp[30]
   PIN res_resp[31]
@@ -300,7 +300,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 985.22 3100.8 985.42 ;
+        RECT  3097.2 985.22 3097.92 985.42 ;
     END
   END res_resp[31]
   PIN res_resp[32]
@@ -308,7 +308,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 982.7 3100.8 982.9 ;
+        RECT  3097.2 982.7 3097.92 982.9 ;
     END
   END res_resp[32]
   PIN res_resp[33]
@@ -316,7 +316,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 980.18 3100.8 980.38 ;
+        RECT  3097.2 980.18 3097.92 980.38 ;
     END
   END res_resp[33]
   PIN res_resp[34]
@@ -324,7 +324,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 977.66 3100.8 977.86 ;
+        RECT  3097.2 977.66 3097.92 977.86 ;
     END
   END res_resp[34]
   PIN res_resp[35]
@@ -332,7 +332,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 975.14 3100.8 975.34 ;
+        RECT  3097.2 975.14 3097.92 975.34 ;
     END
   END res_resp[35]
   PIN res_resp[36]
@@ -340,7 +340,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 972.62 3100.8 972.82 ;
+        RECT  3097.2 972.62 3097.92 972.82 ;
     END
   END res_resp[36]
   PIN res_resp[37]
@@ -348,7 +348,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 970.1 3100.8 970.3 ;
+        RECT  3097.2 970.1 3097.92 970.3 ;
     END
   END res_resp[37]
   PIN res_resp[38]
@@ -356,7 +356,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 967.58 3100.8 967.78 ;
+        RECT  3097.2 967.58 3097.92 967.78 ;
     END
   END res_resp[38]
   PIN res_resp[39]
@@ -364,7 +364,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 965.06 3100.8 965.26 ;
+        RECT  3097.2 965.06 3097.92 965.26 ;
     END
   END res_resp[39]
   PIN res_resp[3]
@@ -372,7 +372,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1055.78 3100.8 1055.98 ;
+        RECT  3097.2 1055.78 3097.92 1055.98 ;
     END
   END res_resp[3]
   PIN res_resp[4]
@@ -380,7 +380,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1053.26 3100.8 1053.46 ;
+        RECT  3097.2 1053.26 3097.92 1053.46 ;
     END
   END res_resp[4]
   PIN res_resp[5]
@@ -388,7 +388,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1050.74 3100.8 1050.94 ;
+        RECT  3097.2 1050.74 3097.92 1050.94 ;
     END
   END res_resp[5]
   PIN res_resp[6]
@@ -396,7 +396,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1048.22 3100.8 1048.42 ;
+        RECT  3097.2 1048.22 3097.92 1048.42 ;
     END
   END res_resp[6]
   PIN res_resp[7]
@@ -404,7 +404,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1045.7 3100.8 1045.9 ;
+        RECT  3097.2 1045.7 3097.92 1045.9 ;
     END
   END res_resp[7]
   PIN res_resp[8]
@@ -412,7 +412,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1043.18 3100.8 1043.38 ;
+        RECT  3097.2 1043.18 3097.92 1043.38 ;
     END
   END res_resp[8]
   PIN res_resp[9]
@@ -420,7 +420,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1040.66 3100.8 1040.86 ;
+        RECT  3097.2 1040.66 3097.92 1040.86 ;
     END
   END res_resp[9]
   PIN res_state[0]
@@ -428,7 +428,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1096.1 3100.8 1096.3 ;
+        RECT  3097.2 1096.1 3097.92 1096.3 ;
     END
   END res_state[0]
   PIN res_state[1]
@@ -436,7 +436,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1093.58 3100.8 1093.78 ;
+        RECT  3097.2 1093.58 3097.92 1093.78 ;
     END
   END res_state[1]
   PIN res_state[2]
@@ -444,7 +444,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1091.06 3100.8 1091.26 ;
+        RECT  3097.2 1091.06 3097.92 1091.26 ;
     END
   END res_state[2]
   PIN res_valid
@@ -452,7 +452,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1098.62 3100.8 1098.82 ;
+        RECT  3097.2 1098.62 3097.92 1098.82 ;
     END
   END res_valid
   PIN res_well[0]
@@ -460,7 +460,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1088.54 3100.8 1088.74 ;
+        RECT  3097.2 1088.54 3097.92 1088.74 ;
     END
   END res_well[0]
   PIN res_well[1]
@@ -468,7 +468,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1086.02 3100.8 1086.22 ;
+        RECT  3097.2 1086.02 3097.92 1086.22 ;
     END
   END res_well[1]
   PIN res_well[2]
@@ -476,7 +476,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1083.5 3100.8 1083.7 ;
+        RECT  3097.2 1083.5 3097.92 1083.7 ;
     END
   END res_well[2]
   PIN res_well[3]
@@ -484,7 +484,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1080.98 3100.8 1081.18 ;
+        RECT  3097.2 1080.98 3097.92 1081.18 ;
     END
   END res_well[3]
   PIN res_well[4]
@@ -492,7 +492,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1078.46 3100.8 1078.66 ;
+        RECT  3097.2 1078.46 3097.92 1078.66 ;
     END
   END res_well[4]
   PIN res_well[5]
@@ -500,7 +500,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1075.94 3100.8 1076.14 ;
+        RECT  3097.2 1075.94 3097.92 1076.14 ;
     END
   END res_well[5]
   PIN res_well[6]
@@ -508,7 +508,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1073.42 3100.8 1073.62 ;
+        RECT  3097.2 1073.42 3097.92 1073.62 ;
     END
   END res_well[6]
   PIN res_well[7]
@@ -516,7 +516,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1070.9 3100.8 1071.1 ;
+        RECT  3097.2 1070.9 3097.92 1071.1 ;
     END
   END res_well[7]
   PIN res_well[8]
@@ -524,7 +524,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1068.38 3100.8 1068.58 ;
+        RECT  3097.2 1068.38 3097.92 1068.58 ;
     END
   END res_well[8]
   PIN res_well[9]
@@ -532,7 +532,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3100.08 1065.86 3100.8 1066.06 ;
+        RECT  3097.2 1065.86 3097.92 1066.06 ;
     END
   END res_well[9]
   PIN ring_in_data[0]
@@ -540,7 +540,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1526.3 2063.16 1526.5 2063.88 ;
+        RECT  1523.42 2063.16 1523.62 2063.88 ;
     END
   END ring_in_data[0]
   PIN ring_in_data[1]
@@ -548,7 +548,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1529.18 2063.16 1529.38 2063.88 ;
+        RECT  1526.3 2063.16 1526.5 2063.88 ;
     END
   END ring_in_data[1]
   PIN ring_in_data[2]
@@ -556,7 +556,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1532.06 2063.16 1532.26 2063.88 ;
+        RECT  1529.18 2063.16 1529.38 2063.88 ;
     END
   END ring_in_data[2]
   PIN ring_in_data[3]
@@ -564,7 +564,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1534.94 2063.16 1535.14 2063.88 ;
+        RECT  1532.06 2063.16 1532.26 2063.88 ;
     END
   END ring_in_data[3]
   PIN ring_in_data[4]
@@ -572,7 +572,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1537.82 2063.16 1538.02 2063.88 ;
+        RECT  1534.94 2063.16 1535.14 2063.88 ;
     END
   END ring_in_data[4]
   PIN ring_in_data[5]
@@ -580,7 +580,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1540.7 2063.16 1540.9 2063.88 ;
+        RECT  1537.82 2063.16 1538.02 2063.88 ;
     END
   END ring_in_data[5]
   PIN ring_in_data[6]
@@ -588,7 +588,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1543.58 2063.16 1543.78 2063.88 ;
+        RECT  1540.7 2063.16 1540.9 2063.88 ;
     END
   END ring_in_data[6]
   PIN ring_in_data[7]
@@ -596,7 +596,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1546.46 2063.16 1546.66 2063.88 ;
+        RECT  1543.58 2063.16 1543.78 2063.88 ;
     END
   END ring_in_data[7]
   PIN ring_in_valid
@@ -604,7 +604,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1523.42 2063.16 1523.62 2063.88 ;
+        RECT  1520.54 2063.16 1520.74 2063.88 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -612,7 +612,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1557.98 2063.16 1558.18 2063.88 ;
+        RECT  1555.1 2063.16 1555.3 2063.88 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -620,7 +620,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1560.86 2063.16 1561.06 2063.88 ;
+        RECT  1557.98 2063.16 1558.18 2063.88 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -628,7 +628,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1563.74 2063.16 1563.94 2063.88 ;
+        RECT  1560.86 2063.16 1561.06 2063.88 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -636,7 +636,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1566.62 2063.16 1566.82 2063.88 ;
+        RECT  1563.74 2063.16 1563.94 2063.88 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -644,7 +644,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1569.5 2063.16 1569.7 2063.88 ;
+        RECT  1566.62 2063.16 1566.82 2063.88 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -652,7 +652,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1572.38 2063.16 1572.58 2063.88 ;
+        RECT  1569.5 2063.16 1569.7 2063.88 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -660,7 +660,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1575.26 2063.16 1575.46 2063.88 ;
+        RECT  1572.38 2063.16 1572.58 2063.88 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -668,7 +668,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1578.14 2063.16 1578.34 2063.88 ;
+        RECT  1575.26 2063.16 1575.46 2063.88 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -676,7 +676,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1555.1 2063.16 1555.3 2063.88 ;
+        RECT  1552.22 2063.16 1552.42 2063.88 ;
     END
   END ring_out_valid
   PIN rst_core_n
@@ -692,7 +692,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1552.22 2063.16 1552.42 2063.88 ;
+        RECT  1549.34 2063.16 1549.54 2063.88 ;
     END
   END rst_ring_n
   PIN scan_en
@@ -700,7 +700,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1526.3 0 1526.5 0.72 ;
+        RECT  1523.42 0 1523.62 0.72 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -708,7 +708,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1532.06 0 1532.26 0.72 ;
+        RECT  1529.18 0 1529.38 0.72 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -716,7 +716,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1537.82 0 1538.02 0.72 ;
+        RECT  1534.94 0 1535.14 0.72 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -724,7 +724,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1543.58 0 1543.78 0.72 ;
+        RECT  1540.7 0 1540.9 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -732,7 +732,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1549.34 0 1549.54 0.72 ;
+        RECT  1546.46 0 1546.66 0.72 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -740,7 +740,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1555.1 0 1555.3 0.72 ;
+        RECT  1552.22 0 1552.42 0.72 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -748,7 +748,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1560.86 0 1561.06 0.72 ;
+        RECT  1557.98 0 1558.18 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -756,7 +756,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1566.62 0 1566.82 0.72 ;
+        RECT  1563.74 0 1563.94 0.72 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -764,7 +764,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1572.38 0 1572.58 0.72 ;
+        RECT  1569.5 0 1569.7 0.72 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -772,7 +772,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1534.94 0 1535.14 0.72 ;
+        RECT  1532.06 0 1532.26 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -780,7 +780,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1540.7 0 1540.9 0.72 ;
+        RECT  1537.82 0 1538.02 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -788,7 +788,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1546.46 0 1546.66 0.72 ;
+        RECT  1543.58 0 1543.78 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -796,7 +796,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1552.22 0 1552.42 0.72 ;
+        RECT  1549.34 0 1549.54 0.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -804,7 +804,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1557.98 0 1558.18 0.72 ;
+        RECT  1555.1 0 1555.3 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -812,7 +812,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1563.74 0 1563.94 0.72 ;
+        RECT  1560.86 0 1561.06 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -820,7 +820,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1569.5 0 1569.7 0.72 ;
+        RECT  1566.62 0 1566.82 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -828,7 +828,7 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1575.26 0 1575.46 0.72 ;
+        RECT  1572.38 0 1572.58 0.72 ;
     END
   END scan_out[7]
   PIN smp_restart
@@ -1156,24 +1156,24 @@ MACRO granite_eme
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1529.18 0 1529.38 0.72 ;
+        RECT  1526.3 0 1526.5 0.72 ;
     END
   END test_mode
   OBS
     LAYER Metal1 ;
-     RECT  0 0 3100.8 2063.88 ;
+     RECT  0 0 3097.92 2063.88 ;
     LAYER Metal2 ;
-     RECT  0 0 3100.8 2063.88 ;
+     RECT  0 0 3097.92 2063.88 ;
     LAYER Metal3 ;
-     RECT  0 0 3100.8 2063.88 ;
+     RECT  0 0 3097.92 2063.88 ;
     LAYER Metal4 ;
-     RECT  0 0 3100.8 2063.88 ;
+     RECT  0 0 3097.92 2063.88 ;
     LAYER Metal5 ;
-     RECT  0 0 3100.8 2063.88 ;
+     RECT  0 0 3097.92 2063.88 ;
     LAYER TopMetal1 ;
-     RECT  0 0 3100.8 2063.88 ;
+     RECT  0 0 3097.92 2063.88 ;
     LAYER TopMetal2 ;
-     RECT  0 0 3100.80 2063.88 ;
+     RECT  0 0 3097.92 2063.88 ;
   END
 END granite_eme
 END LIBRARY
