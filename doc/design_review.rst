@@ -9,7 +9,12 @@ requirements. DR-20 to DR-24 come from a read of the implementation before
 release 1.0, and DR-25 to DR-27 from a read of release 1.0 and of the change
 of release 1.1. DR-28 to DR-35 come from a review of the power recovery plan
 of release 1.2 (specification, section Power recovery) by a reviewer who had
-only the requirements and that section. Each row gives the failing case, its severity, the fix, and the
+only the requirements and that section. DR-36 and DR-37 come from a read of
+release 1.2 and the trial of 1.3, and DR-38 from a read of release 1.3.
+DR-39 to DR-54 come from a review of the plan of release 2.0 (specification,
+section Compact derivative) by a reviewer who had only the requirements and
+that section, made after the first floorplan trials and before the layout
+was signed off. Each row gives the failing case, its severity, the fix, and the
 bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -306,3 +311,141 @@ bench run (``+test=NAME``) or flow run that covers it.
        its reset to the core reset tree, and its scan pins into the nearest
        chain, with the scan shift simulation run again.
      - run 16, the ECO's sign-off (frozen and goals) in run 17
+   * - DR-38
+     - The interface gave COMMIT's busy window as exactly 9 clk_ring cycles,
+       but the handshake crosses two unrelated clocks through two-flop
+       synchronizers each way. The locked bench times a commit at one phase
+       only (clk_ring 2.3 ns after clk_core), and with clk_core at 8.333 ns
+       every bench run fails on that read alone.
+     - minor
+     - The specification (section Register ring, Busy window) derives the
+       window from the handshake's edges as 8 + floor((5T + w1)/50 ns) +
+       floor((2T + w3)/50 ns) ring cycles: 9 at every phase at 10 ns, 8 at
+       8.333 ns, 8 or 9 by phase between. The interface states the bound and
+       its dependence on the clk_core period, for releases 1.0 to 2.0. At
+       10 ns every phase gives 9, so the locked bench misses nothing there.
+     - ``make test-commit-window`` (65 phases at 10, 8.333 and 9 ns on the ring
+       unit against the bound and the edge formula; the claim of exactly 9 at
+       8.333 ns must fail), in CI
+   * - DR-39
+     - The plan raised the utilization at floorplan from 1.x's 52% to 66%
+       without saying that 52% was a sizing rule of the 1.x outline.
+     - major
+     - The section Compact derivative says that the slot sets 2.0's outline,
+       that 52% would need a 7.96 mm2 core, and lists the change of
+       utilization under what moves. The floorplan check holds 66% within 2
+       points.
+     - ``make check-floorplan``, sign-off goals (die area)
+   * - DR-40
+     - The first 2.0 die (3,100.80 by 2,063.88 um) was 2.41 um wider than a
+       3:2 rectangle of 6.4 mm2 (3,098.39 by 2,065.59 um), so it would not fit
+       such a slot although its area did.
+     - major
+     - The core narrows to 6,406 sites: a die of 3,097.92 by 2,063.88 um
+       (6,393,735 um2, aspect 1.501) that fits both directions. The pin
+       table and the floorplan check follow it.
+     - ``make check-floorplan``, ``make check-pins``, sign-off goals
+   * - DR-41
+     - Routability at 56% of the free rows rested on one run quoted without
+       figures.
+     - major
+     - Run 18 records every floorplan trial through global routing, and the
+       chosen one through detailed routing, with overflow, the tightest
+       area, violations, antenna faults and setup and hold.
+     - run 18, sign-off drc and antenna of the release run
+   * - DR-42
+     - The gap between the north pairs (0.11 mm2 outside the halos) cannot
+       hold the ring unit, whose 1,024 well enables alone take about
+       0.065 mm2 as scan flops.
+     - major
+     - The section says that the ring unit (2,866 flops, 0.18 mm2 of
+       registers) spreads from the gap down the centre column, as the
+       placement shows, and that only the ring pins need the gap. Units are
+       not fenced in 1.x or 2.0.
+     - run 18 (placement and the tightest areas), sign-off slack of
+       clk_ring in the release run
+   * - DR-43
+     - "Every lane keeps the same area" was read as the same as in 1.x,
+       while each lane has about a third less.
+     - minor
+     - The section says the five lanes have equal areas, each about a third
+       smaller than in 1.x.
+     - the section's span table
+   * - DR-44
+     - Bank 4's macros stand 568 um apart, not one halo, and lane 4 gathers
+       both halves of its records across the centre span.
+     - minor
+     - The section describes bank 4's two macros and the crossroads between
+       them. Lane 4's read path is among those that sign-off times.
+     - sign-off slack of the release run
+   * - DR-45
+     - The pin channel argument counted only the 90 wired pins and left out
+       the 258 tied inputs of each SRAM.
+     - minor
+     - The section counts all 380 pins and says how the ties are made (a tie
+       cell beside each pin, wires of a few microns).
+     - run 18 (no violation in the pin channels), sign-off drc
+   * - DR-46
+     - The 0.6 ns SRAM clock lead had no corner and no derivation against the
+       SRAM's hold (0.85 to 0.98 ns at slow) and access (7.4 to 7.6 ns).
+     - minor
+     - The section derives the lead at the slow corner from the SRAM input
+       hold and the registers' clock to output, and gives its value at fast
+       (about 0.3 ns).
+     - ``make clock-report`` (SRAM rows), ``make hold-census`` (SRAM inputs),
+       sign-off slack
+   * - DR-47
+     - The skew aim was argued across mixed corners and no check of it over
+       all registers was named.
+     - minor
+     - One aim, 0.30 ns at slow, derived from hold at the fast corner and
+       from setup between branches. The clock report checks it and fails
+       above it, and is seen to fail on a tighter limit.
+     - ``make clock-report``, ``make test-clock-report``
+   * - DR-48
+     - "Three leaves of at most 8 sinks delayed 126 registers" cannot hold
+       with clusters of 8.
+     - minor
+     - The leaves also drove clock gates, and the 126 registers sat behind
+       those gates (DR-36). The section says so.
+     - DR-36
+   * - DR-49
+     - The clock plan covered only clk_core in functional mode, and a spare
+       flop taking the clock of a register might sit behind a clock gate.
+     - minor
+     - The section covers clk_ring and scan shift. The spare flops take
+       their clock from the clock's root net, so the builder puts them on an
+       ungated leaf.
+     - sign-off clocks and slack (func and shift) of the release run
+   * - DR-50
+     - The drop figures were a scaling from 1.3, not a run.
+     - minor
+     - The section names them as an estimate. Sign-off's drop analysis and
+       the project's current-density check judge the routed block.
+     - sign-off ir, ``make check-em``
+   * - DR-51
+     - The spare area was given as about 2,000 um2, and no bound on a group's
+       distance to its registers was set.
+     - minor
+     - The area is 6,171 um2 with the spares' own tie cells. The groups are
+       now placed after the global placement, and run 18 records each
+       group's nearest register and counts within 50 and 100 um.
+     - run 18 (spares report of the placement stage)
+   * - DR-52
+     - No pin window was given for the narrower gaps.
+     - minor
+     - The section gives each edge's pin span against its free edge, and the
+       pin check holds every pin to the table's first position and pitch.
+     - ``make check-pins``
+   * - DR-53
+     - The cell count of about 104,000 differs from the requirements' 31,000.
+     - note
+     - The specification's section Size gives the corrected plan and its
+       source.
+     - sign-off size
+   * - DR-54
+     - The count of nets crossing the middle row named no run, and came from
+       a layout with bank 4 facing south.
+     - note
+     - The section counts them on run 18's placed block: 802 nets.
+     - run 18

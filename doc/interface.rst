@@ -6,9 +6,11 @@ written to verify from. The arithmetic behind each result is in the
 Granite-EME specification, sections Record formats and Per-sample
 arithmetic.
 
-It describes release 1.2, whose ports and registers behave exactly as those of
-release 1.1. Release 1.0 differs in one point only: it sends no result for a
-sample of a disabled well (section Disabled wells).
+It describes release 2.0, whose ports and registers behave exactly as those
+of release 1.3. Releases 1.1 and 1.2 differ in one point: a restart within 1
+to 7 cycles of an earlier sample of its well sets the illegal-repeat bit of
+STATUS (section Status). Release 1.0 also sends no result for a sample of a
+disabled well (section Disabled wells).
 
 Ports
 -----
@@ -209,7 +211,7 @@ one cycle at some phases where T_core lies just below a step of the table:
 8.333 ns is 0.3 ps below 50/6 ns, so a commit there may also read busy for 9
 cycles. At 10 ns the delays, within their 10 ns limits, keep the count at 9
 at every phase on silicon too. The handshake is the same in releases 1.0 to
-1.3, so the count and its bound hold for all of them.
+2.0, so the count and its bound hold for all of them.
 
 Samples that reach their second edge before the core copies the new
 configuration run on the old one, and later samples run on the new one. A

@@ -682,7 +682,7 @@ gives, so the window stays 9. At 8.333 ns a D of more than 2 ps lets the
 acknowledge miss ring edge 2 at the phases where w1 is near T, so silicon may
 read busy for 9 there, where the RTL reads 8 at every phase. The handshake
 RTL (eme_ring, eme_ring_core, eme_sync, eme_ring_framer) and these limits are
-the same in releases 1.0 to 1.3, so the window holds for all of them.
+the same in releases 1.0 to 2.0, so the window holds for all of them.
 make test-commit-window measures it on the ring unit at 10, 8.333 and 9 ns,
 over 64 phases and the locked bench's 2.3 ns, and compares each phase with
 the bound and with the formula above.
@@ -754,6 +754,10 @@ P11 and P12 copies follow the same rule.
 
 Floorplan
 ---------
+
+This section gives the floorplan of releases 1.0 to 1.3. Release 2.0 keeps
+its arrangement on a smaller outline, with bank 4 facing north (section
+Compact derivative).
 
 The outline is a 3:2 rectangle, long side west to east. It was sized once so
 that the standard-cell and macro area of the frozen netlist (commit 3282554)
@@ -864,6 +868,7 @@ Release  Commit    Signed off  Content
 1.1      ee06b58   run 11      state 7 for a disabled well, an all-layer ECO on 1.0's database
 1.2      8265215   run 15      the RTL function of 1.1 on a new layout, for lower power
 1.3      bf4df36   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
+2.0      (README)  run 21      1.3's function on a 6.4 mm2 outline, a new layout
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by
@@ -883,6 +888,10 @@ power.
 Release 1.3 changes one term of eme_input, so that a restart never sets the
 illegal-repeat bit. It rewires one spare cell of 1.2 on Metal1 to Metal5 and
 keeps every other mask (section Release 1.3 ECO).
+
+Release 2.0 has the RTL, ports and registers of 1.3, and behaves exactly as
+1.3. It is a new layout in 6.39 mm2 for the next chip (section Compact
+derivative).
 
 Power
 -----
@@ -1093,10 +1102,11 @@ memory ports, the other status bits and the ring are those of 1.2, and so
 are the latency of 11 cycles and the repeat at 8.
 
 The change is one term in eme_input, made as a metal-only ECO on the routed
-database of 1.2 with one of its spare cells. The RTL and bench changes are
-the patches eco/rtl.patch and eco/bench.patch, which make applies to a copy
-in build/eco, so that 1.2's own sources, constraints and scripts stay as
-they are and still rebuild 1.2's final DEF.
+database of 1.2 with one of its spare cells. At commit bf4df36 the RTL and
+bench changes were the patches eco/rtl.patch and eco/bench.patch, which make
+applied to a copy in build/eco, so that 1.2's own sources, constraints and
+scripts still rebuilt 1.2's final DEF. From release 2.0 the sources carry
+both changes, and the ECO's scripts remain in the history at bf4df36.
 
 Restarts at every distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1229,3 +1239,225 @@ signal layers Metal1 to Metal5 with Via1 to Via4 are the ones left free.
 Sign-off's equivalence compares the ECO's final netlist with the synthesized
 patched RTL, and its RTL check with the patched RTL. The project's own
 equivalence job proves the final netlist equal to the patched RTL.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+The next chip carries 32 slices, and the 1.x slice takes 8.0 mm2. Release 2.0
+is the same block in a slot of at most 6.4 mm2, still 3:2 with the long side
+west to east, with the same ports on the same edges, in the same order and
+with the same shapes. Its function, ports, registers and timing targets are
+exactly those of 1.3, and only the outline, the pin positions and the layout
+change. In 1.3 (run 17) the core of 7.90 mm2 holds 2.64 mm2 of SRAMs and
+1.84 mm2 of placed and routed cells, so 43% of it is empty, mostly in the
+corners and in the band round bank 4.
+
+Outline
+~~~~~~~
+
+A 3:2 rectangle of 6.4 mm2 is 3,098.39 by 2,065.59 um. The largest die of
+whole sites and rows, with 1.x's margins, that fits inside it in both
+directions is:
+
+==============  ==============================================================
+Die             3,097.92 by 2,063.88 um, 6,393,735 um2 (goal at most 6,400,000)
+Core            3,074.88 by 2,048.76 um: 6,406 sites of 0.48 um, 542 rows of 3.78 um
+Margins         11.52 um west and east (24 sites), 7.56 um south and north (2 rows)
+Aspect          1.501
+Utilization     65.7% at floorplan (floorplan check: 66% within 2 points)
+==============  ==============================================================
+
+The utilization is the measure of 1.x's 52%: the synthesized cells and the
+macros (4,140,354 um2, 104,322 cells and 10 SRAMs) over the core
+(6,299,691 um2). The architecture sized 1.x's outline from the netlist at
+52%, and at 52% these cells would need a core of 7.96 mm2. For 2.0 the slot
+sets the outline, and the utilization follows from it.
+
+Area budget
+~~~~~~~~~~~
+
+=========================================================  ============  =========
+Item                                                       um2           of core
+=========================================================  ============  =========
+SRAMs, ten of 685.49 by 385.37 um                          2,641,673     41.9%
+SRAM halos, 20 um round and 40 um on the pin edge,         405,302       6.4%
+clipped to the core
+Free rows outside the SRAMs and halos                      3,252,716     51.6%
+Standard cells as synthesized                              1,498,681     23.8%
+Standard cells placed and routed, 1.3 (run 17), no fill    1,838,000     29.2%
+Standard cells placed and routed, 2.0 (run 18), no fill    1,831,742     29.1%
+Of these, spare cells and their ties (494 cells)           6,171         0.1%
+=========================================================  ============  =========
+
+1.3's placed and routed cells would fill 56.5% of the free rows, against 38%
+in 1.x's core. Placement, the trees and repair add about 22% to the
+synthesized area (scan flops, buffers, hold buffers and ties). The placer's
+density target stays at 0.60, so the cells are spread evenly over the free
+rows, at about 50% before the trees and 56% once routed.
+
+The units cannot be budgeted one by one from the netlist, because synthesis
+is flat and only the registers keep their units' names. The registers alone
+give a lower bound: the ring unit holds 2,866 flops (179,083 um2), which at
+the density target need 0.30 mm2, nearly three times the gap between the
+north pairs. The ring unit therefore spreads from that gap down the centre
+column, and the lanes share their bands with it and with the buffers.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data flow sets the arrangement, and it is 1.x's but for bank 4's
+direction. Samples enter in the west and results leave in the east, about 50
+bits a cycle each way along the middle row. The ring enters in the north
+centre at 20 MHz. Each bank moves 64 bits read and 64 bits written a cycle
+with its lanes, 320 bits each way over the five banks, so every bank faces
+its own lanes. Banks 0 and 1 stand against the north edge with their pins
+facing south, banks 2 and 3 against the south edge facing north, each pair
+with its two macros one halo (20 um) apart. Bank 4's macros stand in the
+middle row, 567.97 um apart, with the crossroads between them, so lane 4
+gathers the two halves of its records across the centre span, as in 1.x.
+
+In 1.x bank 4 faced south, with lane 4 in the south band beside lanes 2 and
+3. The architecture allowed it to face north if the south band turned out the
+more crowded, and at 6.4 mm2 it did: facing south, global routing overflowed
+at bank 4's pin channel and at the crossroads below it, while facing north it
+passed and gave 0.15 ns more setup slack after routing (run 18). Bank 4 as
+one pair in the middle of the row, the third arrangement tried, overflowed on
+13 edges and had 0.2 ns less setup slack at placement. So in 2.0 bank 4 faces north, and lane 4 joins
+lanes 0 and 1 in the north band. Otherwise only the widths change:
+
+==================================  ==========  ==========  =====================================
+Span                                1.x (um)    2.0 (um)    Holds
+==================================  ==========  ==========  =====================================
+pair of macros with its gap         1,390.98    1,390.98    one bank
+gap between the pairs, north        659.64      292.92      ring pins, part of the ring unit
+gap between the pairs, south        659.64      292.92      scan pins, logic
+middle row, each of three spans     690.21      567.97      input port, crossroads, result
+pin channel of a macro              40          40          pin escape
+free height above bank 4            399.34      451.59      1.x lanes 0, 1; 2.0 lanes 0, 1, 4
+free height below bank 4            599.01      301.06      1.x lanes 2, 3, 4; 2.0 lanes 2, 3
+==================================  ==========  ==========  =====================================
+
+The free height between the macro rows is shared 3:2 between the bands, one
+share a lane, so the five lanes have equal areas, each about a third smaller
+than in 1.x.
+
+Channels
+~~~~~~~~
+
+Each SRAM has 380 signal pins, all on its pin edge on Metal2. 90 of them are
+wired to the logic: two addresses of 10, 32 read data, 32 write data, four
+controls and the two clocks. The other 258 inputs are tied, each to a tie
+cell beside it, and the write port's 32 outputs are left open. The read
+registers sit under the data pins, so most wires leave the edge straight on
+Metal2 and Metal4, which offer 1,428 tracks each along the 685 um edge. The
+wires that turn along the edge run on Metal3 and Metal5. A 40 um channel
+holds 95 Metal3 tracks and about 86 Metal5 tracks between the grid's
+straps, 181 in all, twice the 90 wired pins even if each ran along the edge,
+and the tie wires are a few microns long. The pin channel therefore keeps
+1.x's 40 um, which run 18 routed without a violation.
+
+The middle row is the one place where wires cross between the north and the
+south band. Its three spans leave 1,624 um of width outside the halos, 3,383
+tracks on Metal2 and as many on Metal4. On the placed block of run 18, 802
+nets (13 of them clock nets) have pins both above and below bank 4: the ring's
+configuration to the south lanes, the north lanes' results to the
+responsibility unit and back, and the input port's controls. That is a
+quarter of the capacity, but the nets converge on the crossroads, where the
+responsibility unit, the input port's tracker and part of the ring unit are
+placed. The crossroads and the corners of bank 4 are the tightest places of
+the block (run 18).
+
+Between the north pairs, 252.92 um outside the halos holds the 20 ring and
+clock pins (55 um of edge at their 2.88 um pitch). The south gap holds the
+18 scan and test pins, and the west and east edges take their 42 and 54 pins
+at 2.52 um in 103 and 134 um, well within the 1,198 um between the corner
+macros' pin channels.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches (section Power): Metal1 rails,
+Metal5 straps every 41.58 um over the whole core and TopMetal1 straps every
+100.8 um, which are the supply pins. On the smaller core the same power
+draws 1.25 times the current per area. 1.3 dropped 0.103% on VDD and 0.075%
+on VSS with the chip's TopMetal2 feed every 200 um, so 2.0 should drop about
+0.13% and 0.10%, far inside the 3% per rail. The feed points follow the new
+TopMetal1 straps (scripts/power_sources.py), and sign-off's drop and the
+project's current-density check judge the routed block.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built as in 1.x: clusters of at most 8 sinks, a slew aim of
+0.15 ns and a skew bound of 0.05 ns at the slow corner, with clk_ring's 1,422
+sinks on their own tree from the north pin. In scan shift both clocks run at
+20 MHz, and test_mode holds the clock gates open, so the same trees serve.
+
+In 1.2 and 1.3 the SRAMs' clock pins were hung on taps added to register
+leaves after the tree. Three such leaves also drove clock gates, and the 126
+registers behind them came late, so the register skew at slow rose from
+0.197 ns (1.1) to 0.468 ns (design review DR-36). In 2.0 the SRAM clock pins
+are off the tree while it is built, and each SRAM then gets buffers of its
+own: a chain from a tree net that drives only tree buffers, never a leaf,
+with one buffer beside the net's driver, one beside the SRAM's two clock
+pins and one more for every started 400 um between, so that the tree net
+takes a single buffer input and no long wire. The chain is aimed at 0.6 ns
+ahead of the registers' mean latency at the slow corner. The SRAM's address,
+data and mask inputs need 0.85 to 0.98 ns of hold at slow, where a register
+gives about 0.35 ns of clock to output, so the SRAM clock must lead by about
+0.6 ns to need no hold buffers there. The lead also gives the read path, with
+its 7.4 to 7.6 ns access, 0.6 ns more. At the fast corner the lead shrinks
+with the tree, to about 0.3 ns.
+
+The register skew aim is 0.30 ns at the slow corner. It comes from hold,
+which sign-off checks at both corners but which binds at the fast one. There
+the skew is about half of that at slow. A flop that drives a flop directly
+gives 0.16 to 0.19 ns of clock to output at fast against a hold time of about
+-0.1 ns and the 0.05 ns hold uncertainty, so such a path tolerates about
+0.2 ns of skew. 0.30 ns at slow keeps the fast skew near 0.15 ns, below that,
+and costs at most 0.30 ns of setup between branches, where sign-off finds
+about 1 ns of slack. 1.1 came to 0.197 ns on a larger core and 1.2 and 1.3 to
+0.468 ns. Every register clock pin and every clock gate's clock pin must see
+an edge within 150 ps at the typical corner. Sign-off reads the register
+pins, and the project's clock report (``make clock-report``) reads both and
+checks the skew aim.
+
+Spare cells
+~~~~~~~~~~~
+
+The 19 groups keep their kinds and counts (three nand2b, two each of nand2,
+nor2, inv, mux2 and scan flop, each with a tie cell of its own). Each group
+is placed by query right after the global placement, next to the densest
+cluster of its unit's registers, and legalized with the other cells. The
+placement stage records how far each group lies from its unit's registers,
+and run 18 gives the figures. When the trees are built, each spare flop
+takes the clock of the nearest register of its group from that clock's root
+net, so that the builder puts it on a nearby leaf ahead of any clock gate,
+and RESET_B from the nearest net of that clock's reset tree. D, SCD and SCE
+stay on the flop's own tie cell. A later metal-only change can then use a
+spare flop without adding a sink to the tree, which 1.2's unclocked flops
+would have needed (DR-37). The spare flops stay out of the scan chains:
+their D is tied until a change uses them, so a chain through them would test
+nothing that scan does not already reach, and a metal-only change that takes
+one would have to restitch its chain on the same layers.
+
+What moves from 1.x
+~~~~~~~~~~~~~~~~~~~
+
+================================  ===========================================================
+Item                              Change and reason
+================================  ===========================================================
+outline                           8.00 to 6.39 mm2, the slot of the next chip, so the
+                                  utilization at floorplan rises from 52% to 66%
+macros                            same arrangement, moved with the narrower spans and bands
+                                  above; bank 4 faces north (MX), with lane 4 above it
+pins                              same edges, order, layers, pitch and shapes, centred on the
+                                  new edges (integration notes, section Pins)
+grid                              same layers and pitches over the smaller core
+placement                         routability-driven as well as timing-driven, aimed at 90%
+                                  of the routing capacity (run 18)
+spare groups                      placed after the global placement instead of before it
+SRAM clocks                       buffers of their own from the upper tree in place of taps
+                                  on register leaves (DR-36)
+spare flops                       clocked and reset when the trees are built (DR-37)
+================================  ===========================================================
