@@ -1,13 +1,17 @@
 Granite-EME integration notes
 =============================
 
-Granite-EME is delivered as a flat hardened block of 3,464.64 x 2,309.58 um
+Granite-EME is delivered as a flat hardened block of 3,097.92 x 2,063.88 um
 with ten SRAM macros, and the chip places 32 copies. This note gives what the
 chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in Granite-EME interface, and the ring's frames
 and registers in the Granite-EME specification, section Register ring.
 
-Release 1.3 is release 1.2 with one change that the host sees: a sample with
+Release 2.0 is the compact derivative of release 1.3 for the next chip: the
+same function, ports, registers and timing targets on a new layout of
+6.39 mm2, where 1.x took 3,464.64 x 2,309.58 um (8.00 mm2). The host sees
+no difference from 1.3. Release 1.3 is release 1.2 with one change that the
+host sees: a sample with
 smp_restart set never sets the illegal-repeat bit of STATUS (Granite-EME
 interface, section Status). It was made as a metal-only ECO on 1.2's routed
 database, so the chip sees 1.2's block in every other respect. Release 1.2
@@ -17,19 +21,32 @@ point that the chip sees: every accepted sample gives a result, with
 res_state 7 (no call) for a disabled well, where 1.0 gives none for a
 disabled well (Granite-EME interface, section Disabled wells).
 
-The figures come from the release run of 1.3 (run 17, commit bf4df36), one
-``make signoff`` from a clean checkout of that commit. It rebuilt 1.2 to the
-final DEF of run 15 (sha256 69597600...), ran the ECO on it to 1.3's final
-DEF (sha256 c6ec75e8...), built the hand-off views of both, passed sign-off
-with ``--release`` for both and ran the project's own scripts. Every figure
-that the sections below cite from run 15 came out the same in run 17 to the
-digits shown, except the worst setup slack (+0.873 ns against +0.874 ns), so
-it stands for 1.3 as well. That includes the clock report, the Liberty check
-(240 port checks a corner, slow view 0.123 ns below to 0.002 ns above
-sign-off, fast view 0.063 to 0.001 ns below), power, drop and the scan
-chains. Figures from the
-project's scripts, not from the sign-off command, are marked *own script*.
-Those of 1.1 are in the notes of its commit (ee06b58).
+The figures come from the release run of 2.0 (run 21, commit 4635cf4), one
+``make signoff`` from a clean checkout of that commit, which built the
+layout, the hand-off views and the sign-off run with ``--release``, and ran
+the project's own scripts. Figures from the project's scripts, not from the
+sign-off command, are marked *own script*. Those of 1.3 are in the notes of
+its commit (bf4df36), and those of 1.1 in the notes of ee06b58.
+
+What changed for the chip in 2.0
+--------------------------------
+
+- The outline is 3,097.92 x 2,063.88 um, a fifth smaller, and fits a 3:2
+  slot of 6.4 mm2 in both directions. The supply straps and the obstructions
+  of the abstract follow it.
+- Every pin keeps its edge, order, layer, pitch and shape. The pins are
+  centred on the new edges, so every position is new (section Pins).
+- Timing views, abstract, netlist and SPEF are new, because the layout is
+  new. The clock insertion delay at the slow corner is 2.318 ns on
+  clk_core and 1.512 ns on clk_ring (1.3: 2.53 and 1.55 ns), so the
+  chip's tree must be balanced against the new figures (section Clocks).
+- Power over the workload's window is 166.8 mW (1.3: 166.2 mW), and the
+  static drop 0.121% on VDD and 0.086% on VSS (1.3: 0.103% and 0.075%). The grid
+  keeps its layers and pitches, with 31 VDD and 30 VSS TopMetal1 straps where
+  1.x had 34 of each (section Power).
+- The scan chains are restitched, and chain 3 is now the clk_ring chain
+  (chain 4 in 1.x), so the tester's chain map changes (section Test).
+- The 38 spare flops are now clocked and reset, and stay out of the chains.
 
 What changed for the chip in 1.3
 --------------------------------
@@ -69,11 +86,10 @@ What changed for the chip in 1.2
 Views
 -----
 
-``make views`` writes the hand-off views of 1.2 into build/layout/views/, and
-``make eco`` those of 1.3 into build/eco/layout/views/. Every file is made
-from the routed layout, and none is committed. The views of 1.1 and
-1.0 are rebuilt from their own commits, as the project README describes in its
-section Earlier releases.
+``make views`` writes the hand-off views into build/layout/views/. Every
+file is made from the routed layout, and none is committed. The views of 1.0
+to 1.3 are rebuilt from their own commits, as the project README describes
+in its section Earlier releases.
 
 =========================  ============================================  ==============================================
 File                       Contents                                      Made by
@@ -88,8 +104,7 @@ granite_eme_pins.txt       pin order of each edge, with layer and        the slo
 granite_eme_slow.lib       timing view, slow corner, 1.08 V, 125 C       write_timing_model in a session of its own
 granite_eme_fast.lib       timing view, fast corner, 1.32 V, -40 C       write_timing_model in a session of its own
 granite_eme_slow.spef      parasitics, capacitance x 1.12                extraction in flow/route.tcl, or in
-                                                                         flow/repair.tcl after a repair (1.3:
-                                                                         flow/eco_finish.tcl)
+                                                                         flow/repair.tcl after a repair
 granite_eme_typ.spef       parasitics, nominal                           the same
 granite_eme_fast.spef      parasitics, capacitance x 0.88                the same
 granite_eme_func.sdc       functional constraints                        write_sdc in flow/views_sdc.tcl
@@ -147,6 +162,9 @@ mode. In run 11 the views of 1.1 passed the same 240 port checks at each
 corner against the ECO's sign-off run (*own script*). In run 15 the slow view
 of 1.2 lies between 0.123 ns below and 0.002 ns above sign-off, and the fast
 view 0.063 ns to 0.001 ns below, over 240 port checks each (*own script*).
+In the release run of 2.0 (run 21) the slow view lies between 0.147 ns below
+and 0.024 ns above sign-off, and the fast view between 0.071 ns below and
+0.008 ns above, over 240 port checks each (*own script*).
 
 Pins
 ----
@@ -192,49 +210,50 @@ clk_core runs at 100 MHz and clk_ring at 20 MHz, and the two are unrelated.
 The trees are built inside the block. The chip sees the insertion delay below
 from each clock pin, and balances its own tree against it.
 
-``make clock-report`` measures every register and SRAM clock pin of the
-routed DEF with its SPEF, one corner a session, with the functional
+``make clock-report`` measures every register, clock gate and SRAM clock pin
+of the routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the release run of 1.2 (run 15, commit 8265215, *own script*).
+from the release run of 2.0 (run 21, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11516  2.425  2.530  2.894  0.468
-clk_core   slow    SRAM clock pins           20     1.951  2.051  2.283  0.332
-clk_core   slow    all                       11536  1.951  2.529  2.894  0.943
-clk_ring   slow    registers                 1421   1.516  1.549  1.596  0.080
-clk_core   fast    registers                 11516  1.082  1.127  1.230  0.148
-clk_core   fast    SRAM clock pins           20     0.884  0.920  1.000  0.116
-clk_core   fast    all                       11536  0.884  1.126  1.230  0.346
-clk_ring   fast    registers                 1421   0.643  0.666  0.681  0.038
+clk_core   slow    registers                 11553  2.226  2.325  2.478  0.252
+clk_core   slow    SRAM clock pins           20     1.587  1.689  1.820  0.233
+clk_core   slow    all                       11573  1.587  2.324  2.478  0.892
+clk_ring   slow    registers                 1422   1.448  1.509  1.550  0.102
+clk_core   fast    registers                 11553  0.958  1.021  1.091  0.133
+clk_core   fast    SRAM clock pins           20     0.721  0.757  0.813  0.092
+clk_core   fast    all                       11573  0.721  1.021  1.091  0.370
+clk_ring   fast    registers                 1422   0.612  0.638  0.659  0.047
 =========  ======  ========================  =====  =====  =====  =====  =====
 
-clk_core has 11,536 sinks, 11,516 registers and the A_CLK and B_CLK pins of
-the ten SRAMs. clk_ring has 1,421 sinks, all registers. The SRAMs hang on an
-earlier point of the tree than the registers on purpose, so they are clocked
-about 0.48 ns (slow) earlier, and the skew over all of clk_core's sinks is
-larger than over its registers alone. The register skew is larger than in
-1.1 (0.197 ns at slow) because 126 registers hang on three weak leaves that
-also drive an SRAM clock tap (Granite-EME design review, DR-36). The others
-lie within 0.198 ns. Only the registers on port paths need to lie near the
-mean, and they do within 0.094 ns at slow.
+clk_core has 11,573 sinks, 11,553 registers (37 of them spare flops) and the
+A_CLK and B_CLK pins of the ten SRAMs. clk_ring has 1,422 sinks, all
+registers, one of them a spare flop. The SRAMs hang on buffer chains of
+their own from an earlier point of the tree on purpose, so they are clocked
+about 0.64 ns (slow) earlier, and the skew over all of clk_core's sinks is
+larger than over its registers alone. The register skew at slow is 0.252 ns,
+within the specification's aim of 0.30 ns (1.3: 0.468 ns). Only the
+registers on port paths need to lie near the mean, and they do within
+0.105 ns at slow. Every clock gate's clock pin sees an edge of at most
+141 ps at the typical corner, and every register's at most 95 ps.
 
-Sign-off in run 15 gives a mean register arrival of 2.528 ns (slow),
-1.640 ns (typical) and 1.126 ns (fast) on clk_core, and 1.550, 0.991 and
-0.666 ns on clk_ring, a skew of 0.094 ns at the registers on port paths, and
-a clock slew of at most 84 ps at typical.
+Sign-off in run 21 gives a mean register arrival of 2.318 ns (slow),
+1.487 ns (typical) and 1.020 ns (fast) on clk_core, and 1.512, 0.957 and
+0.638 ns on clk_ring, a skew of 0.105 ns at the registers on port paths, and
+a clock slew of at most 88 ps at typical.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. At the slow corner, where that arrival is 2.528 ns on
-clk_core in the release run of 1.2, an input budget of 4.5 ns means that the
-data may reach the block's pin as late as 2.528 + 4.5 = 7.028 ns after the
+from the clock pin. At the slow corner, where that arrival is 2.318 ns on
+clk_core in the release run of 2.0, an input budget of 4.5 ns means that the
+data may reach the block's pin as late as 2.318 + 4.5 = 6.818 ns after the
 clock's edge at clk_core, and an output budget of 4.0 ns means that the block
-drives its pin no later than 10 + 2.528 - 4.0 = 8.528 ns after that edge. The timing views
+drives its pin no later than 10 + 2.318 - 4.0 = 8.318 ns after that edge. The timing views
 already hold this, as their arcs start at the clock pin.
 
 ==========================  ========  ========  =========  =============================
@@ -244,7 +263,7 @@ smp_*                       clk_core  4.5
 res_*                       clk_core            4.0
 ring_in_*                   clk_ring  20
 ring_out_*                  clk_ring            20
-scan_in[i], scan_out[i]     chain's   4.5       4.0        chain 4 is on clk_ring
+scan_in[i], scan_out[i]     chain's   4.5       4.0        chain 3 is on clk_ring
 scan_en, test_mode          clk_core  4.5                  held by case analysis
 rst_core_n, rst_ring_n      own       4.5                  at most 10 ns to the
                                                            synchronizer, no hold check
@@ -261,21 +280,24 @@ stage of its synchronizer, with no hold check, because the synchronizer
 takes any arrival. The chip must give the resets the same kind of bound. The
 timing views carry them as ordinary setup arcs, which is not the same thing.
 
-The worst port slack in functional mode in the release run of 1.2 (run 15,
-commit 8265215) is below.
+The worst port slack in functional mode in the release run of 2.0 (run 21)
+is below.
 
 ==========================  ================  ===============
 Ports                       Setup, slow (ns)  Hold, fast (ns)
 ==========================  ================  ===============
-smp_*                       3.450             0.208
-res_*                       3.452             0.241
-ring_in_*                   28.664            0.145
-ring_out_*                  28.608            0.182
-scan_in                     3.160             0.184
-scan_out (shift mode)       27.775            0.263
-rst_core_n (10 ns bound)    2.478
-rst_ring_n (10 ns bound)    3.411
+smp_*                       2.620             0.129
+res_*                       2.522             0.204
+ring_in_*                   28.509            0.237
+ring_out_*                  28.678            0.165
+scan_in                     2.951             0.096
+scan_out (shift mode)       27.757            0.176
+rst_core_n (10 ns bound)    2.634
+rst_ring_n (10 ns bound)    3.613
 ==========================  ================  ===============
+
+The sample pins' slack fell from 3.450 ns in 1.3, because the input port's
+registers now sit nearer the centre of the smaller block.
 
 In functional mode test_mode holds scan_out low, so its row is taken from
 shift mode, where every budget is 20 ns.
@@ -303,7 +325,9 @@ After power-up:
    twenty INIT words (8'h10 to 8'h23) and the 64 ENABLE words (8'h40 to
    8'h7F). These registers have no reset, so none may be left out.
 3. Write COMMIT (8'h01). COMMIT then reads busy (bit 0) for 9 clk_ring cycles
-   at the functional rates, and after that done (bit 1) or failed (bit 2).
+   at the functional rates, at any phase between the clocks (Granite-EME
+   interface, section Commit, gives the bound for other clk_core periods),
+   and after that done (bit 1) or failed (bit 2).
    While it is busy, writes to the configuration registers and to COMMIT are
    refused.
 4. Read COMMIT until busy clears. On failed, which only a core reset during
@@ -340,30 +364,28 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, which run
-north to south over the full core height, 6 um wide. There are 34 straps of
-each net at a pitch of 100.8 um, the first VDD strap centred at x = 33.72 um
-and the first VSS strap at x = 84.12 um. TopMetal2 is left to the chip. The
+north to south over the full core height, 6 um wide. There are 31 VDD and 30
+VSS straps at a pitch of 100.8 um, the first VDD strap centred at
+x = 33.72 um and the first VSS strap at x = 84.12 um. TopMetal2 is left to the chip. The
 SRAMs' VDD!, VDDARRAY! and VSS! are joined to VDD and VSS inside the block,
 and there is one supply domain.
 
 The chip is expected to run TopMetal2 straps west to east across the block,
 VDD at y = 100 um and every 200 um above it, VSS 100 um above each VDD strap,
 and to join them to every TopMetal1 strap of the same net that they cross.
-That gives 408 feed points on VDD (12 on each strap) and 374 on VSS (11 on
-each). scripts/power_sources.py writes them from the routed DEF into
+That gives 310 feed points on VDD and 300 on VSS (10 on each strap). scripts/power_sources.py writes them from the routed DEF into
 signoff/power_sources.toml, which sign-off's drop analysis feeds.
 
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        166.2 mW          release run (run 15, commit 8265215),
-                                                typical corner
-of which the SRAMs            85.6 mW           release run (run 15, commit 8265215)
-supply current at 1.20 V      138.5 mA          from the power above
-current per feed point        0.34 mA VDD,      the current above shared evenly (an
-                              0.37 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.103% (1.24 mV)  release run (run 15, commit 8265215)
-static drop, VSS              0.075% (0.90 mV)  release run (run 15, commit 8265215)
+power, workload window        166.8 mW          release run (run 21), typical corner
+of which the SRAMs            85.6 mW           release run (run 21)
+supply current at 1.20 V      139.0 mA          from the power above
+current per feed point        0.45 mA VDD,      the current above shared evenly (an
+                              0.46 mA VSS       average, not a sign-off figure)
+static drop, VDD              0.121% (1.45 mV)  release run (run 21)
+static drop, VSS              0.086% (1.03 mV)  release run (run 21)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -379,8 +401,9 @@ Test
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
 placement writes into build/layout/scan_chains.txt. The 38 spare flops join
-no chain. The scan shift check of the release run of 1.2 (run 15, commit
-8265215, *own script*) passed on all eight chains of the final netlist.
+no chain. The scan shift check of the release run of 2.0 (run 21, *own
+script*) passed on all eight chains of the final netlist. In 1.x chain 4 was
+the clk_ring chain.
 
 =====  ========  ======
 Chain  Clock     Length
@@ -388,8 +411,8 @@ Chain  Clock     Length
 0      clk_core  1644
 1      clk_core  1645
 2      clk_core  1645
-3      clk_core  1645
-4      clk_ring  1416
+3      clk_ring  1416
+4      clk_core  1645
 5      clk_core  1645
 6      clk_core  1645
 7      clk_core  1645
@@ -406,6 +429,5 @@ test_mode bypasses the reset synchronizers and opens every clock gate. Both
 resets must be held inactive (high) while the chains shift, because with
 test_mode at 1 a reset reaches every flop directly. In shift mode every port
 budget is 20 ns, and the shift constraints are granite_eme_shift.sdc. The
-release run of 1.2 (run 15, commit 8265215) met shift mode at every corner,
-with a setup slack of at least 7.735 ns and a hold slack of at least
-0.095 ns.
+release run of 2.0 (run 21) met shift mode at every corner, with a setup
+slack of at least 8.157 ns and a hold slack of at least 0.087 ns.

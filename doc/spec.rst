@@ -854,6 +854,9 @@ Release 1.2 synthesizes to 104,737 cells (run 14), about 3,900 more than
 1.1, most of them the update lanes' slot read muxes. Sign-off counts 99,979
 without buffers and ties.
 
+Release 2.0, with 1.3's RTL, synthesizes to 104,312 cells by sign-off's count
+(run 21), and sign-off counts 99,729 without buffers and ties.
+
 The outline follows from the census. Cells and macros take 4.11 mm2, and at
 52% the core is 7.90 mm2; a 3:2 core of whole rows and sites nearest that is
 3,441.60 by 2,294.46 um, the figures that the section Floorplan fixes.
@@ -868,7 +871,7 @@ Release  Commit    Signed off  Content
 1.1      ee06b58   run 11      state 7 for a disabled well, an all-layer ECO on 1.0's database
 1.2      8265215   run 15      the RTL function of 1.1 on a new layout, for lower power
 1.3      bf4df36   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
-2.0      (README)  run 21      1.3's function on a 6.4 mm2 outline, a new layout
+2.0      4635cf4   run 21      1.3's function on a 6.4 mm2 outline, a new layout
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by

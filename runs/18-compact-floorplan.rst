@@ -112,7 +112,7 @@ die area (mm2)                         8.002           6.394
 utilization at floorplan               52.4%           65.7%
 placed and routed cells, no fill       119,379         118,587
 standard-cell area (mm2)               1.838           1.832
-hold buffers                           1,709           1,685
+hold buffers (hold census)             1,709           1,664
 clock tree buffers                     n/a             2,938
 =====================================  ==============  ==============
 

@@ -26,15 +26,21 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 14   ed47922     record        +0.874  0       +0.095  0         0     1.838        14-spares-record.rst
 15   8265215     release 1.2   +0.874  0       +0.095  0         0     1.838        15-release-1.2.rst
 16   986a351     ECO record    +0.873  0       +0.095  0         0     1.838        16-eco-restart.rst
-17   bf4df36   release 1.3   +0.873  0       +0.095  0         0     1.838        17-release-1.3.rst
+17   bf4df36     release 1.3   +0.873  0       +0.095  0         0     1.838        17-release-1.3.rst
+18   87b7f0f     trial layout  +0.697  0       +0.063  0         0     1.832        18-compact-floorplan.rst
+19   87b7f0f     clock trees   n/a     n/a     n/a     n/a       n/a   n/a          19-compact-clock.rst
+20   87b7f0f     record        +1.124  0       +0.087  0         0     1.832        20-record-2.0.rst
+21   4635cf4     release 2.0   +1.124  0       +0.087  0         0     1.832        21-release-2.0.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the
 standard-cell area of the netlist (4.109 mm2 with the macros).
 
-Runs 06 to 09, 11, 15 and 17 are whole ``make signoff`` runs from clean
-checkouts, and run 14 is ``make record`` on main's build. Run 16 is the
+Runs 06 to 09, 11, 15, 17 and 21 are whole ``make signoff`` runs from clean
+checkouts, and runs 14 and 20 are ``make record`` on main's build. Run 18's
+row is the chosen floorplan with the flow's own routed timing; its trials are
+in the record. Run 16 is the
 ECO's sign-off with ``--record`` on main's build, and its overflow is that of
 the ECO's own global route of four nets. Run 13's row is its
 trial r1, the RTL change alone.

@@ -7,29 +7,24 @@ five responsibilities, the winning state and the well index to the basecaller.
 It takes one sample per cycle at 100 MHz and never stalls. The slice is a flat
 hardened block on IHP SG13G2 with ten two-port 1024x32 SRAMs, two per state.
 
-**Release 1.3 is commit bf4df36.** It changes one status behaviour of
-release 1.2: a sample with smp_restart set no longer sets the illegal-repeat
-bit of STATUS, whatever its distance from the previous sample of its well.
-Everything else behaves exactly as in 1.2. The change is a metal-only ECO on
-1.2's routed database: one spare mux of 1.2's u_input group is rewired on
-Metal1 to Metal5, four nets are routed again, and no cell is added, removed,
-moved or resized, so every mask below Metal1 and above Metal5 is 1.2's.
+**Release 2.0 is commit 4635cf4** (run 21). It is the compact derivative
+for the next chip, which carries 32 slices: the function, ports, registers
+and timing of release 1.3 on a new layout of 3,097.92 by 2,063.88 um
+(6.39 mm2, a fifth less than 1.x's 8.00 mm2), still 3:2 with the long side
+west to east. The ports keep their edges, order, layers and shapes, and only
+their positions follow the new edges (integration notes, section Pins).
 
-**Release 1.2 is commit 8265215** (run 15), a respin that laid the block out
-anew to recover power (166.2 mW against 193.3 mW for release 1.1) and placed
-19 groups of spare cells. Main's `make` still rebuilds 1.2's final DEF
-exactly, and `make signoff` signs off 1.2 and then the ECO of 1.3 on it.
-**Release 1.1 is commit ee06b58** (run 11) and **release 1.0 is commit
-0ee2e5e** (run 09), each rebuilt from its own commit (section Earlier
-releases).
+**Release 1.3 is commit bf4df36** (run 17): release 1.2 with a metal-only ECO
+so that a restart never sets the illegal-repeat bit. **Release 1.2 is commit
+8265215** (run 15), **release 1.1 is commit ee06b58** (run 11) and **release
+1.0 is commit 0ee2e5e** (run 09). Each is rebuilt from its own commit
+(section Earlier releases).
 
-![Routed layout of release 1.2, which 1.3 keeps: the SRAM pairs against the north and south edges and bank 4 in the middle row](doc/granite_eme.png)
+![Routed layout of release 2.0: the SRAM pairs against the north and south edges, bank 4 in the middle row facing north](doc/granite_eme.png)
 
-The picture is the final layout of 1.2, drawn by `make picture`; 1.3 differs
-from it in four nets, shown in the close-up of
-[runs/16-eco-restart.rst](runs/16-eco-restart.rst). The
-[specification](doc/spec.rst) describes the design and, in its sections
-Power recovery and Release 1.3 ECO, the plans of 1.2 and 1.3. The ports and
+The picture is the final layout of 2.0, drawn by `make picture` in the
+release run's clone. The [specification](doc/spec.rst) describes the design
+and, in its section Compact derivative, the plan of 2.0. The ports and
 registers are in the [interface](doc/interface.rst), the faults found in the
 plans are in the [design review](doc/design_review.rst), and the
 [integration notes](doc/integration.rst) give the hand-off views. The runs
@@ -37,83 +32,75 @@ that decided something are in [runs/](runs/index.rst).
 
 ## Targets and results
 
-The 1.3 figures come from run 17, the release run of 1.3: one `make signoff`
-from a clean checkout of commit bf4df36 with 8 threads, which rebuilt 1.2
-to GDS and views, ran the ECO on its final database, built 1.3's GDS and
-views, and ran for each release the sign-off command with `--release`
-against runs/signoff.csv and the project's own checks
-([runs/17-release-1.3.rst](runs/17-release-1.3.rst)). The 1.2 figures come
-from run 15, the release run of 1.2 ([runs/15-release-1.2.rst](runs/15-release-1.2.rst)),
-which run 17 repeated exactly.
+The 2.0 figures come from run 21, the release run of 2.0: one `make signoff`
+from a clean checkout of commit 4635cf4 with 8 threads, which built the
+layout to GDS and views, ran the sign-off command with `--release` against
+runs/signoff.csv (written by run 20) and then every own check
+([runs/21-release-2.0.rst](runs/21-release-2.0.rst)). The 1.3 figures come
+from run 17 ([runs/17-release-1.3.rst](runs/17-release-1.3.rst)).
 
-| Target | Required | 1.2 (run 15) | 1.3 (run 17) | Checked by |
+| Target | Required | 1.3 (run 17) | 2.0 (run 21) | Checked by |
 |---|---|---|---|---|
-| illegal-repeat bit on a restart | never set (1.3) | set at 1 to 7 cycles | never set, in 40 restart cases and one across a core reset; 1.2's RTL fails 21 checks of them | bench run `restart`, `make test-eco-bench` |
-| power over the workload's streaming window | at most 180 mW | 166.2 mW | 166.2 mW | sign-off power, goals |
-| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | 10 ns, slack >= 0 | +0.874 ns | +0.873 ns | sign-off slack, func and shift |
-| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.095 ns (fast), +0.277 ns (slow) | +0.095 ns (fast), +0.277 ns (slow) | sign-off slack |
+| outline | 3:2, long side west to east; at most 6.4 mm2 (2.0) | 3,464.64 x 2,309.58 um, 8.00 mm2 | 3,097.92 x 2,063.88 um, 6.39 mm2, aspect 1.501 | sign-off goals (die_area_um2), floorplan check |
+| utilization at floorplan | 52% (1.x), 66% derived from the slot (2.0) | 52.4% | 65.7% | floorplan check |
+| power over the workload's streaming window | at most 180 mW | 166.2 mW | 166.8 mW | sign-off power, goals |
+| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | 10 ns, slack >= 0 | +0.873 ns | +1.124 ns | sign-off slack, func and shift |
+| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.095 ns (fast), +0.277 ns (slow) | +0.087 ns (fast), +0.262 ns (slow) | sign-off slack |
 | clk_ring 20 MHz, scan shift 20 MHz | met | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
-| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.094 ns | met, port skew 0.094 ns | sign-off sdc, clocks |
-| latency, sample to result | at most 11 cycles | 11 on all 6,144 results, 776 of them state 7 | the same, on the synthesized and final netlists | bench, `make netlist-latency` |
+| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.094 ns | met, port skew 0.105 ns | sign-off sdc, clocks |
+| latency, sample to result | at most 11 cycles | 11 on all 6,144 results, 776 of them state 7 | the same, on the RTL, the synthesized and the final netlists | bench, `make netlist-latency` |
 | repeat after 8 cycles without a stall | no stall | 254 repeats at 8 cycles, 0 stalls | the same | bench, `make netlist-latency` |
 | throughput | 100 M samples/s | 100 | 100 | bench (workload) |
-| ECO: cells added, removed, moved, resized | 0 each (1.3) | n/a | 0, 0, 0, 0 | sign-off frozen, goals |
-| ECO: nets routed again | at most 4, derived in the specification | n/a | 4 | sign-off frozen, goals |
-| ECO: masks kept | ports, pins, pin order, outline, clock tree, placement, base layers, TopVia1 to TopMetal2 | n/a | all kept; Metal1 to Metal5 and Via1 to Via4 changed on 4 nets | sign-off frozen |
-| equivalence of the final netlist | with the synthesized and the RTL | passed | passed, against the patched RTL; the tools' job too | sign-off equiv, rtl; `make equiv` |
-| outline | 3:2, long side west to east | 3,464.64 x 2,309.58 um | the same (frozen) | floorplan check, sign-off goals |
-| pins | 1.1's sides, shapes and order | integration notes' pin table | the same (frozen) | `make check-pins` |
+| illegal-repeat bit on a restart | never set (from 1.3) | never set | never set; the input stage of 1.0 to 1.2 fails the bench | bench run `restart`, `make test-bench-restart` |
+| COMMIT busy window | the interface's bound | 9 ring cycles, timed at one phase | 9 at every one of 65 phases at 10 ns; 8 at 8.333 ns, as the bound says | `make test-commit-window` |
+| equivalence of the final netlist | with the synthesized netlist and the RTL | passed | passed | sign-off equiv, rtl; `make equiv-final` |
+| pins | 1.x's edges, order, layers and shapes | 1.x's pin table | the same, centred on the new edges (first pins in the integration notes) | `make check-pins` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
-| static drop per rail | at most 3% | 0.103% VDD, 0.075% VSS | 0.103% VDD, 0.075% VSS | sign-off ir |
-| DC current density | within the technology LEF | worst 12.4% of the limit | worst 12.4% of the limit | own check on sign-off's drop analysis |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers, LVS clean; extra rules 0 markers (862 rules) on the ECO's GDS of the same final DEF | sign-off drc, lvs; `make eco-drc-extra` |
+| static drop per rail | at most 3% | 0.103% VDD, 0.075% VSS | 0.121% VDD, 0.086% VSS | sign-off ir |
+| DC current density | within the technology LEF | worst 12.4% of the limit | worst 15.2% of the limit, on a VDD Metal1 rail | own check on sign-off's drop analysis |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (862 rules) | 0 markers, LVS clean; extra rules 0 markers (862 rules) on the GDS of the same final DEF | sign-off drc, lvs; `make drc-extra` |
 | only released macros in netlist, DEF, GDS | yes | yes | yes | `make check-macros` |
-| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring, all 8 shift | 1.2's chains, all 8 shift on the final netlist; the used spare is no flop | `make check-scan` |
-| no unknown output after reset | yes | none | none, on the patched RTL and both netlists | `make check-xprop` |
-| size | about 100,000 cells planned, sign-off bar 300,000 logic cells | 104,737 synthesized, 99,979 logic, 119,379 placed | 119,379 placed (1.2's cells); the patched RTL synthesizes to 104,312 for the equivalence check | sign-off size, placement |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 96.9%, 100% and 100% | 100% / 98.5%, 100% and 100% | sign-off coverage, mutants |
-
-The clock tree of 1.3 is 1.2's, with 2.53 ns of latency at the slow corner
-and 0.468 ns of register skew there (DR-36 in the design review explains the
-skew). Power by class is 1.2's within 0.002 mW ([runs/15-release-1.2.rst](runs/15-release-1.2.rst)).
+| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring | the same lengths, chain 3 now on clk_ring; all 8 shift on the final netlist | `make check-scan` |
+| no unknown output after reset | yes | none | none, on the RTL and both netlists | `make check-xprop` |
+| clock tree | register skew within the derived aim (0.30 ns at slow, 2.0); every clock pin's edge within 150 ps at typical | 0.468 ns; one clock gate pin at 0.21 ns | 0.252 ns; at most 141 ps at clock gates and 95 ps at registers | `make clock-report` |
+| spare cells | 19 groups, near their registers; flops clocked and reset (2.0) | 19 groups, flops unclocked | 19 groups, each within 11.7 um of a register of its unit; 38 flops on clock leaves and the core reset | placement stage, run 18 and 19 |
+| size | about 100,000 cells planned, sign-off bar 300,000 logic cells | 104,312 synthesized (patched RTL), 119,379 placed | 104,312 synthesized, 99,729 logic, 118,578 placed | sign-off size, placement |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 98.5%, 100% and 100% | 100% / 98.5%, 100% and 100% | sign-off coverage, mutants |
 
 ## Status
 
-Release 1.3 is **signed off**: run 17 gave SIGNOFF PASS with `--release` for
-both configurations, 1.2's (signoff/granite_eme.toml) and the ECO's
-(signoff/granite_eme_eco.toml), each record check comparing with
-runs/signoff.csv, and every own script passed on both builds. 1.2 rebuilt to
-run 15's final DEF (sha256 69597600...). Nothing is pending.
+Release 2.0 is **signed off**: run 21 gave SIGNOFF PASS with `--release`, the
+record check comparing with runs/signoff.csv, and every own script passed.
+Nothing is pending.
 
-Known weaknesses of 1.3 and what its release did not check:
+Known weaknesses of 2.0 and what its release did not check:
 
-* The [frozen] table's layers key names the layers that must stay
-  unchanged, so the ECO's configuration lists TopVia1 to TopMetal2 there and
-  leaves Metal1 to Metal5 and Via1 to Via4 free. Listing the changeable layers
-  under that key, as a first configuration did, fails the check on the
-  ECO's own wires (run 16).
-* The ECO's routing holds every other net by turning it into special wiring
-  in a scratch session and splices the four new nets into the edited DEF.
-  The splice script stops on any other difference from 1.2's DEF, but the
-  new wiring was checked against the others only by the router and by
-  sign-off's DRC and routing checks.
-* The design's twelve bench runs are the sign-off's maximum, so the ECO's
-  restart run replaces the repeat run in its list and runs the repeat checks
-  first. The repeat run still runs alone in `make netlist-latency`.
+* The register skew at the slow corner is 0.252 ns. The plan first aimed at
+  1.1's 0.20 ns, and three trials of the tree on the first layout (clock
+  wires off Metal2, smaller leaf clusters, the router's own tree repair)
+  found no better tree that routed, so the aim became 0.30 ns, derived from
+  hold at the fast corner (run 19, DR-47).
+* The layout is tight. At global routing the tightest area is at 101% of
+  what the detailed router can fill, at the crossroads between bank 4's
+  macros, and the placer aims routing demand at 90% so that the trees and
+  repair fit after it (run 18). A later change near the crossroads may need
+  the placement trial again.
+* Hold at the fast corner passes by +0.087 ns (1.3: +0.095 ns).
+* The spare flops' RESET_B nets lie up to 526 um away, because the lanes
+  have few registers with a reset (run 19). The spare flops are out of the
+  scan chains, so a change that uses one leaves it untested by scan unless
+  the change also restitches a chain.
+* Synthesis is flat, so only registers keep their unit's name and the units
+  cannot be given area budgets one by one. The ring unit is larger than the
+  gap between the north pairs and spreads down the centre column (DR-42).
+* The scan chains are restitched, and chain 3 is now the clk_ring chain
+  (chain 4 in 1.x), which the chip's tester map must follow.
 * A configured synchronizer whose second stage has no reset is an
   equivalent mutant: a reset lasts at least four ring edges, so the stage
-  always takes the reset first stage's 0 before any read. The new first-read
-  test cannot kill it. The test_mode bypass mutants of both reset
-  synchronizers are killed by the new resets with test_mode held high.
-* Register skew at the slow corner is 0.468 ns against the tree's 0.05 ns
-  aim, set by three weak leaves that also drive SRAM clock taps (DR-36).
-  1.3 keeps the tree. The clock pin of the ICG below the worst leaf sees a
-  0.21 ns edge at typical, which sign-off's register-pin slew figure does
-  not cover.
-* No spare flop has been used yet. A change that uses one must also give it
-  a clock from a leaf, which frozen reports as a new clock-tree sink, and a
-  place in a chain.
-* Hold at the fast corner passes by +0.095 ns, as in 1.2.
+  always takes the reset first stage's 0 before any read.
+* The design's twelve bench runs are the sign-off's maximum, so the restart
+  run replaces the repeat run in design.json and runs the repeat checks
+  first. The repeat run still runs alone in `make netlist-latency`.
 * The DRC decks take the SRAMs as black boxes, and the density rules were
   not run.
 * The power figure is sign-off's, at the typical corner, without glitch
@@ -137,52 +124,49 @@ layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of 1.2 and of the patched sources of 1.3, the bench of 1.3 against 1.2's RTL and the bench against 1.0's result stage, the model checks, the all-ones starts of both, the bad cases of the own checks, synthesis and layout of 1.2 through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
-| `make signoff` | the whole flow of 1.2 to GDS and views, the ECO of 1.3 on 1.2's final database with its GDS and views, and for each release the sign-off command with `--release` and the own checks |
-| `make record` | the sign-off command with `--record` for both configurations, which rewrites their rows of runs/signoff.csv after a deliberate change |
-| `make eco` | the patched sources in build/eco/src, their synthesis, the ECO on 1.2's final database, and 1.3's GDS and views in build/eco/ |
-| `make eco-picture` | the pictures of 1.3's layout and of the ECO's four nets |
-| `make eco-drc-extra` | the kit's extra DRC rules on 1.3's GDS, in build/eco/signoff/drc_extra |
-| `make check-base-def` | 1.2's final DEF against run 15's sha256 |
-| `make test-eco-bench` | the restart run of 1.3's bench on 1.2's RTL, which must fail on the illegal-repeat bit |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
+| `make signoff` | the whole flow to GDS and views, the sign-off command with `--release` and every own check |
+| `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
-| `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run folder of their own (about 70 minutes) |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run folder of their own (about 75 minutes) |
+| `make equiv-final` | the equivalence check of the final netlist with the RTL |
 | `make hold-census` | hold buffers by endpoint class, after the tree and in the final layout |
 | `make power-breakdown` | power of the final layout by class and unit, and registers by stage group, from the sign-off run's power of each instance |
-| `make picture` | the picture of the final layout |
+| `make picture`, `make picture-placed`, `make picture-congestion` | the pictures of the final layout, of the placed block and of the congestion after the tree |
 | `make views` | the hand-off views in build/layout/views/: GDS, abstract, netlist, pin order, timing views, SPEF and constraints of each mode (integration notes) |
 | `make check-pins` | the pins of the abstract and the routed DEF against the pin table of the integration notes |
-| `make check-liberty SIGNOFF_RUN=DIR` | each timing view's port timing against a sign-off run of the same routed DEF |
-| `make clock-report` | insertion delay and skew of both clocks at the slow and fast corners, in build/clock/ |
+| `make check-liberty` | each timing view's port timing against the sign-off run of the same routed DEF |
+| `make clock-report` | insertion delay, skew and edges of both clocks at the slow, typical and fast corners, with the skew aim and the 150 ps edge limit, in build/clock/ |
 | `make sim TEST=workload` | one bench run in the four-state simulator |
 | `make netlist-latency` | the workload and repeat runs on the synthesized netlist and, once it exists, the final one: latency and repeat spacing of every result |
 | `make ones-start` | every bench run with the design's state starting at all ones, the RTL's assertions on |
 | `make model` | the reference model's check |
-| `make test-bench-no-call` | the workload run on the RTL with 1.0's result stage (tests/cases/result_without_no_call.patch), which must fail for its missing state-7 results |
+| `make test-commit-window` | the COMMIT busy window of the ring unit over 65 phases at 10, 8.333 and 9 ns against the specification's bound, and a wrong bound that must fail |
 
-The testbench in tb/ is that of 1.1 and 1.2 and is held by the lock, so it
-is not edited. The RTL and bench of 1.3 are the patches in eco/, which make
-applies to a copy in build/eco/src; 1.2's sources, constraints and scripts
-stay as they are, so that `make` rebuilds 1.2's database exactly. A stage is redone when the content of its inputs changes. CI runs
+The testbench in tb/ is that of 1.3 and is held by the lock, so it is not
+edited. A stage is redone when the content of its inputs changes. CI runs
 `.ci/run`, which installs its packages and calls `make ci`.
 
 ## Earlier releases
 
-Release 1.2 is rebuilt by main itself (`make gds views`, or `make signoff`,
-which checks its final DEF against run 15's), and also from its own commit
-8265215 as below. Releases 1.0 and 1.1 are rebuilt from their own commits, each in a worktree
-beside main with its build/ linked to a folder of its own under /var/cache:
+Each earlier release is rebuilt from its own commit, in a worktree beside
+main with its build/ linked to a folder of its own under /var/cache:
 
 ```sh
-git worktree add ../granite_eme_1.0 0ee2e5e
-mkdir -p /var/cache/granite_eme/1.0/build
-ln -s /var/cache/granite_eme/1.0/build ../granite_eme_1.0/build
-cd ../granite_eme_1.0 && make signoff
+git worktree add ../granite_eme_1.3 bf4df36
+mkdir -p /var/cache/granite_eme/1.3/build
+ln -s /var/cache/granite_eme/1.3/build ../granite_eme_1.3/build
+cd ../granite_eme_1.3 && make signoff
 ```
 
-For 1.1 the commit is ee06b58, whose `make signoff` rebuilds 1.0, runs the
-ECO on its final database and signs off both. Note that a sign-off run of
-either commit against today's locked limits fails its lock check on tb/
-alone, because the lock now holds 1.1's bench as plain files. The sign-off of
-record is run 09 for 1.0 ([runs/09-release.rst](runs/09-release.rst)) and
-run 11 for 1.1 ([runs/11-release-1.1.rst](runs/11-release-1.1.rst)).
+| Release | Commit | What `make signoff` there does | Sign-off of record |
+|---|---|---|---|
+| 1.3 | bf4df36 | rebuilds 1.2 to run 15's final DEF, runs the ECO on it, and signs off both | run 17 |
+| 1.2 | 8265215 | builds and signs off 1.2 | run 15 |
+| 1.1 | ee06b58 | rebuilds 1.0, runs the ECO on its final database and signs off both | run 11 |
+| 1.0 | 0ee2e5e | builds and signs off 1.0 | run 09 |
+
+A sign-off run of any of these commits against today's locked limits fails
+its lock check on tb/ alone, because the lock now holds 1.3's bench. Their
+sign-off of record is the run in the table
+([runs/](runs/index.rst)).
