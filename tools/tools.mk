@@ -51,3 +51,8 @@ BENCH_GATE_SIM = $(GATE_SIM) --top $(BENCH_TOP)
 # (+period_ns, +min, +max) follow on the command line.
 COMMIT_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --top commit_window_tb \
 	$(addprefix -v ,$(SIM_MODELS)) tests/commit/commit_window_tb.sv
+
+# COMMIT against an overlapping core reset (tests/commit): the ring unit and the reset
+# synchronizers, four states. The design's files and +period_ns follow on the command line.
+COMMIT_RESET_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --top commit_reset_tb \
+	$(addprefix -v ,$(SIM_MODELS)) tests/commit/commit_reset_tb.sv
