@@ -609,6 +609,13 @@ COMMIT_WINDOW_RUNS := 10:9:9 8.333:8:8 9:8:9
 COMMIT_WINDOW_BAD := 8.333:9:9
 COMMIT_WINDOW_BAD_FAIL := ^FAIL clk_core 8.333 ns, clk_ring 50.000 ns, phase [0-9.]* ns: COMMIT busy for 8 ring cycles, outside the bound 9 to 9$$
 
+# The same target checks the specification's rule for a commit that a core reset overlaps
+# (section Commit and core reset) on the ring unit and its reset synchronizers. The rule needs
+# 4 T < R, so at 15 ns it must fail on row 2.
+COMMIT_RESET_PERIODS := 8.333 9 9.091 10 12
+COMMIT_RESET_BAD := 15
+COMMIT_RESET_BAD_FAIL := ^FAIL row 2, .*: COMMIT reads failed, the rule gives done$$
+
 # commit_window_run,PERIOD:MIN:MAX,LOG
 define commit_window_run
 set -- $$(echo $(1) | tr : ' '); timeout 120 $(COMMIT_SIM) $(RTL) +period_ns=$$1 +min=$$2 +max=$$3 > $(2) 2>&1
@@ -631,6 +638,22 @@ test-commit-window:
 	  echo "rejected as it must be: bound $(COMMIT_WINDOW_BAD), $$(grep -m 1 '$(COMMIT_WINDOW_BAD_FAIL)' $$log)"; \
 	else \
 	  tail -5 $$log; echo "not rejected for its window: bound $(COMMIT_WINDOW_BAD), log in $$log"; exit 1; \
+	fi
+	@for period in $(COMMIT_RESET_PERIODS); do \
+	  log=$(COMMIT_WINDOW_DIR)/reset_$$period.log; \
+	  timeout 300 $(COMMIT_RESET_SIM) $(RTL) +period_ns=$$period > $$log 2>&1; \
+	  if [ $$? = 0 ] && [ "$$(tail -1 $$log)" = "COMMIT RESET PASS" ]; then \
+	    echo "PASS $$(grep '^commit reset, ' $$log)"; \
+	  else \
+	    grep -m 5 '^FAIL' $$log; tail -3 $$log; echo "FAIL commit reset at $$period ns, log in $$log"; exit 1; \
+	  fi; \
+	done
+	@log=$(COMMIT_WINDOW_DIR)/reset_$(COMMIT_RESET_BAD).log; \
+	timeout 300 $(COMMIT_RESET_SIM) $(RTL) +period_ns=$(COMMIT_RESET_BAD) > $$log 2>&1; \
+	if [ $$? != 0 ] && grep -q '^COMMIT RESET FAIL$$' $$log && grep -q '$(COMMIT_RESET_BAD_FAIL)' $$log; then \
+	  echo "rejected as it must be: the rule at $(COMMIT_RESET_BAD) ns, $$(grep -m 1 '$(COMMIT_RESET_BAD_FAIL)' $$log)"; \
+	else \
+	  tail -5 $$log; echo "not rejected at $(COMMIT_RESET_BAD) ns, where 4 T > R: log in $$log"; exit 1; \
 	fi
 
 .PHONY: test-commit-window

@@ -213,6 +213,20 @@ cycles. At 10 ns the delays, within their 10 ns limits, keep the count at 9
 at every phase on silicon too. The handshake is the same in releases 1.0 to
 2.0, so the count and its bound hold for all of them.
 
+A core reset that overlaps a commit changes both the count and the outcome.
+If the reset reaches the core before the core's acknowledge reaches the
+ring, the ring keeps the request up and the core copies once it runs again,
+so COMMIT reads done, at the latest 8 ring cycles after the first ring edge
+that follows the core's first edge out of reset (at 8.333 to 10 ns). If it
+comes later, COMMIT reads failed, or done where the core left reset early
+enough to copy a second time, no later than cycle N max + 1 and possibly
+earlier than N min. A reset in the commit's last two ring cycles comes after
+the ring has read the configured bit, so COMMIT reads done while the core
+has lost the configuration. The exact edges are in the Granite-EME
+specification, section Commit and core reset. A host that resets the core
+commits again after the reset and reads STATUS to see whether the core is
+configured.
+
 Samples that reach their second edge before the core copies the new
 configuration run on the old one, and later samples run on the new one. A
 sample never mixes the two, and no sample runs on the old configuration after
@@ -252,7 +266,9 @@ ring reset alone               the ring's frame logic and handshake clear, COMMI
                                running on its copy, and samples keep flowing.
 core reset during a commit     a commit requested while the core is in reset completes when the
                                reset ends. One that overlaps the start of the reset ends done
-                               or failed, and the configured bit in STATUS agrees with it.
+                               or failed (section Commit), and the configured bit in STATUS
+                               agrees with it unless the reset came in the commit's last two
+                               ring cycles.
 ring reset during a commit     the core ends with the old or the new configuration, never a mix.
 =============================  ===================================================================
 

@@ -687,6 +687,67 @@ make test-commit-window measures it on the ring unit at 10, 8.333 and 9 ns,
 over 64 phases and the locked bench's 2.3 ns, and compares each phase with
 the bound and with the formula above.
 
+Commit and core reset
+^^^^^^^^^^^^^^^^^^^^^
+
+A core reset clears the core side of the handshake (request synchronizer,
+copy sequence, acknowledge and configured bit) and leaves the ring side
+running. Which way the commit ends, and when, follows from the edges of the
+undisturbed handshake in Busy window: ring edge 1 + A takes the acknowledge,
+3 + A lowers the request, 5 + A + B takes the configured bit into its
+synchronizer, and busy clears at 7 + A + B, which is N + 1. For the reset,
+let r be the clk_core edge at which it acts (the second rising edge with
+rst_core_n low) and L the first edge at which the core runs again (the third
+rising edge with rst_core_n high). Let F be the first clk_ring edge after L,
+numbered like edge 1. The last column of the table gives the latest ring
+cycle from which a read of COMMIT returns done or failed.
+
+====  ========================  ====================  ======  ======================
+Row   Reset acts at r           Core runs again at L  COMMIT  Read from cycle, latest
+====  ========================  ====================  ======  ======================
+1     before edge 1 + A         any time              done    max(N max + 1, F + M)
+2     after 1 + A               at or before 3 + A    done    N max + 1
+3     after 1 + A, before       after 3 + A           failed  N max + 1
+      5 + A + B
+4     after 5 + A + B           any time              done    N + 1
+====  ========================  ====================  ======  ======================
+
+A write that takes effect while the core is in reset falls in row 1, and a
+reset that acts after busy clears does not overlap the commit.
+
+In the first row the ring never sees the acknowledge, keeps the request up,
+and the core runs a full handshake from L:
+
+.. code-block:: text
+
+   M = 7 + ceil(5 T / R) + floor(3 T / R)
+
+M is 8 at 10, 9.091 and 8.333 ns. In the second row the ring has seen the
+acknowledge, but the core leaves reset while the request is still up and
+copies a second time. Its configured bit rises 4 T after L at the latest,
+and the ring takes it one ring cycle after the request falls, so the rule
+needs 4 T < R (T below 12.5 ns). A slower clk_core can read failed there
+with the core configured. In the third row the core's copy is lost and the
+request is gone, so nothing copies it again. Busy then clears as early as
+edge 6 + A, after 5 + A busy cycles (7 at 10 ns, 6 at 8.333 ns), below
+N min.
+
+In the last row the reset comes after the ring has taken the configured bit,
+so COMMIT reads done and STATUS shows configured low a few ring cycles later.
+For the host this is the same as a core reset right after the commit, and
+in every other row COMMIT and STATUS agree. Where two of the compared edges
+fall together, either outcome is correct.
+
+make test-commit-window checks the rows on the ring unit and its two reset
+synchronizers over 24 phases, reset starts from 12 core cycles before the
+write to 40 after it and resets 4 and 9 cycles long, at 8.333, 9, 9.091, 10
+and 12 ns. At 15 ns it must find commits of row 2 that read failed with the
+core configured, as the 4 T < R condition predicts. On silicon each
+comparison moves by the path delay of the crossing involved, so near a row's
+boundary either outcome can occur. Row 2 also needs the request and
+configured crossings together to stay below R - 4 T (10 ns at 10 ns),
+which their 10 ns limits alone do not ensure.
+
 Clocks, resets and modes
 ------------------------
 
@@ -714,8 +775,9 @@ core reset                the pipeline empties (samples in flight give no result
                           Samples are ignored until a commit completes.
 core reset during commit  a commit requested during a core reset completes when that reset ends.
                           A commit that overlaps the start of a core reset may or may not be
-                          applied. The configured bit, read by the ring after the handshake,
-                          shows which (COMMIT done or failed).
+                          applied, and COMMIT reads done or failed as section Commit and core
+                          reset gives. STATUS agrees with it, except after a reset in the
+                          commit's last two ring cycles, which reads done.
 ring reset                the frame logic, the handshake flops, COMMIT's bits and the ring's copy
                           of the status bits clear; the configuration registers keep their
                           values. ring_out_valid is low during the reset. A commit in progress

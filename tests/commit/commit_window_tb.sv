@@ -65,7 +65,7 @@ module commit_window_tb;
   longint rise_time [int];
 
   function automatic longint fs_of(real ns);
-    return longint'(ns * real'(FS_PER_NS) + 0.5);
+    return longint'(ns * real'(FS_PER_NS));
   endfunction
 
   function automatic string ns_text(longint fs);
