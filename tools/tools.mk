@@ -56,3 +56,16 @@ COMMIT_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --top com
 # synchronizers, four states. The design's files and +period_ns follow on the command line.
 COMMIT_RESET_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --top commit_reset_tb \
 	$(addprefix -v ,$(SIM_MODELS)) tests/commit/commit_reset_tb.sv
+
+# Testbench built once by the simulator's Verilator front end into BENCH_PERIODS_DIR, with the
+# options of the sign-off's build (two states, timing, X starts drawn from the seed) and the kit's
+# functional models. The design's files and the bench follow on the command line. The binary
+# takes BENCH_BINARY_ARGS and the plusargs, prints %Error for $error and a failed assertion, and
+# adds report lines starting with "- " after the bench's last line.
+BENCH_VERILATE = $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) --top-module $(BENCH_TOP) \
+	--Mdir $(BENCH_PERIODS_DIR)/obj -o bench $(addprefix -v ,$(SIM_MODELS))
+BENCH_BINARY = $(BENCH_PERIODS_DIR)/obj/bench
+BENCH_BINARY_ARGS := +verilator+seed+1
+BENCH_BINARY_ERROR := %Error
+BENCH_BINARY_REPORT := ^-[ ]
