@@ -227,6 +227,71 @@ lock:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
 
+# The bench's twelve runs at other clk_core periods, each with +period_ns=P last, from one
+# two-state build of the simulator with the sign-off's options. A run passes when its last line
+# is BENCH PASS and it printed no BENCH FAIL or error. A period fails when its runs together take
+# longer than the bench's seconds of design.json. RTL and BENCH_PERIODS_DIR can be set for a
+# patched copy of the RTL.
+BENCH_PERIODS := 9.091 8.333
+BENCH_PERIODS_DIR = $(BUILD)/bench_periods
+BENCH_SECONDS := $(call design,[str(d["bench"]["seconds"])])
+
+bench-periods:
+	@rm -rf $(BENCH_PERIODS_DIR) && mkdir -p $(BENCH_PERIODS_DIR)
+	@echo "bench build: log in $(BENCH_PERIODS_DIR)/build.log"
+	@$(BENCH_VERILATE) $(RTL) $(BENCH) > $(BENCH_PERIODS_DIR)/build.log 2>&1 && test -x $(BENCH_BINARY) || \
+	  { tail -20 $(BENCH_PERIODS_DIR)/build.log; echo "FAIL bench build, log in $(BENCH_PERIODS_DIR)/build.log"; exit 1; }
+	@status=0; total=0; \
+	for period in $(BENCH_PERIODS); do \
+	  dir=$(BENCH_PERIODS_DIR)/$$period; mkdir -p $$dir; passed=0; count=0; start=$$(date +%s.%N); \
+	  for run in $(BENCH_RUNS); do \
+	    log=$$dir/$$(echo $$run | tr -d + | tr = -).log; count=$$((count + 1)); \
+	    timeout 120 $(BENCH_BINARY) $(BENCH_BINARY_ARGS) $$(echo $$run | tr , ' ') \
+	      +period_ns=$$period > $$log 2>&1; \
+	    if [ $$? = 0 ] && [ "$$(grep -v '$(BENCH_BINARY_REPORT)' $$log | tail -1)" = "BENCH PASS" ] && \
+	       ! grep -q -e '^BENCH FAIL' -e '$(BENCH_BINARY_ERROR)' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      grep -m 3 -e '^ERROR' -e '$(BENCH_BINARY_ERROR)' $$log; \
+	      echo "FAIL $$(echo $$run | tr , ' ') at $$period ns, log in $$log"; status=1; \
+	    fi; \
+	  done; \
+	  seconds=$$(echo "$$(date +%s.%N) $$start" | awk '{ printf "%.1f", $$1 - $$2 }'); \
+	  total=$$(echo "$$total $$seconds" | awk '{ print $$1 + $$2 }'); \
+	  commits=$$(sed -n 's/^NOTE COMMIT bound .*: \([0-9]*\) commits timed at \([0-9]*\) phases.*/\1 \2/p' $$dir/*.log | \
+	    awk '{ timed += $$1; phases += $$2 } END { printf "%d commits timed at %d phases", timed, phases }'); \
+	  throughput=$$(sed -n 's/^FIGURE throughput_msps //p' $$dir/test-workload.log); \
+	  verdict=PASS; \
+	  [ $$count -gt 0 ] && [ $$passed = $$count ] || { verdict=FAIL; status=1; }; \
+	  if awk "BEGIN { exit !($$seconds > $(BENCH_SECONDS)) }"; then verdict=FAIL; status=1; fi; \
+	  echo "$$verdict clk_core $$period ns: $$passed of $$count runs passed, $$commits, throughput $${throughput:-missing} Msps," \
+	    "$$seconds s of $(BENCH_SECONDS) s"; \
+	done; \
+	echo "bench periods: $$total s in all, logs in $(BENCH_PERIODS_DIR)"; \
+	exit $$status
+
+.PHONY: bench-periods
+
+# The bench at 8.333 ns must fail on a ring core whose acknowledge passes three synchronizer
+# stages, for its COMMIT window: busy in cycle N max + 1 = 9, where the bound wants done.
+WINDOW_BAD := tests/cases/acknowledge_three_stages.patch
+WINDOW_DIR := $(BUILD)/window_bad
+WINDOW_BAD_ERROR := ^ERROR .*: COMMIT reads 0001 with byte 4 of the read 9 ring cycles after the commit.s closing idle, expected done$$
+
+test-bench-window:
+	@rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR) && cp -r rtl $(WINDOW_DIR)/
+	@patch -s -d $(WINDOW_DIR) -p1 < $(WINDOW_BAD) || { echo "$(WINDOW_BAD) no longer applies"; exit 1; }
+	@$(MAKE) --no-print-directory bench-periods BENCH_PERIODS=8.333 BENCH_PERIODS_DIR=$(WINDOW_DIR)/bench \
+	  RTL="$(addprefix $(WINDOW_DIR)/,$(RTL))" > $(WINDOW_DIR)/bench.log 2>&1; \
+	if [ $$? != 0 ] && grep -q '^FAIL clk_core 8.333 ns' $(WINDOW_DIR)/bench.log && \
+	    grep -q '$(WINDOW_BAD_ERROR)' $(WINDOW_DIR)/bench/8.333/test-workload.log; then \
+	  echo "rejected as it must be: $(WINDOW_BAD), $$(grep -c '^FAIL +test' $(WINDOW_DIR)/bench.log) of 12 runs failed"; \
+	else \
+	  tail -5 $(WINDOW_DIR)/bench.log; echo "not rejected for its COMMIT window: $(WINDOW_BAD)"; exit 1; \
+	fi
+
+.PHONY: test-bench-window
+
 # reference model: convergence, weight recovery and dark-channel streams
 model:
 	sh tests/model/run.sh
@@ -866,8 +931,8 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function test-bench-no-call test-bench-restart test-commit-window model ones-start \
-	test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
+CI_CHECKS := lock function test-bench-no-call test-bench-restart test-commit-window bench-periods test-bench-window \
+	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
