@@ -543,6 +543,64 @@ test-clock-report: $(FINAL_DEF)
 	  tail -5 $(CLOCK_DIR)/bad.log; echo "a 20 ps edge limit was not a failure"; exit 1; \
 	fi
 
+# Timing of the final layout at a trial clk_core period (make period-trial TRIAL_PERIOD=8.333).
+# It changes no file of the layout or the constraints: the script times a copy of the SDC
+# with the func period replaced, on sign-off's extraction, the slow corner for setup and
+# recovery and the fast one for hold and removal, each in a session of its own.
+TRIAL_PERIOD := 8.333
+PERIOD_TRIAL_DIR = $(BUILD)/period_trial/$(TRIAL_PERIOD)
+PERIOD_TRIAL_LIBS_SLOW = $(LIBS_SLOW)
+PERIOD_TRIAL_LIBS_FAST = $(LIBS_FAST)
+PERIOD_TRIAL_SPEF_SLOW = $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
+PERIOD_TRIAL_SPEF_FAST = $(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef
+
+# period_trial_corner,CORNER,LIBS,SPEF,SDC,DIR
+define period_trial_corner
+TRIAL_PERIOD=$(TRIAL_PERIOD) TRIAL_CORNER=$(1) TRIAL_LIBS="$(2)" TRIAL_SPEF=$(3) SDC=$(4) TRIAL_DIR=$(5)/$(1) \
+  TRIAL_DEF=$(FINAL_DEF) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" THREADS=$(THREADS) \
+  $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/period_trial.tcl > $(5)/$(1).log 2>&1
+endef
+
+# The layout is an input here, never a target, so the trial cannot start a layout run.
+period-trial:
+	@for file in $(FINAL_DEF) $(PERIOD_TRIAL_SPEF_SLOW) $(PERIOD_TRIAL_SPEF_FAST); do \
+	  test -f $$file || { echo "period trial: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(PERIOD_TRIAL_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(PERIOD_TRIAL_LIBS_SLOW)"; spef=$(PERIOD_TRIAL_SPEF_SLOW) ;; \
+	    fast) libs="$(PERIOD_TRIAL_LIBS_FAST)"; spef=$(PERIOD_TRIAL_SPEF_FAST) ;; \
+	  esac; \
+	  echo "period trial: clk_core $(TRIAL_PERIOD) ns, $$corner corner, log in $(PERIOD_TRIAL_DIR)/$$corner.log"; \
+	  rm -f $(PERIOD_TRIAL_DIR)/$$corner/summary.txt; \
+	  $(call period_trial_corner,$$corner,$$libs,$$spef,$(SDC),$(PERIOD_TRIAL_DIR)) || \
+	    { tail -5 $(PERIOD_TRIAL_DIR)/$$corner.log; status=1; }; \
+	  test -s $(PERIOD_TRIAL_DIR)/$$corner/summary.txt || status=1; \
+	done; \
+	for corner in slow fast; do \
+	  echo; sed '/by unit of the endpoint/,$$d' $(PERIOD_TRIAL_DIR)/$$corner/summary.txt 2>/dev/null; \
+	done; \
+	echo; echo "full reports in $(PERIOD_TRIAL_DIR)/slow and $(PERIOD_TRIAL_DIR)/fast"; \
+	exit $$status
+
+# The bad case writes the func period as 10, not 10.0. The trial must stop on it rather than
+# time its copy at 10 ns.
+PERIOD_TRIAL_BAD_SDC := tests/cases/core_period_unmatched.sdc
+PERIOD_TRIAL_BAD_DIR = $(BUILD)/period_trial/bad
+
+test-period-trial:
+	@mkdir -p $(PERIOD_TRIAL_BAD_DIR)
+	@$(call period_trial_corner,slow,$(PERIOD_TRIAL_LIBS_SLOW),$(PERIOD_TRIAL_SPEF_SLOW),$(PERIOD_TRIAL_BAD_SDC),$(PERIOD_TRIAL_BAD_DIR)); \
+	if [ $$? = 1 ] && grep -q "^FAIL $(PERIOD_TRIAL_BAD_SDC): found 0 lines 'set core_period 10.0'" $(PERIOD_TRIAL_BAD_DIR)/slow.log; then \
+	  echo "rejected as it must be: $(PERIOD_TRIAL_BAD_SDC)"; \
+	else \
+	  tail -5 $(PERIOD_TRIAL_BAD_DIR)/slow.log; echo "not rejected for its period line: $(PERIOD_TRIAL_BAD_SDC)"; exit 1; \
+	fi
+
+.PHONY: period-trial test-period-trial
+
 # layout picture, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
 
@@ -933,7 +991,7 @@ test-netlist-latency: $(MACRO_LIST)
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
 CI_CHECKS := lock function test-bench-no-call test-bench-restart test-commit-window bench-periods test-bench-window \
 	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
-	test-netlist-latency test-check-pins
+	test-netlist-latency test-check-pins test-period-trial
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
 

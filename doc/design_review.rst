@@ -14,7 +14,9 @@ release 1.2 and the trial of 1.3, and DR-38 from a read of release 1.3.
 DR-39 to DR-54 come from a review of the plan of release 2.0 (specification,
 section Compact derivative) by a reviewer who had only the requirements and
 that section, made after the first floorplan trials and before the layout
-was signed off. Each row gives the failing case, its severity, the fix, and the
+was signed off. DR-55 comes from a read of release 2.0, DR-56 and DR-57 from the
+derivation of COMMIT under a core reset, DR-58 records the bench of the
+speed grade, and DR-59 comes from the timing trial of 2.0 at 8.333 ns. Each row gives the failing case, its severity, the fix, and the
 bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -449,3 +451,94 @@ bench run (``+test=NAME``) or flow run that covers it.
      - note
      - The section counts them on run 18's placed block: 802 nets.
      - run 18
+   * - DR-55
+     - The core reset reaches its 1,913 reset pins (1,876 registers and the 37
+       spare flops) from u_core_reset_sync through the test-mode mux and
+       chains of 4 to 19 buffers that the layout's repair built after
+       placement: 372 buffers, 276 of them sg13g2_buf_1 at fanout 6 to 8, and
+       169 that drive exactly one further buffer. A tree of fanout 8 needs
+       four levels. The reset leaves the synchronizer 6.70 ns before the
+       farthest pin (u_upd[1].lane.lfsr[53], 18 buffers) at slow. Recovery
+       keeps +2.40 ns at 10 ns and +0.74 ns at 8.333 ns and would fail below
+       about 7.6 ns. The reset is asserted on a clock edge, and with the
+       registers' clear arcs timed (sign-off times the reset only to the
+       reset pins) 12 pins of res_state and res_resp reach zero up to 1.71 ns
+       inside the 4.0 ns output budget in the cycle after the reset acts at
+       10 ns, while res_valid is already low. At 8.333 ns res_valid clears
+       0.69 ns late and bank 1's hi macro's write enables 0.27 ns late, so a
+       record that the reset must keep can be corrupted.
+     - major
+     - Release 2.0 is not changed: at 10 ns res_valid and the write enables
+       clear in time (+0.98 and +1.40 ns), and the late result data comes
+       with res_valid low. For the speed grade the core reset must be built
+       before placement as a buffered tree with a latency and skew aim, like
+       the clock trees. A reset register in each unit would also bound the
+       wire, but it moves the reset by one edge (acting after the third
+       rising edge with rst_core_n low), and the specification's reset
+       timing, its section Commit and core reset, the interface's first
+       accepted sample and the benches would move with it. The assertion
+       through the clear arcs then needs a check of the layout.
+     - run 22 (``make period-trial``: reset depth and buffers, recovery,
+       removal, assertion through the clear arcs); sign-off recovery and
+       removal; the speed grade
+   * - DR-56
+     - The interface said that after a commit that a core reset overlaps the
+       configured bit in STATUS agrees with COMMIT. A reset that acts in the
+       commit's last two ring cycles, after the ring's synchronizer has taken
+       the configured bit, leaves COMMIT done while the core has lost its
+       copy.
+     - minor
+     - The specification's section Commit and core reset gives which way such
+       a commit ends (four rows, from the handshake's edges) and the latest
+       ring cycle from which COMMIT reads done or failed. The interface
+       states the exception and that a host commits again after a core
+       reset. The RTL is unchanged.
+     - ``core_reset`` (each trial against its row, at 10, 9.091 and
+       8.333 ns); ``make test-commit-window`` (5,024 commits a period on the
+       ring unit), in CI
+   * - DR-57
+     - Row 2 of the rule (the core leaves reset while the request is still up
+       and copies a second time) holds only while the configured bit rises
+       before the ring takes it one ring cycle after the request falls: 4 T
+       < R, T below 12.5 ns. On silicon the request and configured crossings
+       together must also stay below R - 4 T (10 ns at 10 ns), and their two
+       10 ns max-delay limits alone allow 20 ns.
+     - minor
+     - The specification states both conditions. Every clk_core period of the
+       releases and of the speed grade is below 12.5 ns. On 2.0's layout the
+       two crossings take 0.57 and 0.69 ns at slow with setup (max-delay
+       slack +9.43 and +9.31 ns, run 22), 1.26 ns together.
+     - ``make test-commit-window`` (at 15 ns the sweep must fail on row 2),
+       in CI; run 22 (crossing delays)
+   * - DR-58
+     - The bench of 1.3 held COMMIT's window at 9 and timed commits at one
+       phase, so it could not judge a faster clk_core, and it checked a
+       commit under a core reset only for consistency, with no cycle by
+       which it ends.
+     - minor
+     - The bench derives the bound from +period_ns and reads each timed
+       commit on cycle N min or N max + 1, moves clk_ring's phase by 0 to
+       T - 1 ps from the run's seed before every commit, checks every row of
+       the core-reset rule, and fails a run that timed no commit. Run by run:
+       every run gets the phase moves and picosecond clk_core halves (8.333 ns
+       had run at 8.334 ns); core_reset checks the rows;
+       enables and commit write COMMIT 2 x trial core cycles into the
+       window, so every kind of pair still crosses a commit; ring and
+       ring_reset move the phase before their untimed commits. No check was
+       dropped or loosened.
+     - all twelve runs at 10, 9.091 and 8.333 ns (run 23); ``make
+       bench-periods`` and ``make test-bench-window`` (a three-stage
+       acknowledge synchronizer must fail at 8.333 ns), in CI
+   * - DR-59
+     - Sign-off reads the flow platform's copy of the standard-cell Liberty
+       (revision 0.1.3), while synthesis, layout and the own timing scripts
+       read the kit's (revision 0.1.4), which has new delay tables for 64
+       cells. On 2.0's layout the kit's library gives +0.827 ns of setup at
+       10 ns where sign-off gives +1.124 ns, and +0.064 ns of hold at fast
+       against +0.087 ns.
+     - minor
+     - Release 2.0 meets 10 ns with either library (run 22). The speed grade
+       must choose one and give sign-off the same files as the flow (the
+       configuration's corner libraries): at 8.333 ns the two differ by
+       0.30 ns of worst slack and 311 failing endpoints.
+     - run 22; the speed grade
