@@ -280,6 +280,14 @@ stage of its synchronizer, with no hold check, because the synchronizer
 takes any arrival. The chip must give the resets the same kind of bound. The
 timing views carry them as ordinary setup arcs, which is not the same thing.
 
+The core reset acts on a clock edge but reaches its registers through buffer
+chains, so in the cycle after it acts some result pins settle late. In run 22
+(*own script*, with the registers' clear arcs timed) res_valid is low 0.98 ns
+before its 4.0 ns output budget at slow, but 12 pins of res_state and
+res_resp reach their reset value up to 1.71 ns inside the budget. The
+receiver must qualify the result bus with res_valid in that cycle, as in any
+other.
+
 The worst port slack in functional mode in the release run of 2.0 (run 21)
 is below.
 
@@ -355,8 +363,11 @@ rst_ring_n           The frame logic, the commit handshake, COMMIT's bits and th
                      running on its copy.
 ===================  ======================================================================
 
-A core reset during a commit leaves COMMIT done or failed in agreement with
-the configured bit. A ring reset during a commit leaves the core with the
+A core reset during a commit leaves COMMIT done or failed, in agreement with
+the configured bit unless the reset came in the commit's last two ring
+cycles, where COMMIT reads done although the core has lost its copy
+(Granite-EME specification, section Commit and core reset). After a core
+reset, always commit again and read STATUS. A ring reset during a commit leaves the core with the
 old or the new configuration, never a mix. A frame cut by a ring reset leaves
 the slice short and is dropped by every slice after it.
 

@@ -31,7 +31,13 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 19   87b7f0f     clock trees   n/a     n/a     n/a     n/a       n/a   n/a          19-compact-clock.rst
 20   87b7f0f     record        +1.124  0       +0.087  0         0     1.832        20-record-2.0.rst
 21   4635cf4     release 2.0   +1.124  0       +0.087  0         0     1.832        21-release-2.0.rst
+22   fd38326     8.333 ns      -0.543  -155.0  +0.087  n/a       n/a   1.832        22-speed-trial.rst
+23   537cb1f     bench         n/a     n/a     n/a     n/a       n/a   n/a          23-bench-periods.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
+
+Run 22 times 2.0's final layout at 8.333 ns with the cell library that
+sign-off reads; the layout is 2.0's, so its area is run 21's. Run 23 is the
+bench of the speed grade at 10, 9.091 and 8.333 ns.
 
 Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the

@@ -14,6 +14,15 @@ and timing of release 1.3 on a new layout of 3,097.92 by 2,063.88 um
 west to east. The ports keep their edges, order, layers and shapes, and only
 their positions follow the new edges (integration notes, section Pins).
 
+Main's testbench is newer than 2.0's. It reads COMMIT against the
+interface's bound for any clk_core period and at a new clock phase before
+every commit, and it checks a commit that a core reset overlaps against the
+specification's rule (section Commit and core reset). Its twelve runs pass
+at 10, 9.091 and 8.333 ns (run 23), and it is the bench that the 120 MHz
+speed grade will be judged by. Release 2.0's layout, RTL and constraints are
+unchanged on main, and run 22 times that layout at 8.333 ns as the speed
+grade's starting point.
+
 **Release 1.3 is commit bf4df36** (run 17): release 1.2 with a metal-only ECO
 so that a restart never sets the illegal-repeat bit. **Release 1.2 is commit
 8265215** (run 15), **release 1.1 is commit ee06b58** (run 11) and **release
@@ -52,7 +61,8 @@ from run 17 ([runs/17-release-1.3.rst](runs/17-release-1.3.rst)).
 | repeat after 8 cycles without a stall | no stall | 254 repeats at 8 cycles, 0 stalls | the same | bench, `make netlist-latency` |
 | throughput | 100 M samples/s | 100 | 100 | bench (workload) |
 | illegal-repeat bit on a restart | never set (from 1.3) | never set | never set; the input stage of 1.0 to 1.2 fails the bench | bench run `restart`, `make test-bench-restart` |
-| COMMIT busy window | the interface's bound | 9 ring cycles, timed at one phase | 9 at every one of 65 phases at 10 ns; 8 at 8.333 ns, as the bound says | `make test-commit-window` |
+| COMMIT busy window | the interface's bound | 9 ring cycles, timed at one phase | 9 at every one of 65 phases at 10 ns; 8 at 8.333 ns, as the bound says. Main's bench: 320, 313 and 316 commits timed at 10, 9.091 and 8.333 ns, each at its own phase (run 23) | `make test-commit-window`, bench, `make bench-periods` |
+| COMMIT under a core reset | the specification's rule (from main's bench) | consistency only | every trial on its row at 10, 9.091 and 8.333 ns; 5,024 commits a period on the ring unit (run 23) | bench run `core_reset`, `make test-commit-window` |
 | equivalence of the final netlist | with the synthesized netlist and the RTL | passed | passed | sign-off equiv, rtl; `make equiv-final` |
 | pins | 1.x's edges, order, layers and shapes | 1.x's pin table | the same, centred on the new edges (first pins in the integration notes) | `make check-pins` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
@@ -109,9 +119,24 @@ Known weaknesses of 2.0 and what its release did not check:
   delay less slack than sign-off at a port, the clock reconvergence credit
   that a view cannot carry, and it skips rst_core_n and rst_ring_n, which
   sign-off bounds by a maximum delay that a view cannot carry.
-* The testbench checks a commit that overlaps a core reset only for a clean
-  switch and for no accepted sample before the third edge after the reset;
-  the specification gives no cycle by which such a commit completes.
+* The core reset reaches its 1,913 reset pins through chains of up to 19
+  repair buffers, not a tree (DR-55, run 22). At 10 ns recovery keeps
+  +2.46 ns, but in the cycle after the reset acts 12 result pins reach their
+  reset value up to 1.71 ns inside the output budget while res_valid is
+  already low. At 8.333 ns res_valid and one SRAM's write enables clear late,
+  so the speed grade needs a reset tree.
+* Sign-off reads the flow platform's copy of the cell Liberty (revision
+  0.1.3) and the flow the kit's (0.1.4). With the kit's library 2.0 keeps
+  +0.827 ns of setup and +0.064 ns of hold (run 22, DR-59).
+* A commit under a core reset ends as the specification's rule says only
+  while 4 T < R, and on silicon while the two crossings together stay below
+  R - 4 T (1.26 ns on 2.0's layout against 10 ns, DR-57). A reset in the
+  commit's last two ring cycles leaves COMMIT done with the core unconfigured
+  (DR-56).
+* The sign-off command runs the bench at design.json's 10 ns only. The runs
+  at 9.091 and 8.333 ns are `make bench-periods`, on the RTL alone, with a
+  binary of the simulator's Verilator front end that takes 14 to 15 s a
+  period (the sign-off command's own build took 6 to 7 s).
 * The RTL's range assertions read a register that only they use; synthesis
   removes it.
 
@@ -124,7 +149,7 @@ layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase and under a core reset, the bench at 9.091 and 8.333 ns and its bad case, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
 | `make signoff` | the whole flow to GDS and views, the sign-off command with `--release` and every own check |
 | `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
@@ -141,10 +166,13 @@ layout, simulation and equivalence tools named in
 | `make netlist-latency` | the workload and repeat runs on the synthesized netlist and, once it exists, the final one: latency and repeat spacing of every result |
 | `make ones-start` | every bench run with the design's state starting at all ones, the RTL's assertions on |
 | `make model` | the reference model's check |
-| `make test-commit-window` | the COMMIT busy window of the ring unit over 65 phases at 10, 8.333 and 9 ns against the specification's bound, and a wrong bound that must fail |
+| `make test-commit-window` | the COMMIT busy window of the ring unit over 65 phases at 10, 8.333 and 9 ns against the specification's bound, and a wrong bound that must fail; the ring unit under an overlapping core reset against the specification's rule at 8.333 to 12 ns, which must fail at 15 ns |
+| `make bench-periods` | the twelve bench runs at 9.091 and 8.333 ns (BENCH_PERIODS), each within the bench's 40 s |
+| `make test-bench-window` | the bench at 8.333 ns on a ring core with a three-stage acknowledge synchronizer, which must fail on COMMIT's window |
+| `make period-trial` | the final layout timed at TRIAL_PERIOD (8.333 ns) at slow and fast, in build/period_trial/ (run 22) |
 
-The testbench in tb/ is that of 1.3 and is held by the lock, so it is not
-edited. A stage is redone when the content of its inputs changes. CI runs
+The testbench in tb/ is that of this job (run 23). The lock held 1.3's bench
+for release 2.0, and holds this one from the speed grade on. A stage is redone when the content of its inputs changes. CI runs
 `.ci/run`, which installs its packages and calls `make ci`.
 
 ## Earlier releases
@@ -161,12 +189,13 @@ cd ../granite_eme_1.3 && make signoff
 
 | Release | Commit | What `make signoff` there does | Sign-off of record |
 |---|---|---|---|
+| 2.0 | 4635cf4 | builds and signs off 2.0 with 1.3's bench | run 21 |
 | 1.3 | bf4df36 | rebuilds 1.2 to run 15's final DEF, runs the ECO on it, and signs off both | run 17 |
 | 1.2 | 8265215 | builds and signs off 1.2 | run 15 |
 | 1.1 | ee06b58 | rebuilds 1.0, runs the ECO on its final database and signs off both | run 11 |
 | 1.0 | 0ee2e5e | builds and signs off 1.0 | run 09 |
 
-A sign-off run of any of these commits against today's locked limits fails
-its lock check on tb/ alone, because the lock now holds 1.3's bench. Their
+A sign-off run of any of these commits against the locked limits fails its
+lock check on tb/ alone once the lock holds a later bench. Their
 sign-off of record is the run in the table
 ([runs/](runs/index.rst)).
