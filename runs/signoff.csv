@@ -1,5 +1,5 @@
 name,figure,value
-granite_eme,bench_cycles,9593
+granite_eme,bench_cycles,9624
 granite_eme,bench_dropped_in_flight_checked,0
 granite_eme,bench_dropped_power_up_checked,0
 granite_eme,bench_dropped_unconfigured_checked,0
@@ -8,13 +8,13 @@ granite_eme,bench_first_sample_checked,0
 granite_eme,bench_latency_checked,6144
 granite_eme,bench_latency_max_cycles,11
 granite_eme,bench_latency_min_cycles,11
-granite_eme,bench_no_call_checked,776
-granite_eme,bench_repeat8_checked,254
+granite_eme,bench_no_call_checked,756
+granite_eme,bench_repeat8_checked,245
 granite_eme,bench_repeat8_spacing_max_cycles,8
 granite_eme,bench_repeat8_spacing_min_cycles,8
 granite_eme,bench_stalls,0
-granite_eme,bench_stream_end_ns,94950
-granite_eme,bench_stream_start_ns,33410
+granite_eme,bench_stream_end_ns,95260
+granite_eme,bench_stream_start_ns,33720
 granite_eme,bench_switch_edge_checked,0
 granite_eme,bench_throughput_msps,100
 granite_eme,cell_area_um2,1.83175e+06
@@ -25,7 +25,7 @@ granite_eme,exceptions,9
 granite_eme,hold_slack_ns,0.087309
 granite_eme,max_delays_ns,10
 granite_eme,period_ns,10
-granite_eme,power_mw,166.769
+granite_eme,power_mw,166.588
 granite_eme,setup_slack_ns,1.12434
 granite_eme,synth_cells,104312
 granite_eme,timed_endpoints,55245
