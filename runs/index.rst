@@ -34,6 +34,7 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 22   fd38326     8.333 ns      -0.543  -155.0  +0.087  n/a       n/a   1.832        22-speed-trial.rst
 23   537cb1f     bench         n/a     n/a     n/a     n/a       n/a   n/a          23-bench-periods.rst
 24   537cb1f     record        +1.124  0       +0.087  0         0     1.832        24-record-bench.rst
+25   2145cb9     sign-off      +1.124  0       +0.087  0         0     1.832        25-signoff-bench.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 22 times 2.0's final layout at 8.333 ns with the cell library that
@@ -44,7 +45,7 @@ Run 01 gives the worst unit's slack at 10 ns by the synthesis estimate. Run
 03's slack is the synthesis estimate of the whole design, and its area is the
 standard-cell area of the netlist (4.109 mm2 with the macros).
 
-Runs 06 to 09, 11, 15, 17 and 21 are whole ``make signoff`` runs from clean
+Runs 06 to 09, 11, 15, 17, 21 and 25 are whole ``make signoff`` runs from clean
 checkouts, runs 14 and 20 are ``make record`` on main's build, and run 24
 is ``make record`` in a clean clone. Run 18's
 row is the chosen floorplan with the flow's own routed timing; its trials are

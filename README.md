@@ -81,7 +81,11 @@ from run 17 ([runs/17-release-1.3.rst](runs/17-release-1.3.rst)).
 
 Release 2.0 is **signed off**: run 21 gave SIGNOFF PASS with `--release`, the
 record check comparing with runs/signoff.csv, and every own script passed.
-Nothing is pending.
+Nothing is pending. Main with its new bench was signed off again at commit
+2145cb9 (run 25, a clean clone): SIGNOFF PASS with `--release`, 30 checks,
+record 33 of 33 against run 24's rows, every own script passing, and the
+final DEF of 2.0. Only the workload's bench counts and its power (166.59 mW)
+differ from run 21. Later commits change only documents and run records.
 
 Known weaknesses of 2.0 and what its release did not check:
 
