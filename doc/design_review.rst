@@ -16,8 +16,13 @@ section Compact derivative) by a reviewer who had only the requirements and
 that section, made after the first floorplan trials and before the layout
 was signed off. DR-55 comes from a read of release 2.0, DR-56 and DR-57 from the
 derivation of COMMIT under a core reset, DR-58 records the bench of the
-speed grade, and DR-59 comes from the timing trial of 2.0 at 8.333 ns. Each row gives the failing case, its severity, the fix, and the
-bench run (``+test=NAME``) or flow run that covers it.
+speed grade, and DR-59 comes from the timing trial of 2.0 at 8.333 ns.
+DR-60 to DR-69 come from a review of the plan of release 3.0 (specification,
+section Speed grade) by a reviewer who had only the requirements and that
+section, made after run 26's first trials and before the release layout.
+DR-70 and DR-71 come from a read of release 2.0 at 8.333 ns. Each row gives
+the failing case, its severity, the fix, and the bench run (``+test=NAME``)
+or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +547,126 @@ bench run (``+test=NAME``) or flow run that covers it.
        configuration's corner libraries): at 8.333 ns the two differ by
        0.30 ns of worst slack and 311 failing endpoints.
      - run 22; the speed grade
+   * - DR-60
+     - The reset assertion table starts at the synchronizer's clock pin, so
+       a check of the tree's reach alone (3.0 ns) passes a fast branch that
+       reaches its registers at 2.9 ns while their clear arrives at a result
+       port 1.5 ns after the 4.0 ns budget; a later repair against 4.0 ns
+       could stretch a result path unseen.
+     - serious
+     - The check times the whole clear path, from the clock edge at the
+       clk_core port through the cleared register to the port, against the
+       SDC's output budget, with both libraries, besides the reach. The
+       specification now says so, and that the synchronizer sits at the
+       registers' latency (the lead is the macros' only). The routed repair
+       keeps the 5.8 ns layout budget.
+     - ``make check-reset-assertion`` in the sign-off target; it fails on
+       2.0's layout (run 26) and passes on run 26's trials E and F
+   * - DR-61
+     - The clear of the valid bits that enable the SRAMs has no reserve in
+       the layout, so an enable path of 4.8 to 6.35 ns passes setup while
+       the clear of the same register reaches the macro after its edge.
+     - serious
+     - The check judges the SRAM write and read enables, write address and
+       data through the clear arcs at every sign-off; the registers that
+       drive the enables are on the fast branch. No layout reserve is set,
+       because their paths leave the clear 0.5 ns or more (run 26). If a
+       layout fails the check, the enables get a reserve like the ports.
+     - ``make check-reset-assertion``; run 26
+   * - DR-62
+     - The placement stage might repair the new tree before any stage marks
+       it dont_touch, as the repair that built 2.0's chains did.
+     - major
+     - The placement stage runs no repair after the tree is built (only
+       scan stitching, legalization and a congestion estimate). Every later
+       stage marks the tree before its first repair. The specification says
+       so.
+     - flow/place.tcl and flow/reset_tree.tcl; run 26 (no buffer added to
+       the tree's nets after the build)
+   * - DR-63
+     - The tree's nets are dont_touch, so repair cannot mend a slew or
+       capacitance limit on them; the root net runs over 2.5 mm.
+     - major
+     - Sign-off's electrical check holds every net, the tree's included, to
+       the slew, capacitance and fanout limits. The check reports the worst
+       slew at a reset pin (0.28 ns at slow).
+     - sign-off electrical (19 of 19 on run 26's trial E, and the release
+       run); ``make check-reset-assertion``
+   * - DR-64
+     - The plan argued that both libraries meet when the slower one does,
+       which holds for setup and recovery only: hold and removal are harder
+       with the faster library (0.1.3), which the layout's repair does not
+       read.
+     - major
+     - Sign-off checks hold and removal at fast with the platform's
+       library, and the layout's own figures give them with the kit's. The
+       README names the library of every figure.
+     - sign-off slack (both corners, platform library); the repair stage's
+       final figures (kit library); release run
+   * - DR-65
+     - The power budget rests on a figure taken before routing and compared
+       with a routed one; the first read the estimate as taken before the
+       tree and with another library.
+     - minor
+     - The estimate is taken after the clock-tree stage (trees, repair and
+       hold buffers placed, no routes) with sign-off's typical library; the
+       specification says so and gives the classes to two decimals (they
+       sum to 205.17 mW). The judged figure is the release run's sign-off
+       power.
+     - ``make power-placed`` (run 26); sign-off power and goals (release run)
+   * - DR-66
+     - The SRAM lead's terms did not add up: the read path's terms needed no
+       lead, the write path has 6.35 ns and not 6.6, and a 0.98 ns hold pin
+       is 0.08 ns short at a 0.6 ns lead.
+     - minor
+     - The specification now states the read path's wire term (0.4 to
+       0.5 ns to a read register off its pin), 6.35 ns for the write path,
+       and that hold repair mends the 0.98 ns pins with a few buffers.
+     - sign-off slack; ``make hold-census`` (release run)
+   * - DR-67
+     - The stage budget with 0.30 ns of skew and 8.0 ns of logic gives
+       -0.94 ns, not run 22's -0.840 ns, and run 22's skew reached 0.33 ns.
+     - minor
+     - The budget now takes every term from one routed path of run 26 with
+       its library named (0.32 ns of skew after the pessimism is given back)
+       and says that run 22's short stages had 0.2 to 0.3 ns of skew.
+     - run 26
+   * - DR-68
+     - The tree's level counts (268, 34, 5, 1) did not follow from the
+       stated bisection and counted the fast branch's pins twice.
+     - minor
+     - The counts came from a trial before the fast branch. The
+       specification now gives the split (groups halved, not pins) and the
+       counts of the trial with the fast branch: 260, 33, 5, 1 for 1,818
+       pins, 9, 2, 1 for 58, and 11, 2, 1 for the ring's 71.
+     - the placement log of every run (reset_tree lines); run 26
+   * - DR-69
+     - The plan keeps unread bits of det_p4 by the register policy, against
+       the rule that every cell serves the function, and rejected faster
+       synthesis settings for dropping them.
+     - minor
+     - Not fixed in 3.0. The bits (below the determinant table's index) have
+       been in the RTL since 1.0, and the register policy keeps them so that
+       sign-off can pair every register with the RTL. Removing them from the
+       RTL changes the register map and is left to a later release. The
+       faster settings were left out for their 4 to 5% more cells as well.
+     - listed in the README's weaknesses
+   * - DR-70
+     - On release 2.0 at 10 ns, 12 pins of res_state and res_resp reach their
+       reset value up to 1.71 ns inside the output budget in the cycle after
+       the core reset acts, with res_valid already low (run 22).
+     - minor
+     - 3.0 builds the core reset as a tree with a fast branch to the result
+       registers, and its check judges the result ports at every sign-off.
+       2.0 keeps it as listed; its integration notes tell the receiver to
+       qualify the result by res_valid.
+     - ``make check-reset-assertion`` (fails on 2.0's layout, run 26;
+       release run of 3.0)
+   * - DR-71
+     - Figures in the README and the integration notes came from two cell
+       library revisions without saying which.
+     - minor
+     - Every timing figure of 3.0 names its library: sign-off's are the flow
+       platform's (0.1.3), the layout's own and the reset check's are given
+       for the kit's (0.1.4) too.
+     - README, integration notes

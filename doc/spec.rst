@@ -1526,3 +1526,273 @@ SRAM clocks                       buffers of their own from the upper tree in pl
                                   on register leaves (DR-36)
 spare flops                       clocked and reset when the trees are built (DR-37)
 ================================  ===========================================================
+
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 runs clk_core at 120 MHz (8.333 ns) and takes 120 M samples/s,
+on 2.0's outline of 3,097.92 by 2,063.88 um, with 2.0's function, ports,
+edges, pin order, layers and shapes. For the chip team only the timing views
+and the power change. Everything else of 2.0 holds: clk_ring and scan shift
+at 20 MHz, the port budgets (4.5 ns in, 4.0 ns out, 20 ns ring), latency 11
+and the 8-cycle repeat, and the layers, grid, spares, scan and checks.
+
+=====================================  =====================================================
+Target                                 3.0
+=====================================  =====================================================
+clk_core                               8.333 ns at slow, 1.08 V, 125 C, 5% OCV, 0.30 ns setup
+                                       uncertainty; hold at slow and fast with 0.05 ns
+throughput                             120 M samples/s
+power over the workload's window       at most 216 mW (1.80 nJ a sample, 1.2's goal at the
+                                       new rate)
+outline                                2.0's, at most 6,400,000 um2
+cell libraries                         setup and hold met with the flow platform's Liberty
+                                       (revision 0.1.3), which sign-off reads, and with the
+                                       kit's (0.1.4), which the layout reads (DR-59)
+=====================================  =====================================================
+
+Run 22 timed 2.0's layout at 8.333 ns: -0.840 ns with the kit's library and
+-0.543 ns with sign-off's, 996 and 685 failing endpoints, every stage from P3
+to P10 about 0.8 ns short. That layout was synthesized for 10 ns. This
+section plans each class of run 22's short paths, the core reset as a tree
+(DR-55), the clock tree and the power. Run 26 holds the trials that tested
+the plan.
+
+Budget of a register stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at the slow corner with the kit's library, from
+the launching clock pin to the capturing one. The figures are those of run
+26's first routed trial, whose worst path runs from u_lik reciprocal_p5 to
+ll_p6 between scan flops (sg13g2_sdfrbpq):
+
+========================================================  ==========
+Item                                                      ns
+========================================================  ==========
+period                                                    8.333
+setup uncertainty                                         -0.300
+library setup time of a scan flop at slow                 -0.34
+clock to output of the launching scan flop                -0.48
+clock skew lost, launch on a later leaf than the capture  -0.32
+(0.43 ns on that path, of which the common path's
+pessimism gives back 0.11)
+left for logic and wires, late derate of 5% included      6.89
+========================================================  ==========
+
+Run 22's worst path of each stage from P3 to P10 spent 7.7 to 8.0 ns in
+logic and wires after the launching register's output, on 39 to 46 cells,
+with 0.2 to 0.3 ns of skew after the pessimism is given back, so each was
+about 0.8 ns over. The stage boundaries
+are fixed by the latency of 11 and the 8-cycle repeat, and every stage was
+short by the same amount, so no stage can lend time to another.
+
+The classes of run 22 and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of 2.0 was synthesized against the 10 ns constraints, and
+synthesis stops building for speed once the estimate meets the clock: its
+estimate for 2.0 met 10 ns with 0.06 ns to spare. Synthesized against the
+8.333 ns constraints, the same RTL maps its adders and multipliers for the
+shorter clock. This is the first lever for every class that logic depth sets.
+RTL restructuring (operands prepared in the update lanes' slots, work moved
+between P4 and P9 inside a unit) is held in reserve for a class that stays
+short after it, and the trials below found none, so the RTL is unchanged.
+
+=================================  ===========================  ==============================  ==================================
+Class (run 22, kit library)        Cause                        Fix                             Expected, and found (run 26)
+=================================  ===========================  ==============================  ==================================
+P3 to P9, likelihood lanes and     logic depth, 39 to 46        synthesis at 8.333 ns           0.8 to 1.1 ns a stage. Found:
+u_resp (428 endpoints, -0.840)     cells, 7.7 to 8.0 ns                                         the synthesis estimate meets
+                                                                                                8.333 ns at 110,975 cells (+6.4%);
+                                                                                                the stage paths pass after routing
+P9 to P10 into the update lanes    multiply, add and            synthesis at 8.333 ns; the      0.8 ns; found passing
+(440, -0.833)                      saturation; three buffers    placement's repair sizes the
+                                   to lane 0 (0.81 ns)          responsibility drivers
+P6 to P7 and P8 to P9 wires        1.9 and 1.1 mm, six repair   synthesis; timing-driven        0.5 ns from sized drivers;
+(20 and 37 endpoints)              buffers (1.25 ns)            placement and repair at         found passing
+                                                                placement
+SRAM read, P1 to P2 (13, -0.193)   macro access 7.82 ns late,   SRAM clock lead 0.6 ns (below); 0.4 ns; found passing
+                                   a repair buf_1 on 951 um     repair at placement sizes the
+                                                                read data's driver
+SRAM write data, P10 to P11        encoder, 1.7 mm, the 0.6 ns  synthesis of the encoder;       0.6 ns; found passing
+(20, -0.608)                       lead lost in full            placement
+forwarding select P2 to P3 (33,    1.2 mm and seven buffers     synthesis and repair            0.2 ns; found passing
+-0.153); P4 to the slots (62,
+-0.178)
+core reset (DR-55)                 chains of 4 to 19 repair     the reset trees below           recovery and the reset
+                                   buffers                                                      assertion check pass
+=================================  ===========================  ==============================  ==================================
+
+Synthesis at 8.333 ns gives 110,975 cells against 2.0's 104,322, and 1.8%
+more cell area, within the cell ceiling of 200,000 and the outline's room.
+Two other settings of the synthesis were tried. The higher effort met the
+clock by the estimate with 0.006 ns less, and an aim of 92% or 85% of the
+period (115,118 and 116,774 cells) gave 0.65 and 0.82 ns more by the
+estimate for 4% and 5% more cells. Each also dropped one to four bits of
+det_p4 that no logic reads (bit 4 of the lanes' determinant register, below
+the table index). The sign-off comparison of the netlist's registers with
+the RTL follows the register policy that keeps them, so the release keeps
+the default effort and aim, where every register of the RTL stays. Those
+unread bits are a weakness of the RTL since 1.0, not of this grade.
+
+Reset trees
+~~~~~~~~~~~
+
+The core reset leaves u_core_reset_sync.stage2 and its test-mode mux and
+reaches 1,876 RESET_B pins in the synthesized netlist, and the 37 spare flops
+at the clock-tree stage; the ring reset reaches 71. In 2.0 repair made these
+nets into chains. In 3.0 the placement stage builds each as a tree of sized
+buffers (flow/reset_tree.tcl), from the sinks' global placement, before
+legalization. The placement stage runs no repair, and every later stage
+marks the tree's buffers and nets dont_touch before its first repair, so
+that no repair sizes, moves or rebuffers them. Sign-off's electrical check
+holds the tree's nets to the slew, capacitance and fanout limits like any
+other net.
+
+* The sinks are split by recursive bisection along the longer side of their
+  spread into groups of at most 7 pins, one less than the fanout limit of 8,
+  so that a spare flop finds a leaf with room. Each split halves the number
+  of groups still to make (ceil(n / 7) at the start), not the pins, so the
+  groups come out with 6 or 7 pins. Each group gets an sg13g2_buf_4 at its
+  centre. The buffers are grouped in the same way, at
+  most 8 to a group, under an sg13g2_buf_8 and then sg13g2_buf_16, until one
+  root remains. The root stands beside the mux, so that the mux drives a
+  short wire.
+* The registers whose output reaches a result port or an SRAM enable pin
+  (B_MEN, B_WEN, A_MEN, A_REN) through logic alone, 58 of them, get a branch
+  of their own from the mux, one level shorter than the main one: the
+  result registers, the valid bits that enable the macros, and their
+  neighbours in that logic.
+* On run 26's last trial the main branch takes 1,818 pins in four levels
+  (260, 33, 5 and 1 buffers), the fast branch 58 in three (9, 2, 1) and
+  the ring tree 71 in three (11, 2, 1). 28 spare flops join leaves of the
+  main branch and 9 join the fast branch at the clock-tree stage.
+
+The aim of the tree comes from the reset assertion. The synchronizer asserts
+the reset on a clock edge, and the interface gives no result for samples in
+flight, so the result pins must reach their reset value within the output
+budget of the cycle after that edge, and the macros' enables must be low
+before the next edge, or a write of a record that the reset must keep may
+happen. The synchronizer is a register like any other, clocked by a leaf of
+the tree at about the registers' mean latency (the SRAM clock lead concerns
+the macros' clock pins only), and the output budget counts from that mean
+latency too:
+
+==========================================================  ==========
+res_valid, res_state, res_resp, res_well                    ns
+==========================================================  ==========
+period less the output budget (8.333 - 4.0)                 4.333
+setup uncertainty                                           -0.30
+reset pin to output of the cleared register                 -0.44
+register to port, output buffer included                    -0.4 to -1.6
+left for the tree, from the synchronizer's clock pin        2.0 to 3.2
+(its clock to output, the mux and the buffers)
+==========================================================  ==========
+
+So the tree must reach every reset pin within 3.0 ns of the synchronizer's
+clock pin at slow, and the fast branch, which reaches its 58 registers in
+about 1.4 to 1.6 ns, leaves the result paths 1.6 ns or more from the
+register to the port. The SRAM enables have the whole period less the lead:
+the valid bit's clear must reach the macros within 8.333 - 0.6 - 0.3 - 0.6
+(the macro's setup) = 6.8 ns of the synchronizer's clock, which leaves 4.8
+ns after the fast branch and the register's reset to output. Recovery at
+slow allows a tree of up to about 7 ns, and removal at fast is met once the
+tree's delay exceeds the removal time, the hold uncertainty and the skew
+between the synchronizer's leaf and the sinks' leaves, about 0.3 ns in all
+against a tree of 0.6 ns or more at fast. So neither bounds the skew of the
+tree, and no skew aim is set for it.
+
+``make check-reset-assertion`` times the assertion itself, in the sign-off
+target, with both cell libraries at slow. With the registers' clear arcs on,
+it times every path from the synchronizer's clock edge at the clk_core port
+through a cleared register to the result ports, against the SDC's 4.0 ns
+output budget, and to the SRAM enables, write address and data, against the
+macros' setup at the next edge, each of these seven classes with at least
+one path and no negative slack. It also fails where the tree reaches a pin
+later than the 3.0 ns aim. On release 2.0's layout it fails on every class
+(res_valid -0.709 ns, bank 1's write enables -0.271 ns, kit library).
+
+The layout tool times no clear arcs, so its repair sees the normal clock
+launch of a result register, which comes about 1.6 ns before its clear.
+Run 26 found a result register whose path to the port repair had left at
+2.3 ns through two weak inverters, which a clock launch meets and the clear
+does not. The layout stages, the routed repair included, therefore time the
+result ports against an output budget of 5.8 ns, 1.8 ns more than the
+SDC's, so that repair leaves the clear its time. Sign-off, the views and the
+integration notes keep the SDC's 4.0 ns. The SRAM enables get no such
+reserve in the layout: their normal paths already leave the clear about 0.6
+ns (run 26), and the check above guards them.
+
+The reset input's timing at the ports, the synchronizers and the edges at
+which the reset acts and releases do not change: the tree replaces the
+chains between the mux and the pins and adds no stage.
+
+Clock tree and the SRAM clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register skew aim stays 0.30 ns at slow. It comes from hold at the fast
+corner, where a flop that drives a flop directly tolerates about 0.2 ns of
+skew (section Compact derivative); hold does not depend on the period. On the
+setup side the stage budget above counts the 0.30 ns, and the trials close
+with it, so a smaller aim would only be needed if a stage stayed short. The
+register and clock gate clock pins must still see an edge within 150 ps at
+typical. The tree is built as in 2.0.
+
+The SRAM clock lead stays 0.6 ns at slow. The read path takes 7.82 ns of
+access with the late derate, about 0.1 ns of setup at the read register,
+0.30 ns of uncertainty and 0.4 to 0.5 ns of wire and buffer to a read
+register that placement could not put under its pin (run 22: 0.41 ns on
+951 um), so it needs about 0.3 ns of lead against the 8.333 ns period. The
+write path loses the lead and keeps 8.333 - 0.6 - 0.48 - 0.3 - 0.6 (the
+macro's setup) = 6.35 ns for the encoder and its wires. The SRAM inputs
+need 0.85 to 0.98 ns of hold at slow, and a register's clock to output and
+the wire give 0.35 to 0.45 ns, so a lead of 0.6 ns leaves the 0.98 ns pins
+short by up to 0.1 ns, which hold repair mends with a few buffers, and a
+shorter lead would need more. At fast the lead is about 0.26 ns, and the
+SRAM inputs had +0.068 ns of hold in run 22 with the kit's library.
+
+Power
+~~~~~
+
+At 120 MHz the same workload draws 1.2 times the switching power of 2.0 in
+the same time, and the synthesis for the shorter clock adds cells. The
+budget of 216 mW is 1.80 nJ a sample. It divides as the breakdown before
+routing (``make power-placed``) of run 26 gives it: the layout after the
+clock-tree stage, with its clock trees, repair and hold buffers but no
+routes, timed with the placement's wire estimate at typical, with sign-off's
+typical cell library and the workload's activity that a sign-off run of the
+same RTL recorded:
+
+================  ==============  ===========
+Class             Run 26 (mW)     Budget (mW)
+================  ==============  ===========
+SRAMs             102.54          106
+registers         45.80           48
+clock network     25.09           27
+logic             31.54           34
+spare cells       0.20            1
+total             205.17          216
+================  ==============  ===========
+
+The SRAMs take half, and their figure follows the workload's reads and
+writes at the new rate, so it has no lever. The registers and the clock
+include the clock pins and the clock gates of 2.0's power recovery (section
+Power recovery), which stay. The margin of about 11 mW covers what routing
+adds. In run 26 the routed layout of the first trial came to 199.8 mW at
+sign-off, with the same typical library, below the estimate before routing,
+because the placement's wire estimate is longer than the routed wires on
+the short nets. The release run's sign-off power is the judged figure.
+
+Cell libraries
+~~~~~~~~~~~~~~
+
+Sign-off reads the flow platform's standard-cell Liberty (revision 0.1.3),
+and the layout stages read the kit's (0.1.4), which is up to 0.42 ns slower
+on a path (run 22, DR-59). For setup and recovery the layout is optimized
+against the slower one, so the platform's mostly meets when the kit's does.
+For hold and removal the faster library is the harder, and sign-off checks
+both at the fast corner with the platform's library, while the layout's own
+repair reads the kit's. The README gives setup and hold from sign-off
+(platform library) and from the layout's own final timing (kit library, on
+the layout's own extraction), and the reset assertion check runs with
+both.
