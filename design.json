@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "clk_ring",

@@ -9,7 +9,7 @@ if {![info exists SIGNOFF_MODE]} {
     }
 }
 if {$SIGNOFF_MODE eq "func"} {
-    set core_period 10.0
+    set core_period 8.333
     set ring_period 50.0
     set test_level 0
 } elseif {$SIGNOFF_MODE eq "shift"} {
@@ -138,13 +138,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # (commit request and acknowledge, status bits) or configuration data that the commit request
 # qualifies and that stays still while the core copies it.
 
-# Bounded to one core period, so that held configuration data settles before the
-# synchronized commit request that qualifies it.
+# Bounded to 10 ns, one core period of the slowest grade, so that held configuration data
+# settles before the synchronized commit request that qualifies it, which passes two core
+# edges (16.7 ns at 8.333 ns) after its own crossing.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Asynchronous crossing into synchronizers or held data, so there is no hold check.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
-# Bounded to one core period like the other direction (acknowledge and status bits).
+# Bounded to 10 ns like the other direction (acknowledge and status bits).
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Asynchronous crossing into synchronizers, so there is no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -59,11 +59,20 @@ to_ns = "stream_end_ns"
 # tied and their outputs drive nothing. They are there for a later metal-only change. An
 # [[allow]] entry must match a finding, so none is listed for them.
 
-# power of release 1.2 and later, 7% under release 1.1's 193.3 mW on the same workload and
-# window
+# power of release 3.0, the 120 MHz speed grade: 1.80 nJ a sample, release 1.2's 180 mW goal
+# at 100 M samples/s taken to 120 M samples/s
 [[goal]]
 figure = "power_mw"
-max = 180
+max = 216
+
+# release 3.0: clk_core at 8.333 ns and 120 M samples/s on the workload
+[[goal]]
+figure = "period_ns"
+max = 8.333
+
+[[goal]]
+figure = "bench_throughput_msps"
+min = 120
 
 # release 2.0, the compact derivative: a 3:2 outline in at most 6.4 mm2
 [[goal]]
