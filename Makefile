@@ -143,7 +143,7 @@ $(LAYOUT_DIR)/pdn.def: $(LAYOUT_DIR)/pdn.sha256
 	$(call layout_stage,pdn,flow/pdn.tcl)
 
 $(LAYOUT_DIR)/placed.sha256: FORCE $(LAYOUT_DIR)/pdn.def
-	$(call stamp,flow/place.tcl flow/spares.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.def $(LAYOUT_VIEWS),$(LAYOUT))
+	$(call stamp,flow/place.tcl flow/spares.tcl flow/scan.tcl flow/reset_tree.tcl $(LAYOUT_DIR)/pdn.def $(LAYOUT_VIEWS),$(LAYOUT))
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
 	$(call layout_stage,place,flow/place.tcl)
@@ -227,12 +227,13 @@ lock:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
 
-# The bench's twelve runs at other clk_core periods, each with +period_ns=P last, from one
+# The bench's twelve runs at the slower clk_core periods of earlier grades (sign-off runs it at
+# design.json's period), each with +period_ns=P last, from one
 # two-state build of the simulator with the sign-off's options. A run passes when its last line
 # is BENCH PASS and it printed no BENCH FAIL or error. A period fails when its runs together take
 # longer than the bench's seconds of design.json. RTL and BENCH_PERIODS_DIR can be set for a
 # patched copy of the RTL.
-BENCH_PERIODS := 9.091 8.333
+BENCH_PERIODS := 10 9.091
 BENCH_PERIODS_DIR = $(BUILD)/bench_periods
 BENCH_SECONDS := $(call design,[str(d["bench"]["seconds"])])
 
@@ -312,19 +313,19 @@ repair: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(LAYOUT_DIR)/resized.sha256: FORCE $(LAYOUT_DIR)/placed.def
-	$(call stamp,flow/resize.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS),$(LAYOUT))
+	$(call stamp,flow/resize.tcl flow/wire_rc.tcl flow/reset_tree.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS),$(LAYOUT))
 
 $(LAYOUT_DIR)/resized.def: $(LAYOUT_DIR)/resized.sha256
 	$(call layout_stage,resize,flow/resize.tcl)
 
 $(LAYOUT_DIR)/cts.sha256: FORCE $(LAYOUT_DIR)/resized.def
-	$(call stamp,flow/cts.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/resized.def $(LAYOUT_VIEWS),$(LAYOUT))
+	$(call stamp,flow/cts.tcl flow/wire_rc.tcl flow/reset_tree.tcl $(LAYOUT_DIR)/resized.def $(LAYOUT_VIEWS),$(LAYOUT))
 
 $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha256
 	$(call layout_stage,cts,flow/cts.tcl)
 
 $(LAYOUT_DIR)/routed.sha256: FORCE $(LAYOUT_DIR)/cts.def
-	$(call stamp,flow/route.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/cts.def $(LAYOUT_VIEWS),$(LAYOUT))
+	$(call stamp,flow/route.tcl flow/wire_rc.tcl flow/reset_tree.tcl $(LAYOUT_DIR)/cts.def $(LAYOUT_VIEWS),$(LAYOUT))
 
 $(ROUTED_DEF): $(LAYOUT_DIR)/routed.sha256
 	$(call layout_stage,route,flow/route.tcl)
@@ -332,7 +333,7 @@ $(ROUTED_DEF): $(LAYOUT_DIR)/routed.sha256
 # The repair stage mends the timing and design rules that routing left, or passes the routed
 # database on unchanged.
 $(LAYOUT_DIR)/final.sha256: FORCE $(ROUTED_DEF)
-	$(call stamp,flow/repair.tcl flow/wire_rc.tcl $(ROUTED_DEF) $(LAYOUT_VIEWS),$(LAYOUT))
+	$(call stamp,flow/repair.tcl flow/wire_rc.tcl flow/reset_tree.tcl $(ROUTED_DEF) $(LAYOUT_VIEWS),$(LAYOUT))
 
 $(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
 	$(call layout_stage,repair,flow/repair.tcl)
@@ -543,11 +544,52 @@ test-clock-report: $(FINAL_DEF)
 	  tail -5 $(CLOCK_DIR)/bad.log; echo "a 20 ps edge limit was not a failure"; exit 1; \
 	fi
 
-# Timing of the final layout at a trial clk_core period (make period-trial TRIAL_PERIOD=8.333).
+# Reset assertion through the registers' clear arcs at slow (specification, section Speed
+# grade): the result ports within their output budget and the SRAM enables, write address and
+# data before the next edge, in the cycle after the core reset acts. It runs once with the
+# kit's cell library, which the layout reads, and once with the flow platform's copy, which
+# sign-off reads (DR-59), each in a session of its own, on the layout's own extraction.
+# RESET_DEF and RESET_SPEF may name another layout, such as release 2.0's.
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RESET_DIR := $(BUILD)/reset_assertion
+RESET_DEF := $(FINAL_DEF)
+RESET_SPEF := $(LAYOUT_DIR)/$(TOP)_final_slow.spef
+RESET_LIBRARIES := kit signoff
+# the core reset tree's latency aim at slow, from the synchronizer's clock pin (specification)
+RESET_LATENCY_AIM := 3.0
+
+# reset_assertion,LIBRARY,LIBS
+define reset_assertion
+RESET_LIBRARY=$(1) RESET_LIBS="$(2)" RESET_LATENCY_AIM=$(RESET_LATENCY_AIM) RESET_OUT=$(RESET_DIR)/$(1).rpt RESET_DEF=$(RESET_DEF) \
+  RESET_SPEF=$(RESET_SPEF) SDC=$(SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+  THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_reset_assertion.tcl > $(RESET_DIR)/$(1).log 2>&1
+endef
+
+check-reset-assertion: $(RESET_DEF)
+	@mkdir -p $(RESET_DIR)
+	@status=0; \
+	for library in $(RESET_LIBRARIES); do \
+	  case $$library in \
+	    kit) libs="$(LIBS_SLOW)" ;; \
+	    signoff) libs="$(SIGNOFF_CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" ;; \
+	  esac; \
+	  echo "reset assertion: $(RESET_DEF), $$library library, report in $(RESET_DIR)/$$library.rpt"; \
+	  rm -f $(RESET_DIR)/$$library.rpt; \
+	  $(call reset_assertion,$$library,$$libs) || status=1; \
+	  grep -E '^(PASS|FAIL)' $(RESET_DIR)/$$library.log || { tail -5 $(RESET_DIR)/$$library.log; status=1; }; \
+	  test -s $(RESET_DIR)/$$library.rpt || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: check-reset-assertion
+
+# Timing of the final layout at a trial clk_core period (make period-trial TRIAL_PERIOD=10).
 # It changes no file of the layout or the constraints: the script times a copy of the SDC
 # with the func period replaced, on sign-off's extraction, the slow corner for setup and
 # recovery and the fast one for hold and removal, each in a session of its own.
-TRIAL_PERIOD := 8.333
+TRIAL_PERIOD := 10
+TRIAL_FROM := $(firstword $(PERIODS))
 PERIOD_TRIAL_DIR = $(BUILD)/period_trial/$(TRIAL_PERIOD)
 PERIOD_TRIAL_LIBS_SLOW = $(LIBS_SLOW)
 PERIOD_TRIAL_LIBS_FAST = $(LIBS_FAST)
@@ -556,7 +598,7 @@ PERIOD_TRIAL_SPEF_FAST = $(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef
 
 # period_trial_corner,CORNER,LIBS,SPEF,SDC,DIR
 define period_trial_corner
-TRIAL_PERIOD=$(TRIAL_PERIOD) TRIAL_CORNER=$(1) TRIAL_LIBS="$(2)" TRIAL_SPEF=$(3) SDC=$(4) TRIAL_DIR=$(5)/$(1) \
+TRIAL_PERIOD=$(TRIAL_PERIOD) TRIAL_FROM=$(TRIAL_FROM) TRIAL_CORNER=$(1) TRIAL_LIBS="$(2)" TRIAL_SPEF=$(3) SDC=$(4) TRIAL_DIR=$(5)/$(1) \
   TRIAL_DEF=$(FINAL_DEF) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" THREADS=$(THREADS) \
   $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/period_trial.tcl > $(5)/$(1).log 2>&1
 endef
@@ -585,15 +627,15 @@ period-trial:
 	echo; echo "full reports in $(PERIOD_TRIAL_DIR)/slow and $(PERIOD_TRIAL_DIR)/fast"; \
 	exit $$status
 
-# The bad case writes the func period as 10, not 10.0. The trial must stop on it rather than
-# time its copy at 10 ns.
+# The bad case writes the func period as 10, not as design.json's period. The trial must stop
+# on it rather than time a copy at the wrong period.
 PERIOD_TRIAL_BAD_SDC := tests/cases/core_period_unmatched.sdc
 PERIOD_TRIAL_BAD_DIR = $(BUILD)/period_trial/bad
 
 test-period-trial:
 	@mkdir -p $(PERIOD_TRIAL_BAD_DIR)
 	@$(call period_trial_corner,slow,$(PERIOD_TRIAL_LIBS_SLOW),$(PERIOD_TRIAL_SPEF_SLOW),$(PERIOD_TRIAL_BAD_SDC),$(PERIOD_TRIAL_BAD_DIR)); \
-	if [ $$? = 1 ] && grep -q "^FAIL $(PERIOD_TRIAL_BAD_SDC): found 0 lines 'set core_period 10.0'" $(PERIOD_TRIAL_BAD_DIR)/slow.log; then \
+	if [ $$? = 1 ] && grep -q "^FAIL $(PERIOD_TRIAL_BAD_SDC): found 0 lines 'set core_period $(TRIAL_FROM)'" $(PERIOD_TRIAL_BAD_DIR)/slow.log; then \
 	  echo "rejected as it must be: $(PERIOD_TRIAL_BAD_SDC)"; \
 	else \
 	  tail -5 $(PERIOD_TRIAL_BAD_DIR)/slow.log; echo "not rejected for its period line: $(PERIOD_TRIAL_BAD_SDC)"; exit 1; \
@@ -636,7 +678,7 @@ signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 # runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
-	check-liberty test-check-liberty test-check-sdc clock-report test-clock-report netlist-latency \
+	check-liberty test-check-liberty test-check-sdc clock-report test-clock-report check-reset-assertion netlist-latency \
 	power-breakdown test-power-breakdown equiv-final
 
 release-checks: $(SIGNOFF_INPUTS)
@@ -691,6 +733,26 @@ power-breakdown: $(FINAL_DEF)
 	@SIGNOFF_RUN=$(SIGNOFF_RUN) BREAKDOWN_REPORT=$(POWER_DIR)/breakdown.txt $(POWER_BREAKDOWN) \
 	  > $(POWER_DIR)/breakdown.log 2>&1 || { rm -f $(POWER_DIR)/breakdown.txt; tail -5 $(POWER_DIR)/breakdown.log; exit 1; }
 	@cat $(POWER_DIR)/breakdown.txt
+
+# Power at placement, before routing (specification, section Speed grade, Power): the layout
+# after the clock-tree stage with the placement's wire estimate, the workload activity that a
+# sign-off run recorded, and sign-off's typical cell library. PLACED_ACTIVITY may name the
+# activity of another run of the same RTL.
+SIGNOFF_CELL_LIB_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PLACED_DEF := $(LAYOUT_DIR)/cts.def
+PLACED_ACTIVITY := $(SIGNOFF_RUN)/activity/activity.tcl
+PLACED_REPORT := $(POWER_DIR)/placed.txt
+
+power-placed: $(PLACED_DEF)
+	@mkdir -p $(dir $(PLACED_REPORT))
+	@echo "power at placement: $(PLACED_DEF), activity $(PLACED_ACTIVITY), log in $(POWER_DIR)/placed.log"
+	@PLACED_DEF=$(PLACED_DEF) PLACED_ACTIVITY=$(PLACED_ACTIVITY) PLACED_REPORT=$(PLACED_REPORT) \
+	  PLACED_LIBS="$(SIGNOFF_CELL_LIB_TYP) $(MACRO_LIBS_TYP)" SDC=$(SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(MACRO_LEFS)" THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/power_placed.tcl > $(POWER_DIR)/placed.log 2>&1 || { rm -f $(PLACED_REPORT); tail -5 $(POWER_DIR)/placed.log; exit 1; }
+	@grep -q '^total' $(PLACED_REPORT) || { echo "no total in $(PLACED_REPORT)"; exit 1; }
+
+.PHONY: power-placed
 
 # The bad case is a sign-off run folder without a power table, which must fail.
 test-power-breakdown:

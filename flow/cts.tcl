@@ -147,6 +147,10 @@ foreach {region prefix} $spare_regions {
   }
 }
 
+# the reset trees of the placement stage stay as built, with the spare flops on their leaves
+source [file join [file dirname [info script]] reset_tree.tcl]
+reset_tree_keep
+
 # SRAM clock pins off the tree
 # The builder would balance the SRAMs with the registers. We take their clock pins off
 # clk_core while the tree is built and hang them on an earlier point of it afterwards.
@@ -310,13 +314,15 @@ estimate_parasitics -placement
 # arrival at each corner.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+reset_tree_reserve
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair and power recovery
-# Cells off the critical paths are sized down for power, keeping 0.6 ns of setup slack at
-# this stage. Hold is repaired after that.
-repair_timing -setup
+# Setup is repaired to 0.1 ns, because routing moved the slack of run 26's trials by up to
+# 0.2 ns either way. Cells off the critical paths are then sized down for power, keeping
+# 0.6 ns of setup slack at this stage. Hold is repaired after that.
+repair_timing -setup -setup_margin 0.1
 repair_timing -recover_power 100 -setup_margin 0.6
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -19,6 +19,11 @@ foreach lib $::env(LIBS_FAST) {
 read_db $out/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# the reset trees of the placement stage stay as built
+source [file join [file dirname [info script]] reset_tree.tcl]
+reset_tree_keep
+reset_tree_reserve
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -30,8 +35,11 @@ foreach corner {slow fast} {
 # what is left to repair
 # Setup is judged at the slow corner and hold at the fast one, on the routing stage's own
 # extraction. The hold target keeps the margin that sign-off has read above the flow's figure
-# on every run so far (0.02 to 0.05 ns), so a figure under it is repaired.
+# on every run so far (0.02 to 0.05 ns), so a figure under it is repaired. The setup target
+# leaves the kit's library some slack at 8.333 ns, where the routed trials of run 26 came
+# out between -0.2 and +0.12 ns.
 set hold_target 0.02
+set setup_target 0.05
 proc repair_figures {} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
@@ -48,7 +56,7 @@ proc repair_report {label figures} {
 set before [repair_figures]
 repair_report before $before
 
-set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_target
+set needed [expr {[dict get $before setup] < $setup_target || [dict get $before hold] < $hold_target
   || [dict get $before hold_slow] < $hold_target || [dict get $before slew] > 0
   || [dict get $before cap] > 0 || [dict get $before fanout] > 0}]
 
@@ -74,7 +82,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
+repair_timing -setup -setup_margin [expr {$setup_target + 0.05}]
 repair_timing -hold -hold_margin [expr {$hold_target + 0.03}]
 detailed_placement
 check_placement

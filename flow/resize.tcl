@@ -14,6 +14,11 @@ foreach lib $::env(LIBS_SLOW) {
 read_def $::env(OUT_DIR)/placed.def
 read_sdc $::env(SDC)
 
+# the reset trees of the placement stage stay as built
+source [file join [file dirname [info script]] reset_tree.tcl]
+reset_tree_keep
+reset_tree_reserve
+
 # wires
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source [file join [file dirname [info script]] wire_rc.tcl]

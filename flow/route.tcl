@@ -18,6 +18,11 @@ foreach lib $::env(LIBS_FAST) {
 read_def $::env(OUT_DIR)/cts.def
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# the reset trees of the placement stage stay as built
+source [file join [file dirname [info script]] reset_tree.tcl]
+reset_tree_keep
+reset_tree_reserve
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_*}
 

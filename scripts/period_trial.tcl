@@ -18,18 +18,21 @@ switch $corner {
 }
 
 # constraints at the trial period
-# Only the func period line changes. Any other spelling of it would leave the copy at 10 ns
-# without a word, so the trial stops unless it finds the line exactly once.
+# Only the func period line, set core_period TRIAL_FROM (design.json's period), changes. Any
+# other spelling of it would leave the copy at the design's period without a word, so the
+# trial stops unless it finds the line exactly once.
+set from $::env(TRIAL_FROM)
 set channel [open $::env(SDC)]
 set lines [split [read $channel] \n]
 close $channel
-set found [lsearch -all -regexp $lines {^\s*set core_period 10\.0\s*$}]
+set pattern "^\\s*set core_period [string map {. \\.} $from]\\s*\$"
+set found [lsearch -all -regexp $lines $pattern]
 if {[llength $found] != 1} {
-  puts "FAIL $::env(SDC): found [llength $found] lines 'set core_period 10.0', the trial needs exactly one"
+  puts "FAIL $::env(SDC): found [llength $found] lines 'set core_period $from', the trial needs exactly one"
   exit 1
 }
 set at [lindex $found 0]
-set lines [lreplace $lines $at $at [regsub {10\.0} [lindex $lines $at] $period]]
+set lines [lreplace $lines $at $at [regsub [string map {. \\.} $from] [lindex $lines $at] $period]]
 file mkdir $out
 set sdc $out/[file rootname [file tail $::env(SDC)]]_$period.sdc
 set channel [open $sdc w]
