@@ -584,6 +584,36 @@ check-reset-assertion: $(RESET_DEF)
 
 .PHONY: check-reset-assertion
 
+# The final layout's timing with the kit's cell library, which the layout stages read, where
+# sign-off reads the flow platform's (specification, section Speed grade, Cell libraries):
+# setup and recovery at slow, hold and removal at slow and fast, on the layout's own extraction
+# and with the SDC as written, one corner a session. FINAL_TIMING_DEF may name another layout.
+FINAL_TIMING_DIR := $(BUILD)/final_timing
+FINAL_TIMING_DEF := $(FINAL_DEF)
+FINAL_TIMING_SPEF = $(dir $(FINAL_TIMING_DEF))$(TOP)_final_$(1).spef
+
+# final_timing,CORNER
+define final_timing
+FINAL_CORNER=$(1) FINAL_DEF=$(FINAL_TIMING_DEF) FINAL_SPEF=$(call FINAL_TIMING_SPEF,$(1)) \
+  FINAL_OUT=$(FINAL_TIMING_DIR)/$(1).txt SDC=$(SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  MACRO_LEFS="$(MACRO_LEFS)" LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" THREADS=$(THREADS) \
+  $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/final_timing.tcl > $(FINAL_TIMING_DIR)/$(1).log 2>&1
+endef
+
+final-timing: $(FINAL_TIMING_DEF)
+	@mkdir -p $(FINAL_TIMING_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "final timing, kit library: $(FINAL_TIMING_DEF), $$corner corner, log in $(FINAL_TIMING_DIR)/$$corner.log"; \
+	  rm -f $(FINAL_TIMING_DIR)/$$corner.txt; \
+	  if [ $$corner = slow ]; then $(call final_timing,slow) || status=1; else $(call final_timing,fast) || status=1; fi; \
+	  grep -E '^(PASS|FAIL)' $(FINAL_TIMING_DIR)/$$corner.log || { tail -5 $(FINAL_TIMING_DIR)/$$corner.log; status=1; }; \
+	  test -s $(FINAL_TIMING_DIR)/$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: final-timing
+
 # Timing of the final layout at a trial clk_core period (make period-trial TRIAL_PERIOD=10).
 # It changes no file of the layout or the constraints: the script times a copy of the SDC
 # with the func period replaced, on sign-off's extraction, the slow corner for setup and
@@ -678,7 +708,7 @@ signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 # runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
-	check-liberty test-check-liberty test-check-sdc clock-report test-clock-report check-reset-assertion netlist-latency \
+	check-liberty test-check-liberty test-check-sdc clock-report test-clock-report check-reset-assertion final-timing netlist-latency \
 	power-breakdown test-power-breakdown equiv-final
 
 release-checks: $(SIGNOFF_INPUTS)

@@ -21,7 +21,7 @@ the flop. Input budgets count from the mean clock arrival at the registers.
 ==============  ===  =====  ========  =====  =========================================================
 Port            Dir  Width  Clock     Edge   Meaning
 ==============  ===  =====  ========  =====  =========================================================
-clk_core        in   1                west   core clock, 100 MHz
+clk_core        in   1                west   core clock, 120 MHz (100 MHz before release 3.0)
 rst_core_n      in   1                west   core reset, active low
 smp_valid       in   1      clk_core  west   a sample is present this cycle
 smp_well        in   10     clk_core  west   well index
@@ -174,9 +174,11 @@ the core has ended, and then done when the core holds the new configuration
 (configured bit 1), or failed when it does not. A failed commit can only
 follow a core reset during the handshake. The host then commits again.
 
-At the specified clock rates (clk_core 10 ns, clk_ring 50 ns), COMMIT reads
-busy for 9 clk_ring cycles at every phase between the two clocks: the bound
-on the busy window is 9 to 9 there. We count ring cycles from the idle cycle
+At the clock rates of releases 1.0 to 2.0 (clk_core 10 ns, clk_ring 50 ns),
+COMMIT reads busy for 9 clk_ring cycles at every phase between the two
+clocks: the bound on the busy window is 9 to 9 there. At release 3.0's
+8.333 ns the bound is 8 to 8, with the exception on silicon given below, and
+the counting is the same with 8 in place of 9. We count ring cycles from the idle cycle
 that ends the COMMIT write frame on ring_in (cycle 0). A read of COMMIT whose
 byte 4 is on ring_in in cycles 1 to 9 returns busy, and one whose byte 4
 arrives in cycle 10 or later returns done or failed. Inside the slice, busy
@@ -211,7 +213,7 @@ one cycle at some phases where T_core lies just below a step of the table:
 8.333 ns is 0.3 ps below 50/6 ns, so a commit there may also read busy for 9
 cycles. At 10 ns the delays, within their 10 ns limits, keep the count at 9
 at every phase on silicon too. The handshake is the same in releases 1.0 to
-2.0, so the count and its bound hold for all of them.
+3.0, so the count and its bound hold for all of them.
 
 A core reset that overlaps a commit changes both the count and the outcome.
 If the reset reaches the core before the core's acknowledge reaches the

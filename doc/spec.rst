@@ -6,7 +6,7 @@ analysis chip. The slice owns 1,024 wells. For every two-channel sample it
 runs one online expectation-maximization step over five emission states (the
 baseline and four dye levels) and sends five responsibilities, the winning
 state and the well index to the basecaller. It takes one sample per clk_core
-cycle at 100 MHz and never stalls. The chip carries 32 slices, so the slice is
+cycle, at 120 MHz from release 3.0 (100 MHz in 1.x and 2.0), and never stalls. The chip carries 32 slices, so the slice is
 laid out once as a flat hardened block on IHP SG13G2 with ten two-port
 1024x32 SRAMs.
 
@@ -751,7 +751,8 @@ which their 10 ns limits alone do not ensure.
 Clocks, resets and modes
 ------------------------
 
-clk_core (10 ns) and clk_ring (50 ns) are unrelated. The only crossings are
+clk_core (8.333 ns in release 3.0, 10 ns before) and clk_ring (50 ns) are
+unrelated. The only crossings are
 the commit request and acknowledge (synchronizers), the configuration data
 (qualified by the request), the three status bits (synchronizers) and the two
 reset inputs (reset synchronizers). Each is bounded by set_max_delay of 10 ns
