@@ -1758,22 +1758,23 @@ Power
 At 120 MHz the same workload draws 1.2 times the switching power of 2.0 in
 the same time, and the synthesis for the shorter clock adds cells. The
 budget of 216 mW is 1.80 nJ a sample. It divides as the breakdown before
-routing (``make power-placed``) of run 26 gives it: the layout after the
-clock-tree stage, with its clock trees, repair and hold buffers but no
-routes, timed with the placement's wire estimate at typical, with sign-off's
-typical cell library and the workload's activity that a sign-off run of the
-same RTL recorded:
+routing (``make power-placed``) gives it: the layout after the clock-tree
+stage, with its clock trees, repair and hold buffers but no routes, timed
+with the placement's wire estimate at typical, with sign-off's typical cell
+library and the workload's activity that a sign-off run of the same RTL
+recorded. Run 26 took it on trial C with trial A's activity, and run 27 on
+the release flow's layout with its own sign-off run's activity:
 
-================  ==============  ===========
-Class             Run 26 (mW)     Budget (mW)
-================  ==============  ===========
-SRAMs             102.54          106
-registers         45.80           48
-clock network     25.09           27
-logic             31.54           34
-spare cells       0.20            1
-total             205.17          216
-================  ==============  ===========
+================  ===========  ===========  ===========
+Class             Run 26 (mW)  Run 27 (mW)  Budget (mW)
+================  ===========  ===========  ===========
+SRAMs             102.54       102.54       106
+registers         45.80        45.60        48
+clock network     25.09        22.92        27
+logic             31.54        31.30        34
+spare cells       0.20         0.20         1
+total             205.17       202.56       216
+================  ===========  ===========  ===========
 
 The SRAMs take half, and their figure follows the workload's reads and
 writes at the new rate, so it has no lever. The registers and the clock
