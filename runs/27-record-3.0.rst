@@ -7,7 +7,7 @@ documents), with its own build folder, 8 threads and the locked limits
 beside the checkout. The flow built the layout from synthesis to GDS and
 views, and the sign-off command with ``--record`` passed every check and
 rewrote runs/signoff.csv. The final DEF is that of run 26's trial F (sha256
-c91dc9e8...). Sign-off took 23 minutes after the 8-minute layout.
+c91dc9e8...). Sign-off took 23 minutes.
 
 ::
 
@@ -53,9 +53,10 @@ routed                            setup -0.164 ns, TNS -1.77 ns
 routed repair (603 nets again)    setup +0.080 ns, hold +0.106 ns at fast
 ================================  ==========================================
 
-The breakdown before routing (``make power-placed``, on this build's layout
-after the clock-tree stage and this run's workload activity, sign-off's
-typical library) gave 202.56 mW: SRAMs 102.54, registers 45.60, clock
+The breakdown before routing (scripts/power_placed.tcl with the settings of
+``make power-placed``, started by hand while the build folder was busy, on
+this build's layout after the clock-tree stage with this run's workload
+activity and sign-off's typical library) gave 202.56 mW: SRAMs 102.54, registers 45.60, clock
 network 22.92, logic 31.30, spare cells 0.20 mW. The specification's budget
 quotes it. Routed, sign-off found 199.99 mW.
 
