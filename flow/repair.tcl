@@ -56,9 +56,33 @@ proc repair_report {label figures} {
 set before [repair_figures]
 repair_report before $before
 
+# input port buffers on long wires
+# buffer_ports puts the smallest buffer on every input. Where placement left the port's
+# register far from its pin, that buffer drives the whole wire with a slow edge (0.8 to
+# 1.1 ns at slow on the ring inputs in run 28), and the port's timing then depends on the
+# extraction by more than the timing views' check allows against sign-off. Such a buffer
+# becomes sg13g2_buf_4, the SDC's driver of the ports, and is kept from the repairs below,
+# which would size it down again.
+set port_buffer_slew 0.3
+set slow_port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^input[0-9]+$} [get_full_name $cell]] || [get_property $cell ref_name] ne "sg13g2_buf_1"} {
+      continue
+    }
+    set slew [get_property [get_pins [get_full_name $cell]/X] slew_max_rise]
+    if {$slew > $port_buffer_slew} {
+      lappend slow_port_buffers [get_full_name $cell]
+      puts [format "repair: %s drives %s with a %.3f ns edge at slow" [get_full_name $cell] \
+        [get_full_name $port] $slew]
+    }
+  }
+}
+
 set needed [expr {[dict get $before setup] < $setup_target || [dict get $before hold] < $hold_target
   || [dict get $before hold_slow] < $hold_target || [dict get $before slew] > 0
-  || [dict get $before cap] > 0 || [dict get $before fanout] > 0}]
+  || [dict get $before cap] > 0 || [dict get $before fanout] > 0 || [llength $slow_port_buffers] > 0}]
 
 if {!$needed} {
   puts "repair: nothing to repair, the routed database is final as it stands"
@@ -81,6 +105,14 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+foreach buffer $slow_port_buffers {
+  if {![replace_cell $buffer sg13g2_buf_4]} {
+    error "repair: $buffer could not become sg13g2_buf_4"
+  }
+}
+if {[llength $slow_port_buffers]} {
+  set_dont_touch [get_cells $slow_port_buffers]
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin [expr {$setup_target + 0.05}]
 repair_timing -hold -hold_margin [expr {$hold_target + 0.03}]
