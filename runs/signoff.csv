@@ -17,16 +17,16 @@ granite_eme,bench_stream_end_ns,84888
 granite_eme,bench_stream_start_ns,33607
 granite_eme,bench_switch_edge_checked,0
 granite_eme,bench_throughput_msps,120
-granite_eme,cell_area_um2,1.88525e+06
+granite_eme,cell_area_um2,1.88539e+06
 granite_eme,core_area_um2,6.29969e+06
 granite_eme,die_area_um2,6.39374e+06
 granite_eme,excepted_endpoints,5420
 granite_eme,exceptions,9
-granite_eme,hold_slack_ns,0.118376
+granite_eme,hold_slack_ns,0.118029
 granite_eme,max_delays_ns,10
 granite_eme,period_ns,8.333
-granite_eme,power_mw,199.988
-granite_eme,setup_slack_ns,0.102699
+granite_eme,power_mw,199.99
+granite_eme,setup_slack_ns,0.111937
 granite_eme,synth_cells,110965
 granite_eme,timed_endpoints,55245
-granite_eme,wire_length_um,6.20411e+06
+granite_eme,wire_length_um,6.20421e+06
