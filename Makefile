@@ -822,6 +822,27 @@ test-bench-no-call:
 COMMIT_WINDOW_DIR := $(BUILD)/commit_window
 COMMIT_WINDOW_RUNS := 10:9:9 8.333:8:8 9:8:9
 COMMIT_WINDOW_BAD := 8.333:9:9
+# Mutant 92 of sign-off's control draw lets the core's acknowledge follow the synchronized
+# request before the copy ends. At 8.333 ns COMMIT still reads busy for 8 ring cycles at every
+# phase with it, so the bench at design.json's period lets it pass; the ring unit's sweep at
+# 10 ns must fail on it.
+COMMIT_MUTANT := tests/cases/acknowledge_with_request.patch
+COMMIT_MUTANT_DIR := $(BUILD)/commit_mutant
+COMMIT_MUTANT_FAIL := ^FAIL clk_core 10.000 ns, clk_ring 50.000 ns, phase [0-9.]* ns: busy for 8 ring cycles, the edge model gives 9$$
+
+test-commit-mutant:
+	@rm -rf $(COMMIT_MUTANT_DIR) && mkdir -p $(COMMIT_MUTANT_DIR) && cp -r rtl $(COMMIT_MUTANT_DIR)/
+	@patch -s -d $(COMMIT_MUTANT_DIR) -p1 < $(COMMIT_MUTANT) || { echo "$(COMMIT_MUTANT) no longer applies"; exit 1; }
+	@$(MAKE) --no-print-directory test-commit-window COMMIT_WINDOW_RUNS=10:9:9 COMMIT_WINDOW_DIR=$(COMMIT_MUTANT_DIR)/window \
+	  RTL="$(addprefix $(COMMIT_MUTANT_DIR)/,$(RTL))" > $(COMMIT_MUTANT_DIR)/window.log 2>&1; \
+	if [ $$? != 0 ] && grep -q '$(COMMIT_MUTANT_FAIL)' $(COMMIT_MUTANT_DIR)/window/period_10.log; then \
+	  echo "rejected as it must be: $(COMMIT_MUTANT), $$(grep -m 1 'phases failed' $(COMMIT_MUTANT_DIR)/window/period_10.log | sed 's/.*: //')"; \
+	else \
+	  tail -5 $(COMMIT_MUTANT_DIR)/window.log; echo "not rejected: $(COMMIT_MUTANT)"; exit 1; \
+	fi
+
+.PHONY: test-commit-mutant
+
 COMMIT_WINDOW_BAD_FAIL := ^FAIL clk_core 8.333 ns, clk_ring 50.000 ns, phase [0-9.]* ns: COMMIT busy for 8 ring cycles, outside the bound 9 to 9$$
 
 # The same target checks the specification's rule for a commit that a core reset overlaps
@@ -1081,7 +1102,7 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function test-bench-no-call test-bench-restart test-commit-window bench-periods test-bench-window \
+CI_CHECKS := lock function test-bench-no-call test-bench-restart test-commit-window test-commit-mutant bench-periods test-bench-window \
 	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins test-period-trial
 CI_BUILDS := synth place
