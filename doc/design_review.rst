@@ -20,7 +20,8 @@ speed grade, and DR-59 comes from the timing trial of 2.0 at 8.333 ns.
 DR-60 to DR-69 come from a review of the plan of release 3.0 (specification,
 section Speed grade) by a reviewer who had only the requirements and that
 section, made after run 26's first trials and before the release layout.
-DR-70 and DR-71 come from a read of release 2.0 at 8.333 ns. Each row gives
+DR-70 and DR-71 come from a read of release 2.0 at 8.333 ns, and DR-72 and
+DR-73 from the release runs of 3.0. Each row gives
 the failing case, its severity, the fix, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -561,7 +562,8 @@ or flow run that covers it.
        registers' latency (the lead is the macros' only). The routed repair
        keeps the 5.8 ns layout budget.
      - ``make check-reset-assertion`` in the sign-off target; it fails on
-       2.0's layout (run 26) and passes on run 26's trials E and F
+       2.0's layout (run 26) and passes on run 26's trials E and F and in
+       run 30
    * - DR-61
      - The clear of the valid bits that enable the SRAMs has no reserve in
        the layout, so an enable path of 4.8 to 6.35 ns passes setup while
@@ -590,8 +592,7 @@ or flow run that covers it.
      - Sign-off's electrical check holds every net, the tree's included, to
        the slew, capacitance and fanout limits. The check reports the worst
        slew at a reset pin (0.28 ns at slow).
-     - sign-off electrical (19 of 19 on run 26's trial E, and the release
-       run); ``make check-reset-assertion``
+     - sign-off electrical (19 of 19 on run 26's trial E, and run 30); ``make check-reset-assertion``
    * - DR-64
      - The plan argued that both libraries meet when the slower one does,
        which holds for setup and recovery only: hold and removal are harder
@@ -602,7 +603,7 @@ or flow run that covers it.
        library, and the layout's own figures give them with the kit's. The
        README names the library of every figure.
      - sign-off slack (both corners, platform library); the repair stage's
-       final figures (kit library); release run
+       final figures (kit library); run 30
    * - DR-65
      - The power budget rests on a figure taken before routing and compared
        with a routed one; the first read the estimate as taken before the
@@ -613,7 +614,7 @@ or flow run that covers it.
        specification says so and gives the classes to two decimals (they
        sum to 205.17 mW). The judged figure is the release run's sign-off
        power.
-     - ``make power-placed`` (run 26); sign-off power and goals (release run)
+     - ``make power-placed`` (run 26); sign-off power and goals (run 30)
    * - DR-66
      - The SRAM lead's terms did not add up: the read path's terms needed no
        lead, the write path has 6.35 ns and not 6.6, and a 0.98 ns hold pin
@@ -622,7 +623,7 @@ or flow run that covers it.
      - The specification now states the read path's wire term (0.4 to
        0.5 ns to a read register off its pin), 6.35 ns for the write path,
        and that hold repair mends the 0.98 ns pins with a few buffers.
-     - sign-off slack; ``make hold-census`` (release run)
+     - sign-off slack; ``make hold-census`` (run 30)
    * - DR-67
      - The stage budget with 0.30 ns of skew and 8.0 ns of logic gives
        -0.94 ns, not run 22's -0.840 ns, and run 22's skew reached 0.33 ns.
@@ -661,7 +662,7 @@ or flow run that covers it.
        2.0 keeps it as listed; its integration notes tell the receiver to
        qualify the result by res_valid.
      - ``make check-reset-assertion`` (fails on 2.0's layout, run 26;
-       release run of 3.0)
+       run 30)
    * - DR-71
      - Figures in the README and the integration notes came from two cell
        library revisions without saying which.
@@ -670,3 +671,23 @@ or flow run that covers it.
        platform's (0.1.3), the layout's own and the reset check's are given
        for the kit's (0.1.4) too.
      - README, integration notes
+   * - DR-72
+     - Sign-off's control draw at 8.333 ns leaves mutant 92 (the core's
+       acknowledge follows the synchronized request before the copy ends):
+       at that period COMMIT still reads busy for 8 ring cycles at every
+       phase and the core-reset rule holds, so the locked bench cannot see
+       it, where run 21 caught all 20 control mutants at 10 ns.
+     - minor
+     - No change to the design or the bench. The ring unit's sweep at 10 ns
+       fails on it at 65 of 65 phases, in CI; tb/pending lists the miss.
+     - ``make test-commit-mutant``; runs 29 and 30 (19 of 20)
+   * - DR-73
+     - The slow timing view of six ring inputs came out up to 0.034 ns above
+       sign-off's slack, against the check's 0.021 ns: their sg13g2_buf_1
+       input buffers drove 750 um of wire with a 1.0 ns edge, whose delay
+       depends on the extraction, and the views come from the layout's own
+       extraction and the kit's library.
+     - minor
+     - The routed repair makes every input port buffer with an edge above
+       0.3 ns at slow an sg13g2_buf_4; the check is unchanged.
+     - ``make check-liberty`` (failed in run 28, passed in run 30)

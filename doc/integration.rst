@@ -7,6 +7,10 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in Granite-EME interface, and the ring's frames
 and registers in the Granite-EME specification, section Register ring.
 
+Release 3.0 is the 120 MHz speed grade of release 2.0: clk_core at 8.333 ns
+and 120 M samples/s, with 2.0's function, ports, pins, outline, layers and
+shapes. For the chip only the timing views and the power change.
+
 Release 2.0 is the compact derivative of release 1.3 for the next chip: the
 same function, ports, registers and timing targets on a new layout of
 6.39 mm2, where 1.x took 3,464.64 x 2,309.58 um (8.00 mm2). The host sees
@@ -21,12 +25,40 @@ point that the chip sees: every accepted sample gives a result, with
 res_state 7 (no call) for a disabled well, where 1.0 gives none for a
 disabled well (Granite-EME interface, section Disabled wells).
 
-The figures come from the release run of 2.0 (run 21, commit 4635cf4), one
+The figures come from the release run of 3.0 (run 30, commit f185888), one
 ``make signoff`` from a clean checkout of that commit, which built the
 layout, the hand-off views and the sign-off run with ``--release``, and ran
 the project's own scripts. Figures from the project's scripts, not from the
-sign-off command, are marked *own script*. Those of 1.3 are in the notes of
-its commit (bf4df36), and those of 1.1 in the notes of ee06b58.
+sign-off command, are marked *own script*. Sign-off times with the flow
+platform's cell Liberty (revision 0.1.3). The own scripts read the kit's
+(revision 0.1.4), which the layout stages read, unless they say otherwise.
+The figures of 2.0 are in the notes of its commit (4635cf4), those of 1.3 in
+the notes of bf4df36, and those of 1.1 in the notes of ee06b58.
+
+What changed for the chip in 3.0
+--------------------------------
+
+- clk_core runs at 8.333 ns (120 MHz) and the block takes 120 M samples/s.
+  clk_ring and scan shift stay at 20 MHz.
+- The port budgets keep their values in ns (4.5 ns in, 4.0 ns out, 20 ns on
+  the ring), so the chip now has 8.333 - 4.5 = 3.83 ns of each clk_core cycle
+  for its paths into the block and 8.333 - 4.0 = 4.33 ns for its paths out
+  of it (section Port budgets).
+- Timing views, netlist and SPEF are new, because the layout is new. The
+  outline, the pins and their positions, the supply straps and the layers
+  are 2.0's, so the abstract's pins are where they were. The timing views
+  are written at the 8.333 ns constraints.
+- The clock insertion delay at the slow corner is 1.928 ns on clk_core and
+  1.424 ns on clk_ring (2.0: 2.318 and 1.512 ns), so the chip's tree must be
+  balanced against the new figures (section Clocks).
+- Power over the workload's window is 199.99 mW (2.0: 166.8 mW), because the
+  same work runs 1.2 times as fast (section Power).
+- The core reset is built as a tree, so in the cycle after it acts every
+  result pin reaches its reset value within the 4.0 ns output budget, which
+  2.0 did not (section Port budgets).
+- COMMIT reads busy for 8 ring cycles at 8.333 ns, where 2.0 read 9 at 10 ns
+  (section Configuration).
+- The scan chains are restitched, with 2.0's lengths and clocks.
 
 What changed for the chip in 2.0
 --------------------------------
@@ -164,7 +196,13 @@ of 1.2 lies between 0.123 ns below and 0.002 ns above sign-off, and the fast
 view 0.063 ns to 0.001 ns below, over 240 port checks each (*own script*).
 In the release run of 2.0 (run 21) the slow view lies between 0.147 ns below
 and 0.024 ns above sign-off, and the fast view between 0.071 ns below and
-0.008 ns above, over 240 port checks each (*own script*).
+0.008 ns above, over 240 port checks each (*own script*). In the release run of
+3.0 (run 30) the slow view lies between 0.101 ns below and 0.004 ns above
+sign-off, and the fast view between 0.060 and 0.003 ns below, over 240 port
+checks each (*own script*). In run 28 six ring inputs had come out up to
+0.034 ns above sign-off, where their sg13g2_buf_1 input buffers drove 750 um
+of wire with a 1.0 ns edge. The routed repair now makes such input buffers
+sg13g2_buf_4.
 
 Pins
 ----
@@ -206,7 +244,7 @@ drives the next slice's ring_in. Every pin is 0.72 um deep and 0.2 um wide.
 Clocks
 ------
 
-clk_core runs at 100 MHz and clk_ring at 20 MHz, and the two are unrelated.
+clk_core runs at 120 MHz and clk_ring at 20 MHz, and the two are unrelated.
 The trees are built inside the block. The chip sees the insertion delay below
 from each clock pin, and balances its own tree against it.
 
@@ -214,46 +252,48 @@ from each clock pin, and balances its own tree against it.
 of the routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the release run of 2.0 (run 21, *own script*).
+from the release run of 3.0 (run 30, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11553  2.226  2.325  2.478  0.252
-clk_core   slow    SRAM clock pins           20     1.587  1.689  1.820  0.233
-clk_core   slow    all                       11573  1.587  2.324  2.478  0.892
-clk_ring   slow    registers                 1422   1.448  1.509  1.550  0.102
-clk_core   fast    registers                 11553  0.958  1.021  1.091  0.133
-clk_core   fast    SRAM clock pins           20     0.721  0.757  0.813  0.092
-clk_core   fast    all                       11573  0.721  1.021  1.091  0.370
-clk_ring   fast    registers                 1422   0.612  0.638  0.659  0.047
+clk_core   slow    registers                 11554  1.817  1.928  2.045  0.227
+clk_core   slow    SRAM clock pins           20     1.190  1.349  1.609  0.419
+clk_core   slow    all                       11574  1.190  1.927  2.045  0.854
+clk_ring   slow    registers                 1421   1.384  1.424  1.471  0.088
+clk_core   fast    registers                 11554  0.834  0.880  0.916  0.081
+clk_core   fast    SRAM clock pins           20     0.558  0.619  0.723  0.165
+clk_core   fast    all                       11574  0.558  0.879  0.916  0.358
+clk_ring   fast    registers                 1421   0.632  0.662  0.683  0.051
 =========  ======  ========================  =====  =====  =====  =====  =====
 
-clk_core has 11,573 sinks, 11,553 registers (37 of them spare flops) and the
-A_CLK and B_CLK pins of the ten SRAMs. clk_ring has 1,422 sinks, all
+clk_core has 11,574 sinks, 11,554 registers (37 of them spare flops) and the
+A_CLK and B_CLK pins of the ten SRAMs. clk_ring has 1,421 sinks, all
 registers, one of them a spare flop. The SRAMs hang on buffer chains of
 their own from an earlier point of the tree on purpose, so they are clocked
-about 0.64 ns (slow) earlier, and the skew over all of clk_core's sinks is
-larger than over its registers alone. The register skew at slow is 0.252 ns,
-within the specification's aim of 0.30 ns (1.3: 0.468 ns). Only the
+about 0.58 ns (slow) earlier, and the skew over all of clk_core's sinks is
+larger than over its registers alone. The register skew at slow is 0.227 ns,
+within the specification's aim of 0.30 ns (2.0: 0.252 ns). Only the
 registers on port paths need to lie near the mean, and they do within
-0.105 ns at slow. Every clock gate's clock pin sees an edge of at most
-141 ps at the typical corner, and every register's at most 95 ps.
+0.066 ns at slow. Every clock gate's clock pin sees an edge of at most
+100 ps at the typical corner, and every register's at most 90 ps.
 
-Sign-off in run 21 gives a mean register arrival of 2.318 ns (slow),
-1.487 ns (typical) and 1.020 ns (fast) on clk_core, and 1.512, 0.957 and
-0.638 ns on clk_ring, a skew of 0.105 ns at the registers on port paths, and
-a clock slew of at most 88 ps at typical.
+Sign-off in run 30 gives a mean register arrival of 1.925 ns (slow),
+1.262 ns (typical) and 0.880 ns (fast) on clk_core, and 1.424, 0.941 and
+0.663 ns on clk_ring, a skew of 0.066 ns at the registers on port paths, and
+a clock slew of at most 85 ps at typical.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. At the slow corner, where that arrival is 2.318 ns on
-clk_core in the release run of 2.0, an input budget of 4.5 ns means that the
-data may reach the block's pin as late as 2.318 + 4.5 = 6.818 ns after the
+from the clock pin. At the slow corner, where that arrival is 1.925 ns on
+clk_core in the release run of 3.0, an input budget of 4.5 ns means that the
+data may reach the block's pin as late as 1.925 + 4.5 = 6.425 ns after the
 clock's edge at clk_core, and an output budget of 4.0 ns means that the block
-drives its pin no later than 10 + 2.318 - 4.0 = 8.318 ns after that edge. The timing views
+drives its pin no later than 8.333 + 1.925 - 4.0 = 6.258 ns after that edge.
+At 8.333 ns the budgets leave the chip 3.83 ns of each cycle for its paths
+into the block and 4.33 ns for its paths out of it. The timing views
 already hold this, as their arcs start at the clock pin.
 
 ==========================  ========  ========  =========  =============================
@@ -280,32 +320,37 @@ stage of its synchronizer, with no hold check, because the synchronizer
 takes any arrival. The chip must give the resets the same kind of bound. The
 timing views carry them as ordinary setup arcs, which is not the same thing.
 
-The core reset acts on a clock edge but reaches its registers through buffer
-chains, so in the cycle after it acts some result pins settle late. In run 22
-(*own script*, with the registers' clear arcs timed) res_valid is low 0.98 ns
-before its 4.0 ns output budget at slow, but 12 pins of res_state and
-res_resp reach their reset value up to 1.71 ns inside the budget. The
-receiver must qualify the result bus with res_valid in that cycle, as in any
-other.
+The core reset acts on a clock edge and reaches its registers through a tree
+of buffers, with a short branch to the result registers. In the cycle after
+it acts every result pin reaches its reset value within the 4.0 ns output
+budget at slow: res_valid by 1.576 ns, res_resp by 1.005 ns, res_state by
+1.441 ns and res_well by 1.198 ns with the kit's library, and by more with
+sign-off's (run 30, *own script*, with the registers' clear arcs timed). In
+release 2.0 12 pins of res_state and res_resp reached their reset value up
+to 1.71 ns inside the budget at 10 ns, so with 2.0 the receiver must qualify
+the result bus by res_valid in that cycle.
 
-The worst port slack in functional mode in the release run of 2.0 (run 21)
-is below.
+The worst port slack in functional mode of release 3.0 is below, from an
+OpenSTA reading of run 30's netlist and sign-off parasitics with sign-off's
+library and the functional constraints (*own script*). Sign-off itself gives
++2.176 ns for the worst output setup at slow (res_resp[20]) and +0.202 ns
+for the worst output hold at fast (ring_out_data[6]); the reading's figures
+differ from its by up to 0.04 ns.
 
 ==========================  ================  ===============
 Ports                       Setup, slow (ns)  Hold, fast (ns)
 ==========================  ================  ===============
-smp_*                       2.620             0.129
-res_*                       2.522             0.204
-ring_in_*                   28.509            0.237
-ring_out_*                  28.678            0.165
-scan_in                     2.951             0.096
-scan_out (shift mode)       27.757            0.176
-rst_core_n (10 ns bound)    2.634
-rst_ring_n (10 ns bound)    3.613
+smp_*                       1.703             0.173
+res_*                       2.213             0.253
+ring_in_*                   28.680            0.139
+ring_out_*                  28.243            0.223
+scan_in                     1.710             0.169
+rst_core_n (10 ns bound)    2.854
+rst_ring_n (10 ns bound)    3.717
 ==========================  ================  ===============
 
-The sample pins' slack fell from 3.450 ns in 1.3, because the input port's
-registers now sit nearer the centre of the smaller block.
+The sample pins' setup slack is 1.667 ns less than 2.0's at the same budget,
+because the period is.
 
 In functional mode test_mode holds scan_out low, so its row is taken from
 shift mode, where every budget is 20 ns.
@@ -332,8 +377,9 @@ After power-up:
 2. Write every configuration word: STEP (8'h00, a step k of 1 to 10), the
    twenty INIT words (8'h10 to 8'h23) and the 64 ENABLE words (8'h40 to
    8'h7F). These registers have no reset, so none may be left out.
-3. Write COMMIT (8'h01). COMMIT then reads busy (bit 0) for 9 clk_ring cycles
-   at the functional rates, at any phase between the clocks (Granite-EME
+3. Write COMMIT (8'h01). COMMIT then reads busy (bit 0) for 8 clk_ring cycles
+   at 3.0's functional rates (9 with 2.0's 10 ns clk_core), at any phase
+   between the clocks (Granite-EME
    interface, section Commit, gives the bound for other clk_core periods),
    and after that done (bit 1) or failed (bit 2).
    While it is busy, writes to the configuration registers and to COMMIT are
@@ -390,13 +436,13 @@ signoff/power_sources.toml, which sign-off's drop analysis feeds.
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        166.8 mW          release run (run 21), typical corner
-of which the SRAMs            85.6 mW           release run (run 21)
-supply current at 1.20 V      139.0 mA          from the power above
-current per feed point        0.45 mA VDD,      the current above shared evenly (an
-                              0.46 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.121% (1.45 mV)  release run (run 21)
-static drop, VSS              0.086% (1.03 mV)  release run (run 21)
+power, workload window        199.99 mW         release run (run 30), typical corner
+of which the SRAMs            102.55 mW         release run (run 30)
+supply current at 1.20 V      166.7 mA          from the power above
+current per feed point        0.54 mA VDD,      the current above shared evenly (an
+                              0.56 mA VSS       average, not a sign-off figure)
+static drop, VDD              0.059% (0.70 mV)  release run (run 30)
+static drop, VSS              0.082% (0.99 mV)  release run (run 30)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -412,7 +458,7 @@ Test
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
 placement writes into build/layout/scan_chains.txt. The 38 spare flops join
-no chain. The scan shift check of the release run of 2.0 (run 21, *own
+no chain. The scan shift check of the release run of 3.0 (run 30, *own
 script*) passed on all eight chains of the final netlist. In 1.x chain 4 was
 the clk_ring chain.
 
@@ -429,16 +475,16 @@ Chain  Clock     Length
 7      clk_core  1645
 =====  ========  ======
 
-=====  ==============================  ===================  ======================
-Mode   Clocks                          scan_en, test_mode   rst_core_n, rst_ring_n
-=====  ==============================  ===================  ======================
-func   clk_core 10 ns, clk_ring 50 ns  0                    used
-shift  both 50 ns (20 MHz)             1                    held high
-=====  ==============================  ===================  ======================
+=====  =================================  ===================  ======================
+Mode   Clocks                             scan_en, test_mode   rst_core_n, rst_ring_n
+=====  =================================  ===================  ======================
+func   clk_core 8.333 ns, clk_ring 50 ns  0                    used
+shift  both 50 ns (20 MHz)                1                    held high
+=====  =================================  ===================  ======================
 
 test_mode bypasses the reset synchronizers and opens every clock gate. Both
 resets must be held inactive (high) while the chains shift, because with
 test_mode at 1 a reset reaches every flop directly. In shift mode every port
 budget is 20 ns, and the shift constraints are granite_eme_shift.sdc. The
-release run of 2.0 (run 21) met shift mode at every corner, with a setup
-slack of at least 8.157 ns and a hold slack of at least 0.087 ns.
+release run of 3.0 (run 30) met shift mode at every corner, with a setup
+slack of at least 8.324 ns and a hold slack of at least 0.118 ns.

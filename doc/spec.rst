@@ -935,6 +935,7 @@ Release  Commit    Signed off  Content
 1.2      8265215   run 15      the RTL function of 1.1 on a new layout, for lower power
 1.3      bf4df36   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
 2.0      4635cf4   run 21      1.3's function on a 6.4 mm2 outline, a new layout
+3.0      f185888   run 30      2.0's function and outline at 120 MHz, a new layout
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by
@@ -958,6 +959,11 @@ keeps every other mask (section Release 1.3 ECO).
 Release 2.0 has the RTL, ports and registers of 1.3, and behaves exactly as
 1.3. It is a new layout in 6.39 mm2 for the next chip (section Compact
 derivative).
+
+Release 3.0 has the RTL, ports, pins and registers of 2.0, and behaves
+exactly as 2.0 at its faster clock. It is a new layout on 2.0's outline,
+synthesized for clk_core at 8.333 ns, with the resets built as trees
+(section Speed grade).
 
 Power
 -----
@@ -1612,7 +1618,7 @@ P9 to P10 into the update lanes    multiply, add and            synthesis at 8.3
 P6 to P7 and P8 to P9 wires        1.9 and 1.1 mm, six repair   synthesis; timing-driven        0.5 ns from sized drivers;
 (20 and 37 endpoints)              buffers (1.25 ns)            placement and repair at         found passing
                                                                 placement
-SRAM read, P1 to P2 (13, -0.193)   macro access 7.82 ns late,   SRAM clock lead 0.6 ns (below); 0.4 ns; found passing
+SRAM read, P1 to P2 (13, -0.193)   macro access 7.82 ns late,   the 0.6 ns SRAM clock lead;     0.4 ns; found passing
                                    a repair buf_1 on 951 um     repair at placement sizes the
                                                                 read data's driver
 SRAM write data, P10 to P11        encoder, 1.7 mm, the 0.6 ns  synthesis of the encoder;       0.6 ns; found passing

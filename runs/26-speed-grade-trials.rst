@@ -36,7 +36,8 @@ Layout trials
 =====  ==============================  =======  ========  ========  ==========  ========  ============
 Trial  Change                          Placed   Clock     Global    Routed      Repaired  Sign-off
                                        WNS/TNS  tree WNS  route     WNS         WNS,      setup/hold
-                                                          tightest              hold fast
+                                                          tightest              hold at
+                                                                                fast
 =====  ==============================  =======  ========  ========  ==========  ========  ============
 A      netlist at 8.333 ns, 2.0's      -0.115   +0.127    91%       +0.122      as        +0.221 /
        flow                            -34.9                                    routed,   +0.035

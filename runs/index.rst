@@ -35,10 +35,11 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 23   537cb1f     bench         n/a     n/a     n/a     n/a       n/a   n/a          23-bench-periods.rst
 24   537cb1f     record        +1.124  0       +0.087  0         0     1.832        24-record-bench.rst
 25   2145cb9     sign-off      +1.124  0       +0.087  0         0     1.832        25-signoff-bench.rst
-26   554a3df     trial layouts +0.122  0       +0.035  0         0     n/a          26-speed-grade-trials.rst
+26   554a3df     trials        +0.122  0       +0.035  0         0     n/a          26-speed-grade-trials.rst
 27   554a3df     record        +0.103  0       +0.118  0         0     1.885        27-record-3.0.rst
 28   7eb3dd3     release try   +0.103  0       +0.118  0         0     1.885        28-release-attempt.rst
 29   11e3a6d     record        +0.112  0       +0.118  0         0     1.885        29-record-3.0.rst
+30   f185888     release 3.0   +0.112  0       +0.118  0         0     1.885        30-release-3.0.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 22 times 2.0's final layout at 8.333 ns with the cell library that

@@ -4,111 +4,115 @@ Granite-EME is one slice of the emission model estimator of a sequencer
 analysis chip. It owns 1,024 wells, and for every two-channel sample it runs
 one online expectation-maximization step over five emission states, then sends
 five responsibilities, the winning state and the well index to the basecaller.
-It takes one sample per cycle at 100 MHz and never stalls. The slice is a flat
+It takes one sample per cycle at 120 MHz and never stalls. The slice is a flat
 hardened block on IHP SG13G2 with ten two-port 1024x32 SRAMs, two per state.
 
-**Release 2.0 is commit 4635cf4** (run 21). It is the compact derivative
-for the next chip, which carries 32 slices: the function, ports, registers
-and timing of release 1.3 on a new layout of 3,097.92 by 2,063.88 um
-(6.39 mm2, a fifth less than 1.x's 8.00 mm2), still 3:2 with the long side
-west to east. The ports keep their edges, order, layers and shapes, and only
-their positions follow the new edges (integration notes, section Pins).
+**Release 3.0 is commit f185888** (run 30). It is the 120 MHz speed grade of
+release 2.0: clk_core at 8.333 ns and 120 M samples/s on 2.0's outline of
+3,097.92 by 2,063.88 um, with 2.0's function, ports, edges, pin order, layers
+and shapes, so that for the chip only the timing views and the power change.
+The netlist is synthesized for 8.333 ns, and the core and ring resets are
+built as trees of sized buffers, so that in the cycle after a core reset acts
+the result pins and the SRAM enables settle in time (specification, section
+Speed grade).
 
-Main's testbench is newer than 2.0's. It reads COMMIT against the
-interface's bound for any clk_core period and at a new clock phase before
-every commit, and it checks a commit that a core reset overlaps against the
-specification's rule (section Commit and core reset). Its twelve runs pass
-at 10, 9.091 and 8.333 ns (run 23), and it is the bench that the 120 MHz
-speed grade will be judged by. Release 2.0's layout, RTL and constraints are
-unchanged on main, and run 22 times that layout at 8.333 ns as the speed
-grade's starting point.
+**Release 2.0 is commit 4635cf4** (run 21), the compact derivative of 1.3 at
+100 MHz. **Release 1.3 is commit bf4df36** (run 17), **1.2 is 8265215** (run
+15), **1.1 is ee06b58** (run 11) and **1.0 is 0ee2e5e** (run 09). Each is
+rebuilt from its own commit (section Earlier releases).
 
-**Release 1.3 is commit bf4df36** (run 17): release 1.2 with a metal-only ECO
-so that a restart never sets the illegal-repeat bit. **Release 1.2 is commit
-8265215** (run 15), **release 1.1 is commit ee06b58** (run 11) and **release
-1.0 is commit 0ee2e5e** (run 09). Each is rebuilt from its own commit
-(section Earlier releases).
+![Routed layout of release 3.0: the SRAM pairs against the north and south edges, bank 4 in the middle row facing north](doc/granite_eme.png)
 
-![Routed layout of release 2.0: the SRAM pairs against the north and south edges, bank 4 in the middle row facing north](doc/granite_eme.png)
-
-The picture is the final layout of 2.0, drawn by `make picture` in the
+The picture is the final layout of 3.0, drawn by `make picture` in the
 release run's clone. The [specification](doc/spec.rst) describes the design
-and, in its section Compact derivative, the plan of 2.0. The ports and
-registers are in the [interface](doc/interface.rst), the faults found in the
-plans are in the [design review](doc/design_review.rst), and the
-[integration notes](doc/integration.rst) give the hand-off views. The runs
-that decided something are in [runs/](runs/index.rst).
+and, in its section Speed grade, the plan of 3.0. The ports and registers are
+in the [interface](doc/interface.rst), the faults found in the plans are in
+the [design review](doc/design_review.rst), and the [integration
+notes](doc/integration.rst) give the hand-off views. The runs that decided
+something are in [runs/](runs/index.rst).
 
 ## Targets and results
 
-The 2.0 figures come from run 21, the release run of 2.0: one `make signoff`
-from a clean checkout of commit 4635cf4 with 8 threads, which built the
+The 3.0 figures come from run 30, the release run of 3.0: one `make signoff`
+from a clean checkout of commit f185888 with 8 threads, which built the
 layout to GDS and views, ran the sign-off command with `--release` against
-runs/signoff.csv (written by run 20) and then every own check
-([runs/21-release-2.0.rst](runs/21-release-2.0.rst)). The 1.3 figures come
-from run 17 ([runs/17-release-1.3.rst](runs/17-release-1.3.rst)).
+runs/signoff.csv (written by run 29) and then every own check
+([runs/30-release-3.0.rst](runs/30-release-3.0.rst)). The 2.0 figures come
+from run 21 ([runs/21-release-2.0.rst](runs/21-release-2.0.rst)), and those
+of 2.0 at 8.333 ns from run 22 and run 26. Sign-off reads the flow
+platform's cell Liberty (revision 0.1.3); rows marked *kit library* come from
+the project's own scripts with the kit's Liberty (revision 0.1.4), which the
+layout stages read.
 
-| Target | Required | 1.3 (run 17) | 2.0 (run 21) | Checked by |
+| Target | Required | 2.0 (run 21) | 3.0 (run 30) | Checked by |
 |---|---|---|---|---|
-| outline | 3:2, long side west to east; at most 6.4 mm2 (2.0) | 3,464.64 x 2,309.58 um, 8.00 mm2 | 3,097.92 x 2,063.88 um, 6.39 mm2, aspect 1.501 | sign-off goals (die_area_um2), floorplan check |
-| utilization at floorplan | 52% (1.x), 66% derived from the slot (2.0) | 52.4% | 65.7% | floorplan check |
-| power over the workload's streaming window | at most 180 mW | 166.2 mW | 166.8 mW | sign-off power, goals |
-| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | 10 ns, slack >= 0 | +0.873 ns | +1.124 ns | sign-off slack, func and shift |
-| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.095 ns (fast), +0.277 ns (slow) | +0.087 ns (fast), +0.262 ns (slow) | sign-off slack |
+| outline | 3:2, long side west to east, at most 6.4 mm2 | 3,097.92 x 2,063.88 um, 6.39 mm2 | the same | sign-off goals (die_area_um2), floorplan check |
+| clk_core period | 10 ns (2.0), 8.333 ns (3.0) | 10 ns | 8.333 ns | sign-off goals (period_ns) |
+| throughput | 100 M samples/s (2.0), 120 (3.0) | 100 | 120 | bench (workload), goals |
+| power over the workload's streaming window | at most 180 mW (2.0), 216 mW (3.0) | 166.8 mW | 199.99 mW | sign-off power, goals |
+| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.124 ns | +0.112 ns | sign-off slack, func and shift |
+| clk_core setup, *kit library* | slack >= 0 | +0.827 ns (run 22) | +0.091 ns | `make final-timing` |
+| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.087 ns (fast), +0.262 ns (slow) | +0.118 ns (fast), +0.238 ns (slow) | sign-off slack |
+| hold, *kit library* | slack >= 0 | +0.064 ns (fast, run 22) | +0.106 ns (fast), +0.227 ns (slow) | `make final-timing` |
+| recovery and removal, *kit library* | slack >= 0 | +2.403 ns, +0.335 ns (run 22) | +5.231 ns (slow), +0.399 ns (fast) | `make final-timing` |
+| reset assertion: result pins within the 4.0 ns output budget, SRAM enables, write address and data before the next edge, after the core reset acts | slack >= 0 at slow, both libraries | fails at 8.333 ns: res_valid -0.709 ns, write enables -0.271 ns (run 26) | passes: worst +0.765 ns (write enables), res_valid +1.576 ns, res_resp +1.005 ns, kit library; +0.852 ns worst with sign-off's | `make check-reset-assertion` |
+| core reset tree | within 3.0 ns of the synchronizer's clock at slow | chains of 4 to 19 repair buffers | 1.322 to 2.322 ns to 1,914 pins, edge at most 0.283 ns (kit library) | `make check-reset-assertion` |
 | clk_ring 20 MHz, scan shift 20 MHz | met | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
-| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.094 ns | met, port skew 0.105 ns | sign-off sdc, clocks |
-| latency, sample to result | at most 11 cycles | 11 on all 6,144 results, 776 of them state 7 | the same, on the RTL, the synthesized and the final netlists | bench, `make netlist-latency` |
-| repeat after 8 cycles without a stall | no stall | 254 repeats at 8 cycles, 0 stalls | the same | bench, `make netlist-latency` |
-| throughput | 100 M samples/s | 100 | 100 | bench (workload) |
-| illegal-repeat bit on a restart | never set (from 1.3) | never set | never set; the input stage of 1.0 to 1.2 fails the bench | bench run `restart`, `make test-bench-restart` |
-| COMMIT busy window | the interface's bound | 9 ring cycles, timed at one phase | 9 at every one of 65 phases at 10 ns; 8 at 8.333 ns, as the bound says. Main's bench: 320, 313 and 316 commits timed at 10, 9.091 and 8.333 ns, each at its own phase (run 23) | `make test-commit-window`, bench, `make bench-periods` |
-| COMMIT under a core reset | the specification's rule (from main's bench) | consistency only | every trial on its row at 10, 9.091 and 8.333 ns; 5,024 commits a period on the ring unit (run 23) | bench run `core_reset`, `make test-commit-window` |
+| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.105 ns | met, port skew 0.066 ns | sign-off sdc, clocks |
+| latency, sample to result | at most 11 cycles | 11 on all 6,144 results | the same, on the RTL, the synthesized and the final netlists | bench, `make netlist-latency` |
+| repeat after 8 cycles without a stall | no stall | 254 repeats at 8 cycles, 0 stalls | 285 repeats at 8 cycles, 0 stalls | bench, `make netlist-latency` |
+| COMMIT busy window | the interface's bound | 9 ring cycles at 10 ns | 8 ring cycles at 8.333 ns; the bench times 316 commits at 314 phases at 8.333 ns (run 23), and `make bench-periods` runs 10 and 9.091 ns | bench, `make test-commit-window`, `make bench-periods` |
 | equivalence of the final netlist | with the synthesized netlist and the RTL | passed | passed | sign-off equiv, rtl; `make equiv-final` |
-| pins | 1.x's edges, order, layers and shapes | 1.x's pin table | the same, centred on the new edges (first pins in the integration notes) | `make check-pins` |
+| pins | 2.0's edges, order, layers, shapes and positions | 2.0's pin table | the same | `make check-pins` |
+| timing views | each port within its window of sign-off | 240 port checks a corner | 240 port checks a corner | `make check-liberty` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
-| static drop per rail | at most 3% | 0.103% VDD, 0.075% VSS | 0.121% VDD, 0.086% VSS | sign-off ir |
-| DC current density | within the technology LEF | worst 12.4% of the limit | worst 15.2% of the limit, on a VDD Metal1 rail | own check on sign-off's drop analysis |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (862 rules) | 0 markers, LVS clean; extra rules 0 markers (862 rules) on the GDS of the same final DEF | sign-off drc, lvs; `make drc-extra` |
-| only released macros in netlist, DEF, GDS | yes | yes | yes | `make check-macros` |
-| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring | the same lengths, chain 3 now on clk_ring; all 8 shift on the final netlist | `make check-scan` |
+| static drop per rail | at most 3% | 0.121% VDD, 0.086% VSS | 0.059% VDD, 0.082% VSS | sign-off ir |
+| DC current density | within the technology LEF | worst 15.2% of the limit | worst 16.6% of the limit, on a VSS Metal1 rail | own check on sign-off's drop analysis |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers, LVS clean; extra rules 0 markers (run 30) | sign-off drc, lvs; `make drc-extra` |
+| only released macros | yes | yes | yes | `make check-macros` |
+| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring | the same lengths; all 8 shift on the final netlist | `make check-scan` |
 | no unknown output after reset | yes | none | none, on the RTL and both netlists | `make check-xprop` |
-| clock tree | register skew within the derived aim (0.30 ns at slow, 2.0); every clock pin's edge within 150 ps at typical | 0.468 ns; one clock gate pin at 0.21 ns | 0.252 ns; at most 141 ps at clock gates and 95 ps at registers | `make clock-report` |
-| spare cells | 19 groups, near their registers; flops clocked and reset (2.0) | 19 groups, flops unclocked | 19 groups, each within 11.7 um of a register of its unit; 38 flops on clock leaves and the core reset | placement stage, run 18 and 19 |
-| size | about 100,000 cells planned, sign-off bar 300,000 logic cells | 104,312 synthesized (patched RTL), 119,379 placed | 104,312 synthesized, 99,729 logic, 118,578 placed | sign-off size, placement |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 98.5%, 100% and 100% | 100% / 98.5%, 100% and 100% | sign-off coverage, mutants |
+| clock tree | register skew within 0.30 ns at slow; every clock pin's edge within 150 ps at typical | 0.252 ns; 141 ps at clock gates, 95 ps at registers | 0.227 ns; 100 ps at clock gates, 90 ps at registers | `make clock-report` |
+| size | about 100,000 cells planned, ceiling 200,000 | 104,312 synthesized | 110,965 synthesized | sign-off size |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 98.5%, 100% and 100% | 100% / 98.5%, 100% and 95%: mutant 92 of the control draw survives the bench at 8.333 ns (listed in tb/pending, caught by `make test-commit-mutant`) | sign-off coverage, mutants |
 
 ## Status
 
-Release 2.0 is **signed off**: run 21 gave SIGNOFF PASS with `--release`, the
-record check comparing with runs/signoff.csv, and every own script passed.
-Nothing is pending. Main with its new bench was signed off again at commit
-2145cb9 (run 25, a clean clone): SIGNOFF PASS with `--release`, 30 checks,
-record 33 of 33 against run 24's rows, every own script passing, and the
-final DEF of 2.0. Only the workload's bench counts and its power (166.59 mW)
-differ from run 21. Later commits change only documents and run records.
+Release 3.0 is **signed off**: run 30 gave SIGNOFF PASS with `--release`,
+the record check comparing with runs/signoff.csv, and every own script
+passed. Nothing of sign-off is pending. Commit 99cebd6 adds a test of the
+one control mutant that the bench lets pass at 8.333 ns (`make
+test-commit-mutant`) and lists that miss in tb/pending; the control draw
+caught 19 of 20 mutants, where run 21 caught 20 of 20 at 10 ns (DR-72).
+Later commits change only documents and run records. The first release run of 3.0 (run 28, commit 7eb3dd3) passed
+sign-off but failed the check of the timing views on six ring inputs, and
+the routed repair now sizes up input port buffers on long wires (run 28).
 
-Known weaknesses of 2.0 and what its release did not check:
+Known weaknesses of 3.0 and what its release did not check:
 
-* The register skew at the slow corner is 0.252 ns. The plan first aimed at
-  1.1's 0.20 ns, and three trials of the tree on the first layout (clock
-  wires off Metal2, smaller leaf clusters, the router's own tree repair)
-  found no better tree that routed, so the aim became 0.30 ns, derived from
-  hold at the fast corner (run 19, DR-47).
-* The layout is tight. At global routing the tightest area is at 101% of
-  what the detailed router can fill, at the crossroads between bank 4's
-  macros, and the placer aims routing demand at 90% so that the trees and
-  repair fit after it (run 18). A later change near the crossroads may need
-  the placement trial again.
-* Hold at the fast corner passes by +0.087 ns (1.3: +0.095 ns).
-* The spare flops' RESET_B nets lie up to 526 um away, because the lanes
-  have few registers with a reset (run 19). The spare flops are out of the
-  scan chains, so a change that uses one leaves it untested by scan unless
-  the change also restitches a chain.
+* The setup margin is small: +0.112 ns with sign-off's library and +0.089 ns
+  with the kit's. Routing lowered the worst slack by 0.12 to 0.23 ns from
+  the clock-tree stage in run 26's trials, and the routed repair restores it
+  to its 0.05 ns target, so a later change may need that repair again.
+* Synthesis keeps the default effort and aim, because the faster settings
+  dropped unread bits of det_p4 that the register policy keeps (DR-69).
+  Those bits serve no function; they have been in the RTL since 1.0.
+* The layout stages time the result ports with a 1.8 ns reserve for the
+  reset's clear, because the layout tool times no clear arcs. The SRAM
+  enables get no reserve, and only the reset assertion check guards them
+  (DR-61).
+* The reset trees are not balanced: the core tree's reach spreads over about
+  1 ns. Nothing asks for a balanced reset, and recovery and removal pass.
+* The spare flops' RESET_B nets lie up to 479 um away, the nearest leaf of
+  the reset tree with room. The spare flops are out of the scan chains, so a
+  change that uses one leaves it untested by scan unless the change also
+  restitches a chain.
+* The placer aims routing demand at 85% (90% in 2.0), and the tightest area
+  at global routing is at 90% of what the detailed router can fill. A later
+  change near bank 4's crossroads may need the placement trial again.
 * Synthesis is flat, so only registers keep their unit's name and the units
   cannot be given area budgets one by one. The ring unit is larger than the
   gap between the north pairs and spreads down the centre column (DR-42).
-* The scan chains are restitched, and chain 3 is now the clk_ring chain
-  (chain 4 in 1.x), which the chip's tester map must follow.
 * A configured synchronizer whose second stage has no reset is an
   equivalent mutant: a reset lasts at least four ring edges, so the stage
   always takes the reset first stage's 0 before any read.
@@ -122,25 +126,17 @@ Known weaknesses of 2.0 and what its release did not check:
 * The liberty check allows a timing view up to 12% of the clock's insertion
   delay less slack than sign-off at a port, the clock reconvergence credit
   that a view cannot carry, and it skips rst_core_n and rst_ring_n, which
-  sign-off bounds by a maximum delay that a view cannot carry.
-* The core reset reaches its 1,913 reset pins through chains of up to 19
-  repair buffers, not a tree (DR-55, run 22). At 10 ns recovery keeps
-  +2.46 ns, but in the cycle after the reset acts 12 result pins reach their
-  reset value up to 1.71 ns inside the output budget while res_valid is
-  already low. At 8.333 ns res_valid and one SRAM's write enables clear late,
-  so the speed grade needs a reset tree.
-* Sign-off reads the flow platform's copy of the cell Liberty (revision
-  0.1.3) and the flow the kit's (0.1.4). With the kit's library 2.0 keeps
-  +0.827 ns of setup and +0.064 ns of hold (run 22, DR-59).
+  sign-off bounds by a maximum delay that a view cannot carry. The views and
+  their SPEF come from the layout's own extraction with the kit's library,
+  which differ from sign-off's (run 28).
 * A commit under a core reset ends as the specification's rule says only
   while 4 T < R, and on silicon while the two crossings together stay below
-  R - 4 T (1.26 ns on 2.0's layout against 10 ns, DR-57). A reset in the
-  commit's last two ring cycles leaves COMMIT done with the core unconfigured
-  (DR-56).
-* The sign-off command runs the bench at design.json's 10 ns only. The runs
-  at 9.091 and 8.333 ns are `make bench-periods`, on the RTL alone, with a
-  binary of the simulator's Verilator front end that takes 14 to 15 s a
-  period (the sign-off command's own build took 6 to 7 s).
+  R - 4 T (16.7 ns at 8.333 ns, DR-57). A reset in the commit's last two ring
+  cycles leaves COMMIT done with the core unconfigured (DR-56).
+* The sign-off command runs the bench at design.json's 8.333 ns only. The
+  runs at 10 and 9.091 ns are `make bench-periods`, on the RTL alone, with a
+  binary of the simulator's Verilator front end. Gate-level runs at those
+  periods were not run.
 * The RTL's range assertions read a register that only they use; synthesis
   removes it.
 
@@ -153,7 +149,7 @@ layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase and under a core reset, the bench at 9.091 and 8.333 ns and its bad case, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase and under a core reset, the bench at 10 and 9.091 ns and its bad case at 8.333 ns, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
 | `make signoff` | the whole flow to GDS and views, the sign-off command with `--release` and every own check |
 | `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
@@ -171,12 +167,15 @@ layout, simulation and equivalence tools named in
 | `make ones-start` | every bench run with the design's state starting at all ones, the RTL's assertions on |
 | `make model` | the reference model's check |
 | `make test-commit-window` | the COMMIT busy window of the ring unit over 65 phases at 10, 8.333 and 9 ns against the specification's bound, and a wrong bound that must fail; the ring unit under an overlapping core reset against the specification's rule at 8.333 to 12 ns, which must fail at 15 ns |
-| `make bench-periods` | the twelve bench runs at 9.091 and 8.333 ns (BENCH_PERIODS), each within the bench's 40 s |
+| `make bench-periods` | the twelve bench runs at the earlier grades' 10 and 9.091 ns (BENCH_PERIODS), each within the bench's 40 s |
 | `make test-bench-window` | the bench at 8.333 ns on a ring core with a three-stage acknowledge synchronizer, which must fail on COMMIT's window |
-| `make period-trial` | the final layout timed at TRIAL_PERIOD (8.333 ns) at slow and fast, in build/period_trial/ (run 22) |
+| `make period-trial` | the final layout timed at TRIAL_PERIOD (10 ns) at slow and fast, with the endpoints by unit and stage, in build/period_trial/ (run 22) |
+| `make check-reset-assertion` | the core reset's assertion through the registers' clear arcs at slow with both cell libraries: the result ports, the SRAM enables, write address and data, and the reset tree's reach |
+| `make final-timing` | the final layout's setup, hold, recovery and removal with the kit's cell library on the layout's own extraction |
+| `make power-placed` | power by class before routing, on the layout after the clock-tree stage, with a sign-off run's workload activity |
 
-The testbench in tb/ is that of this job (run 23). The lock held 1.3's bench
-for release 2.0, and holds this one from the speed grade on. A stage is redone when the content of its inputs changes. CI runs
+The testbench in tb/ is that of run 23. The lock held 1.3's bench for
+release 2.0, and holds this one from release 3.0 on. A stage is redone when the content of its inputs changes. CI runs
 `.ci/run`, which installs its packages and calls `make ci`.
 
 ## Earlier releases
@@ -199,7 +198,9 @@ cd ../granite_eme_1.3 && make signoff
 | 1.1 | ee06b58 | rebuilds 1.0, runs the ECO on its final database and signs off both | run 11 |
 | 1.0 | 0ee2e5e | builds and signs off 1.0 | run 09 |
 
-A sign-off run of any of these commits against the locked limits fails its
-lock check on tb/ alone once the lock holds a later bench. Their
+In run 26, `make views` in such a worktree of 4635cf4 rebuilt release 2.0
+to its released final DEF (sha256 71a83d5b...). A sign-off run of any of
+these commits against the locked limits fails its lock check on tb/ alone
+once the lock holds a later bench. Their
 sign-off of record is the run in the table
 ([runs/](runs/index.rst)).
