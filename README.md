@@ -149,7 +149,7 @@ layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase and under a core reset, the bench at 10 and 9.091 ns and its bad case at 8.333 ns, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase and under a core reset, the ring unit against the control mutant that the bench lets pass, the bench at 10 and 9.091 ns and its bad case at 8.333 ns, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
 | `make signoff` | the whole flow to GDS and views, the sign-off command with `--release` and every own check |
 | `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
@@ -168,6 +168,7 @@ layout, simulation and equivalence tools named in
 | `make model` | the reference model's check |
 | `make test-commit-window` | the COMMIT busy window of the ring unit over 65 phases at 10, 8.333 and 9 ns against the specification's bound, and a wrong bound that must fail; the ring unit under an overlapping core reset against the specification's rule at 8.333 to 12 ns, which must fail at 15 ns |
 | `make bench-periods` | the twelve bench runs at the earlier grades' 10 and 9.091 ns (BENCH_PERIODS), each within the bench's 40 s |
+| `make test-commit-mutant` | the ring unit's sweep at 10 ns on a copy of the RTL with mutant 92 of sign-off's control draw, which must fail |
 | `make test-bench-window` | the bench at 8.333 ns on a ring core with a three-stage acknowledge synchronizer, which must fail on COMMIT's window |
 | `make period-trial` | the final layout timed at TRIAL_PERIOD (10 ns) at slow and fast, with the endpoints by unit and stage, in build/period_trial/ (run 22) |
 | `make check-reset-assertion` | the core reset's assertion through the registers' clear arcs at slow with both cell libraries: the result ports, the SRAM enables, write address and data, and the reset tree's reach |
