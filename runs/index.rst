@@ -40,6 +40,7 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 28   7eb3dd3     release try   +0.103  0       +0.118  0         0     1.885        28-release-attempt.rst
 29   11e3a6d     record        +0.112  0       +0.118  0         0     1.885        29-record-3.0.rst
 30   f185888     release 3.0   +0.112  0       +0.118  0         0     1.885        30-release-3.0.rst
+31   99cebd6     sign-off      +0.112  0       +0.118  0         0     1.885        31-signoff-main.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 22 times 2.0's final layout at 8.333 ns with the cell library that

@@ -84,7 +84,9 @@ passed. Nothing of sign-off is pending. Commit 99cebd6 adds a test of the
 one control mutant that the bench lets pass at 8.333 ns (`make
 test-commit-mutant`) and lists that miss in tb/pending; the control draw
 caught 19 of 20 mutants, where run 21 caught 20 of 20 at 10 ns (DR-72).
-Later commits change only documents and run records. The first release run of 3.0 (run 28, commit 7eb3dd3) passed
+A clean clone of 99cebd6 signed off again with `--release` and every own
+script passing, on the same final DEF (run 31). Later commits change only
+documents and run records. The first release run of 3.0 (run 28, commit 7eb3dd3) passed
 sign-off but failed the check of the timing views on six ring inputs, and
 the routed repair now sizes up input port buffers on long wires (run 28).
 
