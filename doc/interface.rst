@@ -6,8 +6,10 @@ written to verify from. The arithmetic behind each result is in the
 Granite-EME specification, sections Record formats and Per-sample
 arithmetic.
 
-It describes release 2.0, whose ports and registers behave exactly as those
-of release 1.3. Releases 1.1 and 1.2 differ in one point: a restart within 1
+It describes release 3.1, which adds the memory self-test (section Memory
+self-test) and otherwise behaves exactly as 3.0, 2.0 and 1.3 at their own
+clock rates. Release 3.0 and earlier have no self-test, and a read or write of
+addresses 8'h03 to 8'h06 is refused there. Releases 1.1 and 1.2 differ in one point: a restart within 1
 to 7 cycles of an earlier sample of its well sets the illegal-repeat bit of
 STATUS (section Status). Release 1.0 also sends no result for a sample of a
 disabled well (section Disabled wells).
@@ -229,6 +231,10 @@ specification, section Commit and core reset. A host that resets the core
 commits again after the reset and reads STATUS to see whether the core is
 configured.
 
+A commit that reaches the core while a self-test runs, which can only
+happen after a ring reset during the test, reads failed (section Memory
+self-test).
+
 Samples that reach their second edge before the core copies the new
 configuration run on the old one, and later samples run on the new one. A
 sample never mixes the two, and no sample runs on the old configuration after
@@ -282,6 +288,69 @@ edge 3. For the ring, ring_in_valid low at edge 3 or later arms the framer,
 and a frame whose first byte is captured at the next edge is accepted. A frame
 that was cut by the reset leaves the slice short (or not at all) and is
 dropped by every slice after it.
+
+Memory self-test
+----------------
+
+A write to MBIST runs March C- with a solid and a checkerboard background
+over every address of the ten macros, at clk_core, and reports a fail bit
+for each macro and the first failure. The algorithm, the faults it finds and
+misses, and the exact cycles are in the Granite-EME specification, section
+Memory self-test. The test overwrites every record, so after it the chip must
+commit again and the front end must send each well's first sample with
+smp_restart, as after power-up. A test that stopped before its end leaves the
+records undefined, with the same rule.
+
+=============  ==============  ======  ===================================================
+Address        Name            Access  Contents
+=============  ==============  ======  ===================================================
+8'h03          MBIST           r/w     a write (any data) starts the test; a read returns
+                                       bit 0 busy, bit 1 done, bit 2 fail (a fail bit set),
+                                       bit 3 aborted
+8'h04          MBIST_FAIL      r       bits 9:0, fail bit of macro m in bit m
+8'h05          MBIST_ADDRESS   r       bits 9:0, address of the first failure
+8'h06          MBIST_FIRST     r       bits 3:0 macro, bits 6:4 element (1 to 5), bit 7
+                                       background of the first failure
+=============  ==============  ======  ===================================================
+
+Macro m is the lo macro of state m / 2 for an even m and the hi macro for an
+odd m, so bit 2s of MBIST_FAIL covers bits 31:0 of state s's records and bit
+2s + 1 bits 63:32. A write to MBIST clears done, fail, aborted and the three
+result registers, which read 0 while the test is busy, after a ring reset,
+after an aborted test, and (MBIST_ADDRESS, MBIST_FIRST) when no fail bit is
+set. Writes to 8'h04 to 8'h06 are refused. A test is aborted only by a core
+reset that comes after it has ended but before the ring has taken its
+result; the host then starts it again.
+
+The test takes 12,314 clk_core cycles from the edge at which the core sees
+the request, 102.6 us at 120 MHz and 123.1 us at 100 MHz. MBIST reads busy
+from the write until a few ring cycles after that, and the host polls it
+until busy clears.
+
+=============================================  =========================================================
+Event                                          Outcome
+=============================================  =========================================================
+samples on the pins when the test starts       those already past their second edge (P1) when the core
+                                               sees the request give their results and write back
+samples during and after the test              dropped, no result, until a commit completes
+after the test                                 the core is unconfigured, STATUS reads 0, every record
+                                               of every well is 64'h5555_5555_5555_5555; a well sampled
+                                               first without smp_restart runs on that record, whose
+                                               determinant is zero, so the lanes drop the cross term
+                                               and the clamp bit of STATUS is set
+MBIST write while a commit or test is busy     refused
+COMMIT or configuration write during the test  refused
+core reset during the test                     the test stops, and starts again from its beginning when
+                                               the reset ends; MBIST reads done with that run's result
+core reset just after the test ends            done with the test's result, or done and aborted; never
+                                               a mix of two results
+ring reset during the test                     MBIST and its results read 0; the core finishes the test
+                                               and is left unconfigured; a new start written while that
+                                               test runs is answered by it. A core reset after the ring
+                                               reset stops the test for good
+scan_en or test_mode raised during the test    result and memory contents undefined; after both fall,
+                                               reset both domains and start again
+=============================================  =========================================================
 
 Test mode
 ---------

@@ -39,6 +39,8 @@ responsibility unit    ``u_resp``         P7 to P9, and the result register at t
 update lanes           ``u_upd[0..4]``    P4 to P10 for one state, ending in the update register
 register ring          ``u_ring``         byte-wide ring on clk_ring, the configuration registers,
                                           the core-side copy and the status bits
+memory self-test       ``u_mbist``        March C- controller of the ten macros, from release 3.1
+                                          (section Memory self-test)
 =====================  =================  ==========================================================
 
 SRAMs, clock gates and synchronizers sit behind the wrappers
@@ -566,6 +568,8 @@ Address        Name        Access  Contents
                                    bit 1 done, bit 2 failed
 8'h02          STATUS      r       bit 0 configured, bit 1 illegal repeat, bit 2
                                    determinant clamp
+8'h03 - 8'h06  MBIST       r/w, r  memory self-test, from release 3.1 (section Memory
+                                   self-test, Registers)
 8'h10 - 8'h23  INIT        r/w     initial records, address 8'h10 + 4 s + j holds
                                    16-bit word j of state s: j = 0 m0, 1 m1,
                                    2 hi[15:0], 3 hi[31:16]
@@ -754,8 +758,10 @@ Clocks, resets and modes
 clk_core (8.333 ns in release 3.0, 10 ns before) and clk_ring (50 ns) are
 unrelated. The only crossings are
 the commit request and acknowledge (synchronizers), the configuration data
-(qualified by the request), the three status bits (synchronizers) and the two
-reset inputs (reset synchronizers). Each is bounded by set_max_delay of 10 ns
+(qualified by the request), the three status bits (synchronizers), the
+self-test's request and acknowledge (synchronizers) and its results
+(qualified by the acknowledge, from release 3.1), and the two reset inputs
+(reset synchronizers). Each is bounded by set_max_delay of 10 ns
 with set_false_path -hold in the constraints.
 
 Both resets are active low and are synchronized to their own clock on both
@@ -1804,3 +1810,379 @@ repair reads the kit's. The README gives setup and hold from sign-off
 (platform library) and from the layout's own final timing (kit library, on
 the layout's own extraction), and the reset assertion check runs with
 both.
+
+Memory self-test (release 3.1)
+------------------------------
+
+Release 3.1 adds a self-test of the ten macros. A chip of 32 slices carries
+320 of them, and its test program needs each one tested at the functional
+clock with a pass or fail per macro. Scan reaches the logic round the macros
+but not their cells, and the macros' own BIST inputs were tied off in 3.0.
+The host starts the test with one ring write, and reads the result from ring
+registers when it ends. Ports, pin order, edges, layers, outline, clk_core at
+8.333 ns, the port budgets, the latency and the throughput stay as in 3.0.
+Only the ring's register map grows.
+
+The test is run by a new unit, ``u_mbist`` (``eme_mbist``), on clk_core in
+the functional mode, with no new sign-off mode and no timing exception. It
+drives the macros through a multiplexer in the SRAM wrapper, and each bank
+compares its own read data beside its read registers.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- over every address of every macro, run twice, once
+with each data background:
+
+========  ====================  ===============================================
+Element   Operations            Order
+========  ====================  ===============================================
+M0        w0                    up
+M1        r0, w1                up
+M2        r1, w0                up
+M3        r0, w1                down
+M4        r1, w0                down
+M5        r0                    up
+========  ====================  ===============================================
+
+"0" is the background word and "1" its complement. Background 0 is solid
+(32'h0000_0000) and background 1 is a checkerboard within the word
+(32'h5555_5555), so that neighbouring bits of a word hold different values.
+All ten macros run the same operations in the same cycles, and the test
+writes the whole word (the write mask stays all ones, as in the function).
+
+The two backgrounds also use two address orders. In background 0 the up
+order visits the even addresses in increasing order and then the odd ones:
+step i (0 to 1023) of an up element accesses address {i[8:0], i[9]}. In
+background 1 the up order is the binary one, and step i accesses address i.
+In both, step i of a down element accesses the address of up step 1023 - i.
+March C- holds for any address order whose down order is its exact reverse.
+The pairs of addresses that the overlap below puts into one cycle are a and
+a + 2 in background 0 and a and a + 1 in background 1, so every pair of
+addresses that differ in bit 0 or bit 1 gets one background in which their
+operations never share a cycle.
+
+Both ports work as the function uses them. In M1 to M4, at step i the read
+port A reads the address of step i and the write port B writes the address
+of step i - 1, whose read was one cycle earlier. A read on port A and a write
+on port B to another address therefore meet in every cycle of those elements,
+as they do under the workload, and never on one address. An element takes
+1,025 cycles: M0 writes in steps 0 to 1023, M5 reads in steps 0 to 1023, and
+M1 to M4 read in steps 0 to 1023 and write in steps 1 to 1024.
+
+Faults detected and missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================================  ==========================================
+Fault class                                        Detected
+=================================================  ==========================================
+stuck-at 0 or 1 of a cell                          yes, in both backgrounds
+transition fault, up or down                       yes (M1 and M3 write 1 over 0 and read it
+                                                   back in M2 and M4; M2 and M4 write 0 over
+                                                   1 and read it in M3 and M5)
+address decoder faults: an address that reaches    yes, all four classes. An alias between
+no cell, a cell reached by no address, two         addresses that differ in bit 0 is found in
+addresses that reach one cell (alias), an address  background 0, in bit 1 in background 1,
+that reaches two cells                             and in a higher bit in both
+coupling between a and a + 1 (aggressor and        yes, inversion, idempotent and state
+victim either way)                                 coupling, in background 0, where their
+                                                   operations never share a cycle
+coupling between a and a + 2                       yes, in background 1, where their
+                                                   operations never share a cycle
+coupling between other pairs of addresses          yes, in both backgrounds
+coupling between the two addresses that one cycle  not guaranteed in that background: the
+of the overlap holds                               victim is read in the cycle in which the
+                                                   aggressor is written, and then rewritten
+                                                   by its own write
+state coupling (bridge) between neighbouring bits  yes, in the checkerboard background only,
+of a word (bits j and j + 1)                       where the two bits differ
+coupling between bits of a word at an even         no, both backgrounds give them equal values
+distance (bits j and j + 2)
+data retention                                     no, the test has no pause
+read disturb over many reads, and faults that      no
+need more than two operations on one cell
+=================================================  ==========================================
+
+Length
+~~~~~~
+
+Count clk_core edges from edge s, the first edge of the test (section
+Control below). The operation of background b, element e and step i is
+captured by the macros at edge
+
+.. code-block:: text
+
+   s + 12 + 1025 (6 b + e) + i
+
+so the first write (background 0, M0, step 0) is at edge s + 12 and the last
+read (background 1, M5, step 1023) at edge s + 12,310. Each macro sees
+exactly 10,240 reads and 10,240 writes in that span, and nothing else from
+edge s + 11 until the test ends. The test ends at edge s + 12,314, when the
+acknowledge rises: 12,314 cycles, 102.6 us at 120 MHz and 123.1 us at 100 MHz.
+
+Entry point
+~~~~~~~~~~~
+
+The test reaches the macros through a multiplexer in the SRAM wrapper,
+``eme_sram_1024x32``. While the select is high, the read port's address,
+A_MEN and A_REN and the write port's address, data, B_MEN and B_WEN come from
+the test, otherwise from the function. The macros' BIST inputs stay tied
+off, A_BIST_EN and B_BIST_EN at 0, so the macro clock never switches.
+
+The choice was made from the paths that each entry point lengthens, with
+their slack on release 3.0's routed layout (run 30, kit library at slow):
+
+==============================================  ==========  =================================
+Path                                            Slack (ns)  With a mux in the wrapper
+==============================================  ==========  =================================
+P0 to A_ADDR (up to 3 mm from the west edge)    +2.101      one mux more
+P0 to A_MEN, A_REN                              +1.615      one mux more
+                                                +1.938
+P10 to P11, the write data B_DIN                +0.445      one mux more, about 0.2 ns
+P10 to B_ADDR, B_MEN, B_WEN                     +3.360      one mux more
+                                                +2.257
+macro read data into the P2 registers           +0.082      unchanged
+from the P2 registers                           +0.667      one comparator input more
+==============================================  ==========  =================================
+
+The BIST inputs would lengthen no function path, but a macro's BIST enable
+also moves its clock from A_CLK to A_BIST_CLK inside the macro, and the
+macro's Liberty has no timing arc for A_BIST_EN or B_BIST_EN. Sign-off could
+then not show that each switch lands while both clocks are low, and a switch
+while the clock is high could clip a pulse or add an edge in the middle of
+an access. Making that safe needs a register on the falling edge, or a stop
+of the macro clock, and 20 more clock pins on the macros' tree. The mux
+costs about 0.2 ns on the write data, whose +0.445 ns is the smallest of
+the lengthened paths, and 560 two-input muxes (about 10,000 um2, 0.16%
+of the core).
+
+The comparison taps the P2 read registers rather than the macro outputs,
+because the macro's read data has only +0.082 ns into those registers,
+while their outputs have +0.667 ns. During the test the read registers load
+in the cycle after each test read, through their own clock gate.
+
+Comparison and controller
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank compares its two read registers with the expected word, which
+``u_mbist`` sends a cycle ahead as two bits (the value of the even bits and
+of the odd bits) with a compare flag, and which the bank registers beside
+its read registers. It then registers one fail flag for each macro. The comparison therefore
+sits next to each pair, where the read registers are, and only 10 fail flags
+cross the die to ``u_mbist``. One shared comparison would bring 640 bits of
+read data from the north and south rows through the crossroads, the most
+crowded place of the block (section Compact derivative, Channels), for
+about 400 cells less.
+
+``u_mbist`` holds the step counter, the element and background, the
+registers that drive the wrapper multiplexers, the expected value, the fail
+bits and the first failure. It broadcasts one set of test signals to all
+five banks. Its registers except the synchronizer, the acknowledge and the
+request edge detector sit behind one clock gate, which is open only while
+the test runs.
+
+Pipeline of one read, whose operation edge is E:
+
+=====  ===========================================================================
+Edge   Event
+=====  ===========================================================================
+E - 1  u_mbist registers the address and enables of the operation
+E      the macros capture them, and u_mbist registers the read registers' load,
+       the expected bits and the compare flag
+E + 1  the read registers capture the read data, and each bank registers the
+       expected bits and the compare flag
+E + 2  each bank registers its two fail flags
+E + 3  u_mbist adds the flags to its fail bits and, if none was set before,
+       records the first failure
+=====  ===========================================================================
+
+The first failure is the earliest read with a mismatch in any macro. Where
+several macros fail on that read, the lowest macro number is recorded. Macro
+m is bank m / 2, lo for an even m and hi for an odd one. The record holds the
+macro, the address of the read, the element (1 to 5) and the background.
+Faults in several macros found by the same read, or later ones, show only
+as fail bits, so one test run gives exactly one first failure.
+
+Control
+~~~~~~~
+
+A write to MBIST raises the ring's test request. It crosses into clk_core
+through a two-flop synchronizer, and edge s is the third rising edge of
+clk_core at which the request is high at the synchronizer's input, the edge
+at which the synchronized request is first seen high while u_mbist is idle.
+At edge s:
+
+* u_mbist starts and clears its completed bit;
+* the configured bit clears.
+
+At edge s + 4 u_mbist clears its fail bits and first failure. At edge
+s + 11 the illegal-repeat and clamp bits clear, after the last accepted
+sample (P1 at s) has passed the stages that can set them (P1 and P6).
+
+A sample whose P1 edge is s or earlier is accepted as before; it gives its
+result and writes back at its P11 edge, s + 10 at the latest. Samples whose
+P1 edge comes after s are dropped, as in any unconfigured state. The select
+of the wrapper multiplexers rises at edge s + 11, so the last write-back is
+done before the test owns the macros, and the first test write is at s + 12.
+Functional reads that samples issue after s reach the macros until s + 11
+and are ignored from then on; their samples are dropped.
+
+At edge s + 12,314 the select falls, u_mbist stops, sets its completed bit
+and raises its acknowledge if the synchronized request is high. The results
+are final from s + 12,313. The acknowledge stays high until the synchronized
+request falls. It crosses back through a synchronizer, and at the first
+clk_ring edge at which the ring sees it high, the ring copies the completed
+bit and the results into its own registers and drops the request. When the
+ring sees the acknowledge low again, MBIST reads done and busy clears.
+
+Only the request and the acknowledge are synchronized. The results cross as
+data qualified by the acknowledge and by the completed bit. The results and
+the completed bit have no reset, so a core reset leaves them as they are.
+They change only at a start: the completed bit clears at edge s and the
+results four edges later, at s + 4. A ring copy that took the completed bit
+as 1 was therefore made before the clear of the results could reach the
+ring (33 ns later at 8.333 ns, against the crossings' bound of 10 ns), so
+it holds one whole result. A copy that took it as 0 is reported as aborted,
+and the ring then shows no result bits. This covers a core reset that
+arrives after the acknowledge has risen: the core then starts the test
+again on the standing request, and the ring either copied the finished
+result before it or reports the test aborted.
+
+A start needs a rising edge of the synchronized request while u_mbist is
+idle. A request that rises while a test runs (possible only after a ring
+reset) is answered by that test's acknowledge when it ends. A request that
+has fallen by then gets no acknowledge, and a later one starts a new test.
+
+While the test runs, the core holds the configured bit low. A commit that
+reaches the core then (possible only after a ring reset during the test)
+copies the configuration but leaves the core unconfigured, so COMMIT reads
+failed.
+
+State after the test
+~~~~~~~~~~~~~~~~~~~~
+
+The test leaves the core unconfigured, as after a core reset: the configured
+bit is 0 and the illegal-repeat and clamp bits are clear. The copy registers
+keep their last values, which no sample uses until the next commit replaces
+them. Every word of every macro holds background 1's "0",
+32'h5555_5555, so every well's record in every state is
+64'h5555_5555_5555_5555. The chip must commit again, and the front end must
+send each well's first sample with smp_restart, as after power-up. The ring
+cannot restart a well. A well whose first sample has no restart runs on that
+record: m0 = m1 = 21,845, v0 = v1 = the code 8'h55 (336 counts squared),
+c = -336 (the sign bit 56 is 1), w = 42. The determinant v0 v1 - c^2 is
+zero, so every lane drops the cross term and the sample sets the clamp bit
+of STATUS. Its result is otherwise that of the arithmetic on this record.
+
+A test that stops before its end (a core reset after a ring reset took the
+request away, or scan) leaves the records as a mix of the test's patterns.
+After any test, finished or not, every well must start with smp_restart.
+
+Mode changes
+~~~~~~~~~~~~
+
+=============================================  =========================================================
+Event                                          Outcome
+=============================================  =========================================================
+samples in flight at the start                 those with P1 at or before edge s give their results and
+                                               write back, all before the first test access
+samples during the test and after it           dropped at P1 (no result, no write-back) until a commit
+                                               completes
+MBIST write while a commit is busy             refused
+COMMIT, configuration or MBIST write while     refused: every write is refused while a commit or a test
+the test is busy                               is busy, so a second start is refused
+core reset alone during the test               the test stops at once, the multiplexers return to the
+                                               function, whose enables the reset holds low, and the core
+                                               resets as usual. The ring keeps its request up, so the
+                                               test starts again from its beginning once the reset ends
+                                               (edge s is then the third edge after the release at which
+                                               the request is high at the synchronizer's input), and
+                                               MBIST reads done with that run's result
+core reset after the acknowledge has risen     MBIST reads done with the finished test's result, or done
+                                               and aborted with no result bits, depending on whether
+                                               the ring copied before the restart cleared the completed
+                                               bit; never a mix
+ring reset alone during the test               the ring's request, busy, done and result registers
+                                               clear, so MBIST and its results read 0. The core
+                                               finishes the test, with the records overwritten and the
+                                               core unconfigured, and its acknowledge finds no request
+                                               and falls one cycle later. A start written after the
+                                               ring reset while that test still runs is answered by
+                                               that test when it ends. A core reset after the ring
+                                               reset stops the test for good, and MBIST reads 0
+commit reaching the core during the test       configuration copied, configured stays 0, COMMIT reads
+                                               failed
+scan_en or test_mode raised during the test    outside the functional mode: the test's state, its result
+                                               and the macros' contents are undefined. Once both are 0
+                                               again, a core reset and a ring reset return the slice to
+                                               the state after power-up, and the test can be run again
+=============================================  =========================================================
+
+After the test ends, the ring accepts a frame whose first byte follows the
+idle cycle in which MBIST first reads done, and a COMMIT then completes as
+from any unconfigured state: the first sample accepted is the one captured
+at the commit's edge c + 2 (section Commit). After a core reset the core's first edges are those of
+section Clocks, resets and modes; a test request still up is seen at the
+third edge at which the synchronized request is high. After a ring reset
+the first frame is accepted as for any ring reset.
+
+Registers
+~~~~~~~~~
+
+=============  ==============  ======  ===================================================
+Address        Name            Access  Contents
+=============  ==============  ======  ===================================================
+8'h03          MBIST           r/w     a write (any data) starts the test; a read returns
+                                       bit 0 busy, bit 1 done, bit 2 fail (a fail bit set),
+                                       bit 3 aborted
+8'h04          MBIST_FAIL      r       bits 9:0, fail bit of macro m in bit m
+8'h05          MBIST_ADDRESS   r       bits 9:0, address of the first failure
+8'h06          MBIST_FIRST     r       bits 3:0 macro, bits 6:4 element (1 to 5), bit 7
+                                       background of the first failure
+=============  ==============  ======  ===================================================
+
+A write to MBIST clears done, fail, aborted and the result registers, which
+read 0 while the test is busy and after a ring reset. Without a fail bit, and
+after an aborted test, MBIST_FAIL, MBIST_ADDRESS and MBIST_FIRST read 0.
+A write to 8'h04, 8'h05 or 8'h06 is refused, as for STATUS.
+
+Size, power and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+By estimate the test adds about 1,700 cells: 560 wrapper multiplexers, ten
+32-bit comparisons with their flags (about 450), u_mbist (about 450, 100 of
+them flops) and the ring's registers and decode (about 250). The synthesized
+total stays near 112,700 against the ceiling of 200,000. Run 32 gives the
+synthesized figure.
+
+During the test every macro is read and written in each cycle of M1 to M4,
+only written in M0 and only read in M5. With the macros' access energies
+at typical (48.3 pJ a read, 58.9 pJ a write), that is 107 mW on average over
+the test (129 mW in M1 to M4) for the ten macros at 120 MHz, against the
+workload's 102.5 mW for the SRAMs (section Speed grade, Power). The lanes
+are idle and their clock gates closed, so the clock network draws at most
+its workload figure of 22.9 mW. The test's power is therefore at most about
+135 mW on average, below the workload's 200 mW. This is our own estimate
+from the Liberty figures, not a sign-off figure. The macro strips draw up to
+26% more than under the workload in M1 to M4, against a static drop of
+0.082% at most under the workload (run 30) and the limit of 3%.
+
+Every new path is inside clk_core, from a register to a register or to a
+macro pin, with no exception:
+
+=============================================  =============================================
+Path                                           Budget (section Speed grade)
+=============================================  =============================================
+u_mbist to the macro pins through the          a whole cycle less the 0.6 ns SRAM lead and
+wrapper multiplexer                            the macro's setup, as P0 to the macros
+P2 read registers to the bank's fail flags     a register stage (6.89 ns of logic and wire)
+fail flags to u_mbist, u_mbist to the banks'   a register stage, over up to about 2 mm
+expected bits and compare flag
+u_mbist to the read registers' clock gate      a gate enable, as read_load
+=============================================  =============================================
+
+The new flops join the eight scan chains, balanced within 10% inside each
+clock domain, and the core and ring reset trees take their reset pins. The
+register policy of equivalence and sign-off stays as it is, and release 3.1
+also removes the unread low bits of the lanes' det_p4 register (DR-69), so
+that every register serves the function.
