@@ -178,7 +178,7 @@ module eme_lik
   logic [5:0] msb_sum_p4;
   logic cross_off_p4;
   logic drop_p4;
-  logic [17:0] det_p4;
+  logic [17:5] det_p4;
   logic [WEIGHT_W-1:0] weight_p4;
 
   // The numerator shifts are biased into left shifts, by 6 for Ta and Tc and
@@ -196,7 +196,7 @@ module eme_lik
     msb_sum_p4 <= 6'(msb0) + 6'(msb1);
     cross_off_p4 <= c_zero || det_drop;
     drop_p4 <= det_drop;
-    det_p4 <= det;
+    det_p4 <= det[17:5];
     weight_p4 <= record_p3.w;
   end
 
@@ -266,7 +266,7 @@ module eme_lik
     end
   end
 
-  assign det_index = 7'(det_p4 >> (4'd5 + 4'(det_octave)));
+  assign det_index = 7'(det_p4 >> det_octave);
   assign half_integer = msb_sum_p4 + 6'(det_octave) - 6'd4;
   assign half_full = {half_integer, eme_tables_pkg::logd(det_index)};
   assign half = LL_W'(half_full >> (13 - FRAC_W));
