@@ -15,6 +15,7 @@
     "rtl/eme_ring_framer.sv",
     "rtl/eme_ring_core.sv",
     "rtl/eme_ring.sv",
+    "rtl/eme_mbist.sv",
     "rtl/granite_eme.sv"
   ],
   "inc": [],

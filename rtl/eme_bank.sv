@@ -23,6 +23,15 @@ module eme_bank
   input  logic [RECORD_W-1:0]        initial_record,
   input  wide_record_t               update_record,
   input  logic [WELL_W-1:0]          write_address,
+  input  logic                       test_select,
+  input  logic                       test_read_enable,
+  input  logic [WELL_W-1:0]          test_read_address,
+  input  logic                       test_write_enable,
+  input  logic [WELL_W-1:0]          test_write_address,
+  input  logic [1:0]                 test_write_pattern,
+  input  logic                       test_load,
+  input  logic [1:0]                 test_expected_pattern,
+  output logic [1:0]                 test_fail,
   output wide_record_t               record_p3,
   output logic signed [DIFF_W-1:0]   d0_p3,
   output logic signed [DIFF_W-1:0]   d1_p3
@@ -148,11 +157,19 @@ module eme_bank
   wide_record_t floored;
   logic none_selected;
   logic [DITHER_W-1:0] dither;
+  logic [HALF_W-1:0] test_write_data;
+  logic [HALF_W-1:0] test_expected;
+  logic test_compare;
+  logic [1:0] test_expected_local;
   logic [CODE_W-1:0] v0_code;
   logic [CODE_W-1:0] v1_code;
   logic [CODE_W-1:0] c_code;
   logic c_negative;
   logic [COV_W-1:0] c_ones;
+
+  // self-test words, bit 0 even
+  assign test_write_data = {(HALF_W/2){test_write_pattern}};
+  assign test_expected = {(HALF_W/2){test_expected_local}};
 
   // macros
   eme_sram_1024x32 lo (
@@ -162,7 +179,13 @@ module eme_bank
     .read_data(read_lo),
     .write_enable(stage_valid[10]),
     .write_address(write_address),
-    .write_data(write_lo)
+    .write_data(write_lo),
+    .test_select(test_select),
+    .test_read_enable(test_read_enable),
+    .test_read_address(test_read_address),
+    .test_write_enable(test_write_enable),
+    .test_write_address(test_write_address),
+    .test_write_data(test_write_data)
   );
 
   eme_sram_1024x32 hi (
@@ -172,20 +195,26 @@ module eme_bank
     .read_data(read_hi),
     .write_enable(stage_valid[10]),
     .write_address(write_address),
-    .write_data(write_hi)
+    .write_data(write_hi),
+    .test_select(test_select),
+    .test_read_enable(test_read_enable),
+    .test_read_address(test_read_address),
+    .test_write_enable(test_write_enable),
+    .test_write_address(test_write_address),
+    .test_write_data(test_write_data)
   );
 
   // P2 read registers, one gate beside each macro
   eme_clock_gate u_gate_read_lo (
     .clk(clk),
-    .enable(read_load),
+    .enable(read_load | test_load),
     .test_enable(test_mode),
     .gated_clk(read_lo_clk)
   );
 
   eme_clock_gate u_gate_read_hi (
     .clk(clk),
-    .enable(read_load),
+    .enable(read_load | test_load),
     .test_enable(test_mode),
     .gated_clk(read_hi_clk)
   );
@@ -196,6 +225,20 @@ module eme_bank
 
   always_ff @(posedge read_hi_clk) begin
     read_hi_p2 <= read_hi;
+  end
+
+  // self-test compare beside the read registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_compare <= 1'b0;
+      test_expected_local <= 2'b00;
+      test_fail <= 2'b00;
+    end else begin
+      test_compare <= test_load;
+      test_expected_local <= test_expected_pattern;
+      test_fail[0] <= test_compare & (read_lo_p2 != test_expected);
+      test_fail[1] <= test_compare & (read_hi_p2 != test_expected);
+    end
   end
 
   // decode and forwarding mux, an AND-OR because the select is one-hot

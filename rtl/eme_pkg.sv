@@ -10,6 +10,7 @@ package eme_pkg;
   parameter int SAMPLE_W = 14;
   parameter int RECORD_W = 64;
   parameter int HALF_W = 32;
+  parameter int MACROS = 2 * STATES;
 
   // record fields, stored format
   parameter int MEAN_W = 16;

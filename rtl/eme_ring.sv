@@ -2,7 +2,9 @@
 // and the register file here answers its reads and takes its writes. A write
 // to COMMIT raises a request that the core side turns into a copy of the
 // configuration, and COMMIT reports done or failed once the handshake has
-// ended, depending on whether the core came out of it configured.
+// ended, depending on whether the core came out of it configured. A write to
+// MBIST raises the self-test's request in the same way, and the results are
+// copied when the core acknowledges it.
 module eme_ring
   import eme_pkg::*;
 (
@@ -15,6 +17,17 @@ module eme_ring
   input  logic [7:0]                     ring_in_data,
   input  logic                           illegal_event,
   input  logic                           clamp_event,
+  input  logic                           test_acknowledge,
+  input  logic                           test_start,
+  input  logic                           test_running,
+  input  logic                           test_status_clear,
+  input  logic                           test_completed,
+  input  logic [MACROS-1:0]              test_fail_bits,
+  input  logic [3:0]                     test_first_macro,
+  input  logic [WELL_W-1:0]              test_first_address,
+  input  logic [2:0]                     test_first_element,
+  input  logic                           test_first_background,
+  output logic                           test_request,
   output logic                           ring_out_valid,
   output logic [7:0]                     ring_out_data,
   output logic [WELLS-1:0]               enable_copy,
@@ -26,6 +39,10 @@ module eme_ring
   localparam logic [7:0] STEP_ADDRESS = 8'h00;
   localparam logic [7:0] COMMIT_ADDRESS = 8'h01;
   localparam logic [7:0] STATUS_ADDRESS = 8'h02;
+  localparam logic [7:0] TEST_ADDRESS = 8'h03;
+  localparam logic [7:0] TEST_FAIL_ADDRESS = 8'h04;
+  localparam logic [7:0] TEST_WORD_ADDRESS = 8'h05;
+  localparam logic [7:0] TEST_FIRST_ADDRESS = 8'h06;
   localparam logic [7:0] INIT_BASE = 8'h10;
   localparam int INIT_WORDS = 4 * STATES;
   localparam int ENABLE_WORDS = WELLS / 16;
@@ -61,6 +78,18 @@ module eme_ring
   logic illegal_ring;
   logic clamp_status;
   logic clamp_ring;
+  logic test_write;
+  logic test_busy;
+  logic test_done;
+  logic test_acknowledge_ring;
+  logic test_take;
+  logic result_clk;
+  logic completed_ring;
+  logic [MACROS-1:0] fail_ring;
+  logic [WELL_W-1:0] word_ring;
+  logic [7:0] first_ring;
+  logic test_fail;
+  logic test_aborted;
 
   eme_ring_framer u_framer (
     .clk(clk_ring),
@@ -95,6 +124,14 @@ module eme_ring
       read_data[2:0] = {failed, done, busy};
     end else if (register_address == STATUS_ADDRESS) begin
       read_data[2:0] = {clamp_ring, illegal_ring, configured_ring};
+    end else if (register_address == TEST_ADDRESS) begin
+      read_data[3:0] = {test_aborted, test_fail, test_done, test_busy};
+    end else if (register_address == TEST_FAIL_ADDRESS) begin
+      read_data[MACROS-1:0] = fail_ring & {MACROS{completed_ring}};
+    end else if (register_address == TEST_WORD_ADDRESS) begin
+      read_data[WELL_W-1:0] = word_ring & {WELL_W{completed_ring}};
+    end else if (register_address == TEST_FIRST_ADDRESS) begin
+      read_data[7:0] = first_ring & {8{completed_ring}};
     end else if (is_init) begin
       for (int i = 0; i < INIT_WORDS; i++) begin
         if (init_index == 5'(i)) begin
@@ -108,14 +145,16 @@ module eme_ring
     end
   end
 
-  // write acceptance. STATUS is read only, and every write is refused while
-  // a commit is busy.
+  // write acceptance. STATUS and the test's results are read only, and every
+  // write is refused while a commit or a test is busy.
   always_comb begin
     write_ok = 1'b0;
-    if (!busy) begin
+    if (!busy && !test_busy) begin
       if (register_address == STEP_ADDRESS) begin
         write_ok = step_in_range;
       end else if (register_address == COMMIT_ADDRESS) begin
+        write_ok = 1'b1;
+      end else if (register_address == TEST_ADDRESS) begin
         write_ok = 1'b1;
       end else begin
         write_ok = is_init | is_enable;
@@ -208,6 +247,66 @@ module eme_ring
     end
   end
 
+  // self-test handshake, ring side
+  // The results are copied at the edge that first sees the acknowledge, and
+  // only a copy that found the completed bit set shows them.
+  assign test_write = write_strobe & (register_address == TEST_ADDRESS);
+  assign test_take = test_request & test_acknowledge_ring;
+  assign test_fail = test_done & completed_ring & (|fail_ring);
+  assign test_aborted = test_done & ~completed_ring;
+
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      test_request <= 1'b0;
+      test_busy <= 1'b0;
+      test_done <= 1'b0;
+    end else if (test_write) begin
+      test_request <= 1'b1;
+      test_busy <= 1'b1;
+      test_done <= 1'b0;
+    end else if (test_request) begin
+      if (test_acknowledge_ring) begin
+        test_request <= 1'b0;
+      end
+    end else if (test_busy && !test_acknowledge_ring) begin
+      test_busy <= 1'b0;
+      test_done <= 1'b1;
+    end
+  end
+
+  eme_clock_gate u_gate_result (
+    .clk(clk_ring),
+    .enable(test_write | test_take),
+    .test_enable(test_mode),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      completed_ring <= 1'b0;
+      fail_ring <= '0;
+      word_ring <= '0;
+      first_ring <= 8'h00;
+    end else if (test_take) begin
+      completed_ring <= test_completed;
+      fail_ring <= test_fail_bits;
+      word_ring <= test_first_address;
+      first_ring <= {test_first_background, test_first_element, test_first_macro};
+    end else begin
+      completed_ring <= 1'b0;
+      fail_ring <= '0;
+      word_ring <= '0;
+      first_ring <= 8'h00;
+    end
+  end
+
+  eme_sync u_test_acknowledge_sync (
+    .clk(clk_ring),
+    .rst_n(rst_ring_n),
+    .data_in(test_acknowledge),
+    .data_out(test_acknowledge_ring)
+  );
+
   // core side
   eme_ring_core u_core (
     .clk(clk_core),
@@ -219,6 +318,9 @@ module eme_ring
     .initial_config(initial_config),
     .illegal_event(illegal_event),
     .clamp_event(clamp_event),
+    .test_start(test_start),
+    .test_running(test_running),
+    .test_status_clear(test_status_clear),
     .acknowledge(acknowledge),
     .configured(configured),
     .illegal_status(illegal_status),

@@ -2,7 +2,8 @@
 // request is seen high. At c we copy the enables and the step, at c + 2 the
 // initial records, and at c + 3 the acknowledge rises. It falls again once
 // the request has fallen. The sticky status bits are kept here and cleared
-// at c + 2.
+// at c + 2. The self-test unconfigures the core when it starts, and no
+// commit configures it while the test runs.
 module eme_ring_core
   import eme_pkg::*;
 (
@@ -15,6 +16,9 @@ module eme_ring_core
   input  logic [STATES-1:0][RECORD_W-1:0] initial_config,
   input  logic                           illegal_event,
   input  logic                           clamp_event,
+  input  logic                           test_start,
+  input  logic                           test_running,
+  input  logic                           test_status_clear,
   output logic                           acknowledge,
   output logic                           configured,
   output logic                           illegal_status,
@@ -27,6 +31,7 @@ module eme_ring_core
   logic request_core;
   logic request_last;
   logic copy_start;
+  logic status_clear;
   logic [2:0] copy_phase;
   logic enable_clk;
   logic initial_clk;
@@ -51,20 +56,24 @@ module eme_ring_core
       request_last <= request_core;
       copy_phase <= {copy_phase[1:0], copy_start};
       acknowledge <= copy_phase[2] | (acknowledge & request_core);
-      if (copy_phase[1]) begin
+      if (test_start) begin
+        configured <= 1'b0;
+      end else if (copy_phase[1] && !test_running) begin
         configured <= 1'b1;
       end
     end
   end
 
   // sticky status, an event at the clearing edge is kept
+  assign status_clear = copy_phase[1] | test_status_clear;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       illegal_status <= 1'b0;
       clamp_status <= 1'b0;
     end else begin
-      illegal_status <= (illegal_status & ~copy_phase[1]) | illegal_event;
-      clamp_status <= (clamp_status & ~copy_phase[1]) | clamp_event;
+      illegal_status <= (illegal_status & ~status_clear) | illegal_event;
+      clamp_status <= (clamp_status & ~status_clear) | clamp_event;
     end
   end
 

@@ -56,6 +56,26 @@ module granite_eme
   logic [STATES-1:0] clamp_p6;
   logic [RESP_W-1:0] resp_p9 [STATES];
   wide_record_t update_record [STATES];
+  logic test_request;
+  logic test_acknowledge;
+  logic test_start;
+  logic test_running;
+  logic test_status_clear;
+  logic test_select;
+  logic test_read_enable;
+  logic [WELL_W-1:0] test_read_address;
+  logic test_write_enable;
+  logic [WELL_W-1:0] test_write_address;
+  logic [1:0] test_write_pattern;
+  logic test_load;
+  logic [1:0] test_expected_pattern;
+  logic [MACROS-1:0] test_fail_flag;
+  logic test_completed;
+  logic [MACROS-1:0] test_fail_bits;
+  logic [3:0] test_first_macro;
+  logic [WELL_W-1:0] test_first_address;
+  logic [2:0] test_first_element;
+  logic test_first_background;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 8'h00;
@@ -124,6 +144,15 @@ module granite_eme
       .initial_record(initial_copy[s]),
       .update_record(update_record[s]),
       .write_address(write_address),
+      .test_select(test_select),
+      .test_read_enable(test_read_enable),
+      .test_read_address(test_read_address),
+      .test_write_enable(test_write_enable),
+      .test_write_address(test_write_address),
+      .test_write_pattern(test_write_pattern),
+      .test_load(test_load),
+      .test_expected_pattern(test_expected_pattern),
+      .test_fail(test_fail_flag[2*s+:2]),
       .record_p3(record_p3[s]),
       .d0_p3(d0_p3[s]),
       .d1_p3(d1_p3[s])
@@ -189,6 +218,33 @@ module granite_eme
     );
   end
 
+  // memory self-test
+  eme_mbist u_mbist (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .request(test_request),
+    .fail_flag(test_fail_flag),
+    .acknowledge(test_acknowledge),
+    .start(test_start),
+    .running(test_running),
+    .status_clear(test_status_clear),
+    .select(test_select),
+    .read_enable(test_read_enable),
+    .read_address(test_read_address),
+    .write_enable(test_write_enable),
+    .write_address(test_write_address),
+    .write_pattern(test_write_pattern),
+    .load(test_load),
+    .expected_pattern(test_expected_pattern),
+    .completed(test_completed),
+    .fail_bits(test_fail_bits),
+    .first_macro(test_first_macro),
+    .first_address(test_first_address),
+    .first_element(test_first_element),
+    .first_background(test_first_background)
+  );
+
   // register ring
   eme_ring u_ring (
     .clk_ring(clk_ring),
@@ -200,6 +256,17 @@ module granite_eme
     .ring_in_data(ring_in_data),
     .illegal_event(illegal_event),
     .clamp_event(clamp_event),
+    .test_acknowledge(test_acknowledge),
+    .test_start(test_start),
+    .test_running(test_running),
+    .test_status_clear(test_status_clear),
+    .test_completed(test_completed),
+    .test_fail_bits(test_fail_bits),
+    .test_first_macro(test_first_macro),
+    .test_first_address(test_first_address),
+    .test_first_element(test_first_element),
+    .test_first_background(test_first_background),
+    .test_request(test_request),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .enable_copy(enable_copy),
