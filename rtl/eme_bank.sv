@@ -22,12 +22,9 @@ module eme_bank
   input  logic [SAMPLE_W-1:0]        x1_p2,
   input  logic [RECORD_W-1:0]        initial_record,
   input  wide_record_t               update_record,
+  input  logic                       write_enable,
   input  logic [WELL_W-1:0]          write_address,
   input  logic                       test_select,
-  input  logic                       test_read_enable,
-  input  logic [WELL_W-1:0]          test_read_address,
-  input  logic                       test_write_enable,
-  input  logic [WELL_W-1:0]          test_write_address,
   input  logic [1:0]                 test_write_pattern,
   input  logic                       test_load,
   input  logic [1:0]                 test_expected_pattern,
@@ -177,14 +174,10 @@ module eme_bank
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_lo),
-    .write_enable(stage_valid[10]),
+    .write_enable(write_enable),
     .write_address(write_address),
     .write_data(write_lo),
     .test_select(test_select),
-    .test_read_enable(test_read_enable),
-    .test_read_address(test_read_address),
-    .test_write_enable(test_write_enable),
-    .test_write_address(test_write_address),
     .test_write_data(test_write_data)
   );
 
@@ -193,14 +186,10 @@ module eme_bank
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_hi),
-    .write_enable(stage_valid[10]),
+    .write_enable(write_enable),
     .write_address(write_address),
     .write_data(write_hi),
     .test_select(test_select),
-    .test_read_enable(test_read_enable),
-    .test_read_address(test_read_address),
-    .test_write_enable(test_write_enable),
-    .test_write_address(test_write_address),
     .test_write_data(test_write_data)
   );
 

@@ -19,6 +19,11 @@ module eme_input
   input  logic                       configured,
   input  logic [WELLS-1:0]           enable_copy,
   input  logic [3:0]                 step_copy,
+  input  logic                       test_select,
+  input  logic                       test_read_enable,
+  input  logic [WELL_W-1:0]          test_read_address,
+  input  logic                       test_write_enable,
+  input  logic [WELL_W-1:0]          test_write_address,
   output logic [LAST_STAGE:0]        stage_valid,
   output logic [WELL_W-1:0]          read_address,
   output logic                       read_enable,
@@ -31,6 +36,7 @@ module eme_input
   output logic [3:0]                 step_p3,
   output logic [WELL_W-1:0]          well_p9,
   output logic                       enable_p9,
+  output logic                       write_enable,
   output logic [WELL_W-1:0]          write_address,
   output logic                       illegal_event
 );
@@ -55,6 +61,7 @@ module eme_input
   logic [3:0] select_p0;
   logic [STATES-1:0][3:0] select_p1;
   logic read_p1;
+  logic sample_read;
 
   // stage clock gates
   for (genvar n = 0; n <= TRACKED; n++) begin : g_stage_gate
@@ -126,8 +133,11 @@ module eme_input
   end
 
   // macro read, captured by the macros at the P1 edge
-  assign read_address = well_p0;
-  assign read_enable = valid[0] & ~restart_p0 & ~forward;
+  // The self-test's addresses and enables join here, where the function's
+  // leave for all ten macros, so that the test adds no bus of its own.
+  assign sample_read = valid[0] & ~restart_p0 & ~forward;
+  assign read_address = test_select ? test_read_address : well_p0;
+  assign read_enable = test_select ? test_read_enable : sample_read;
 
   // P1, with one select copy for each bank so that every forwarding mux
   // has its own local driver
@@ -149,7 +159,7 @@ module eme_input
     if (!rst_n) begin
       read_p1 <= 1'b0;
     end else begin
-      read_p1 <= read_enable;
+      read_p1 <= sample_read;
     end
   end
 
@@ -196,6 +206,7 @@ module eme_input
 
   assign enable_p9 = enable[9];
   assign well_p9 = well[9];
-  assign write_address = well[10];
+  assign write_address = test_select ? test_write_address : well[10];
+  assign write_enable = test_select ? test_write_enable : valid[10];
 
 endmodule

@@ -1,5 +1,5 @@
 // Two-port 1024x32 macro with port A reading and port B writing, and the
-// self-test's multiplexer in front of both ports
+// self-test's write data
 module eme_sram_1024x32 (
   input  logic        clk,
   input  logic        read_enable,
@@ -9,34 +9,23 @@ module eme_sram_1024x32 (
   input  logic [9:0]  write_address,
   input  logic [31:0] write_data,
   input  logic        test_select,
-  input  logic        test_read_enable,
-  input  logic [9:0]  test_read_address,
-  input  logic        test_write_enable,
-  input  logic [9:0]  test_write_address,
   input  logic [31:0] test_write_data
 );
 
-  logic        port_read_enable;
-  logic [9:0]  port_read_address;
-  logic        port_write_enable;
-  logic [9:0]  port_write_address;
   logic [31:0] port_write_data;
 
-  // The test enters here rather than through the macro's BIST port, whose
-  // enable would also switch the macro clock.
-  assign port_read_enable = test_select ? test_read_enable : read_enable;
-  assign port_read_address = test_select ? test_read_address : read_address;
-  assign port_write_enable = test_select ? test_write_enable : write_enable;
-  assign port_write_address = test_select ? test_write_address : write_address;
+  // The test's data enters here rather than through the macro's BIST port,
+  // whose enable would also switch the macro clock. Its addresses and
+  // enables come in with the function's from the input port.
   assign port_write_data = test_select ? test_write_data : write_data;
 
   // A_DLY and B_DLY must be tied high. The BIST port is unused.
   RM_IHPSG13_2P_1024x32_c2_bm_bist macro (
     .A_CLK(clk),
-    .A_MEN(port_read_enable),
+    .A_MEN(read_enable),
     .A_WEN(1'b0),
-    .A_REN(port_read_enable),
-    .A_ADDR(port_read_address),
+    .A_REN(read_enable),
+    .A_ADDR(read_address),
     .A_DIN(32'h0000_0000),
     .A_DLY(1'b1),
     .A_DOUT(read_data),
@@ -50,10 +39,10 @@ module eme_sram_1024x32 (
     .A_BIST_DIN(32'h0000_0000),
     .A_BIST_BM(32'h0000_0000),
     .B_CLK(clk),
-    .B_MEN(port_write_enable),
-    .B_WEN(port_write_enable),
+    .B_MEN(write_enable),
+    .B_WEN(write_enable),
     .B_REN(1'b0),
-    .B_ADDR(port_write_address),
+    .B_ADDR(write_address),
     .B_DIN(port_write_data),
     .B_DLY(1'b1),
     .B_DOUT(),
@@ -71,8 +60,8 @@ module eme_sram_1024x32 (
   // The macro has no collision handling, so the read of an address that is
   // written at the same edge must never be issued.
   always_ff @(posedge clk) begin
-    if (port_read_enable && port_write_enable) begin
-      port_collision: assert (port_read_address != port_write_address);
+    if (read_enable && write_enable) begin
+      port_collision: assert (read_address != write_address);
     end
   end
 

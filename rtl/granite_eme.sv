@@ -39,6 +39,7 @@ module granite_eme
   logic [3:0] step_p3;
   logic [WELL_W-1:0] well_p9;
   logic enable_p9;
+  logic write_enable;
   logic [WELL_W-1:0] write_address;
   logic illegal_event;
   logic clamp_event;
@@ -108,6 +109,11 @@ module granite_eme
     .configured(configured),
     .enable_copy(enable_copy),
     .step_copy(step_copy),
+    .test_select(test_select),
+    .test_read_enable(test_read_enable),
+    .test_read_address(test_read_address),
+    .test_write_enable(test_write_enable),
+    .test_write_address(test_write_address),
     .stage_valid(stage_valid),
     .read_address(read_address),
     .read_enable(read_enable),
@@ -120,6 +126,7 @@ module granite_eme
     .step_p3(step_p3),
     .well_p9(well_p9),
     .enable_p9(enable_p9),
+    .write_enable(write_enable),
     .write_address(write_address),
     .illegal_event(illegal_event)
   );
@@ -143,12 +150,9 @@ module granite_eme
       .x1_p2(x1_p2),
       .initial_record(initial_copy[s]),
       .update_record(update_record[s]),
+      .write_enable(write_enable),
       .write_address(write_address),
       .test_select(test_select),
-      .test_read_enable(test_read_enable),
-      .test_read_address(test_read_address),
-      .test_write_enable(test_write_enable),
-      .test_write_address(test_write_address),
       .test_write_pattern(test_write_pattern),
       .test_load(test_load),
       .test_expected_pattern(test_expected_pattern),
