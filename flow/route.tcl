@@ -37,7 +37,10 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 # Metal2 is not. Under each TopMetal1 strap the grid's via stacks from Metal1 leave about four
 # Metal2 tracks in a gcell, and with Metal2 derated (0.65, 0.6 and 0.3 were tried) one or two
 # such gcells stayed one track over, although the router found free tracks in them.
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal3 took 0.5 up to 3.0. With the self-test's wires one Metal3 edge in bank 4 hi's pin
+# channel, where no cell stands, came out one track over at 0.5 (run 32), and 0.45 gives the
+# global route 10% more of that layer.
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Detailed routing must not start on a global route with overflow. The router writes the
