@@ -21,7 +21,11 @@ DR-60 to DR-69 come from a review of the plan of release 3.0 (specification,
 section Speed grade) by a reviewer who had only the requirements and that
 section, made after run 26's first trials and before the release layout.
 DR-70 and DR-71 come from a read of release 2.0 at 8.333 ns, and DR-72 and
-DR-73 from the release runs of 3.0. Each row gives
+DR-73 from the release runs of 3.0. ST-1 to ST-5 come from a read of the
+work order of release 3.1 (the memory self-test) against the requirements
+and the plan, and ST-6 to ST-12 from a review of the specification's section
+Memory self-test by a reviewer who had only the requirements, the interface
+and that section, before the RTL was written. Each row gives
 the failing case, its severity, the fix, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -646,12 +650,11 @@ or flow run that covers it.
        the rule that every cell serves the function, and rejected faster
        synthesis settings for dropping them.
      - minor
-     - Not fixed in 3.0. The bits (below the determinant table's index) have
-       been in the RTL since 1.0, and the register policy keeps them so that
-       sign-off can pair every register with the RTL. Removing them from the
-       RTL changes the register map and is left to a later release. The
-       faster settings were left out for their 4 to 5% more cells as well.
-     - listed in the README's weaknesses
+     - Not fixed in 3.0. Release 3.1 removes bits 4 to 0 from the RTL, so
+       det_p4 holds bits 17 to 5, all of them read. The register policy of
+       equivalence and sign-off stays as it is.
+     - every bench run on the RTL and the netlists (results unchanged);
+       sign-off's equiv and rtl checks in the release run of 3.1
    * - DR-70
      - On release 2.0 at 10 ns, 12 pins of res_state and res_resp reach their
        reset value up to 1.71 ns inside the output budget in the cycle after
@@ -678,9 +681,12 @@ or flow run that covers it.
        phase and the core-reset rule holds, so the locked bench cannot see
        it, where run 21 caught all 20 control mutants at 10 ns.
      - minor
-     - No change to the design or the bench. The ring unit's sweep at 10 ns
-       fails on it at 65 of 65 phases, in CI; tb/pending lists the miss.
-     - ``make test-commit-mutant``; runs 29 and 30 (19 of 20)
+     - No change to the design. In 3.0 the ring unit's sweep at 10 ns caught
+       it (65 of 65 phases, in CI) and tb/pending listed the miss. In 3.1,
+       with the bench unlocked, the bench gets a test at 8.333 ns (see the
+       release notes of the bench in the README).
+     - ``make test-commit-mutant``; runs 29 and 30 (19 of 20); 3.1: the
+       bench's DR-72 test and the release run's mutants
    * - DR-73
      - The slow timing view of six ring inputs came out up to 0.034 ns above
        sign-off's slack, against the check's 0.021 ns: their sg13g2_buf_1
@@ -691,3 +697,111 @@ or flow run that covers it.
      - The routed repair makes every input port buffer with an edge above
        0.3 ns at slow an sg13g2_buf_4; the check is unchanged.
      - ``make check-liberty`` (failed in run 28, passed in run 30)
+   * - ST-1
+     - The first failure's address changes on one core edge while the host
+       reads it: ten bits through separate synchronizers can be caught half
+       old and half new, and busy and done can both read 0. The results also
+       exceed one frame's 16 bits.
+     - major
+     - Only the request and the acknowledge cross through synchronizers.
+       Busy, done, fail and aborted are ring-side state, the core holds the
+       results still from the end of the test to the next start, and the
+       ring copies them once, at the edge that first sees the acknowledge.
+       Four registers hold them (8'h03 to 8'h06).
+     - the bench reads the result registers during and after the test at
+       many phases; sign-off's crossings check lists the new crossings
+   * - ST-2
+     - After a test the chip commits and the front end sends a well's sample
+       without smp_restart: the well runs on the last March pattern, with no
+       error shown. The ring cannot restart a well.
+     - major
+     - The specification and the interface state that after a test the chip
+       commits and the front end restarts every well, as after power-up, and
+       give the result of a well that is not restarted (ST-10).
+     - the bench's workload run after a test, with restarts and one well
+       without
+   * - ST-3
+     - "8 chains within 10% of each other" cannot hold with about 1,450 ring
+       flops and 6,500 core flops without mixing clocks.
+     - minor
+     - The chains stay balanced within 10% inside each clock domain, as the
+       specification has said since 1.0.
+     - ``make check-scan`` in CI
+   * - ST-4
+     - A multiplexer in the SRAM wrapper lengthens P0 to the macros' read
+       ports and P10 to P11, not P1 to P2, which only the comparison's tap
+       loads.
+     - minor
+     - The section Entry point weighs each path with run 30's slack. The
+       comparison taps the read registers' outputs (+0.667 ns), not the
+       macro outputs (+0.082 ns).
+     - run 32 (placed and routed timing of those endpoints)
+   * - ST-5
+     - Two faults in different macros found by one read give one first
+       failure, so "each fault gives its first failure" contradicts "faults
+       in several macros in one run".
+     - minor
+     - One first failure is recorded and checked per test run, the other
+       faults by their fail bits, and the bench counts its test runs against
+       its twelve runs.
+     - the bench's fault runs
+   * - ST-6
+     - In the even-then-odd order, addresses a and a + 2 share each cycle of
+       the overlap. A decoder fault on address bit 1 (read of 2k + 2 reaching
+       word 2k) is then always read in the cycle that writes the word it
+       aliases, and the test passes a macro in which two wells share a word.
+     - serious
+     - Background 1 runs in binary order, where a and a + 1 share the
+       cycles, so each pair that differs in bit 0 or bit 1 has one
+       background with no shared cycle. The fault table is given per
+       background.
+     - the bench's alias fault runs
+   * - ST-7
+     - A core reset just after the acknowledge rose clears it, and the core
+       restarts the test on the standing request and clears the results
+       while the ring, which caught the acknowledge, copies them: done with
+       no fail, or a mix. A one-cycle acknowledge after a ring reset gives
+       the same.
+     - major
+     - The acknowledge rises only with the request and stays until it
+       falls. A completed bit, without reset like the results, clears at the
+       start and the results four edges later, and a ring copy that found it
+       clear reads aborted with no result bits.
+     - the bench's core reset runs around the end of the test
+   * - ST-8
+     - A ring reset and then a core reset during the test stop it for good
+       and leave the records a mix of patterns, with no stated outcome.
+     - minor
+     - The outcome is stated (MBIST reads 0), and after any test, finished or
+       not, every well must start with smp_restart.
+     - the bench's ring reset run during the test
+   * - ST-9
+     - The status bits clear at the start, but a sample accepted at that edge
+       can still set the clamp bit five edges later.
+     - minor
+     - The illegal-repeat and clamp bits clear at s + 11, after every
+       accepted sample has passed P6.
+     - the bench's in-flight samples at the start
+   * - ST-10
+     - The record left by the test, 64'h5555_5555_5555_5555, has v0 v1 = c^2,
+       so the first sample of a well that is not restarted drops the cross
+       term and sets the clamp bit, against "no error shown".
+     - minor
+     - The specification and the interface give that outcome.
+     - the bench's workload run (the well without a restart)
+   * - ST-11
+     - The expected bits cross 2 mm and feed 160 compare inputs in the same
+       cycle as the comparison and its reduction.
+     - minor
+     - u_mbist sends them a cycle ahead and each bank registers them beside
+       its read registers. The length stays 12,314 cycles.
+     - run 32 (timing of the banks' fail flags)
+   * - ST-12
+     - Smaller points: the multiplexer count, the current in the macro strips
+       during the test, writes to the result registers, the edge c after a
+       test, the counting of s after a reset.
+     - minor
+     - Counts corrected (342 multiplexers once the addresses were chosen in
+       the input port), the strips' 26% more current set against a drop of
+       0.082% at most, result registers read only, the edges defined.
+     - documents

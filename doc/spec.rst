@@ -1824,9 +1824,10 @@ registers when it ends. Ports, pin order, edges, layers, outline, clk_core at
 Only the ring's register map grows.
 
 The test is run by a new unit, ``u_mbist`` (``eme_mbist``), on clk_core in
-the functional mode, with no new sign-off mode and no timing exception. It
-drives the macros through a multiplexer in the SRAM wrapper, and each bank
-compares its own read data beside its read registers.
+the functional mode, with no new sign-off mode and no timing exception. Its
+addresses and enables join the function's in the input port, its write data
+enters through a multiplexer in the SRAM wrapper, and each bank compares its
+own read data beside its read registers.
 
 Algorithm
 ~~~~~~~~~
@@ -1923,17 +1924,20 @@ acknowledge rises: 12,314 cycles, 102.6 us at 120 MHz and 123.1 us at 100 MHz.
 Entry point
 ~~~~~~~~~~~
 
-The test reaches the macros through a multiplexer in the SRAM wrapper,
-``eme_sram_1024x32``. While the select is high, the read port's address,
-A_MEN and A_REN and the write port's address, data, B_MEN and B_WEN come from
-the test, otherwise from the function. The macros' BIST inputs stay tied
-off, A_BIST_EN and B_BIST_EN at 0, so the macro clock never switches.
+The test reaches the macros through multiplexers on the function's own
+signals. While the select is high, the read address, the read enable (A_MEN
+and A_REN), the write address and the write enable (B_MEN and B_WEN) come
+from the test. They are chosen in the input port, where the function's
+address and enable of each port leave for all ten macros, and the write
+data is chosen in the SRAM wrapper, ``eme_sram_1024x32``, because each bank
+writes its own. The macros' BIST inputs stay tied off, A_BIST_EN and
+B_BIST_EN at 0, so the macro clock never switches.
 
 The choice was made from the paths that each entry point lengthens, with
 their slack on release 3.0's routed layout (run 30, kit library at slow):
 
 ==============================================  ==========  =================================
-Path                                            Slack (ns)  With a mux in the wrapper
+Path                                            Slack (ns)  With the multiplexers
 ==============================================  ==========  =================================
 P0 to A_ADDR (up to 3 mm from the west edge)    +2.101      one mux more
 P0 to A_MEN, A_REN                              +1.615      one mux more
@@ -1951,10 +1955,17 @@ macro's Liberty has no timing arc for A_BIST_EN or B_BIST_EN. Sign-off could
 then not show that each switch lands while both clocks are low, and a switch
 while the clock is high could clip a pulse or add an edge in the middle of
 an access. Making that safe needs a register on the falling edge, or a stop
-of the macro clock, and 20 more clock pins on the macros' tree. The mux
-costs about 0.2 ns on the write data, whose +0.445 ns is the smallest of
-the lengthened paths, and 560 two-input muxes (about 10,000 um2, 0.16%
-of the core).
+of the macro clock, and 20 more clock pins on the macros' tree. The
+multiplexers cost about 0.2 ns on the write data, whose +0.445 ns is the
+smallest of the lengthened paths, and 342 two-input muxes (about 6,000 um2,
+0.1% of the core): 22 in the input port and 32 in each wrapper.
+
+The addresses and enables leave the input port for all ten macros anyway,
+so choosing them there adds no bus of its own, and only the write data's two
+pattern bits and the select go to every macro. A first version had all 56
+multiplexers of each macro in its wrapper, and flat synthesis merged the ten
+equal sets of address and enable multiplexers into one, to the same netlist
+cell for cell (run 32). The RTL now says what synthesis made of it.
 
 The comparison taps the P2 read registers rather than the macro outputs,
 because the macro's read data has only +0.082 ns into those registers,
@@ -2149,10 +2160,10 @@ A write to 8'h04, 8'h05 or 8'h06 is refused, as for STATUS.
 Size, power and timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-By estimate the test adds about 1,700 cells: 560 wrapper multiplexers, ten
+By estimate the test adds about 1,500 cells: 342 multiplexers, ten
 32-bit comparisons with their flags (about 450), u_mbist (about 450, 100 of
 them flops) and the ring's registers and decode (about 250). The synthesized
-total stays near 112,700 against the ceiling of 200,000. Run 32 gives the
+total stays near 112,500 against the ceiling of 200,000. Run 32 gives the
 synthesized figure.
 
 During the test every macro is read and written in each cycle of M1 to M4,
@@ -2174,7 +2185,7 @@ macro pin, with no exception:
 Path                                           Budget (section Speed grade)
 =============================================  =============================================
 u_mbist to the macro pins through the          a whole cycle less the 0.6 ns SRAM lead and
-wrapper multiplexer                            the macro's setup, as P0 to the macros
+multiplexers                                   the macro's setup, as P0 to the macros
 P2 read registers to the bank's fail flags     a register stage (6.89 ns of logic and wire)
 fail flags to u_mbist, u_mbist to the banks'   a register stage, over up to about 2 mm
 expected bits and compare flag
