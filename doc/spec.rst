@@ -1924,13 +1924,19 @@ acknowledge rises: 12,314 cycles, 102.6 us at 120 MHz and 123.1 us at 100 MHz.
 Entry point
 ~~~~~~~~~~~
 
-The test reaches the macros through multiplexers on the function's own
-signals. While the select is high, the read address, the read enable (A_MEN
-and A_REN), the write address and the write enable (B_MEN and B_WEN) come
-from the test. They are chosen in the input port, where the function's
-address and enable of each port leave for all ten macros, and the write
-data is chosen in the SRAM wrapper, ``eme_sram_1024x32``, because each bank
-writes its own. The macros' BIST inputs stay tied off, A_BIST_EN and
+The test reaches the macros on the function's own signals. While the
+select is high, the read address and the write address come from the test.
+They are chosen in the input port, where the function's address of each
+port leaves for all ten macros, and the write data is chosen in the SRAM
+wrapper, ``eme_sram_1024x32``, because each bank writes its own. The
+enables are not chosen but added: the function reads (A_MEN and A_REN) only
+while the core is configured, which it is not from edge s, and writes (B_MEN
+and B_WEN) only at a valid P10, of which there is none from s + 11, so the
+test's enables are ORed with the function's. This keeps the select, which
+drives 342 multiplexers, off the enables, which a core reset must clear
+within the cycle (section Speed grade, Reset trees). With the select on the
+enables, the reset assertion check found bank 1 hi's B_MEN 0.121 ns late
+(run 32). The macros' BIST inputs stay tied off, A_BIST_EN and
 B_BIST_EN at 0, so the macro clock never switches.
 
 The choice was made from the paths that each entry point lengthens, with

@@ -134,10 +134,14 @@ module eme_input
 
   // macro read, captured by the macros at the P1 edge
   // The self-test's addresses and enables join here, where the function's
-  // leave for all ten macros, so that the test adds no bus of its own.
+  // leave for all ten macros, so that the test adds no bus of its own. Its
+  // enables are added rather than chosen: a sample reads only while the core
+  // is configured and writes only at a valid P10, and neither happens while
+  // the test owns the macros. The select then stays off the enables, which a
+  // core reset must clear within the cycle.
   assign sample_read = valid[0] & ~restart_p0 & ~forward;
   assign read_address = test_select ? test_read_address : well_p0;
-  assign read_enable = test_select ? test_read_enable : sample_read;
+  assign read_enable = test_read_enable | (sample_read & configured);
 
   // P1, with one select copy for each bank so that every forwarding mux
   // has its own local driver
@@ -207,6 +211,6 @@ module eme_input
   assign enable_p9 = enable[9];
   assign well_p9 = well[9];
   assign write_address = test_select ? test_write_address : well[10];
-  assign write_enable = test_select ? test_write_enable : valid[10];
+  assign write_enable = test_write_enable | valid[10];
 
 endmodule
