@@ -1994,9 +1994,13 @@ about 400 cells less.
 ``u_mbist`` holds the step counter, the element and background, the
 registers that drive the wrapper multiplexers, the expected value, the fail
 bits and the first failure. It broadcasts one set of test signals to all
-five banks. Its registers except the synchronizer, the acknowledge and the
-request edge detector sit behind one clock gate, which is open only while
-the test runs.
+five banks. Its registers except the synchronizer, the acknowledge, the
+request edge detector and the select sit behind one clock gate, which is
+open only while the test runs. The select has no reset pin: it follows the
+running bit one edge later, so that a core reset clears the macros' enables
+within the cycle but turns the 342 multiplexers only at the next edge, as a
+normal timed path. With the select cleared at once, the reset assertion
+check found bank 3 hi's B_DIN 0.226 ns late (run 32).
 
 Pipeline of one read, whose operation edge is E:
 

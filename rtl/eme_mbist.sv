@@ -149,9 +149,16 @@ module eme_mbist
   // macro operation registers
   // The write follows the read of the same address by one cycle, so its
   // address is the read address of the step before.
+  // The select has no reset pin of its own and clears at the first edge
+  // after running does. Cleared at once, it would turn 342 multiplexers in
+  // the cycle in which a core reset starts, as late as the reset tree
+  // allows, while the macros' enables it no longer drives are low already.
+  always_ff @(posedge clk) begin
+    select <= running & (select | issue) & ~finish;
+  end
+
   always_ff @(posedge mbist_clk or negedge rst_n) begin
     if (!rst_n) begin
-      select <= 1'b0;
       read_enable <= 1'b0;
       write_enable <= 1'b0;
       read_address <= '0;
@@ -161,7 +168,6 @@ module eme_mbist
       read_element <= 3'd0;
       read_background <= 1'b0;
     end else begin
-      select <= (select | issue) & ~finish;
       read_enable <= issue & operation_read;
       write_enable <= issue & operation_write;
       read_address <= address;
