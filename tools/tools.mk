@@ -20,25 +20,25 @@ EQUIV = python3 $(EQUIV_SCRIPT) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) \
 	$(addprefix --lib ,$(LIBS_SLOW)) $(addprefix --clock ,$(CLOCKS)) \
 	$(addprefix --const ,$(HELD_INPUTS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) $(RTL)
 
-# testbench run in four states, with the kit's functional models of the SRAM and cells
+# testbench run in four states, with the kit's cell models and our SRAM model
 SIM = $(POPPY) sim --threads 4 --seed $(SEED) -DFUNCTIONAL --top $(BENCH_TOP) \
-	$(addprefix -v ,$(SIM_MODELS)) $(RTL) $(BENCH) +test=$(TEST) +period_ns=$(firstword $(PERIODS))
+	$(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODEL) $(RTL) $(BENCH) +test=$(TEST) +period_ns=$(firstword $(PERIODS))
 
 # the equivalence target under the tool's own name
 .PHONY: eqcheck
 eqcheck: equiv
 
 # Scan shift and reset X benches in the simulator, four states, from X, with the kit's functional
-# models. The design's files and any plusargs follow on the command line.
+# models and our SRAM model. The design's files and any plusargs follow on the command line.
 GATE_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
-	$(addprefix -v ,$(SIM_MODELS))
+	$(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODEL)
 SCAN_SIM = $(GATE_SIM) --top scan_shift_tb tests/scan/scan_shift_tb.sv
 XPROP_SIM = $(GATE_SIM) --top reset_x_tb tests/xprop/reset_x_tb.sv
 
 # Testbench run with every state element of the design starting at 1, in two states and with
 # the RTL's assertions kept. The design's files and the plusargs follow on the command line.
 ONES_SIM = $(POPPY) sim --threads 4 --seed $(SEED) -DFUNCTIONAL --two-state=1 --two-state-module $(TOP) \
-	--top $(BENCH_TOP) $(addprefix -v ,$(SIM_MODELS))
+	--top $(BENCH_TOP) $(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODEL)
 # what the simulator prints for a failed assertion
 SIM_ASSERTION_FAILED := assertion failed
 
@@ -50,12 +50,12 @@ BENCH_GATE_SIM = $(GATE_SIM) --top $(BENCH_TOP)
 # four states, with the kit's functional models. The design's files and the plusargs
 # (+period_ns, +min, +max) follow on the command line.
 COMMIT_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --top commit_window_tb \
-	$(addprefix -v ,$(SIM_MODELS)) tests/commit/commit_window_tb.sv
+	$(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODEL) tests/commit/commit_window_tb.sv
 
 # COMMIT against an overlapping core reset (tests/commit): the ring unit and the reset
 # synchronizers, four states. The design's files and +period_ns follow on the command line.
 COMMIT_RESET_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --top commit_reset_tb \
-	$(addprefix -v ,$(SIM_MODELS)) tests/commit/commit_reset_tb.sv
+	$(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODEL) tests/commit/commit_reset_tb.sv
 
 # Testbench built once by the simulator's Verilator front end into BENCH_PERIODS_DIR, with the
 # options of the sign-off's build (two states, timing, X starts drawn from the seed) and the kit's
@@ -64,7 +64,7 @@ COMMIT_RESET_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL --t
 # adds report lines starting with "- " after the bench's last line.
 BENCH_VERILATE = $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) --top-module $(BENCH_TOP) \
-	--Mdir $(BENCH_PERIODS_DIR)/obj -o bench $(addprefix -v ,$(SIM_MODELS))
+	--Mdir $(BENCH_PERIODS_DIR)/obj -o bench $(addprefix -v ,$(SIM_MODELS)) $(SRAM_MODEL)
 BENCH_BINARY = $(BENCH_PERIODS_DIR)/obj/bench
 BENCH_BINARY_ARGS := +verilator+seed+1
 BENCH_BINARY_ERROR := %Error
