@@ -212,9 +212,10 @@ test-check-macros: $(MACRO_LIST)
 # testbench on the RTL in the simulator: make sim TEST=workload SEED=1
 TEST := workload
 SEED := 1
-SIM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(DESIGN_MACROS))) \
-	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# Our own model of the SRAM macro, which sign-off also reads ([[macro]] model), takes the
+# bench's injected faults through the package ahead of it.
+SRAM_MODEL := tb/eme_sram_model.sv
 
 sim:
 	$(SIM)
@@ -815,6 +816,37 @@ test-bench-no-call:
 
 .PHONY: record test-bench-no-call
 
+# The bench must reject each of these changes to a copy of the RTL in the run named, with the
+# error given: PATCH:RUN:ERROR, the error's spaces written as ~. The self-test's fail bit of one
+# macro dropped, its first failure recorded one read late, and mutant 92 of sign-off's control
+# draw (the core's acknowledge follows the synchronized request before the copy ends), which
+# the bench at 8.333 ns catches with a core reset inside the copy (DR-72).
+BENCH_BAD_DIR := $(BUILD)/bench_bad
+BENCH_BAD_CASES := \
+	mbist_fail_bit_dropped:ring:self-test~with~fault~set~1:~MBIST_FIRST~reads \
+	mbist_first_failure_late:ring:self-test~with~fault~set~1:~MBIST_ADDRESS~reads \
+	acknowledge_with_request:core_reset:COMMIT~0004,~STATUS~0000,~expected~done~and~configured
+
+test-bench-cases:
+	@rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)
+	@status=0; \
+	for case in $(BENCH_BAD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; error=$$(echo "$${rest#*:}" | tr '~' ' '); \
+	  dir=$(BENCH_BAD_DIR)/$$name; mkdir -p $$dir && cp -r rtl $$dir/; \
+	  if ! patch -s -d $$dir -p1 < tests/cases/$$name.patch; then \
+	    echo "FAIL tests/cases/$$name.patch no longer applies"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory sim TEST=$$run RTL_UNLISTED= RTL="$(addprefix $$dir/,$(RTL))" > $$dir/$$run.log 2>&1; \
+	  if tail -1 $$dir/$$run.log | grep -q '^BENCH FAIL' && grep -q "^ERROR .*$$error" $$dir/$$run.log; then \
+	    echo "rejected as it must be: tests/cases/$$name.patch, run $$run, $$(grep -c '^ERROR' $$dir/$$run.log) errors"; \
+	  else \
+	    tail -3 $$dir/$$run.log; echo "FAIL not rejected by run $$run: tests/cases/$$name.patch"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: test-bench-cases
+
 # Busy window of COMMIT on the ring unit alone, over 64 phases of clk_core against clk_ring and
 # the locked bench's 2.3 ns, against the bound of the specification (section Commit, Busy
 # window), given as PERIOD:MIN:MAX: 9 ring cycles at 10 ns, 8 at 8.333 ns, and 8 or 9 by phase
@@ -824,8 +856,8 @@ COMMIT_WINDOW_RUNS := 10:9:9 8.333:8:8 9:8:9
 COMMIT_WINDOW_BAD := 8.333:9:9
 # Mutant 92 of sign-off's control draw lets the core's acknowledge follow the synchronized
 # request before the copy ends. At 8.333 ns COMMIT still reads busy for 8 ring cycles at every
-# phase with it, so the bench at design.json's period lets it pass; the ring unit's sweep at
-# 10 ns must fail on it.
+# phase with it, so only a core reset inside the copy shows it at that period (the bench's
+# core_reset run, test-bench-cases); the ring unit's sweep at 10 ns must fail on it too.
 COMMIT_MUTANT := tests/cases/acknowledge_with_request.patch
 COMMIT_MUTANT_DIR := $(BUILD)/commit_mutant
 COMMIT_MUTANT_FAIL := ^FAIL clk_core 10.000 ns, clk_ring 50.000 ns, phase [0-9.]* ns: busy for 8 ring cycles, the edge model gives 9$$
@@ -1102,7 +1134,7 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function test-bench-no-call test-bench-restart test-commit-window test-commit-mutant bench-periods test-bench-window \
+CI_CHECKS := lock function test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
 	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins test-period-trial
 CI_BUILDS := synth place

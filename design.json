@@ -48,6 +48,7 @@
     "files": [
       "tb/eme_model_pkg.sv",
       "tb/granite_eme_tb_pkg.sv",
+      "tb/eme_mbist_model_pkg.sv",
       "tb/granite_eme_tb.sv"
     ],
     "inc": [],

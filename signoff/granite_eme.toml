@@ -15,8 +15,11 @@ sdc = ["constraints/granite_eme.sdc"]
 name = "shift"
 sdc = ["constraints/granite_eme.sdc"]
 
+# Our own model of the macro, from its datasheet, which takes the bench's injected faults for
+# the self-test's fault runs.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/eme_sram_model.sv"]
 
 # The layout is made with the kit's own LEFs, whose via rules (viaTop1Array) differ in name
 # from those of the flow platform's copy, so sign-off must read the same files.
@@ -39,6 +42,16 @@ reason = "configuration words stay still while a commit is in progress, and the 
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.u_core.acknowledge", "u_ring.u_core.configured", "u_ring.u_core.illegal_status", "u_ring.u_core.clamp_status"]
 reason = "commit request and acknowledge, and the configured, illegal and clamp status bits, each through a two-flop eme_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.test_request", "u_mbist.acknowledge"]
+reason = "self-test request and acknowledge, each through a two-flop eme_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.completed", "u_mbist.fail_bits", "u_mbist.first_*"]
+reason = "the self-test's results change only at a start; the ring copies them at the edge that first sees the synchronized acknowledge, and a copy that found the completed bit clear shows no result"
 
 # scan chains are stitched after global placement
 [[inserted]]
