@@ -324,8 +324,9 @@ result; the host then starts it again.
 
 The test takes 12,314 clk_core cycles from the edge at which the core sees
 the request, 102.6 us at 120 MHz and 123.1 us at 100 MHz. MBIST reads busy
-from the write until a few ring cycles after that, and the host polls it
-until busy clears.
+from the write for about 2,058 ring cycles at 120 MHz and 2,469 at 100 MHz
+(the Granite-EME specification, section Memory self-test, Control, gives the
+edges), and the host polls it until busy clears.
 
 =============================================  =========================================================
 Event                                          Outcome

@@ -1858,6 +1858,11 @@ step i (0 to 1023) of an up element accesses address {i[8:0], i[9]}. In
 background 1 the up order is the binary one, and step i accesses address i.
 In both, step i of a down element accesses the address of up step 1023 - i.
 March C- holds for any address order whose down order is its exact reverse.
+An alias between two addresses that share a cycle of the overlap puts a read
+and a write of one word into one cycle in that background. The macro has no
+collision handling, so the data of that read is undefined: such a macro's
+fail bit is set by the other background, but which read is its first failure
+is not defined.
 The pairs of addresses that the overlap below puts into one cycle are a and
 a + 2 in background 0 and a and a + 1 in background 1, so every pair of
 addresses that differ in bit 0 or bit 1 gets one background in which their
@@ -2036,6 +2041,9 @@ At edge s:
 * u_mbist starts and clears its completed bit;
 * the configured bit clears.
 
+The update lanes' dither generators keep their state through the test, as
+they do through anything but a core reset.
+
 At edge s + 4 u_mbist clears its fail bits and first failure. At edge
 s + 11 the illegal-repeat and clamp bits clear, after the last accepted
 sample (P1 at s) has passed the stages that can set them (P1 and P6).
@@ -2055,6 +2063,15 @@ request falls. It crosses back through a synchronizer, and at the first
 clk_ring edge at which the ring sees it high, the ring copies the completed
 bit and the results into its own registers and drops the request. When the
 ring sees the acknowledge low again, MBIST reads done and busy clears.
+
+Counted from the first clk_ring edge after the acknowledge rises, the ring
+copies the results at its third edge and reads done from its sixth, as long
+as three clk_core periods fit in one clk_ring period (clk_core slower than
+16.6 ns breaks this). From the edge at which the MBIST write takes effect,
+MBIST therefore reads busy for about 12,317 clk_core periods and five to six
+clk_ring cycles: about 2,058 ring cycles at 8.333 ns and 2,469 at 10 ns. On
+silicon each crossing may add one cycle of its receiving clock. A host reads
+MBIST until busy clears rather than timing it.
 
 Only the request and the acknowledge are synchronized. The results cross as
 data qualified by the acknowledge and by the completed bit. The results and
@@ -2126,8 +2143,8 @@ core reset after the acknowledge has risen     MBIST reads done with the finishe
 ring reset alone during the test               the ring's request, busy, done and result registers
                                                clear, so MBIST and its results read 0. The core
                                                finishes the test, with the records overwritten and the
-                                               core unconfigured, and its acknowledge finds no request
-                                               and falls one cycle later. A start written after the
+                                               core unconfigured, and raises no acknowledge, since no
+                                               request is up. A start written after the
                                                ring reset while that test still runs is answered by
                                                that test when it ends. A core reset after the ring
                                                reset stops the test for good, and MBIST reads 0
@@ -2143,8 +2160,9 @@ After the test ends, the ring accepts a frame whose first byte follows the
 idle cycle in which MBIST first reads done, and a COMMIT then completes as
 from any unconfigured state: the first sample accepted is the one captured
 at the commit's edge c + 2 (section Commit). After a core reset the core's first edges are those of
-section Clocks, resets and modes; a test request still up is seen at the
-third edge at which the synchronized request is high. After a ring reset
+section Clocks, resets and modes, and a test request that is still up
+starts the test at the third edge after the release at which the request is
+high at the synchronizer's input, as edge s is counted above. After a ring reset
 the first frame is accepted as for any ring reset.
 
 Registers
