@@ -171,6 +171,7 @@ module eme_bank
   // macros
   eme_sram_1024x32 lo (
     .clk(clk),
+    .rst_n(rst_n),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_lo),
@@ -183,6 +184,7 @@ module eme_bank
 
   eme_sram_1024x32 hi (
     .clk(clk),
+    .rst_n(rst_n),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_hi),

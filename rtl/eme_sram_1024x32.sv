@@ -2,6 +2,7 @@
 // self-test's write data
 module eme_sram_1024x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read_enable,
   input  logic [9:0]  read_address,
   output logic [31:0] read_data,
@@ -58,9 +59,25 @@ module eme_sram_1024x32 (
   );
 
   // The macro has no collision handling, so the read of an address that is
-  // written at the same edge must never be issued.
+  // written at the same edge must never be issued. The check is off until
+  // the core reset has acted, like the lanes' range checks: before it, the
+  // self-test's registers may hold any enables and addresses. Only the
+  // check reads the flag, so synthesis drops it.
+  logic reset_unseen;
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_unseen <= 1'b0;
+    end else begin
+      reset_unseen <= reset_unseen;
+    end
+  end
+
+  assign checks_on = rst_n & ~reset_unseen;
+
   always_ff @(posedge clk) begin
-    if (read_enable && write_enable) begin
+    if (checks_on && read_enable && write_enable) begin
       port_collision: assert (read_address != write_address);
     end
   end
