@@ -818,14 +818,17 @@ test-bench-no-call:
 
 # The bench must reject each of these changes to a copy of the RTL in the run named, with the
 # error given: PATCH:RUN:ERROR, the error's spaces written as ~. The self-test's fail bit of one
-# macro dropped, its first failure recorded one read late, and mutant 92 of sign-off's control
+# macro dropped, its first failure recorded one read late, the ring's completed bit taken as
+# always set (a core reset after the test's end then shows a cleared result as a pass), and
+# mutant 92 of sign-off's control
 # draw (the core's acknowledge follows the synchronized request before the copy ends), which
 # the bench at 8.333 ns catches with a core reset inside the copy (DR-72).
 BENCH_BAD_DIR := $(BUILD)/bench_bad
 BENCH_BAD_CASES := \
 	mbist_fail_bit_dropped:ring:self-test~with~fault~set~1:~MBIST_FIRST~reads \
 	mbist_first_failure_late:ring:self-test~with~fault~set~1:~MBIST_ADDRESS~reads \
-	acknowledge_with_request:core_reset:COMMIT~0004,~STATUS~0000,~expected~done~and~configured
+	acknowledge_with_request:core_reset:COMMIT~0004,~STATUS~0000,~expected~done~and~configured \
+	mbist_completed_ignored:core_reset:or~done~and~aborted~with~no~result
 
 test-bench-cases:
 	@rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)

@@ -25,7 +25,8 @@ DR-73 from the release runs of 3.0. ST-1 to ST-5 come from a read of the
 work order of release 3.1 (the memory self-test) against the requirements
 and the plan, and ST-6 to ST-12 from a review of the specification's section
 Memory self-test by a reviewer who had only the requirements, the interface
-and that section, before the RTL was written. Each row gives
+and that section, before the RTL was written. ST-13 comes from the first
+sign-off attempt of 3.1. Each row gives
 the failing case, its severity, the fix, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -805,3 +806,14 @@ or flow run that covers it.
        the input port), the strips' 26% more current set against a drop of
        0.082% at most, result registers read only, the edges defined.
      - documents
+   * - ST-13
+     - At power-up the bench released the core reset before the ring reset
+       had acted. The ring's self-test request flop was still undefined, the
+       core took it as a start, and the netlist runs from all ones (and from
+       X in the four-state latency check) ran a test that held the core
+       unconfigured, so the first commit read failed.
+     - major
+     - The interface and the integration notes ask for the core reset to end
+       after the ring reset has acted, and the bench's power-up does so. The
+       design does not guard the other order; the README lists it.
+     - sign-off gatesim from all ones; ``make netlist-latency``

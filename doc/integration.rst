@@ -35,6 +35,24 @@ platform's cell Liberty (revision 0.1.3). The own scripts read the kit's
 The figures of 2.0 are in the notes of its commit (4635cf4), those of 1.3 in
 the notes of bf4df36, and those of 1.1 in the notes of ee06b58.
 
+What changed for the chip in 3.1
+--------------------------------
+
+- The block tests its own memories. A write to MBIST (8'h03) runs March C-
+  over every address of the ten macros at clk_core and reports a fail bit
+  for each macro and the first failure (section Memory test). Nothing else
+  of the ring's registers changes, and 8'h03 to 8'h06, refused in 3.0, are
+  now registers.
+- The test overwrites every record and leaves the core unconfigured. After a
+  test the chip must commit again, and the front end must send each well's
+  first sample with smp_restart, as after power-up.
+- Ports, pin order, pin positions, layers, outline, clk_core at 8.333 ns, the
+  port budgets, the latency and the throughput are 3.0's. The timing views,
+  netlist, SPEF and power figure are new, because the layout is new.
+- A sample no longer reads the macros while the core is unconfigured; it is
+  dropped at its second edge then, as before, so nothing that the chip sees
+  changes.
+
 What changed for the chip in 3.0
 --------------------------------
 
@@ -370,7 +388,9 @@ hop count of n reaches the (n + 1)th slice downstream of the host.
 After power-up:
 
 1. Hold rst_core_n and rst_ring_n low for at least four cycles of their own
-   clocks, with both clocks running, then release them. The core accepts its
+   clocks, with both clocks running, then release them, rst_core_n after the
+   ring reset has acted (two clk_ring edges after rst_ring_n falls), or the
+   core may take the ring's undefined self-test request as a start (3.1). The core accepts its
    first sample at the third rising clk_core edge with rst_core_n high. The
    ring accepts a frame once ring_in_valid has been low at the third rising
    clk_ring edge with rst_ring_n high or later.
@@ -451,6 +471,44 @@ supply. The block keeps to it with a wide margin today, but a later layout
 may use all of it, so the chip must budget its own grid's drop, from the pads
 to the crossings, on top: of a chip limit of L% per rail, L - 3% is left for
 the chip's grid.
+
+Memory test
+-----------
+
+Each slice tests its ten macros on its own, started and read through the
+register ring (Granite-EME interface, section Memory self-test). A test of
+the whole chip:
+
+1. After power-up and the resets (section Configuration, step 1), write
+   MBIST (8'h03, any data) of every slice, with hop counts 0 to 31. The 32
+   frames take 224 ring cycles (11.2 us) and the slices test in parallel.
+2. Wait at least 12,314 clk_core cycles plus about ten ring cycles (103 us at
+   120 MHz, 124 us at 100 MHz), then read MBIST of each slice until busy
+   (bit 0) is clear and done (bit 1) is set.
+3. Bit 2 (fail) clear means all ten macros of that slice passed. If it is
+   set, MBIST_FAIL (8'h04) gives the failing macros: bit m is macro m, the lo
+   macro of state m / 2 for an even m and the hi macro for an odd one.
+   MBIST_ADDRESS (8'h05) and MBIST_FIRST (8'h06) give the first failure's
+   word, macro, March element and data background, for diagnosis. Bit 3
+   (aborted) set means a core reset took the result away: start the test
+   again.
+4. Write the configuration if it was never written, commit, and restart
+   every well on its first sample (smp_restart), because the test left
+   64'h5555_5555_5555_5555 in every record.
+
+The test finds stuck-at, transition and address decoder faults and coupling
+between neighbouring addresses and between neighbouring bits of a word. It
+does not find retention faults, since it has no pause, nor coupling between
+bits of a word at an even distance (Granite-EME specification, section
+Memory self-test, Faults detected and missed). Samples that arrive during
+the test are dropped, and writes to the configuration registers and COMMIT
+are refused while it runs.
+
+During the test every macro is read and written in most cycles. By our own
+estimate from the macros' access energies (not a sign-off figure), a slice
+draws about 135 mW on average over the test at 120 MHz, and up to about
+155 mW in its read-and-write elements, against 200 mW under the workload.
+A chip that tests all 32 slices at once draws about 4.3 W for about 103 us.
 
 Test
 ----

@@ -281,7 +281,10 @@ ring reset during a commit     the core ends with the old or the new configurati
 =============================  ===================================================================
 
 Each reset must stay low for at least four cycles of its own clock, with the
-clock running. Count the rising edges of the clock from the first one at
+clock running. At power-up the core reset must end after the ring reset has
+acted (from release 3.1): until the ring's reset has acted, its requests to
+the core are undefined, and the core would take a self-test request as a
+start, which then holds it unconfigured for 12,314 cycles. Count the rising edges of the clock from the first one at
 which the reset input is high (edge 1). The logic is out of reset after
 edge 2. For the core, the first sample accepted is the one captured at
 edge 3. For the ring, ring_in_valid low at edge 3 or later arms the framer,
@@ -343,8 +346,8 @@ MBIST write while a commit or test is busy     refused
 COMMIT or configuration write during the test  refused
 core reset during the test                     the test stops, and starts again from its beginning when
                                                the reset ends; MBIST reads done with that run's result
-core reset just after the test ends            done with the test's result, or done and aborted; never
-                                               a mix of two results
+core reset just after the test ends            done with the test's result, done and aborted, or done
+                                               with the result of a test run again; never a mix
 ring reset during the test                     MBIST and its results read 0; the core finishes the test
                                                and is left unconfigured; a new start written while that
                                                test runs is answered by it. A core reset after the ring

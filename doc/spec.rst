@@ -791,6 +791,11 @@ ring reset                the frame logic, the handshake flops, COMMIT's bits an
                           leaves the core with the old or the new configuration, never a mix.
 ========================  =========================================================================
 
+At power-up the core reset must end after the ring reset has acted, because
+the ring's request flops are undefined until then and the core takes a
+request that is up when it leaves reset as a new one. For COMMIT that costs
+one harmless copy, but for the self-test (release 3.1) it starts a test.
+
 After a reset ends, the first sample accepted is the one on the pins in the
 cycle that ends at the third rising edge of clk_core with rst_core_n high
 (edge 3). For the ring, the framer is armed by ring_in_valid low at edge 3 or
@@ -2139,7 +2144,8 @@ core reset alone during the test               the test stops at once, the multi
 core reset after the acknowledge has risen     MBIST reads done with the finished test's result, or done
                                                and aborted with no result bits, depending on whether
                                                the ring copied before the restart cleared the completed
-                                               bit; never a mix
+                                               bit, or, where the ring missed the short acknowledge,
+                                               done with the result of the test run again; never a mix
 ring reset alone during the test               the ring's request, busy, done and result registers
                                                clear, so MBIST and its results read 0. The core
                                                finishes the test, with the records overwritten and the
