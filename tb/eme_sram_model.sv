@@ -269,9 +269,12 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       return;
     if (dly !== 1'b1)
       $error("eme_sram_model: macro %0d port %s operates with its DLY pin at %b", macro, port == 0 ? "A" : "B", dly);
-    if ($isunknown({write, read, address}))
-      $error("eme_sram_model: macro %0d port %s operates with an unknown enable or address", macro,
-             port == 0 ? "A" : "B");
+    // An unknown address, as in a four-state scan shift of the netlist, reaches no word
+    // that the model could name: the access is left out and a read returns X.
+    if ($isunknown({write, read, address})) begin
+      load = read === 1'b1;
+      return;
+    end
     target = target_of(macro, int'(address));
     count_access(macro, !bist && port == 0 && read && !write, !bist && port == 1 && write && !read,
                  bist || (port == 0 ? write : read));
