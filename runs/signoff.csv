@@ -1,5 +1,5 @@
 name,figure,value
-granite_eme,bench_cycles,10300
+granite_eme,bench_cycles,23398
 granite_eme,bench_dropped_in_flight_checked,0
 granite_eme,bench_dropped_power_up_checked,0
 granite_eme,bench_dropped_unconfigured_checked,0
@@ -8,25 +8,25 @@ granite_eme,bench_first_sample_checked,0
 granite_eme,bench_latency_checked,6144
 granite_eme,bench_latency_max_cycles,11
 granite_eme,bench_latency_min_cycles,11
-granite_eme,bench_no_call_checked,781
-granite_eme,bench_repeat8_checked,285
+granite_eme,bench_no_call_checked,775
+granite_eme,bench_repeat8_checked,256
 granite_eme,bench_repeat8_spacing_max_cycles,8
 granite_eme,bench_repeat8_spacing_min_cycles,8
 granite_eme,bench_stalls,0
-granite_eme,bench_stream_end_ns,84888
-granite_eme,bench_stream_start_ns,33607
+granite_eme,bench_stream_end_ns,194026
+granite_eme,bench_stream_start_ns,142744
 granite_eme,bench_switch_edge_checked,0
 granite_eme,bench_throughput_msps,120
-granite_eme,cell_area_um2,1.88539e+06
+granite_eme,cell_area_um2,1.92277e+06
 granite_eme,core_area_um2,6.29969e+06
 granite_eme,die_area_um2,6.39374e+06
-granite_eme,excepted_endpoints,5420
+granite_eme,excepted_endpoints,5544
 granite_eme,exceptions,9
-granite_eme,hold_slack_ns,0.118029
+granite_eme,hold_slack_ns,0.111479
 granite_eme,max_delays_ns,10
 granite_eme,period_ns,8.333
-granite_eme,power_mw,199.99
-granite_eme,setup_slack_ns,0.111937
-granite_eme,synth_cells,110965
-granite_eme,timed_endpoints,55245
-granite_eme,wire_length_um,6.20421e+06
+granite_eme,power_mw,202.686
+granite_eme,setup_slack_ns,0.287979
+granite_eme,synth_cells,111621
+granite_eme,timed_endpoints,56112
+granite_eme,wire_length_um,6.62775e+06
