@@ -7,6 +7,12 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in Granite-EME interface, and the ring's frames
 and registers in the Granite-EME specification, section Register ring.
 
+Release 3.1 is release 3.0 with a self-test of the ten SRAMs, started and
+read through the register ring (section Memory test). Its ports, pins,
+outline, layers, clocks and port budgets are 3.0's. For the chip the ring's
+register map grows, the test procedure is new, and the timing views and the
+power figure are written again from the new layout.
+
 Release 3.0 is the 120 MHz speed grade of release 2.0: clk_core at 8.333 ns
 and 120 M samples/s, with 2.0's function, ports, pins, outline, layers and
 shapes. For the chip only the timing views and the power change.
@@ -25,7 +31,7 @@ point that the chip sees: every accepted sample gives a result, with
 res_state 7 (no call) for a disabled well, where 1.0 gives none for a
 disabled well (Granite-EME interface, section Disabled wells).
 
-The figures come from the release run of 3.0 (run 30, commit f185888), one
+The figures come from the release run of 3.1 (run 34, commit d632195), one
 ``make signoff`` from a clean checkout of that commit, which built the
 layout, the hand-off views and the sign-off run with ``--release``, and ran
 the project's own scripts. Figures from the project's scripts, not from the
@@ -33,7 +39,9 @@ sign-off command, are marked *own script*. Sign-off times with the flow
 platform's cell Liberty (revision 0.1.3). The own scripts read the kit's
 (revision 0.1.4), which the layout stages read, unless they say otherwise.
 The figures of 2.0 are in the notes of its commit (4635cf4), those of 1.3 in
-the notes of bf4df36, and those of 1.1 in the notes of ee06b58.
+the notes of bf4df36, and those of 1.1 in the notes of ee06b58. The figures
+of 3.0 are in the notes of f185888 (run 30). Where a paragraph below still
+names run 30, its figure was not measured again for 3.1.
 
 What changed for the chip in 3.1
 --------------------------------
@@ -270,20 +278,25 @@ from each clock pin, and balances its own tree against it.
 of the routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the release run of 3.0 (run 30, *own script*).
+from the release run of 3.1 (run 34, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11554  1.817  1.928  2.045  0.227
-clk_core   slow    SRAM clock pins           20     1.190  1.349  1.609  0.419
-clk_core   slow    all                       11574  1.190  1.927  2.045  0.854
-clk_ring   slow    registers                 1421   1.384  1.424  1.471  0.088
-clk_core   fast    registers                 11554  0.834  0.880  0.916  0.081
-clk_core   fast    SRAM clock pins           20     0.558  0.619  0.723  0.165
-clk_core   fast    all                       11574  0.558  0.879  0.916  0.358
-clk_ring   fast    registers                 1421   0.632  0.662  0.683  0.051
+clk_core   slow    registers                 11705  2.306  2.420  2.614  0.308
+clk_core   slow    SRAM clock pins           20     1.703  1.786  1.938  0.236
+clk_core   slow    all                       11725  1.703  2.419  2.614  0.911
+clk_ring   slow    registers                 1457   1.589  1.637  1.720  0.132
+clk_core   fast    registers                 11705  1.018  1.065  1.166  0.147
+clk_core   fast    SRAM clock pins           20     0.767  0.793  0.844  0.078
+clk_core   fast    all                       11725  0.767  1.065  1.166  0.399
+clk_ring   fast    registers                 1457   0.663  0.692  0.711  0.048
 =========  ======  ========================  =====  =====  =====  =====  =====
+
+In 3.1 the register skew of clk_core at slow, 0.308 ns, misses the
+specification's aim of 0.30 ns by 8 ps, and one clock gate's clock pin sees
+a 0.154 ns edge at typical, 4 ps over 150 ps (README, Status). Hold passes at
+every corner. The paragraph below describes 3.0's tree (run 30).
 
 clk_core has 11,574 sinks, 11,554 registers (37 of them spare flops) and the
 A_CLK and B_CLK pins of the ten SRAMs. clk_ring has 1,421 sinks, all
@@ -456,13 +469,13 @@ signoff/power_sources.toml, which sign-off's drop analysis feeds.
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        199.99 mW         release run (run 30), typical corner
-of which the SRAMs            102.55 mW         release run (run 30)
+power, workload window        202.69 mW         release run (run 34), typical corner
+of which the SRAMs            102.60 mW         release run (run 34)
 supply current at 1.20 V      166.7 mA          from the power above
 current per feed point        0.54 mA VDD,      the current above shared evenly (an
                               0.56 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.059% (0.70 mV)  release run (run 30)
-static drop, VSS              0.082% (0.99 mV)  release run (run 30)
+static drop, VDD              0.094% (1.13 mV)  release run (run 34)
+static drop, VSS              0.130% (1.56 mV)  release run (run 34)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -516,21 +529,22 @@ Test
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
 placement writes into build/layout/scan_chains.txt. The 38 spare flops join
-no chain. The scan shift check of the release run of 3.0 (run 30, *own
+no chain. The chain lengths are 3.1's (run 34); the scan shift check passed
+on all eight chains there too. The scan shift check of the release run of 3.0 (run 30, *own
 script*) passed on all eight chains of the final netlist. In 1.x chain 4 was
 the clk_ring chain.
 
 =====  ========  ======
 Chain  Clock     Length
 =====  ========  ======
-0      clk_core  1644
-1      clk_core  1645
-2      clk_core  1645
-3      clk_ring  1416
-4      clk_core  1645
-5      clk_core  1645
-6      clk_core  1645
-7      clk_core  1645
+0      clk_core  1666
+1      clk_core  1667
+2      clk_core  1666
+3      clk_ring  1449
+4      clk_core  1667
+5      clk_core  1666
+6      clk_core  1667
+7      clk_core  1667
 =====  ========  ======
 
 =====  =================================  ===================  ======================

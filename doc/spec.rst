@@ -947,6 +947,8 @@ Release  Commit    Signed off  Content
 1.3      bf4df36   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
 2.0      4635cf4   run 21      1.3's function on a 6.4 mm2 outline, a new layout
 3.0      f185888   run 30      2.0's function and outline at 120 MHz, a new layout
+3.1      d632195   run 34      3.0 with a self-test of the ten SRAMs, a new layout; sign-off
+                               passed, three own checks open (README)
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by
@@ -970,6 +972,10 @@ keeps every other mask (section Release 1.3 ECO).
 Release 2.0 has the RTL, ports and registers of 1.3, and behaves exactly as
 1.3. It is a new layout in 6.39 mm2 for the next chip (section Compact
 derivative).
+
+Release 3.1 adds the memory self-test to 3.0, with the registers 8'h03 to
+8'h06, on a new layout of 3.0's outline and pins (section Memory
+self-test).
 
 Release 3.0 has the RTL, ports, pins and registers of 2.0, and behaves
 exactly as 2.0 at its faster clock. It is a new layout on 2.0's outline,
@@ -2197,8 +2203,10 @@ Size, power and timing
 By estimate the test adds about 1,500 cells: 342 multiplexers, ten
 32-bit comparisons with their flags (about 450), u_mbist (about 450, 100 of
 them flops) and the ring's registers and decode (about 250). The synthesized
-total stays near 112,500 against the ceiling of 200,000. Run 32 gives the
-synthesized figure.
+total stays near 112,500 against the ceiling of 200,000. Synthesis gave
+111,621 cells (run 33), 646 more than 3.0's 110,975 and fewer than the
+estimate, because flat synthesis restructures the whole netlist with each
+change. Sign-off counts 106,010 without buffers and ties.
 
 During the test every macro is read and written in each cycle of M1 to M4,
 only written in M0 and only read in M5. With the macros' access energies

@@ -22,9 +22,9 @@ Figure                          Run 29       Run 33
 setup_slack_ns                  +0.112       +0.288
 hold_slack_ns                   +0.118       +0.111
 power_mw                        199.99       202.69
-synth_cells                     110,965      111,620
-cell_area_um2                   1,885,250    1,922,800
-wire_length_um                  6,204,110    6,627,800
+synth_cells                     110,965      111,621
+cell_area_um2                   1,885,250    1,922,770
+wire_length_um                  6,204,110    6,627,750
 bench_cycles                    10,300       23,398
 bench_repeat8_checked           285          256
 ==============================  ===========  ===========

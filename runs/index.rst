@@ -42,6 +42,8 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 30   f185888     release 3.0   +0.112  0       +0.118  0         0     1.885        30-release-3.0.rst
 31   99cebd6     sign-off      +0.112  0       +0.118  0         0     1.885        31-signoff-main.rst
 32   32ce1dd     trials        +0.059  0       +0.086  0         0     n/a          32-selftest-layout.rst
+33   65663b2     record        +0.288  0       +0.111  0         0     1.923        33-record-3.1.rst
+34   d632195     release 3.1   +0.288  0       +0.111  0         0     1.923        34-release-3.1.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 22 times 2.0's final layout at 8.333 ns with the cell library that

@@ -7,98 +7,151 @@ five responsibilities, the winning state and the well index to the basecaller.
 It takes one sample per cycle at 120 MHz and never stalls. The slice is a flat
 hardened block on IHP SG13G2 with ten two-port 1024x32 SRAMs, two per state.
 
-**Release 3.0 is commit f185888** (run 30). It is the 120 MHz speed grade of
-release 2.0: clk_core at 8.333 ns and 120 M samples/s on 2.0's outline of
-3,097.92 by 2,063.88 um, with 2.0's function, ports, edges, pin order, layers
-and shapes, so that for the chip only the timing views and the power change.
-The netlist is synthesized for 8.333 ns, and the core and ring resets are
-built as trees of sized buffers, so that in the cycle after a core reset acts
-the result pins and the SRAM enables settle in time (specification, section
-Speed grade).
+**Release 3.1 is commit d632195** (run 34). It adds a self-test of the ten
+SRAMs to release 3.0: one write to the ring register MBIST runs March C-
+with a solid and a checkerboard background over every address of every
+macro at clk_core, and the ring registers 8'h03 to 8'h06 give a fail bit
+for each macro and the first failure (specification, section Memory
+self-test). Ports, pin order, edges, layers, outline, clk_core at 8.333 ns,
+the port budgets, the latency and the throughput are 3.0's; only the ring's
+register map grows, and the timing views and the power figure are new.
 
+**Release 3.0 is commit f185888** (run 30), the 120 MHz speed grade of 2.0,
+with the netlist synthesized for 8.333 ns and the resets built as trees.
 **Release 2.0 is commit 4635cf4** (run 21), the compact derivative of 1.3 at
 100 MHz. **Release 1.3 is commit bf4df36** (run 17), **1.2 is 8265215** (run
 15), **1.1 is ee06b58** (run 11) and **1.0 is 0ee2e5e** (run 09). Each is
 rebuilt from its own commit (section Earlier releases).
 
-![Routed layout of release 3.0: the SRAM pairs against the north and south edges, bank 4 in the middle row facing north](doc/granite_eme.png)
+![Routed layout of release 3.1: the SRAM pairs against the north and south edges, bank 4 in the middle row facing north](doc/granite_eme.png)
 
-The picture is the final layout of 3.0, drawn by `make picture` in the
+The picture is the final layout of 3.1, drawn by `make picture` in the
 release run's clone. The [specification](doc/spec.rst) describes the design
-and, in its section Speed grade, the plan of 3.0. The ports and registers are
-in the [interface](doc/interface.rst), the faults found in the plans are in
-the [design review](doc/design_review.rst), and the [integration
-notes](doc/integration.rst) give the hand-off views. The runs that decided
-something are in [runs/](runs/index.rst).
+and, in its sections Speed grade and Memory self-test, the plans of 3.0 and
+3.1. The ports and registers are in the [interface](doc/interface.rst), the
+faults found in the plans are in the [design review](doc/design_review.rst),
+and the [integration notes](doc/integration.rst) give the hand-off views and
+the test procedure for a chip of 32 slices. The runs that decided something
+are in [runs/](runs/index.rst).
 
 ## Targets and results
 
-The 3.0 figures come from run 30, the release run of 3.0: one `make signoff`
-from a clean checkout of commit f185888 with 8 threads, which built the
+The 3.1 figures come from run 34, the release run of 3.1: one `make signoff`
+from a clean checkout of commit d632195 with 8 threads, which built the
 layout to GDS and views, ran the sign-off command with `--release` against
-runs/signoff.csv (written by run 29) and then every own check
-([runs/30-release-3.0.rst](runs/30-release-3.0.rst)). The 2.0 figures come
-from run 21 ([runs/21-release-2.0.rst](runs/21-release-2.0.rst)), and those
-of 2.0 at 8.333 ns from run 22 and run 26. Sign-off reads the flow
-platform's cell Liberty (revision 0.1.3); rows marked *kit library* come from
-the project's own scripts with the kit's Liberty (revision 0.1.4), which the
-layout stages read.
+runs/signoff.csv (written by run 33) and then every own check
+([runs/34-release-3.1.rst](runs/34-release-3.1.rst)). The 3.0 figures come
+from run 30 ([runs/30-release-3.0.rst](runs/30-release-3.0.rst)). Sign-off
+reads the flow platform's cell Liberty (revision 0.1.3); rows marked *kit
+library* come from the project's own scripts with the kit's Liberty
+(revision 0.1.4), which the layout stages read.
 
-| Target | Required | 2.0 (run 21) | 3.0 (run 30) | Checked by |
+| Target | Required | 3.0 (run 30) | 3.1 (run 34) | Checked by |
 |---|---|---|---|---|
 | outline | 3:2, long side west to east, at most 6.4 mm2 | 3,097.92 x 2,063.88 um, 6.39 mm2 | the same | sign-off goals (die_area_um2), floorplan check |
-| clk_core period | 10 ns (2.0), 8.333 ns (3.0) | 10 ns | 8.333 ns | sign-off goals (period_ns) |
-| throughput | 100 M samples/s (2.0), 120 (3.0) | 100 | 120 | bench (workload), goals |
-| power over the workload's streaming window | at most 180 mW (2.0), 216 mW (3.0) | 166.8 mW | 199.99 mW | sign-off power, goals |
-| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +1.124 ns | +0.112 ns | sign-off slack, func and shift |
-| clk_core setup, *kit library* | slack >= 0 | +0.827 ns (run 22) | +0.091 ns | `make final-timing` |
-| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.087 ns (fast), +0.262 ns (slow) | +0.118 ns (fast), +0.238 ns (slow) | sign-off slack |
-| hold, *kit library* | slack >= 0 | +0.064 ns (fast, run 22) | +0.106 ns (fast), +0.227 ns (slow) | `make final-timing` |
-| recovery and removal, *kit library* | slack >= 0 | +2.403 ns, +0.335 ns (run 22) | +5.231 ns (slow), +0.399 ns (fast) | `make final-timing` |
-| reset assertion: result pins within the 4.0 ns output budget, SRAM enables, write address and data before the next edge, after the core reset acts | slack >= 0 at slow, both libraries | fails at 8.333 ns: res_valid -0.709 ns, write enables -0.271 ns (run 26) | passes: worst +0.765 ns (write enables), res_valid +1.576 ns, res_resp +1.005 ns, kit library; +0.852 ns worst with sign-off's | `make check-reset-assertion` |
-| core reset tree | within 3.0 ns of the synchronizer's clock at slow | chains of 4 to 19 repair buffers | 1.322 to 2.322 ns to 1,914 pins, edge at most 0.283 ns (kit library) | `make check-reset-assertion` |
+| clk_core period | 8.333 ns | 8.333 ns | 8.333 ns | sign-off goals (period_ns) |
+| throughput | 120 M samples/s | 120 | 120 | bench (workload), goals |
+| power over the workload's streaming window | at most 216 mW | 199.99 mW | 202.69 mW | sign-off power, goals |
+| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +0.112 ns | +0.288 ns | sign-off slack, func and shift |
+| clk_core setup, *kit library* | slack >= 0 | +0.091 ns | +0.059 ns | `make final-timing` |
+| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.118 ns (fast), +0.238 ns (slow) | +0.111 ns (fast) | sign-off slack |
+| hold, *kit library* | slack >= 0 | +0.106 ns (fast), +0.226 ns (slow) | +0.086 ns (fast), +0.270 ns (slow) | `make final-timing` |
+| recovery and removal, *kit library* | slack >= 0 | +5.231 ns (slow), +0.399 ns (fast) | +5.052 ns (slow), +0.409 ns (fast) | `make final-timing` |
+| reset assertion: result pins within the 4.0 ns output budget, SRAM enables, write address and data before the next edge, after the core reset acts | slack >= 0 at slow, both libraries | worst +0.765 ns (write enables), kit library | worst +0.196 ns (write enables), res_valid +1.552 ns, kit library | `make check-reset-assertion` |
+| core reset tree | within 3.0 ns of the synchronizer's clock at slow | 1.322 to 2.322 ns to 1,914 pins | 1.395 to 2.275 ns to 1,997 pins, edge at most 0.303 ns (kit library) | `make check-reset-assertion` |
+| memory self-test, good memories | done, no fail bit, exactly 12,314 cycles, 10,240 reads and 10,240 writes a macro | no self-test | as specified, in 7 test runs of the bench, on the RTL and both netlists | bench (workload and 6 more runs), gatesim |
+| memory self-test, injected faults | the specification's fail bits and first failure | no self-test | stuck-at 0 and 1, transitions, aliases, a neighbouring-bit bridge seen only with the checkerboard, in all ten macros and both halves; a bridge the test must miss passes | bench (ring, commit, restart, records) |
+| self-test mode changes and resets | the specification's outcomes | no self-test | every row of the table, core resets at 6 points round the test's end | bench (commit, core_reset, ring_reset, restart, ring) |
 | clk_ring 20 MHz, scan shift 20 MHz | met | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
-| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.105 ns | met, port skew 0.066 ns | sign-off sdc, clocks |
+| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.066 ns | met, port skew 0.137 ns | sign-off sdc, clocks |
 | latency, sample to result | at most 11 cycles | 11 on all 6,144 results | the same, on the RTL, the synthesized and the final netlists | bench, `make netlist-latency` |
-| repeat after 8 cycles without a stall | no stall | 254 repeats at 8 cycles, 0 stalls | 285 repeats at 8 cycles, 0 stalls | bench, `make netlist-latency` |
-| COMMIT busy window | the interface's bound | 9 ring cycles at 10 ns | 8 ring cycles at 8.333 ns; the bench times 316 commits at 314 phases at 8.333 ns (run 23), and `make bench-periods` runs 10 and 9.091 ns | bench, `make test-commit-window`, `make bench-periods` |
-| equivalence of the final netlist | with the synthesized netlist and the RTL | passed | passed | sign-off equiv, rtl; `make equiv-final` |
-| pins | 2.0's edges, order, layers, shapes and positions | 2.0's pin table | the same | `make check-pins` |
-| timing views | each port within its window of sign-off | 240 port checks a corner | 240 port checks a corner | `make check-liberty` |
+| repeat after 8 cycles without a stall | no stall | 285 repeats at 8 cycles, 0 stalls | 256 repeats at 8 cycles, 0 stalls | bench, `make netlist-latency` |
+| COMMIT busy window | the interface's bound | 8 ring cycles at 8.333 ns | the same | bench, `make test-commit-window`, `make bench-periods` |
+| equivalence of the final netlist | with the synthesized netlist and the RTL | passed | sign-off equiv and rtl passed; `make equiv-final` inconclusive at 1,200 s (open, signoff/pending) | sign-off equiv, rtl; `make equiv-final` |
+| pins | 3.0's edges, order, layers, shapes and positions | 2.0's pin table | the same | `make check-pins` |
+| timing views | each port within its window of sign-off | 240 port checks a corner | 240 of 240 port checks at slow, 239 of 240 at fast: ring_in_data[0] setup 0.0005 ns outside (open, signoff/pending) | `make check-liberty` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
-| static drop per rail | at most 3% | 0.121% VDD, 0.086% VSS | 0.059% VDD, 0.082% VSS | sign-off ir |
-| DC current density | within the technology LEF | worst 15.2% of the limit | worst 16.6% of the limit, on a VSS Metal1 rail | own check on sign-off's drop analysis |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers, LVS clean; extra rules 0 markers (run 30) | sign-off drc, lvs; `make drc-extra` |
+| static drop per rail | at most 3% | 0.059% VDD, 0.082% VSS | 0.094% VDD, 0.130% VSS | sign-off ir |
+| DC current density | within the technology LEF | worst 16.6% of the limit | worst 17.0% of the limit | own check on sign-off's drop analysis |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers, LVS clean; extra rules (862) 0 markers on the same GDS | sign-off drc, lvs; `make drc-extra` |
 | only released macros | yes | yes | yes | `make check-macros` |
-| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring | the same lengths; all 8 shift on the final netlist | `make check-scan` |
+| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring | 7 x 1,666 to 1,667 on clk_core, 1 x 1,449 on clk_ring; all 8 shift on the final netlist | `make check-scan` |
 | no unknown output after reset | yes | none | none, on the RTL and both netlists | `make check-xprop` |
-| clock tree | register skew within 0.30 ns at slow; every clock pin's edge within 150 ps at typical | 0.252 ns; 141 ps at clock gates, 95 ps at registers | 0.227 ns; 100 ps at clock gates, 90 ps at registers | `make clock-report` |
-| size | about 100,000 cells planned, ceiling 200,000 | 104,312 synthesized | 110,965 synthesized | sign-off size |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 98.5%, 100% and 100% | 100% / 98.5%, 100% and 95%: mutant 92 of the control draw survives the bench at 8.333 ns (listed in tb/pending, caught by `make test-commit-mutant`) | sign-off coverage, mutants |
+| clock tree | register skew within 0.30 ns at slow; every clock pin's edge within 150 ps at typical | 0.227 ns; 100 ps at clock gates, 90 ps at registers | 0.308 ns, 8 ps over the aim; 154 ps at one clock gate, 4 ps over the limit (open, signoff/pending); 88 ps at registers | `make clock-report` |
+| size | about 100,000 cells planned, ceiling 200,000 | 110,965 synthesized | 111,621 synthesized | sign-off size |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants, at least as in run 21 | 100% / 98.5%, 100% and 95% | 100% / 98.8%, 100% (30 of 30) and 100% (20 of 20) | sign-off coverage, mutants |
 
 ## Status
 
-Release 3.0 is **signed off**: run 30 gave SIGNOFF PASS with `--release`,
-the record check comparing with runs/signoff.csv, and every own script
-passed. Nothing of sign-off is pending. Commit 99cebd6 adds a test of the
-one control mutant that the bench lets pass at 8.333 ns (`make
-test-commit-mutant`) and lists that miss in tb/pending; the control draw
-caught 19 of 20 mutants, where run 21 caught 20 of 20 at 10 ns (DR-72).
-A clean clone of 99cebd6 signed off again with `--release` and every own
-script passing, on the same final DEF (run 31). Later commits change only
-documents and run records. The first release run of 3.0 (run 28, commit 7eb3dd3) passed
-sign-off but failed the check of the timing views on six ring inputs, and
-the routed repair now sizes up input port buffers on long wires (run 28).
+Release 3.1 is **not signed off in full**. Its release run (run 34) gave
+SIGNOFF PASS with `--release` (30 checks, goals 8 of 8, the record check 33
+of 33 against run 33's runs/signoff.csv), but three of the project's own
+checks did not pass, and the project's rule needs every own check to pass.
+All three stand in signoff/pending:
 
-Known weaknesses of 3.0 and what its release did not check:
+* `make check-liberty`: the fast timing view gives ring_in_data[0] 0.0105 ns
+  more setup slack than sign-off, where the check allows 0.010 ns (239 of
+  240 port checks at fast and 240 of 240 at slow inside their windows). The
+  views come from the layout's own extraction with the kit's library, as in
+  3.0 (DR-73).
+* `make clock-report`: the register skew of clk_core is 0.308 ns at slow
+  against the specification's aim of 0.30 ns, and one of the 93 clk_core
+  clock gates sees a 0.154 ns edge at typical against 0.150 ns. Sign-off's
+  own clock checks pass (85.8 ps at the registers, port skew 0.137 ns), and
+  setup and hold pass at every corner with both libraries.
 
-* The setup margin is small: +0.112 ns with sign-off's library and +0.089 ns
-  with the kit's. Routing lowered the worst slack by 0.12 to 0.23 ns from
-  the clock-tree stage in run 26's trials, and the routed repair restores it
-  to its 0.05 ns target, so a later change may need that repair again.
-* Synthesis keeps the default effort and aim, because the faster settings
-  dropped unread bits of det_p4 that the register policy keeps (DR-69).
-  Those bits serve no function; they have been in the RTL since 1.0.
+* `make equiv-final`: the own equivalence check of the final netlist with
+  the RTL ended inconclusive at its 1,200 s budget, 523 points undecided. An
+  undecided proof counts as a failure. Sign-off's equiv check proved the
+  final netlist equal to the synthesized one, and its rtl check matched it
+  to the RTL, with 1,106 of 42,595 points resting on 20,000 random cycles.
+
+The first two come from the clock tree and the input buffer of the released layout,
+and mending them needs a new clock-tree stage or a scripted ECO, then a new
+record and release run, which did not fit this release's time. Every other
+own check passed, among them the reset assertion check with both libraries,
+the kit library's final timing, the pins, scan, the unknown-output check,
+and the latency runs on both netlists.
+The kit's extra DRC rules (862) found no marker on a GDS equal to run 34's
+but for its structures' time stamps. The mutant that 3.0's bench let pass at
+8.333 ns (DR-72) is caught by the bench's core_reset run, and tb/pending is
+gone. `make ci` on a clean clone of d632195 passed 29 of 29 steps in 775 s.
+
+The layout of 3.1 took seven trials (run 32): one Metal3 edge of bank 4 hi's
+pin channel was one track over until Metal3 was derated by 0.45 instead of
+0.5, and the reset assertion check then found the self-test's select on the
+macro enables and data too late in the cycle of a core reset, which the
+RTL's enables (added, not chosen) and a select without reset pin mended.
+The first sign-off attempt of 3.1 failed in gatesim on two faults of the
+bench (ST-13, run 33).
+
+Known weaknesses of 3.1 and what its release did not check:
+
+* At power-up the core reset must end after the ring reset has acted. The
+  design does not guard the other order: the core would take the ring's
+  undefined self-test request as a start, and a commit in the next 12,314
+  cycles would read failed (ST-13). The interface and the integration notes
+  state the order.
+* The test misses coupling between two addresses that share a cycle of the
+  overlap in one background (a and a + 2 in background 0, a and a + 1 in
+  background 1) where the other background does not find it, coupling
+  between bits of a word at an even distance, retention and read disturb.
+  An alias between two such addresses is found, but its first failure is
+  undefined, because the macro returns undefined data on that collision.
+* The power during the test (about 135 mW on average, 155 mW in its
+  read-and-write elements) is our own estimate from the macros' access
+  energies, not a sign-off figure, and the static drop was not analysed for
+  the test's activity.
+* The bench checks the aborted result of a core reset just after the test's
+  end at one of its six points, with about 36 ns of margin, and MBIST's
+  busy time only against its own derivation of the edges.
+* The clock tree's SRAM taps are chosen by an estimate of 0.15 ns a buffer.
+  A placement aimed at 80% missed one by 0.7 ns and clocked bank 0 lo after
+  its read registers (run 32, trial B); the released layout's taps are
+  within 0.1 ns of their aim, and setup at the read registers passes.
+* The setup margin with the kit's library is 0.059 ns (+0.288 ns with
+  sign-off's). The global route derates Metal3 by 0.45; the tightest area
+  after the tree is at 98% of what the detailed router can fill.
 * The layout stages time the result ports with a 1.8 ns reserve for the
   reset's clear, because the layout tool times no clear arcs. The SRAM
   enables get no reserve, and only the reset assertion check guards them
@@ -109,9 +162,6 @@ Known weaknesses of 3.0 and what its release did not check:
   the reset tree with room. The spare flops are out of the scan chains, so a
   change that uses one leaves it untested by scan unless the change also
   restitches a chain.
-* The placer aims routing demand at 85% (90% in 2.0), and the tightest area
-  at global routing is at 90% of what the detailed router can fill. A later
-  change near bank 4's crossroads may need the placement trial again.
 * Synthesis is flat, so only registers keep their unit's name and the units
   cannot be given area budgets one by one. The ring unit is larger than the
   gap between the north pairs and spreads down the centre column (DR-42).
@@ -120,7 +170,7 @@ Known weaknesses of 3.0 and what its release did not check:
   always takes the reset first stage's 0 before any read.
 * The design's twelve bench runs are the sign-off's maximum, so the restart
   run replaces the repeat run in design.json and runs the repeat checks
-  first. The repeat run still runs alone in `make netlist-latency`.
+  first, and the self-test's tests share the twelve runs with the rest. The repeat run still runs alone in `make netlist-latency`.
 * The DRC decks take the SRAMs as black boxes, and the density rules were
   not run.
 * The power figure is sign-off's, at the typical corner, without glitch
@@ -151,7 +201,7 @@ layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the COMMIT busy window over the clock phase and under a core reset, the ring unit against the control mutant that the bench lets pass, the bench at 10 and 9.091 ns and its bad case at 8.333 ns, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the bench's bad cases of the self-test and of mutant 92, the COMMIT busy window over the clock phase and under a core reset, the ring unit against the control mutant that the bench lets pass, the bench at 10 and 9.091 ns and its bad case at 8.333 ns, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
 | `make signoff` | the whole flow to GDS and views, the sign-off command with `--release` and every own check |
 | `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
@@ -170,6 +220,7 @@ layout, simulation and equivalence tools named in
 | `make model` | the reference model's check |
 | `make test-commit-window` | the COMMIT busy window of the ring unit over 65 phases at 10, 8.333 and 9 ns against the specification's bound, and a wrong bound that must fail; the ring unit under an overlapping core reset against the specification's rule at 8.333 to 12 ns, which must fail at 15 ns |
 | `make bench-periods` | the twelve bench runs at the earlier grades' 10 and 9.091 ns (BENCH_PERIODS), each within the bench's 40 s |
+| `make test-bench-cases` | the bench on copies of the RTL with a self-test fail bit dropped, its first failure one read late, the ring's completed bit taken as set, and mutant 92 of the control draw, each of which must fail in its run |
 | `make test-commit-mutant` | the ring unit's sweep at 10 ns on a copy of the RTL with mutant 92 of sign-off's control draw, which must fail |
 | `make test-bench-window` | the bench at 8.333 ns on a ring core with a three-stage acknowledge synchronizer, which must fail on COMMIT's window |
 | `make period-trial` | the final layout timed at TRIAL_PERIOD (10 ns) at slow and fast, with the endpoints by unit and stage, in build/period_trial/ (run 22) |
@@ -177,8 +228,10 @@ layout, simulation and equivalence tools named in
 | `make final-timing` | the final layout's setup, hold, recovery and removal with the kit's cell library on the layout's own extraction |
 | `make power-placed` | power by class before routing, on the layout after the clock-tree stage, with a sign-off run's workload activity |
 
-The testbench in tb/ is that of run 23. The lock held 1.3's bench for
-release 2.0, and holds this one from release 3.0 on. A stage is redone when the content of its inputs changes. CI runs
+The testbench in tb/ is 3.0's (run 23) with the self-test's tests, which
+release 3.1 added once the lock held the limits alone; its own SRAM model
+(tb/eme_sram_model.sv) takes the injected faults. A stage is redone when the
+content of its inputs changes. CI runs
 `.ci/run`, which installs its packages and calls `make ci`.
 
 ## Earlier releases
@@ -195,6 +248,7 @@ cd ../granite_eme_1.3 && make signoff
 
 | Release | Commit | What `make signoff` there does | Sign-off of record |
 |---|---|---|---|
+| 3.0 | f185888 | builds and signs off 3.0 with the bench of run 23 | run 30 |
 | 2.0 | 4635cf4 | builds and signs off 2.0 with 1.3's bench | run 21 |
 | 1.3 | bf4df36 | rebuilds 1.2 to run 15's final DEF, runs the ECO on it, and signs off both | run 17 |
 | 1.2 | 8265215 | builds and signs off 1.2 | run 15 |
@@ -203,7 +257,8 @@ cd ../granite_eme_1.3 && make signoff
 
 In run 26, `make views` in such a worktree of 4635cf4 rebuilt release 2.0
 to its released final DEF (sha256 71a83d5b...). A sign-off run of any of
-these commits against the locked limits fails its lock check on tb/ alone
-once the lock holds a later bench. Their
+these commits against today's lock was not repeated: the lock held their
+benches then and holds the limits alone since 3.1, so their lock check may
+fail. Their
 sign-off of record is the run in the table
 ([runs/](runs/index.rst)).
