@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Proves a gate netlist equal to the RTL with eqcheck, in a job folder of its own."""
+"""Proves a gate netlist equal to the RTL, or to an earlier gate netlist of the same design, with
+eqcheck, in a job folder of its own."""
 
 import argparse
 import os
@@ -32,6 +33,7 @@ def main():
     parser.add_argument("--job", required=True, help="job folder, created afresh")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden", help="an earlier gate netlist to compare with, in place of the RTL")
     parser.add_argument("--stages", help="stages folder of the synthesis run")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
@@ -39,8 +41,10 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="1200", help="budget_wall_s")
-    parser.add_argument("sources", nargs="+")
+    parser.add_argument("sources", nargs="*")
     args = parser.parse_args()
+    if bool(args.golden) == bool(args.sources):
+        sys.exit("equiv: give either the RTL sources or --golden, not both or neither")
 
     # eqcheck refuses paths through a link and inputs in its working folder
     job = os.path.realpath(args.job)
@@ -48,21 +52,33 @@ def main():
     shutil.rmtree(job, ignore_errors=True)
     os.makedirs(inputs)
 
-    reference = os.path.join(inputs, "ref.v")
-    command = [args.gatesyn, "ref", "--top", args.top, "-o", reference,
-               "--findings", os.path.join(inputs, "ref.findings"), "--threads", args.threads]
-    for lib in args.lib:
-        command += ["--lib", lib]
-    for port in args.remove_port:
-        command += ["--remove-port", port]
-    command += [os.path.realpath(source) for source in args.sources]
-    subprocess.run(command, check=True)
+    if args.golden:
+        # a gate netlist as the golden: both designs keep every port, and the library gives
+        # the cells' functions
+        if args.remove_port or args.stages:
+            sys.exit("equiv: --remove-port and --stages go with the RTL, not with --golden")
+        shutil.copyfile(args.golden, os.path.join(inputs, "golden.v"))
+        golden = ["in/golden.v"]
+        candidate = ["in/net.v"]
+    else:
+        reference = os.path.join(inputs, "ref.v")
+        command = [args.gatesyn, "ref", "--top", args.top, "-o", reference,
+                   "--findings", os.path.join(inputs, "ref.findings"), "--threads", args.threads]
+        for lib in args.lib:
+            command += ["--lib", lib]
+        for port in args.remove_port:
+            command += ["--remove-port", port]
+        command += [os.path.realpath(source) for source in args.sources]
+        subprocess.run(command, check=True)
 
-    # an x in the reference may need golden_x: dont_care; show such findings rather than guess
-    with open(os.path.join(inputs, "ref.findings")) as findings:
-        for line in findings:
-            if line.split()[:1] in (["x"], ["undriven"], ["full_case"], ["parallel_case"]):
-                print(f"equiv: reference finding: {line.strip()}")
+        # an x in the reference may need golden_x: dont_care; show such findings rather than guess
+        with open(os.path.join(inputs, "ref.findings")) as findings:
+            for line in findings:
+                if line.split()[:1] in (["x"], ["undriven"], ["full_case"], ["parallel_case"]):
+                    print(f"equiv: reference finding: {line.strip()}")
+
+        golden = ["in/ref.v", "in/ref.v.boxes"]
+        candidate = ["in/net.v", "in/ref.v.boxes"]
 
     with open(args.netlist) as netlist:
         text = netlist.read()
@@ -78,14 +94,14 @@ def main():
     libraries = ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib)
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"  - {golden}",
+        f"  - {candidate}",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{libraries}]",
         "mode: replace",
         "golden_x: free",
-        "coarse_cells: true",
+        f"coarse_cells: {'false' if args.golden else 'true'}",
         f"clock: [{', '.join(args.clock)}]",
         # with two unrelated clocks the pulse guards are off, so glitches and crossings are unchecked
         "control_rule: off",
