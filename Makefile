@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 all: place
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # design sources and clocks, from design.json
 DESIGN_JSON := design.json
@@ -710,7 +711,7 @@ signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
 	check-liberty test-check-liberty test-check-sdc clock-report test-clock-report check-reset-assertion final-timing netlist-latency \
-	power-breakdown test-power-breakdown equiv-final
+	power-breakdown test-power-breakdown equiv-final test-equiv-final
 
 release-checks: $(SIGNOFF_INPUTS)
 	@status=0; \
@@ -723,9 +724,48 @@ release-checks: $(SIGNOFF_INPUTS)
 
 signoff: release-checks
 
-# equivalence of the final netlist with the RTL
-equiv-final: $(FINAL_NETLIST)
-	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_final
+# Equivalence of the final netlist with the RTL, in two proofs: the placed netlist against the
+# RTL (target equiv), then the final netlist against the placed one. Both compare in the same
+# one-way mode with the same held inputs, so together they give every power-up of the final
+# netlist a power-up of the RTL that acts alike. The direct proof of the final netlist against
+# the RTL ended undecided at its budget in release run 34, on the multipliers' cones, whose
+# structure the routed repair changes; the placed netlist still has synthesis's structure.
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+equiv-final: $(EQUIV_DIR)/passed $(FINAL_NETLIST)
+	@mkdir -p $(EQUIV_FINAL_DIR)
+	@echo "equivalence: $(FINAL_NETLIST) against $(EQUIV_NETLIST), log in $(EQUIV_FINAL_DIR)/equiv.log"
+	@$(MAKE) --no-print-directory equiv-gates EQUIV_GATES_DIR=$(EQUIV_FINAL_DIR) \
+	  EQUIV_CANDIDATE=$(FINAL_NETLIST) EQUIV_GOLDEN=$(EQUIV_NETLIST)
+
+# one proof of a gate netlist against another, which passes on a proof alone
+equiv-gates:
+	@mkdir -p $(EQUIV_GATES_DIR)
+	@$(EQUIV_GATES) > $(EQUIV_GATES_DIR)/equiv.log 2>&1; \
+	if grep -q '$(EQUIV_PROVED)' $(EQUIV_GATES_DIR)/equiv.log; then \
+	  tail -2 $(EQUIV_GATES_DIR)/equiv.log; \
+	else \
+	  tail -20 $(EQUIV_GATES_DIR)/equiv.log; echo "FAIL $(EQUIV_CANDIDATE) is not proved equal to $(EQUIV_GOLDEN)"; exit 1; \
+	fi
+
+# The bad case is the final netlist with the first NAND2 outside the spares made a NOR2
+# (tests/cases/swap_cell.py). The proof against the placed netlist must fail, and the checker
+# must name the swapped cell among its suspects. In run 35 it found the difference at the
+# write data of an SRAM but no trace that reaches it from a power-up, an undecided answer,
+# which fails the check as every answer but a proof does.
+test-equiv-final: $(EQUIV_DIR)/passed $(FINAL_NETLIST)
+	@mkdir -p $(EQUIV_FINAL_DIR)/bad
+	@$(PYTHON) tests/cases/swap_cell.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/bad/final_nor2.v sg13g2_nand2_1 sg13g2_nor2_1 \
+	  > $(EQUIV_FINAL_DIR)/bad/swapped.txt
+	@name=$$(sed -n 's/^swap_cell.py: \(.*\) is now .*/\1/p' $(EQUIV_FINAL_DIR)/bad/swapped.txt); \
+	$(MAKE) --no-print-directory equiv-gates EQUIV_GATES_DIR=$(EQUIV_FINAL_DIR)/bad \
+	  EQUIV_CANDIDATE=$(EQUIV_FINAL_DIR)/bad/final_nor2.v EQUIV_GOLDEN=$(EQUIV_NETLIST) > $(EQUIV_FINAL_DIR)/bad.log 2>&1; \
+	if [ $$? != 0 ] && [ -n "$$name" ] && ! grep -q '$(EQUIV_PROVED)' $(EQUIV_FINAL_DIR)/bad/equiv.log \
+	    && grep -qF "$(call equiv_suspect,$$name,sg13g2_nor2_1)" $(EQUIV_FINAL_DIR)/bad/equiv.log; then \
+	  echo "rejected as it must be: the final netlist with $$name made a NOR2"; \
+	else \
+	  tail -5 $(EQUIV_FINAL_DIR)/bad.log; echo "not rejected for its NOR2 $$name: $(EQUIV_FINAL_DIR)/bad/final_nor2.v"; exit 1; \
+	fi
 
 # The bench must fail on the input stage of releases 1.0 to 1.2, whose restarts set the
 # illegal-repeat bit.
@@ -749,7 +789,7 @@ test-bench-restart:
 record: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_RUN)
 
-.PHONY: release-checks record equiv-final test-bench-restart
+.PHONY: release-checks record equiv-final equiv-gates test-equiv-final test-bench-restart
 
 # Power of the final layout by class and unit, from the sign-off run's power of each instance
 # and its activity. It runs in OpenROAD, whose timer takes the activity of single pins that the
