@@ -26,7 +26,8 @@ work order of release 3.1 (the memory self-test) against the requirements
 and the plan, and ST-6 to ST-12 from a review of the specification's section
 Memory self-test by a reviewer who had only the requirements, the interface
 and that section, before the RTL was written. ST-13 comes from the first
-sign-off attempt of 3.1. Each row gives
+sign-off attempt of 3.1, and DR-74 to DR-76 from the three own checks that
+release run 34 of 3.1 left open. Each row gives
 the failing case, its severity, the fix, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -817,3 +818,36 @@ or flow run that covers it.
        after the ring reset has acted, and the bench's power-up does so. The
        design does not guard the other order; the README lists it.
      - sign-off gatesim from all ones; ``make netlist-latency``
+   * - DR-74
+     - Release run 34 of 3.1 gave two clk_core clock gates a 0.154 ns and
+       0.152 ns edge at typical against the 150 ps limit: one sg13g2_buf_16
+       drove six clock gates over 1.3 mm. Seven clk_core registers came
+       0.045 ns after all others, behind an sg13g2_buf_2 that took a 0.31 ns
+       edge, and the register skew was 0.308 ns against the 0.30 ns aim.
+     - minor
+     - The routed repair gives each clock gate whose clock pin sees more than
+       0.19 ns at slow a buffer of its own beside it, and makes a clock buffer
+       weaker than sg13g2_buf_4 with an input edge above 0.28 ns an
+       sg13g2_buf_8 where its registers lie more than 0.1 ns behind their
+       clock's mean. The limits of ``make clock-report`` are unchanged.
+     - ``make clock-report`` (failed in run 34, passed in run 35)
+   * - DR-75
+     - The fast timing view gave ring_in_data[0] 0.0105 ns more setup slack
+       than sign-off, against the 0.010 ns that the check allows. The ring
+       inputs' view error grew with the wire from the port's buffer to its
+       register (781 um there).
+     - minor
+     - The routed repair puts a repeater midway on a ring input whose buffer
+       drives its register over more than 700 um (ring_in_data[0] and
+       ring_in_valid). The check's windows are unchanged.
+     - ``make check-liberty`` (failed in run 34, passed in run 35)
+   * - DR-76
+     - The own proof of the final netlist against the RTL stayed undecided
+       after its 1,200 s budget (523 points on the multipliers' cones, whose
+       structure the routed repair changes).
+     - minor
+     - ``make equiv-final`` needs the placed netlist's proof against the RTL
+       and proves the final netlist against the placed one, in the same
+       one-way mode; ``make test-equiv-final`` must see it fail on a final
+       netlist with one NAND2 made a NOR2.
+     - ``make equiv-final``, ``make test-equiv-final`` (run 35)

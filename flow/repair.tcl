@@ -80,9 +80,114 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
+# clock pins and ring inputs that the release run of 3.1 left outside their limits
+# Run 34 gave two clock gates a 0.154 ns and 0.152 ns edge at typical against the 150 ps
+# limit: their buffer (sg13g2_buf_16) drives six clock gates across 1.3 mm, and the wire
+# slows the edge at the far ones to 0.205 ns at slow, where the others stay at or under
+# 0.189 ns. Each clock gate whose clock pin sees more than 0.19 ns at slow gets a buffer of
+# its own beside it.
+set gate_edge_slow 0.19
+set slow_gate_pins {}
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $gate_edge_slow} {
+    lappend slow_gate_pins [get_full_name $pin]
+    puts [format "repair: clock gate pin %s has a %.3f ns edge at slow" [get_full_name $pin] $slew]
+  }
+}
+
+# Run 34 also put seven clk_core registers 0.045 ns behind all others (2.613 ns at slow against
+# 2.569 ns), which took the register skew to 0.308 ns against the 0.30 ns aim. Their branch
+# starts at an sg13g2_buf_2 that takes a 0.31 ns edge from a 1.7 mm net, where its neighbours
+# are sg13g2_buf_8. A clock buffer weaker than sg13g2_buf_4 with an input edge above 0.28 ns
+# at slow becomes sg13g2_buf_8 when the registers below it lie more than 0.1 ns behind the
+# mean of their clock; one whose registers lie earlier is left, as it would widen the skew.
+set weak_edge_slow 0.28
+set late_share 0.10
+proc repair_clock_sinks {buffer} {
+  set sinks {}
+  set front [list [get_nets -of_objects [get_pins $buffer/X]]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend front [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+proc repair_mid_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set clock_means [dict create]
+foreach clock {clk_core clk_ring} {
+  dict set clock_means $clock [repair_mid_arrival [all_registers -clock $clock -clock_pins]]
+}
+set weak_clock_buffers {}
+foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
+  if {[get_property $buffer ref_name] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+    continue
+  }
+  set name [get_full_name $buffer]
+  set slew [get_property [get_pins $name/A] slew_max_rise]
+  if {$slew <= $weak_edge_slow} {
+    continue
+  }
+  set sinks [repair_clock_sinks $name]
+  set clock [lindex [get_full_name [get_property [get_pins $name/A] clocks]] 0]
+  set late [expr {[repair_mid_arrival $sinks] - [dict get $clock_means $clock]}]
+  puts [format "repair: clock buffer %s (%s) takes a %.3f ns edge at slow; its %d sinks lie %+.3f ns from the %s mean" \
+    $name [get_property $buffer ref_name] $slew [llength $sinks] $late $clock]
+  if {$late > $late_share} {
+    lappend weak_clock_buffers $name
+  }
+}
+
+# The ring inputs' timing views may read at most 0.010 ns more setup slack at fast than
+# sign-off (1.5% of clk_ring's insertion delay), and in run 34 their error grew with the
+# wire from the port's buffer to its register: +0.002 to +0.007 ns at 595 to 644 um and
+# +0.0105 ns at 781 um for ring_in_data[0]. A ring input whose buffer drives its load over
+# more than 700 um gets a repeater midway, which quarters each half's wire delay.
+set ring_wire_um 700
+set ring_repeaters {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc repair_location {name} {
+  return [[[ord::get_db_block] findInst $name] getLocation]
+}
+foreach port [get_ports -filter "direction == input" ring_in_*] {
+  foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == input"] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![regexp {^input[0-9]+$} $cell]} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $cell/X]] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [repair_location $cell] x0 y0
+    lassign [repair_location [get_full_name [get_cells -of_objects $loads]]] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$length > $ring_wire_um} {
+      lappend ring_repeaters [list [get_full_name $loads] [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      puts [format "repair: %s drives %s over %.0f um" $cell [get_full_name $loads] $length]
+    }
+  }
+}
+
 set needed [expr {[dict get $before setup] < $setup_target || [dict get $before hold] < $hold_target
   || [dict get $before hold_slow] < $hold_target || [dict get $before slew] > 0
-  || [dict get $before cap] > 0 || [dict get $before fanout] > 0 || [llength $slow_port_buffers] > 0}]
+  || [dict get $before cap] > 0 || [dict get $before fanout] > 0 || [llength $slow_port_buffers] > 0
+  || [llength $slow_gate_pins] > 0 || [llength $weak_clock_buffers] > 0 || [llength $ring_repeaters] > 0}]
 
 if {!$needed} {
   puts "repair: nothing to repair, the routed database is final as it stands"
@@ -112,6 +217,27 @@ foreach buffer $slow_port_buffers {
 }
 if {[llength $slow_port_buffers]} {
   set_dont_touch [get_cells $slow_port_buffers]
+}
+set clock_edits {}
+foreach pin $slow_gate_pins {
+  lassign [repair_location [get_full_name [get_cells -of_objects [get_pins $pin]]]] x y
+  lappend clock_edits [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_gate -net_name clknet_gate]]
+}
+foreach buffer $weak_clock_buffers {
+  if {![replace_cell $buffer sg13g2_buf_8]} {
+    error "repair: $buffer could not become sg13g2_buf_8"
+  }
+  lappend clock_edits $buffer
+}
+foreach item $ring_repeaters {
+  lassign $item load x y
+  lappend clock_edits [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $load] \
+    -location [list $x $y] -buffer_name ring_repeater -net_name ring_wire]]
+}
+if {[llength $clock_edits]} {
+  puts "repair: clock and ring edits: [join $clock_edits {, }]"
+  set_dont_touch [get_cells $clock_edits]
 }
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin [expr {$setup_target + 0.05}]
