@@ -17,16 +17,16 @@ granite_eme,bench_stream_end_ns,194026
 granite_eme,bench_stream_start_ns,142744
 granite_eme,bench_switch_edge_checked,0
 granite_eme,bench_throughput_msps,120
-granite_eme,cell_area_um2,1.92277e+06
+granite_eme,cell_area_um2,1.92272e+06
 granite_eme,core_area_um2,6.29969e+06
 granite_eme,die_area_um2,6.39374e+06
 granite_eme,excepted_endpoints,5544
 granite_eme,exceptions,9
-granite_eme,hold_slack_ns,0.111479
+granite_eme,hold_slack_ns,0.108406
 granite_eme,max_delays_ns,10
 granite_eme,period_ns,8.333
-granite_eme,power_mw,202.686
+granite_eme,power_mw,202.69
 granite_eme,setup_slack_ns,0.287979
 granite_eme,synth_cells,111621
 granite_eme,timed_endpoints,56112
-granite_eme,wire_length_um,6.62775e+06
+granite_eme,wire_length_um,6.62774e+06
