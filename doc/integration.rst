@@ -31,7 +31,7 @@ point that the chip sees: every accepted sample gives a result, with
 res_state 7 (no call) for a disabled well, where 1.0 gives none for a
 disabled well (Granite-EME interface, section Disabled wells).
 
-The figures come from the release run of 3.1 (run 34, commit d632195), one
+The figures come from the release run of 3.1 (run 37, commit 76e4773), one
 ``make signoff`` from a clean checkout of that commit, which built the
 layout, the hand-off views and the sign-off run with ``--release``, and ran
 the project's own scripts. Figures from the project's scripts, not from the
@@ -228,7 +228,12 @@ sign-off, and the fast view between 0.060 and 0.003 ns below, over 240 port
 checks each (*own script*). In run 28 six ring inputs had come out up to
 0.034 ns above sign-off, where their sg13g2_buf_1 input buffers drove 750 um
 of wire with a 1.0 ns edge. The routed repair now makes such input buffers
-sg13g2_buf_4.
+sg13g2_buf_4. In 3.1's first release run (run 34) the fast view still gave
+ring_in_data[0] 0.0105 ns more setup slack than sign-off, with 781 um from
+its buffer to its register; the routed repair now puts a repeater midway on
+a ring input over 700 um (ring_in_data[0] and ring_in_valid). In the release
+run of 3.1 (run 37) every port check passed at both corners, and
+ring_in_data[0] lies 0.003 ns above sign-off at fast (*own script*).
 
 Pins
 ----
@@ -278,24 +283,27 @@ from each clock pin, and balances its own tree against it.
 of the routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the release run of 3.1 (run 34, *own script*).
+from the release run of 3.1 (run 37, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11705  2.306  2.420  2.614  0.308
+clk_core   slow    registers                 11705  2.306  2.423  2.596  0.290
 clk_core   slow    SRAM clock pins           20     1.703  1.786  1.938  0.236
-clk_core   slow    all                       11725  1.703  2.419  2.614  0.911
+clk_core   slow    all                       11725  1.703  2.422  2.596  0.893
 clk_ring   slow    registers                 1457   1.589  1.637  1.720  0.132
-clk_core   fast    registers                 11705  1.018  1.065  1.166  0.147
+clk_core   fast    registers                 11705  1.018  1.066  1.165  0.147
 clk_core   fast    SRAM clock pins           20     0.767  0.793  0.844  0.078
-clk_core   fast    all                       11725  0.767  1.065  1.166  0.399
+clk_core   fast    all                       11725  0.767  1.066  1.165  0.399
 clk_ring   fast    registers                 1457   0.663  0.692  0.711  0.048
 =========  ======  ========================  =====  =====  =====  =====  =====
 
-In 3.1 the register skew of clk_core at slow, 0.308 ns, misses the
-specification's aim of 0.30 ns by 8 ps, and one clock gate's clock pin sees
-a 0.154 ns edge at typical, 4 ps over 150 ps (README, Status). Hold passes at
+In 3.1 the register skew of clk_core at slow is 0.290 ns, within the
+specification's aim of 0.30 ns, and the slowest clock gate's clock pin sees
+0.134 ns at typical. The routed repair gives a clock gate whose clock pin
+sees more than 0.19 ns at slow a buffer of its own, and makes a weak clock
+buffer with a slow input edge above late registers an sg13g2_buf_8 (run 35;
+3.1's first release run, run 34, had 0.308 ns and 0.154 ns). Hold passes at
 every corner. The paragraph below describes 3.0's tree (run 30).
 
 clk_core has 11,574 sinks, 11,554 registers (37 of them spare flops) and the
@@ -469,13 +477,13 @@ signoff/power_sources.toml, which sign-off's drop analysis feeds.
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        202.69 mW         release run (run 34), typical corner
-of which the SRAMs            102.60 mW         release run (run 34)
+power, workload window        202.69 mW         release run (run 37), typical corner
+of which the SRAMs            102.60 mW         release run (run 37)
 supply current at 1.20 V      166.7 mA          from the power above
 current per feed point        0.54 mA VDD,      the current above shared evenly (an
                               0.56 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.094% (1.13 mV)  release run (run 34)
-static drop, VSS              0.130% (1.56 mV)  release run (run 34)
+static drop, VDD              0.094% (1.13 mV)  release run (run 37)
+static drop, VSS              0.130% (1.56 mV)  release run (run 37)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -529,7 +537,7 @@ Test
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
 placement writes into build/layout/scan_chains.txt. The 38 spare flops join
-no chain. The chain lengths are 3.1's (run 34); the scan shift check passed
+no chain. The chain lengths are 3.1's (run 37); the scan shift check passed
 on all eight chains there too. The scan shift check of the release run of 3.0 (run 30, *own
 script*) passed on all eight chains of the final netlist. In 1.x chain 4 was
 the clk_ring chain.

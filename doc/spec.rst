@@ -947,8 +947,8 @@ Release  Commit    Signed off  Content
 1.3      bf4df36   run 17      no illegal-repeat bit for a restart, a metal-only ECO on 1.2
 2.0      4635cf4   run 21      1.3's function on a 6.4 mm2 outline, a new layout
 3.0      f185888   run 30      2.0's function and outline at 120 MHz, a new layout
-3.1      d632195   run 34      3.0 with a self-test of the ten SRAMs, a new layout; sign-off
-                               passed, three own checks open (README)
+3.1      76e4773   run 37      3.0 with a self-test of the ten SRAMs, a new layout (first
+                               release run 34 at d632195 left three own checks open)
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by

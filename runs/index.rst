@@ -44,6 +44,9 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 32   32ce1dd     trials        +0.059  0       +0.086  0         0     n/a          32-selftest-layout.rst
 33   65663b2     record        +0.288  0       +0.111  0         0     1.923        33-record-3.1.rst
 34   d632195     release 3.1   +0.288  0       +0.111  0         0     1.923        34-release-3.1.rst
+35   53dcdc4     repair ECO    +0.288  0       +0.108  0         0     n/a          35-repair-eco.rst
+36   53dcdc4     record        +0.288  0       +0.108  0         0     1.923        36-record-3.1.rst
+37   76e4773     release 3.1   +0.288  0       +0.108  0         0     1.923        37-release-3.1.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 22 times 2.0's final layout at 8.333 ns with the cell library that
@@ -66,3 +69,7 @@ Run 10 is the ECO's own sign-off, and run 11 gives the ECO's row (1.0's
 rebuilt figures are the same as run 09's). Their
 overflow is the global router's and DRC counts sign-off's markers with the
 main and back-end rules.
+Run 35 is the repair stage on run 34's routed database with sign-off's
+slack check alone (``--only slack``); its DRC column counts the router's
+violations. Run 36 is ``make record`` on main's build, and run 37 a whole
+``make signoff`` from a clean checkout.

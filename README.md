@@ -7,7 +7,7 @@ five responsibilities, the winning state and the well index to the basecaller.
 It takes one sample per cycle at 120 MHz and never stalls. The slice is a flat
 hardened block on IHP SG13G2 with ten two-port 1024x32 SRAMs, two per state.
 
-**Release 3.1 is commit d632195** (run 34). It adds a self-test of the ten
+**Release 3.1 is commit 76e4773** (run 37). It adds a self-test of the ten
 SRAMs to release 3.0: one write to the ring register MBIST runs March C-
 with a solid and a checkerboard background over every address of every
 macro at clk_core, and the ring registers 8'h03 to 8'h06 give a fail bit
@@ -15,6 +15,9 @@ for each macro and the first failure (specification, section Memory
 self-test). Ports, pin order, edges, layers, outline, clk_core at 8.333 ns,
 the port budgets, the latency and the throughput are 3.0's; only the ring's
 register map grows, and the timing views and the power figure are new.
+3.1's first release run, at commit d632195 (run 34), passed sign-off but
+left three of the project's own checks open; the routed repair of run 35
+mended them on the same routed database, and 76e4773 is that layout.
 
 **Release 3.0 is commit f185888** (run 30), the 120 MHz speed grade of 2.0,
 with the netlist synthesized for 8.333 ns and the resets built as trees.
@@ -36,40 +39,40 @@ are in [runs/](runs/index.rst).
 
 ## Targets and results
 
-The 3.1 figures come from run 34, the release run of 3.1: one `make signoff`
-from a clean checkout of commit d632195 with 8 threads, which built the
+The 3.1 figures come from run 37, the release run of 3.1: one `make signoff`
+from a clean checkout of commit 76e4773 with 8 threads, which built the
 layout to GDS and views, ran the sign-off command with `--release` against
-runs/signoff.csv (written by run 33) and then every own check
-([runs/34-release-3.1.rst](runs/34-release-3.1.rst)). The 3.0 figures come
+runs/signoff.csv (written by run 36) and then every own check
+([runs/37-release-3.1.rst](runs/37-release-3.1.rst)). The 3.0 figures come
 from run 30 ([runs/30-release-3.0.rst](runs/30-release-3.0.rst)). Sign-off
 reads the flow platform's cell Liberty (revision 0.1.3); rows marked *kit
 library* come from the project's own scripts with the kit's Liberty
 (revision 0.1.4), which the layout stages read.
 
-| Target | Required | 3.0 (run 30) | 3.1 (run 34) | Checked by |
+| Target | Required | 3.0 (run 30) | 3.1 (run 37) | Checked by |
 |---|---|---|---|---|
 | outline | 3:2, long side west to east, at most 6.4 mm2 | 3,097.92 x 2,063.88 um, 6.39 mm2 | the same | sign-off goals (die_area_um2), floorplan check |
 | clk_core period | 8.333 ns | 8.333 ns | 8.333 ns | sign-off goals (period_ns) |
 | throughput | 120 M samples/s | 120 | 120 | bench (workload), goals |
 | power over the workload's streaming window | at most 216 mW | 199.99 mW | 202.69 mW | sign-off power, goals |
 | clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +0.112 ns | +0.288 ns | sign-off slack, func and shift |
-| clk_core setup, *kit library* | slack >= 0 | +0.091 ns | +0.059 ns | `make final-timing` |
-| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.118 ns (fast), +0.238 ns (slow) | +0.111 ns (fast) | sign-off slack |
-| hold, *kit library* | slack >= 0 | +0.106 ns (fast), +0.226 ns (slow) | +0.086 ns (fast), +0.270 ns (slow) | `make final-timing` |
+| clk_core setup, *kit library* | slack >= 0 | +0.091 ns | +0.096 ns | `make final-timing` |
+| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.118 ns (fast), +0.238 ns (slow) | +0.108 ns (fast) | sign-off slack |
+| hold, *kit library* | slack >= 0 | +0.106 ns (fast), +0.226 ns (slow) | +0.088 ns (fast), +0.265 ns (slow) | `make final-timing` |
 | recovery and removal, *kit library* | slack >= 0 | +5.231 ns (slow), +0.399 ns (fast) | +5.052 ns (slow), +0.409 ns (fast) | `make final-timing` |
-| reset assertion: result pins within the 4.0 ns output budget, SRAM enables, write address and data before the next edge, after the core reset acts | slack >= 0 at slow, both libraries | worst +0.765 ns (write enables), kit library | worst +0.196 ns (write enables), res_valid +1.552 ns, kit library | `make check-reset-assertion` |
-| core reset tree | within 3.0 ns of the synchronizer's clock at slow | 1.322 to 2.322 ns to 1,914 pins | 1.395 to 2.275 ns to 1,997 pins, edge at most 0.303 ns (kit library) | `make check-reset-assertion` |
+| reset assertion: result pins within the 4.0 ns output budget, SRAM enables, write address and data before the next edge, after the core reset acts | slack >= 0 at slow, both libraries | worst +0.765 ns (write enables), kit library | worst +0.196 ns (write enables), res_valid +1.555 ns, kit library | `make check-reset-assertion` |
+| core reset tree | within 3.0 ns of the synchronizer's clock at slow | 1.322 to 2.322 ns to 1,914 pins | 1.395 to 2.275 ns to 1,997 pins, edge at most 0.302 ns (kit library) | `make check-reset-assertion` |
 | memory self-test, good memories | done, no fail bit, exactly 12,314 cycles, 10,240 reads and 10,240 writes a macro | no self-test | as specified, in 7 test runs of the bench, on the RTL and both netlists | bench (workload and 6 more runs), gatesim |
 | memory self-test, injected faults | the specification's fail bits and first failure | no self-test | stuck-at 0 and 1, transitions, aliases, a neighbouring-bit bridge seen only with the checkerboard, in all ten macros and both halves; a bridge the test must miss passes | bench (ring, commit, restart, records) |
 | self-test mode changes and resets | the specification's outcomes | no self-test | every row of the table, core resets at 6 points round the test's end | bench (commit, core_reset, ring_reset, restart, ring) |
 | clk_ring 20 MHz, scan shift 20 MHz | met | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
-| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.066 ns | met, port skew 0.137 ns | sign-off sdc, clocks |
+| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.066 ns | met, port skew 0.139 ns | sign-off sdc, clocks |
 | latency, sample to result | at most 11 cycles | 11 on all 6,144 results | the same, on the RTL, the synthesized and the final netlists | bench, `make netlist-latency` |
 | repeat after 8 cycles without a stall | no stall | 285 repeats at 8 cycles, 0 stalls | 256 repeats at 8 cycles, 0 stalls | bench, `make netlist-latency` |
 | COMMIT busy window | the interface's bound | 8 ring cycles at 8.333 ns | the same | bench, `make test-commit-window`, `make bench-periods` |
-| equivalence of the final netlist | with the synthesized netlist and the RTL | passed | sign-off equiv and rtl passed; `make equiv-final` inconclusive at 1,200 s (open, signoff/pending) | sign-off equiv, rtl; `make equiv-final` |
+| equivalence of the final netlist | with the synthesized netlist and the RTL | passed | sign-off equiv and rtl passed; `make equiv-final` proved the placed netlist equal to the RTL and the final netlist to the placed one | sign-off equiv, rtl; `make equiv-final` |
 | pins | 3.0's edges, order, layers, shapes and positions | 2.0's pin table | the same | `make check-pins` |
-| timing views | each port within its window of sign-off | 240 port checks a corner | 240 of 240 port checks at slow, 239 of 240 at fast: ring_in_data[0] setup 0.0005 ns outside (open, signoff/pending) | `make check-liberty` |
+| timing views | each port within its window of sign-off | 240 port checks a corner | 240 of 240 port checks at each corner | `make check-liberty` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
 | static drop per rail | at most 3% | 0.059% VDD, 0.082% VSS | 0.094% VDD, 0.130% VSS | sign-off ir |
 | DC current density | within the technology LEF | worst 16.6% of the limit | worst 17.0% of the limit | own check on sign-off's drop analysis |
@@ -77,45 +80,47 @@ library* come from the project's own scripts with the kit's Liberty
 | only released macros | yes | yes | yes | `make check-macros` |
 | full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring | 7 x 1,666 to 1,667 on clk_core, 1 x 1,449 on clk_ring; all 8 shift on the final netlist | `make check-scan` |
 | no unknown output after reset | yes | none | none, on the RTL and both netlists | `make check-xprop` |
-| clock tree | register skew within 0.30 ns at slow; every clock pin's edge within 150 ps at typical | 0.227 ns; 100 ps at clock gates, 90 ps at registers | 0.308 ns, 8 ps over the aim; 154 ps at one clock gate, 4 ps over the limit (open, signoff/pending); 88 ps at registers | `make clock-report` |
+| clock tree | register skew within 0.30 ns at slow; every clock pin's edge within 150 ps at typical | 0.227 ns; 100 ps at clock gates, 90 ps at registers | 0.290 ns; 134 ps at clock gates, 88 ps at registers | `make clock-report` |
 | size | about 100,000 cells planned, ceiling 200,000 | 110,965 synthesized | 111,621 synthesized | sign-off size |
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants, at least as in run 21 | 100% / 98.5%, 100% and 95% | 100% / 98.8%, 100% (30 of 30) and 100% (20 of 20) | sign-off coverage, mutants |
 
 ## Status
 
-Release 3.1 is **not signed off in full**. Its release run (run 34) gave
-SIGNOFF PASS with `--release` (30 checks, goals 8 of 8, the record check 33
-of 33 against run 33's runs/signoff.csv), but three of the project's own
-checks did not pass, and the project's rule needs every own check to pass.
-All three stand in signoff/pending:
+Release 3.1 is **signed off**: its release run (run 37, commit 76e4773)
+gave SIGNOFF PASS with `--release` (30 checks, goals 8 of 8 with period_ns
+8.333, bench_throughput_msps 120 and power_mw 202.69, the record check 33 of
+33 against run 36's runs/signoff.csv), and every own check of the release
+target passed, the bench's self-test and fault-injection tests among them
+(sign-off bench and gatesim). Mutants (30 of 30, control 20 of 20) and
+coverage (100% lines, 98.8% branches) are at least run 21's. signoff/pending
+and tb/pending are empty and gone.
 
-* `make check-liberty`: the fast timing view gives ring_in_data[0] 0.0105 ns
-  more setup slack than sign-off, where the check allows 0.010 ns (239 of
-  240 port checks at fast and 240 of 240 at slow inside their windows). The
-  views come from the layout's own extraction with the kit's library, as in
-  3.0 (DR-73).
-* `make clock-report`: the register skew of clk_core is 0.308 ns at slow
-  against the specification's aim of 0.30 ns, and one of the 93 clk_core
-  clock gates sees a 0.154 ns edge at typical against 0.150 ns. Sign-off's
-  own clock checks pass (85.8 ps at the registers, port skew 0.137 ns), and
-  setup and hold pass at every corner with both libraries.
+3.1's first release run (run 34, commit d632195) had passed sign-off with
+three own checks open. Run 35 read their causes on its routed database and
+mended them in the routed repair and the equivalence check (DR-74 to DR-76):
 
-* `make equiv-final`: the own equivalence check of the final netlist with
-  the RTL ended inconclusive at its 1,200 s budget, 523 points undecided. An
-  undecided proof counts as a failure. Sign-off's equiv check proved the
-  final netlist equal to the synthesized one, and its rtl check matched it
-  to the RTL, with 1,106 of 42,595 points resting on 20,000 random cycles.
+* `make clock-report`: one sg13g2_buf_16 drove six clock gates over
+  1.3 mm, and two saw 0.152 and 0.154 ns at typical; seven registers lay
+  behind an sg13g2_buf_2 with a 0.31 ns input edge, and the skew was
+  0.308 ns. The repair gives such clock gates a buffer of their own and
+  makes such a late, weak clock buffer an sg13g2_buf_8: skew 0.290 ns (10 ps
+  under the aim), clock gate edges at most 134 ps.
+* `make check-liberty`: the fast view's excess over sign-off at the ring
+  inputs grew with the wire from the input buffer to the register, and
+  ring_in_data[0] (781 um) was 0.0105 ns above, against 0.010 ns. The repair
+  puts a repeater midway on ring inputs over 700 um: +0.003 ns, 240 of 240
+  port checks at both corners.
+* `make equiv-final`: the direct proof of the final netlist against the RTL
+  stayed undecided after 1,200 s on the multipliers' cones. It now proves
+  the placed netlist against the RTL and the final netlist against the
+  placed one (9 s in run 37), in the same one-way mode, and its bad case
+  (one NAND2 made a NOR2) must fail.
 
-The first two come from the clock tree and the input buffer of the released layout,
-and mending them needs a new clock-tree stage or a scripted ECO, then a new
-record and release run, which did not fit this release's time. Every other
-own check passed, among them the reset assertion check with both libraries,
-the kit library's final timing, the pins, scan, the unknown-output check,
-and the latency runs on both netlists.
-The kit's extra DRC rules (862) found no marker on a GDS equal to run 34's
-but for its structures' time stamps. The mutant that 3.0's bench let pass at
-8.333 ns (DR-72) is caught by the bench's core_reset run, and tb/pending is
-gone. `make ci` on a clean clone of d632195 passed 29 of 29 steps in 775 s.
+The window and limits of these checks are unchanged. The mutant that 3.0's
+bench let pass at 8.333 ns (DR-72) is caught by the bench's core_reset run. The kit's extra DRC
+rules (862) found no marker on run 36's GDS, which is identical to run 37's
+in every cell and shape (3,125 s). `make ci` on a clean clone of 76e4773, with an
+empty HOME, passed 29 of 29 steps in 824 s.
 
 The layout of 3.1 took seven trials (run 32): one Metal3 edge of bank 4 hi's
 pin channel was one track over until Metal3 was derated by 0.45 instead of
@@ -149,8 +154,16 @@ Known weaknesses of 3.1 and what its release did not check:
   A placement aimed at 80% missed one by 0.7 ns and clocked bank 0 lo after
   its read registers (run 32, trial B); the released layout's taps are
   within 0.1 ns of their aim, and setup at the read registers passes.
-* The setup margin with the kit's library is 0.059 ns (+0.288 ns with
-  sign-off's). The global route derates Metal3 by 0.45; the tightest area
+* The setup margin with the kit's library is 0.096 ns (+0.288 ns with
+  sign-off's). The register skew is 0.290 ns at slow, 10 ps under its aim.
+* The routed repair's clock and ring-input rules (a clock gate pin above
+  0.19 ns at slow, a clock buffer weaker than sg13g2_buf_4 above 0.28 ns and
+  0.1 ns behind its clock's mean, a ring input over 700 um) take their
+  figures from run 34's layout; another layout may need other figures, and
+  the clock tree stage itself still builds the trees that they mend.
+* `make equiv-final` proves the final netlist through the placed netlist.
+  Both proofs hold scan_en and test_mode at 0 and leave glitches and
+  crossings unchecked, as the direct proof did. The global route derates Metal3 by 0.45; the tightest area
   after the tree is at 98% of what the detailed router can fill.
 * The layout stages time the result ports with a 1.8 ns reserve for the
   reset's clear, because the layout tool times no clear arcs. The SRAM
@@ -206,7 +219,8 @@ layout, simulation and equivalence tools named in
 | `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run folder of their own (about 75 minutes) |
-| `make equiv-final` | the equivalence check of the final netlist with the RTL |
+| `make equiv-final` | the equivalence of the final netlist with the RTL: the placed netlist against the RTL, then the final netlist against the placed one |
+| `make test-equiv-final` | the final netlist with one NAND2 made a NOR2, which equiv-final must reject |
 | `make hold-census` | hold buffers by endpoint class, after the tree and in the final layout |
 | `make power-breakdown` | power of the final layout by class and unit, and registers by stage group, from the sign-off run's power of each instance |
 | `make picture`, `make picture-placed`, `make picture-congestion` | the pictures of the final layout, of the placed block and of the congestion after the tree |
