@@ -69,8 +69,8 @@ router violations. Final DEF sha256 1007d334...
    PASS clk_core clock gate clock pins (93): edge 0.134 ns at typical, limit 0.150 ns
    PASS build/layout/views/granite_eme_slow.lib: 240 port checks within their windows of sign-off at slow_1p08V_125C
    PASS build/layout/views/granite_eme_fast.lib: 240 port checks within their windows of sign-off at fast_1p32V_m40C
-   equiv: eqcheck exited 0            (placed netlist against the RTL)
-   equiv: eqcheck exited 0            (final netlist against the placed one)
+   equivalence: the placed netlist proved equal to the RTL
+   equivalence: the final netlist proved equal to the placed one
    rejected as it must be: the final netlist with _099885_ made a NOR2
 
 =======================================  ============  ============

@@ -21,8 +21,8 @@ failed. ``make picture`` in the same clone drew doc/granite_eme.png.
    PASS slow setup    worst   0.096 ns, 0 failing endpoints
    PASS fast hold     worst   0.088 ns, 0 failing endpoints
    PASS kit: SRAM write enables: 20 paths, worst slack 0.196 ns at u_bank[1].bank.hi.macro/B_MEN
-   equiv: eqcheck exited 0            (placed netlist against the RTL)
-   equiv: eqcheck exited 0            (final netlist against the placed one)
+   equivalence: the placed netlist proved equal to the RTL
+   equivalence: the final netlist proved equal to the placed one
    rejected as it must be: the final netlist with _099885_ made a NOR2
 
 =====================================  ===========  ===========  ===========
