@@ -278,14 +278,26 @@ core reset during a commit     a commit requested while the core is in reset com
                                agrees with it unless the reset came in the commit's last two
                                ring cycles.
 ring reset during a commit     the core ends with the old or the new configuration, never a mix.
+power-up, either order (3.2)   both resets low together, released in either order: no self-test
+                               starts and no configuration is copied until the host writes MBIST
+                               or COMMIT after the ring's release. The first COMMIT reads done,
+                               the first MBIST runs the whole test, and samples are ignored until
+                               the first commit completes.
 =============================  ===================================================================
 
 Each reset must stay low for at least four cycles of its own clock, with the
-clock running. At power-up the core reset must end after the ring reset has
-acted (from release 3.1): until the ring's reset has acted, its requests to
-the core are undefined, and the core would take a self-test request as a
-start, which then holds it unconfigured for 12,314 cycles. Count the rising edges of the clock from the first one at
-which the reset input is high (edge 1). The logic is out of reset after
+clock running, and rst_ring_n must never pulse low for less than that. At
+power-up the chip holds both resets low together and may release them in
+either order, at any distance, also when clk_ring starts long after clk_core
+(from release 3.2). The slice then starts no self-test and copies no
+configuration until the host writes MBIST or COMMIT, and ignores every sample
+until the first commit. Release 3.1 needs the core reset to end after the
+ring reset has acted (the second rising clk_ring edge with rst_ring_n low).
+There, until the ring's reset has acted, its requests to the core are
+undefined, and a core that leaves reset earlier may start a self-test, or
+copy an undefined configuration and take samples as if configured. Count the
+rising edges of the clock from the first one at which the reset input is
+high (edge 1). The logic is out of reset after
 edge 2. For the core, the first sample accepted is the one captured at
 edge 3. For the ring, ring_in_valid low at edge 3 or later arms the framer,
 and a frame whose first byte is captured at the next edge is accepted. A frame

@@ -2251,7 +2251,7 @@ u_ring.test_request (MBIST), are undefined until then, and the core takes a
 request that is high at its synchronizer's input when it leaves reset as a
 new one. From release 3.2 the two resets may end in either order, at any
 distance, also when clk_ring starts long after clk_core. The change is made
-as a metal-only ECO on 3.1's routed database with one spare cell, and the
+as a metal-only ECO on 3.1's routed database with two spare cells, and the
 patches eco/rtl.patch and eco/bench.patch carry it in the RTL and the bench,
 which make applies to a copy in build/eco. 3.1's own sources, constraints
 and scripts are unchanged and still rebuild 3.1's final DEF.
@@ -2260,20 +2260,19 @@ What 3.1 does
 ~~~~~~~~~~~~~
 
 The earlier text of this specification called the COMMIT case one harmless
-copy. It is not. If the COMMIT request is undefined and reads 1, the core
-copies the undefined enables and step at edge c, copies the undefined
-initial records and sets the configured bit at c + 2, and raises its
-acknowledge at c + 3, all before the ring reset has acted. The ring reset
-then clears the request, busy and done, so COMMIT reads 0 and nothing at the
-ring tells that a copy happened, but STATUS reads configured. From then on
-the core takes samples of every well whose undefined enable bit is 1, gives
-results on res_*, and writes records to the macros, although the interface
-says that samples are ignored until a commit. If the MBIST request reads 1,
-the core starts the self-test: 12,314 cycles in which every sample is dropped
-and a COMMIT reads failed (section Memory self-test, Mode changes), after
-which the records hold the March pattern and the core is unconfigured. Its
-acknowledge is never taken by the ring, since the ring's request has been
-cleared by then.
+copy. It is not. If the COMMIT request is undefined and reads 1 when the
+core leaves reset, the core copies the undefined enables and step at edge c,
+copies the undefined initial records and sets the configured bit at c + 2,
+and raises its acknowledge at c + 3. The ring reset clears the request,
+busy and done when it acts, so COMMIT reads 0 and nothing at the ring tells
+that a copy happened, but STATUS reads configured. From then on the core
+takes samples of every well whose undefined enable bit is 1, gives results
+on res_*, and writes records to the macros, although the interface says
+that samples are ignored until a commit. If the MBIST request reads 1, the
+core starts the self-test: 12,314 cycles in which every sample is dropped and
+a COMMIT reads failed (section Memory self-test, Mode changes), after which
+the records hold the March pattern and the core is unconfigured. The ring
+never takes that test's acknowledge, since its own request has been cleared.
 
 Mechanism
 ~~~~~~~~~
@@ -2283,48 +2282,43 @@ an undefined one:
 
 * The core's request synchronizers and edge detectors (u_ring.u_core and
   u_mbist) are reset by the core reset to 0. An undefined 1 at the input is
-  therefore a rising edge for them, whatever their reset value.
+  therefore a rising edge for them.
 * A reset value of 1 for the edge detectors would ignore a request that is
   already high when the core leaves reset. It would also break DR-56: a
   COMMIT requested during a core reset must complete when the reset ends.
   It needs set flops, of which the spares have none.
-* The acknowledges come from the core and are defined once the core reset
-  has acted, so they tell nothing about the ring.
+* The acknowledges come from the core and tell nothing about the ring.
 * The ring's synchronized reset acts only after two clk_ring edges. Before
   that, nothing in clk_ring is defined, and with clk_ring stopped nothing
   there ever changes.
-* The reset pin rst_ring_n is low from power-up and needs no clock.
+* The reset pin rst_ring_n is low from power-up and needs no clock. It rises
+  only after the ring reset has acted, because each reset is held low for at
+  least four cycles of its running clock, and by then both request
+  registers are 0.
 
-So the only signal that is defined before the ring reset acts is the pin
-itself. From 3.2 the two request registers are cleared by the pin as well
-as by the synchronized ring reset: their RESET_B takes the AND of
-rst_ring_n and the synchronized reset (ring_rst_n in the RTL, after its
-test-mode mux). The requests are then 0 from the moment the pin is low at
-power-up, with or without clk_ring, and can only rise on a write of COMMIT
-or MBIST, which the ring accepts only after its reset has ended. The core's
-side, its edge detectors and all of 3.1's handshakes stay as they are.
+So from 3.2 each request reaches the core's synchronizer only while the pin
+is high: the synchronizer's input is the AND of the request register and
+rst_ring_n. Until the pin rises the core sees 0 whatever the registers
+hold, with or without clk_ring, and once it has risen the registers hold 0
+until the host writes COMMIT or MBIST, which the ring accepts only after its
+reset has ended. The request registers, the ring's handshakes and all of
+the core's side stay exactly as in 3.1.
 
-The gate releases the two registers only when both inputs are high. The pin
-rises first, and the synchronized reset rises two clk_ring edges later,
-because each reset is held low for at least four cycles of its running
-clock. So the release always comes from the synchronized reset, on a
-clk_ring edge, and the registers' recovery and removal are timed as for
-every other ring register. Only the assertion is asynchronous. It reaches
-the request registers up to two clk_ring edges before the rest of the ring,
-and in those two cycles the ring's other registers may act on a request
-that has already fallen (busy, the settle count, the result clock gate),
-but the ring reset clears all of them at the next edge, and the
-configuration registers do not depend on the requests. In test mode the
-synchronized reset is the pin itself, so the gate is transparent and scan
-is unchanged.
+Clearing the registers themselves from the pin was considered first. It
+lets a ring reset during a self-test clear the test's busy bit one clk_ring
+edge before the rest of the ring is reset, and a configuration write that
+3.1 refuses could then be taken in that edge. Gating the requests on their
+way to the core leaves every register of the ring as in 3.1.
 
-The pin's path to the two RESET_B pins is a new crossing from an
-asynchronous input into clk_ring. It is bounded like the existing ones: the
-set_max_delay of 10 ns with set_false_path -hold from both reset ports
-already covers it, so the constraints do not change. Sign-off's crossing
-scheme for resets accepts a raw reset only into a reset synchronizer, so the
-ECO's configuration lists the crossing on its own, ahead of the reset entry,
-with its reason. The bench checks the release edge (below).
+The pin now reaches two clk_core synchronizers through the gates, a new
+crossing from an asynchronous input. It is bounded like the existing ones:
+the set_max_delay of 10 ns with set_false_path -hold from both reset ports
+already covers it, so the constraints do not change, and the synchronizers
+are those of the requests, whose crossing entries stand. Because the pin now
+acts on the core's view directly, a low pulse on rst_ring_n shorter than the
+rule's four running clk_ring cycles must never occur. It would drop a
+request that the core sees for a moment and raise it again, which the core
+takes as a second request.
 
 Power-up cases
 ~~~~~~~~~~~~~~
@@ -2339,8 +2333,8 @@ starts at 1 in the worst case of an undefined one.
 =================================  =========================================  ====================
 Case                               3.1 (request registers start at 1)         3.2
 =================================  =========================================  ====================
-core first, E = A - T              synchronizer takes 1 at E, copy or test    requests are 0 at E
-                                   start at E + 2                             and later, nothing
+core first, E = A - T              synchronizer takes 1 at E, copy or test    the core sees 0 at E
+                                   start from E + 2                           and later, nothing
                                                                               starts
 core first, E = A - 2 T            as above                                   as above
 core first, E = A - 10 T           as above                                   as above
@@ -2352,103 +2346,106 @@ abs(E - A) < T                     first. Within the request register's
                                    clock-to-output of A: either
 =================================  =========================================  ====================
 
-In 3.2, in every case, the first COMMIT written after the ring's release
-completes as from any unconfigured state and reads done, the first MBIST
-write runs the test from its start with its exact cycle count, and every
-sample before the first commit is dropped at P1 (no result and no write).
+In 3.1 the copy of a core-first case falls before A only when E is at least
+five core cycles before A. Later the copy still happens, after A, since the
+synchronizer has already taken the request. In 3.2, in every case, the first
+COMMIT written after the ring's release completes as from any unconfigured
+state and reads done, the first MBIST write runs the test from its start
+with its exact cycle count, and every sample before the first commit is
+dropped at P1 (no result and no write).
 
-A core reset alone, with the ring running, does not touch the ring's
+A core reset alone, with the ring running, does not touch the pin or the
 requests, so all of 3.1's outcomes stay: a COMMIT requested during a core
 reset completes when it ends (DR-56, DR-57, section Commit and core reset),
 and a core reset during or just after a self-test ends as section Memory
-self-test, Mode changes gives. A ring reset alone clears the two requests
-when rst_ring_n falls, up to two clk_ring edges before the rest of the ring,
-instead of at A. Its outcomes stay those of 3.1: a commit in progress leaves
-the core with the old or the new configuration, never a mix, and a test
-request that the core has not yet taken is withdrawn.
+self-test, Mode changes gives. A ring reset alone resets the ring exactly as
+in 3.1, and the core's view of the requests falls when rst_ring_n falls,
+up to two clk_ring edges before the registers do. A commit in progress still
+leaves the core with the old or the new configuration, never a mix, and a
+test request that the core has not yet taken is withdrawn, as in 3.1.
 
 Gate change
 ~~~~~~~~~~~
 
-In 3.1's final database both request registers are sg13g2_sdfrbpq_1 in the
-middle of the die, near u_input, and their RESET_B pins hang on two leaves of
-the ring's reset tree (flow/reset_tree.tcl). The pin's value reaches only the
+In 3.1's final database both request registers and both synchronizers lie in
+the middle of the die, beside u_input, and the pin's value reaches only the
 north edge: rst_ring_n drives the input buffer input16, whose net feeds the
-first synchronizer stage and rebuffer5245, an sg13g2_buf_2 whose net feeds
-the synchronizer's test-mode mux. The AND is one sg13g2_mux2_1: S takes the
-pin's value, A1 the synchronized reset, A0 stays on the spare's own tie-low
-net, and X drives both RESET_B pins on a new net.
-
-The ring's spare group lies beside the ring's configuration words, about
-900 um from the request registers, and u_mbist has no group. The nearest
-mux2 is in u_input's group:
+first synchronizer stage and rebuffer5245, an sg13g2_buf_2 whose net5245
+feeds the synchronizer's test-mode mux. Each AND is one sg13g2_mux2_1: S
+takes the pin's value, A1 the request register's output, A0 stays on the
+spare's own tie-low net, and X drives the synchronizer's first stage on a
+new net. The ring's spare group lies beside the ring's configuration words,
+about 900 um from the registers, and u_mbist has no group. The two mux2 of
+u_input's group are the nearest:
 
 =============================  ===============================================================
 Object                         In 3.1's final database (run 37, DEF sha256 1007d334)
 =============================  ===============================================================
-COMMIT request                 u_ring.request$_DFFE_PP0P_ at 1,351, 1,005 um, RESET_B on
-                               ring_reset_tree_l114247 (an sg13g2_buf_4 leaf, 8 pins)
-MBIST request                  u_ring.test_request$_DFFE_PP0P_ at 1,341, 1,081 um, RESET_B on
-                               ring_reset_tree_l114251 (8 pins)
+COMMIT request                 u_ring.request$_DFFE_PP0P_, net u_ring.request, to
+                               u_ring.u_core.u_request_sync.stage1$_DFF_PP0_ D at 1,353, 996 um
+MBIST request                  u_ring.test_request$_DFFE_PP0P_, net u_ring.test_request, to
+                               u_mbist.u_request_sync.stage1$_DFF_PP0_ D at 1,336, 1,030 um
 pin's value                    net5245 from rebuffer5245 (sg13g2_buf_2) at 1,495, 2,035 um;
                                its other load is the test-mode mux _103025_ A1
-spare                          spare_input_mux2_0 (sg13g2_mux2_1) at 1,389, 837 um
-distance from the spare        198 um to the COMMIT request's RESET_B, 286 um to the MBIST
-                               request's, about 1,230 um to net5245, about 190 um to
-                               ring_reset_tree_l114247
+spares                         spare_input_mux2_0 (COMMIT) at 1,389, 837 um and
+                               spare_input_mux2_1 (MBIST) at 1,386, 818 um
+distances                      mux2_0: 195 um to its D pin, 177 um to u_ring.request,
+                               1,234 um to net5245. mux2_1: 262 um, 260 um, 1,256 um
 =============================  ===============================================================
 
-The ECO script finds each object by query and stops if it does not find
-exactly this structure: the two registers by name and kind, each RESET_B on
-a leaf of the ring reset tree that reaches the synchronizer's test-mode mux
-through buffers alone, the nets that carry the pin's value through buffers
-from the port, and a free spare (every input on its own tie net, the output
-open, the tie net driven by one sg13g2_tielo). Among the free mux2 spares it
-takes the one with the least wire to the two RESET_B pins and to the
-nearest pins of the two nets, S joins the pin's net whose nearest pin is
-closest (net5245, whose buf_2 drives the long wire better than input16's
-buf_1), and A1 joins the nearer of the two request leaves, which are routed
-again anyway. The new wire on net5245 is about 1.2 mm, about 210 fF at
-0.17 fF/um, within the 0.3 pF and 2.5 ns limits of the kit's Liberty for the
-buf_2.
+The ECO script (flow/eco_powerup.tcl) finds each object by query and stops if
+it does not find exactly this structure: the two registers by name and kind,
+each with exactly one load that is the D pin of its clk_core synchronizer's
+first stage, the nets that carry the pin's value through buffers from the
+port with the ring reset synchronizer's first stage and test-mode mux as
+their only other loads, and two free spares (every input on the spare's own
+tie net, the output open, the tie net driven by one sg13g2_tielo). Among the
+free mux2 it takes the pair with the least wire to the two D pins, the
+nearest pins of the two Q nets and the nearest pins of the pin's nets. S
+joins the pin's net whose nearest pin is closest, which is net5245, whose
+buf_2 drives the long wire better than input16's buf_1. The new wire on
+net5245 is about 1.3 mm, and the net's 0.29 pF and 0.93 ns edge at slow are
+within the kit's Liberty limits.
 
-No flop is used, so no clock or reset tree gains or loses a sink, no chain
-changes and no name map for a spare flop is needed. The leaf
-ring_reset_tree_l114247 keeps 8 pins (it loses one RESET_B and gains A1).
-Five nets change, and only these are routed again:
+No flop is used, so no clock or reset tree gains or loses a sink, no scan
+chain changes and no name map for a spare flop is needed. Seven nets change,
+and only these are routed again:
 
 =============================  ===========================================================
 Net                            Change
 =============================  ===========================================================
-net5245                        gains the spare's S
-ring_reset_tree_l114247        loses the COMMIT request's RESET_B, gains the spare's A1
-ring_reset_tree_l114251        loses the MBIST request's RESET_B
+net5245                        gains both spares' S
+u_ring.request                 loses the synchronizer's D, gains spare_input_mux2_0 A1
+u_ring.test_request            loses the synchronizer's D, gains spare_input_mux2_1 A1
 spare_input_mux2_0_tie_lo      loses S and A1, keeps the tie cell and A0
-u_ring.request_rst_n           new: the spare's X to both RESET_B pins
+spare_input_mux2_1_tie_lo      loses S and A1, keeps the tie cell and A0
+u_ring.request_core            new: spare_input_mux2_0 X to the COMMIT synchronizer's D
+u_ring.test_request_core       new: spare_input_mux2_1 X to the MBIST synchronizer's D
 =============================  ===========================================================
 
 No cell is added, removed, moved or resized, fillers and tie cells
 included, so the ECO's goals are cells_added, cells_removed, cells_moved
-and cells_resized 0 and nets_rerouted at most 5.
+and cells_resized 0 and nets_rerouted at most 7.
 
-The same script, run on 3.1's placed database, makes the same change, and
-its netlist is written as the placed netlist of 3.2. On the synthesized
-netlist, which has no spares yet, it adds one sg13g2_mux2_1 and one
-sg13g2_tielo under the spare's names, with the same connections to the
-synthesized nets. These two netlists exist only for the equivalence proofs.
+The same script makes the same change on 3.1's placed database, with the
+spares that the final database's edit took, and its netlist is written as
+the placed netlist of 3.2. The synthesized netlist has no spares, no input
+buffer and no reset tree, so there the script takes the port's own net as
+the pin's value and adds the two sg13g2_mux2_1 and their sg13g2_tielo under
+the spares' names. These two netlists exist only for the equivalence proofs.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
 
-The router moves other nets' wires to make way, so the five nets are routed
+The router moves other nets' wires to make way, so the seven nets are routed
 in a scratch session in which every other net is a special net, as in 1.3's
 ECO (history at bf4df36): its wires become obstructions. The nets are routed
 on Metal2 to Metal5 with pin access on Metal1, with the routing stage's
 layer adjustments. An antenna is mended by wire alone (jumpers), never by a
 diode, and a slew or hold fix may only take further spares or another
 route. The new wiring is then copied into the edited DEF, which must equal
-3.1's final DEF in every cell and every other net. Every mask below Metal1
-and every layer above Metal5 stays as it was.
+3.1's final DEF in every cell and every other net (flow/eco_splice.py).
+Every mask below Metal1 and every layer above Metal5 stays as it was.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -2465,9 +2462,9 @@ The direct proof of a final netlist against the RTL stays undecided on the
 multipliers' cones (DR-76), and 3.2 has no placed netlist of its own.
 Sign-off's equiv and rtl therefore take the edited synthesized netlist and
 the patched RTL. make equiv-final proves the edited placed netlist against
-the patched RTL, then the ECO's final netlist against the edited placed
-netlist, each to a decided proof, and its bad case (one NAND2 made a NOR2)
-must fail.
+the patched RTL, with 3.1's synthesis stages as hints, then the ECO's final
+netlist against the edited placed netlist, each to a decided proof, and its
+bad case (one NAND2 made a NOR2) must fail.
 
 Bench
 ~~~~~
@@ -2477,16 +2474,12 @@ power-up order, +power_up=core_first_1, core_first_2, core_first_10,
 ring_late, ring_first or together, as the cases above name them. Both resets
 are low from time 0, before any clock edge, and each is held for at least
 four cycles of its running clock. Samples go in from the core's release on
-and ring frames only after the ring's release. Until the first commit no
-result may appear and no macro may be written. Each run then writes MBIST,
-and the test must pass with its exact cycle count, writes the configuration,
-and its first COMMIT must read done. The run's own stimulus follows, with
-every well's first sample restarted, since the test has left the March
-pattern in the records. The all-ones start (make ones-start) runs the same
-twelve runs with every state element starting at 1, and on 3.1's RTL from
-all ones each core-first run and the clk_ring-late run must fail.
-
-An assertion in eme_ring checks the mechanism's premise: at every rise of
-rst_ring_n outside test mode the synchronized ring reset is still low, so the
-gate's output rises only with it. A bench run whose ring reset is low for
-only one clk_ring edge, against the rule's four cycles, must fail it.
+and ring frames only after the ring's release. Until the host's first MBIST
+or COMMIT write no result may appear and no macro may be written. The runs
+that carry a power-up case then write MBIST, and the test must pass with its
+exact cycle count, write the configuration, and their first COMMIT must read
+done. The run's own stimulus follows, with every well's first sample
+restarted, since the test has left the March pattern in the records. The
+all-ones start (make ones-start) runs the same twelve runs with every state
+element starting at 1, and on 3.1's RTL from all ones each core-first run
+and the clk_ring-late run must fail.

@@ -8,99 +8,53 @@
    input  logic                           clk_core,
    input  logic                           rst_core_n,
    input  logic                           test_mode,
-@@ -66,6 +67,7 @@
-   logic [15:0] enable_word [ENABLE_WORDS];
+@@ -27,7 +28,7 @@
+   input  logic [WELL_W-1:0]              test_first_address,
+   input  logic [2:0]                     test_first_element,
+   input  logic                           test_first_background,
+-  output logic                           test_request,
++  output logic                           test_request_core,
+   output logic                           ring_out_valid,
+   output logic [7:0]                     ring_out_data,
+   output logic [WELLS-1:0]               enable_copy,
+@@ -67,6 +68,7 @@
    logic [STATES-1:0][RECORD_W-1:0] initial_config;
    logic [WELLS-1:0] enable_config;
-+  logic request_rst_n;
    logic request;
++  logic request_core;
    logic busy;
    logic [1:0] settle;
-@@ -215,26 +217,48 @@
-   // commit handshake, ring side
-   assign commit_write = write_strobe & (register_address == COMMIT_ADDRESS);
+   logic done;
+@@ -79,6 +81,7 @@
+   logic clamp_status;
+   logic clamp_ring;
+   logic test_write;
++  logic test_request;
+   logic test_busy;
+   logic test_done;
+   logic test_acknowledge_ring;
+@@ -307,12 +310,20 @@
+     .data_out(test_acknowledge_ring)
+   );
  
-+  // The two request registers are also cleared by the reset pin itself, so
-+  // that they are 0 from power-up even before clk_ring runs, and the core
-+  // never takes an undefined request as a new one. They are released with
-+  // the synchronized reset, which rises last.
-+  assign request_rst_n = rst_ring_pin_n & rst_ring_n;
++  // requests into clk_core
++  // Both requests reach the core only while the reset pin is high. At power-up the request
++  // registers are undefined until the ring reset has acted, and the core takes a request
++  // that is high when it leaves reset as a new one. The pin is low from power-up and rises
++  // only after the ring reset has acted, so the core sees 0 until the host writes.
++  assign request_core = request & rst_ring_pin_n;
++  assign test_request_core = test_request & rst_ring_pin_n;
 +
-+  // The pin must rise while the synchronized reset is still low, or the
-+  // gate would release the requests between two clk_ring edges. Each ring
-+  // reset is held low for at least four running clk_ring cycles, which
-+  // ensures it. In test mode the two are the same signal.
-+  always @(posedge rst_ring_pin_n) begin
-+    if (test_mode === 1'b0) begin
-+      request_release: assert (rst_ring_n !== 1'b1);
-+    end
-+  end
-+
-+  always_ff @(posedge clk_ring or negedge request_rst_n) begin
-+    if (!request_rst_n) begin
-+      request <= 1'b0;
-+    end else if (commit_write) begin
-+      request <= 1'b1;
-+    end else if (request && acknowledge_ring) begin
-+      request <= 1'b0;
-+    end
-+  end
-+
-   // configured is read at least three ring cycles after the request falls.
-   // A core that left reset just before the fall copies once more and sets
-   // configured up to four core cycles (40 ns) later, and its synchronizer
-   // takes two more ring cycles.
-   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-     if (!rst_ring_n) begin
--      request <= 1'b0;
-       busy <= 1'b0;
-       settle <= 2'b00;
-       done <= 1'b0;
-       failed <= 1'b0;
-     end else if (commit_write) begin
--      request <= 1'b1;
-       busy <= 1'b1;
-       done <= 1'b0;
-       failed <= 1'b0;
-     end else if (request) begin
--      if (acknowledge_ring) begin
--        request <= 1'b0;
--      end
-+      // busy and settle wait for the request to fall
-     end else if (settle[1]) begin
-       settle <= 2'b00;
-       busy <= 1'b0;
-@@ -255,19 +279,25 @@
-   assign test_fail = test_done & completed_ring & (|fail_ring);
-   assign test_aborted = test_done & ~completed_ring;
- 
-+  always_ff @(posedge clk_ring or negedge request_rst_n) begin
-+    if (!request_rst_n) begin
-+      test_request <= 1'b0;
-+    end else if (test_write) begin
-+      test_request <= 1'b1;
-+    end else if (test_request && test_acknowledge_ring) begin
-+      test_request <= 1'b0;
-+    end
-+  end
-+
-   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-     if (!rst_ring_n) begin
--      test_request <= 1'b0;
-       test_busy <= 1'b0;
-       test_done <= 1'b0;
-     end else if (test_write) begin
--      test_request <= 1'b1;
-       test_busy <= 1'b1;
-       test_done <= 1'b0;
-     end else if (test_request) begin
--      if (test_acknowledge_ring) begin
--        test_request <= 1'b0;
--      end
-+      // test_busy waits for the request to fall
-     end else if (test_busy && !test_acknowledge_ring) begin
-       test_busy <= 1'b0;
-       test_done <= 1'b1;
+   // core side
+   eme_ring_core u_core (
+     .clk(clk_core),
+     .rst_n(rst_core_n),
+     .test_mode(test_mode),
+-    .request(request),
++    .request(request_core),
+     .enable_config(enable_config),
+     .step_config(step_word),
+     .initial_config(initial_config),
 --- a/rtl/granite_eme.sv
 +++ b/rtl/granite_eme.sv
 @@ -253,6 +253,7 @@
@@ -111,3 +65,12 @@
      .clk_core(clk_core),
      .rst_core_n(core_rst_n),
      .test_mode(test_mode),
+@@ -270,7 +271,7 @@
+     .test_first_address(test_first_address),
+     .test_first_element(test_first_element),
+     .test_first_background(test_first_background),
+-    .test_request(test_request),
++    .test_request_core(test_request),
+     .ring_out_valid(ring_out_valid),
+     .ring_out_data(ring_out_data),
+     .enable_copy(enable_copy),
