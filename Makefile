@@ -1231,7 +1231,7 @@ CENSUS_DIR := $(BUILD)/census
 CENSUS_DEFS = $(wildcard $(LAYOUT_DIR)/placed.def $(FINAL_DEF))
 
 # hold buffers by the class of endpoint they delay, after the tree and in the final layout
-HOLD_DEFS = $(LAYOUT_DIR)/cts.def $(FINAL_DEF)
+HOLD_DEFS = $(if $(ECO_BASE),$(ECO_BASE)/layout,$(LAYOUT_DIR))/cts.def $(FINAL_DEF)
 
 hold-census: $(FINAL_DEF)
 	@mkdir -p $(CENSUS_DIR)

@@ -27,7 +27,12 @@ and the plan, and ST-6 to ST-12 from a review of the specification's section
 Memory self-test by a reviewer who had only the requirements, the interface
 and that section, before the RTL was written. ST-13 comes from the first
 sign-off attempt of 3.1, and DR-74 to DR-76 from the three own checks that
-release run 34 of 3.1 left open. Each row gives
+release run 34 of 3.1 left open. PG-1 to PG-5 come from a read of the work
+order of release 3.2 (the power-up order) against the requirements and the
+plan, and PG-6 to PG-11 from a review of the specification's section Release
+3.2 ECO by a reviewer who had only the requirements, the interface and that
+section, before the ECO script was written. DR-77 to DR-79 record what the
+plan of 3.2 found in 3.1. Each row gives
 the failing case, its severity, the fix, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -851,3 +856,131 @@ or flow run that covers it.
        one-way mode; ``make test-equiv-final`` must see it fail on a final
        netlist with one NAND2 made a NOR2.
      - ``make equiv-final``, ``make test-equiv-final`` (run 35)
+   * - PG-1
+     - With both resets low from power-up and each held its four cycles, a
+       core released one or two ring cycles before the ring is released
+       still leaves reset after the ring reset has acted, so 3.1 passes such
+       a case and the bench could not show the fault. A clk_ring that
+       starts late can produce it.
+     - serious
+     - The cases are counted from the core's first edge out of reset
+       against the edge at which the ring reset acts, with a late clk_ring
+       among them, and each core-first case must fail on 3.1's RTL from all
+       ones.
+     - the bench's power-up orders; ``make test-eco-bench``
+   * - PG-2
+     - The final netlist's proof goes through the placed netlist (DR-76), 3.2
+       has no placed netlist, and a fresh synthesis of the patched RTL
+       restructures everything.
+     - serious
+     - The ECO script makes the same change on 3.1's synthesized and placed
+       netlists. Sign-off's equiv and rtl take the edited synthesized one,
+       and ``make equiv-final`` proves the edited placed one against the
+       patched RTL and the final one against it.
+     - sign-off equiv and rtl; ``make equiv-final``, ``make test-equiv-final``
+   * - PG-3
+     - A power-up run that configures, commits and then runs the self-test
+       finds the core unconfigured and every record at the March pattern,
+       and the workload gives no results.
+     - major
+     - The self-test comes before the configuration and the commit, and the
+       workload restarts every well on its first sample.
+     - the bench's power-up runs
+   * - PG-4
+     - The work order described the spare flops as in 1.2. Since 2.0 each is
+       clocked and reset on a leaf of its group's trees, and a synchronizer
+       of rst_ring_n into clk_core would need flops of two far groups or a
+       spare moved between trees.
+     - major
+     - The plan describes the spares as 3.1 holds them. No spare moves
+       between trees, and clock_tree is frozen with no except entry. The
+       chosen change uses no flop.
+     - sign-off frozen; ``make clock-report`` on the ECO's layout
+   * - PG-5
+     - The work order asked for the changeable layers in the frozen table's
+       layers key, which names the layers that must stay unchanged.
+     - minor
+     - The key lists the layers above Metal5, as in 1.3.
+     - sign-off frozen
+   * - PG-6
+     - With the request registers cleared from the pin, a ring reset during
+       a self-test clears test_busy one clk_ring edge before the ring reset
+       acts, so a configuration write that 3.1 refuses can be taken in that
+       edge and survives the reset.
+     - major
+     - The registers stay as in 3.1, and each request is gated with the pin
+       on its way to the core's synchronizer (two spare mux2).
+     - RTL change; the bench's ring_reset run
+   * - PG-7
+     - With an asynchronous clear from the pin, a four-state start could
+       miss the clear at time 0 and leave the request undefined until the
+       first clk_ring edge, so core_first_10 and ring_late could fail on
+       3.2 in the bench only.
+     - major
+     - Gone with the gate of PG-6, which is combinational. The bench still
+       drives the resets high at time 0 and low before the first edge.
+     - the bench's power-up orders from X and from all ones
+   * - PG-8
+     - The bench's plan forbade macro writes until the first commit, but
+       each run writes MBIST before its first COMMIT.
+     - minor
+     - The window ends at the host's first MBIST or COMMIT write.
+     - the bench's power-up runs
+   * - PG-9
+     - The section put the copies of a near core-first case before the ring
+       reset's acting edge, which holds only when the core leaves reset five
+       or more core cycles earlier.
+     - minor
+     - Corrected in the section's text. The case table was right.
+     - documents
+   * - PG-10
+     - The gate change claimed that no reset tree loses a sink, and the
+       script's structure query could not run on the synthesized netlist,
+       which has no spares, input buffer or reset tree.
+     - minor
+     - The gated requests touch no reset tree. The synthesized netlist takes
+       the port's own net and gets the two spares added under their names.
+     - ``make eco`` (the edit of the three inputs)
+   * - PG-11
+     - A low pulse on rst_ring_n shorter than the reset rule now acts on the
+       core's view of the requests at once, with no filter, and the core
+       would take the request again when it returns.
+     - minor
+     - The interface forbids such pulses, as the reset rule already did for
+       every reset.
+     - none; a rule of the chip
+   * - DR-77
+     - The specification called the COMMIT case of a core released before
+       the ring reset acted one harmless copy. It copies an undefined
+       configuration, sets the configured bit, and the core then takes
+       samples, gives results and writes records.
+     - major
+     - Corrected in the specification (Release 3.2 ECO, What 3.1 does), and
+       removed by 3.2.
+     - ``make test-eco-bench`` (3.1's RTL from all ones)
+   * - DR-78
+     - u_mbist has no spare group, so a fix inside it reaches for another
+       unit's spares, and u_input's group is the nearest to the ring's
+       request registers.
+     - minor
+     - The ECO keeps the base layers, so no group is added now. The next
+       all-layer change adds a region for u_mbist (prefix u_mbist.) to
+       flow/spares.tcl's regions, and one beside the ring's request registers
+       and synchronizers.
+     - none until that change
+   * - DR-79
+     - The clock tree stage built the nets that the routed repair mends
+       (DR-74). Its sink clustering has a size (8) but no diameter, and the
+       slew aim covers register pins only, so clknet_leaf_12_clk_core, an
+       sg13g2_buf_16, drives five gates and a buffer over 1.3 by 0.8 mm. Its
+       buffer list includes sg13g2_buf_2, which the builder took for
+       clkbuf_2_3__f__001038_ because it drives one nearby leaf, and the
+       seven registers behind it came last once routed.
+     - minor
+     - 3.2 keeps 3.1's tree. The next all-layer change sets
+       -sink_clustering_max_diameter 400 (99% of register leaves already
+       span under 340 um) and drops sg13g2_buf_2 from -buf_list, which should
+       take the register skew from 0.290 ns to about 0.280 ns by estimate.
+     - none until that change; figures from the 3.1 build's clock tree
+       stage log and database
+
