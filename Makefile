@@ -20,6 +20,7 @@ all: place
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/starts.mk
 
 # design sources and clocks, from design.json
 DESIGN_JSON := design.json
@@ -947,6 +948,66 @@ eco-function: $(ECO_DESIGN)
 eco-ones-start: $(ECO_DESIGN)
 	@$(ECO_MAKE) ones-start
 
+# The bench of 3.2 must fail on 3.1's RTL, whose core takes an undefined request when it leaves
+# reset before the ring reset has acted. From all ones, the runs whose core leaves reset before
+# clk_ring's first edge (core_first_10, ring_late) must fail. Where the core leaves reset between
+# that edge and the ring reset's (core_first_1, core_first_2), an all-ones start has the ring's
+# acknowledge synchronizer at 1, so its first edge clears the request and 3.1 passes. Those runs
+# are shown to fail from the random starts below, one that starts a self-test and one that
+# copies an undefined configuration, and the same starts must pass on 3.2's RTL.
+ECO_OLD_DIR := $(ECO_DIR)/old_rtl
+ECO_OLD_ONES := core_first_10 ring_late
+ECO_OLD_NEAR := core_first_1 core_first_2
+ECO_OLD_STARTS := 20 36
+ECO_OLD_ERROR := ^ERROR .*(before the first commit|after power-up, before the first)
+
+ECO_RUNS = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); \
+	print(" ".join(p.replace(" ", ",") for p in d["bench"]["plusargs"]))')
+ECO_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+test-eco-bench: $(ECO_DESIGN)
+	@rm -rf $(ECO_OLD_DIR) && mkdir -p $(ECO_OLD_DIR)
+	@status=0; checked=0; \
+	for run in $(ECO_RUNS); do \
+	  order=$$(echo $$run | tr , '\n' | sed -n 's/^+power_up=//p'); \
+	  name=$$(echo $$run | tr -d + | tr =, -_); \
+	  starts=""; \
+	  case " $(ECO_OLD_ONES) " in *" $$order "*) starts=ones ;; esac; \
+	  case " $(ECO_OLD_NEAR) " in *" $$order "*) starts="$(ECO_OLD_STARTS)" ;; esac; \
+	  for start in $$starts; do \
+	    log=$(ECO_OLD_DIR)/$$name-$$start; checked=$$((checked + 1)); \
+	    if [ $$start = ones ]; then \
+	      timeout 300 $(ONES_SIM) $(RTL) $(ECO_BENCH) $$(echo $$run | tr , ' ') +period_ns=$(firstword $(PERIODS)) > $$log-31.log 2>&1; \
+	      new=0; \
+	    else \
+	      timeout 300 $(MAKE) --no-print-directory -s eco-random-run START=$$start RUN=$$run SIM_RTL="$(RTL)" > $$log-31.log 2>&1; \
+	      timeout 300 $(MAKE) --no-print-directory -s eco-random-run START=$$start RUN=$$run SIM_RTL="$(ECO_RTL)" > $$log-32.log 2>&1; new=$$?; \
+	    fi; \
+	    if tail -1 $$log-31.log | grep -q '^BENCH FAIL' && grep -qE '$(ECO_OLD_ERROR)' $$log-31.log; then \
+	      verdict="3.1 rejected: $$(grep -m1 -E '$(ECO_OLD_ERROR)' $$log-31.log | cut -c1-110)"; \
+	    else \
+	      verdict="3.1 NOT rejected"; status=1; \
+	    fi; \
+	    if [ $$start != ones ]; then \
+	      if [ $$new = 0 ] && [ "$$(tail -1 $$log-32.log)" = "BENCH PASS" ] && ! grep -q '$(SIM_ASSERTION_LINE)' $$log-32.log; then \
+	        verdict="$$verdict; 3.2 passes"; \
+	      else \
+	        verdict="$$verdict; 3.2 FAILS"; status=1; \
+	      fi; \
+	    fi; \
+	    echo "$$(echo $$run | tr , ' ') from $$start: $$verdict"; \
+	  done; \
+	done; \
+	[ $$checked -gt 0 ] || { echo "no run of the bench of 3.2 has a core-first or clk_ring-late power-up"; status=1; }; \
+	exit $$status
+
+# one bench run of 3.2 from a random start, on the RTL in SIM_RTL
+eco-random-run:
+	$(RANDOM_SIM) $(SIM_RTL) $(ECO_BENCH) $(subst $(comma), ,$(RUN)) +period_ns=$(firstword $(PERIODS))
+
+comma := ,
+
 # Power and drop of 3.2 during the self-test: the same configuration with the self-test's
 # read-and-write elements as the window of the workload run, power and drop alone, then the
 # current density check on its currents.
@@ -959,7 +1020,7 @@ eco-selftest-power: $(ECO_DESIGN)
 
 .PHONY: release-checks record record-run equiv-final equiv-gates test-equiv-final test-bench-restart \
 	eco eco-picture eco-sources check-base-def test-check-base-def eco-function eco-ones-start \
-	eco-selftest-power
+	eco-selftest-power test-eco-bench eco-random-run
 
 # Power of the final layout by class and unit, from the sign-off run's power of each instance
 # and its activity. It runs in OpenROAD, whose timer takes the activity of single pins that the
@@ -1347,14 +1408,25 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
+CI_CHECKS := lock function eco-ones-start test-eco-bench test-check-base-def test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
 	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins test-period-trial
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
 
+# The lock, design, bench and mutants of 3.2 run beside the other steps, in a job of their own,
+# so that CI keeps its 20-minute aim.
+CI_BESIDE := eco-function
+
 ci:
-	@passed=0; failed=0; broken=0; \
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory eco-sources
+	@for step in $(CI_BESIDE); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci_$$step.log 2>&1; then echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	    else echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; fi > $(BUILD)/ci_$$step.verdict ) & \
+	done; \
+	passed=0; failed=0; broken=0; \
 	for step in $(CI_CHECKS) $(CI_BUILDS) $(CI_FLOW_CHECKS); do \
 	  case " $(CI_CHECKS) " in *" $$step "*) needs_flow=0 ;; *) needs_flow=1 ;; esac; \
 	  if [ $$needs_flow = 1 ] && [ $$broken = 1 ]; then \
@@ -1367,6 +1439,13 @@ ci:
 	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; failed=$$((failed + 1)); \
 	    case " $(CI_BUILDS) " in *" $$step "*) broken=1 ;; esac; \
 	  fi; \
+	done; \
+	wait; \
+	for step in $(CI_BESIDE); do \
+	  tail -3 $(BUILD)/ci_$$step.log; \
+	  if grep -q '^PASS' $(BUILD)/ci_$$step.verdict 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	  cat $(BUILD)/ci_$$step.verdict 2>/dev/null || echo "FAIL $$step (no verdict)"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]

@@ -2471,15 +2471,40 @@ Bench
 
 The bench of 3.2 (eco/bench.patch) keeps its twelve runs and gives each a
 power-up order, +power_up=core_first_1, core_first_2, core_first_10,
-ring_late, ring_first or together, as the cases above name them. Both resets
-are low from time 0, before any clock edge, and each is held for at least
-four cycles of its running clock. Samples go in from the core's release on
-and ring frames only after the ring's release. Until the host's first MBIST
-or COMMIT write no result may appear and no macro may be written. The runs
-that carry a power-up case then write MBIST, and the test must pass with its
-exact cycle count, write the configuration, and their first COMMIT must read
-done. The run's own stimulus follows, with every well's first sample
-restarted, since the test has left the March pattern in the records. The
-all-ones start (make ones-start) runs the same twelve runs with every state
-element starting at 1, and on 3.1's RTL from all ones each core-first run
-and the clk_ring-late run must fail.
+ring_late, ring_first or together, as the cases above name them. rst_ring_n
+is low from 1 ps, before any clock edge, so that the ring's registers stay
+at their start values until the ring reset acts. rst_core_n is high for the
+first two clk_core edges and then low for six, because a reset held low
+from time 0 gives the simulator no falling edge at the synchronizer's
+output, and from a random start a register with a gated clock would then
+keep its start value while the core is in reset. In ring_first the ring pin
+also falls after two clk_ring edges, for the same reason at the ring's
+self-test result registers, which the ring run reads right after power-up.
+The bench measures E and A at the pins and fails a run whose order did not
+happen. At 8.333 ns the core-first orders put A 1.25, 2.25 and 10.25 core
+cycles after E, together 0.25 cycles before it, ring_late starts clk_ring
+48.5 core cycles after E, and ring_first puts A 4.22 cycles before E.
+
+Samples go in from the core's release on and ring frames only after the
+ring's release. Until the host's first MBIST or COMMIT write no result may
+appear and no macro may be written. The six runs that carry +power_up_case
+then write MBIST, and the test must pass with its exact cycle count, write
+the configuration, and their first COMMIT must read done. The run's own
+stimulus follows, with every well's first sample restarted, since the test
+has left the March pattern in the records. The workload run prints the
+self-test's window as FIGURE lines (mbist_rw_start_ns and mbist_rw_end_ns
+for M1 to M4 of the solid background).
+
+On 3.1's RTL (make test-eco-bench, in CI), from all ones, the core_first_10
+and ring_late runs fail: the core copies or starts a test before the first
+commit, and a macro is written. The core_first_1 and core_first_2 runs pass
+on 3.1 from all ones, because that start has the ring's acknowledge
+synchronizer at 1, so the ring's first clk_ring edge, one ring cycle before
+A, already clears the request. They are shown to fail from two random
+starts of the simulator, one in which the core starts a self-test and one
+in which it copies an undefined configuration and gives results, and the
+same starts pass on 3.2's RTL. Random starts 2 and 5 (of 1 to 6 tried) trip
+the update lanes' range assertion at the first clk_core edge, on 3.1's RTL
+and bench as well, because the flag that holds the assertion off until a
+reset has been seen can itself start set. That is a limit of the
+assertion's guard in a random start, not of the power-up.

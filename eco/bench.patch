@@ -34,7 +34,7 @@ index cd5ab83..e795c50 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/granite_eme_tb.sv b/tb/granite_eme_tb.sv
-index a4e7c6e..0ad8e92 100644
+index a4e7c6e..1dc8f02 100644
 --- a/tb/granite_eme_tb.sv
 +++ b/tb/granite_eme_tb.sv
 @@ -18,6 +18,7 @@ module granite_eme_tb;
@@ -45,14 +45,15 @@ index a4e7c6e..0ad8e92 100644
  
    localparam int SAMPLES_NORMAL = 0;
    localparam int SAMPLES_DARK = 1;
-@@ -58,6 +59,14 @@ module granite_eme_tb;
+@@ -58,6 +59,15 @@ module granite_eme_tb;
    localparam int STATUS_UNCHECKED = 2;
    localparam int STATUS_EXCEPT_REPEAT = 3;
  
-+  // power-up: earliest core edge E, clk_ring edges with the ring reset low,
-+  // core cycles of samples after E, and core cycles from E to the first
-+  // clk_ring edge in the ring_late order
-+  localparam int POWER_UP_RUN_EDGE = 8;
++  // power-up: clock edges before a pin that starts high falls, earliest core
++  // edge E, clk_ring edges with the ring reset low, core cycles of samples
++  // after E, and core cycles from E to the first clk_ring edge in ring_late
++  localparam int POWER_UP_HIGH_EDGES = 2;
++  localparam int POWER_UP_RUN_EDGE = 10;
 +  localparam int POWER_UP_RING_EDGES = 6;
 +  localparam int POWER_UP_SAMPLES = 64;
 +  localparam int RING_LATE_CYCLES = 48;
@@ -60,7 +61,7 @@ index a4e7c6e..0ad8e92 100644
    typedef struct packed {
      logic valid;
      logic [WELL_W-1:0] well;
-@@ -151,6 +160,10 @@ module granite_eme_tb;
+@@ -151,6 +161,11 @@ module granite_eme_tb;
    real ring_stretch_request;
    real watchdog_ns;
    bit clocks_enabled = 1'b0;
@@ -68,16 +69,18 @@ index a4e7c6e..0ad8e92 100644
 +  bit power_up_case;
 +  int power_up_lead;
 +  int ring_reset_edges;
++  bit ring_starts_high;
    int errors;
    tb_random rng;
    tb_random phase_rng;
-@@ -321,6 +334,25 @@ module granite_eme_tb;
+@@ -321,6 +336,26 @@ module granite_eme_tb;
    int mbist_schedules_checked;
    int mbist_words_checked;
  
 +  // power-up events: E, the core's first edge out of reset, and A, the edge
 +  // at which the ring reset acts
-+  bit first_edge_seen;
++  int core_start_edges;
++  int ring_start_edges;
 +  int core_low_edges;
 +  int core_high_edges;
 +  int core_run_edge;
@@ -97,23 +100,26 @@ index a4e7c6e..0ad8e92 100644
    // a commit under a core reset, read by the rule's rows
    bit commit_rule;
    bit commit_overlapped;
-@@ -355,6 +387,15 @@ module granite_eme_tb;
+@@ -355,6 +390,18 @@ module granite_eme_tb;
      end
    end
  
-+  // Both reset pins fall 1 ps after time 0, before any clock edge. An
-+  // asynchronous clear needs a falling edge in simulation, so a pin that
-+  // started at 0 would leave the flops it clears at their start values.
++  // The ring pin falls 1 ps after time 0, before any clock edge, except in
++  // the ring_first order. The core pin starts high and falls after clk_core
++  // edge 1, once its synchronizer has taken a 1. An asynchronous clear needs
++  // a falling edge in simulation, and a synchronizer that starts at 0 in a
++  // two-state run would otherwise leave the clock-gated flops at their start
++  // values.
 +  initial begin
 +    #0.001;
-+    rst_core_n = 1'b0;
-+    rst_ring_n = 1'b0;
++    if (!ring_starts_high)
++      rst_ring_n = 1'b0;
 +  end
 +
    // A requested stretch lengthens one high phase of clk_ring, which moves its
    // phase against clk_core without ever shortening a cycle.
    initial begin
-@@ -543,12 +584,20 @@ module granite_eme_tb;
+@@ -543,12 +590,20 @@ module granite_eme_tb;
      return action;
    endfunction
  
@@ -134,21 +140,12 @@ index a4e7c6e..0ad8e92 100644
        default: return idle_action();
      endcase
    endfunction
-@@ -558,7 +607,7 @@ module granite_eme_tb;
-   // Cycle n ends at rising edge n. Pins are driven and results read at the
-   // falling edge in the middle of the cycle.
-   function automatic bit core_rst_at(int cycle);
--    return cycle < 1 ? 1'b1 : core_rst_history[cycle % HISTORY];
-+    return cycle < 1 ? 1'b0 : core_rst_history[cycle % HISTORY];
-   endfunction
- 
-   // The reset synchronizer holds the logic from the second edge with the pin
-@@ -577,6 +626,12 @@ module granite_eme_tb;
+@@ -577,6 +632,12 @@ module granite_eme_tb;
    function automatic void check_core_outputs(int cycle);
      core_result_t observed = out_history[cycle % HISTORY];
  
-+    // The power-up reset acts at edge 1, and the outputs are undefined before.
-+    if (cycle < 2)
++    // The power-up reset acts at edge 3, and the outputs are undefined before.
++    if (cycle <= POWER_UP_HIGH_EDGES + 1)
 +      return;
 +    if (results_watch && observed.valid === 1'b1 && !result_unchecked(cycle))
 +      report_error($sformatf("res_valid is high before the first commit (well %0d, %s)", observed.well,
@@ -156,13 +153,13 @@ index a4e7c6e..0ad8e92 100644
      if (!core_reset_seen) begin
        if (core_normal(cycle - 1))
          return;
-@@ -621,8 +676,21 @@ module granite_eme_tb;
+@@ -621,8 +682,21 @@ module granite_eme_tb;
        out_history[slot] = {res_valid, res_well, res_state, res_resp};
        check_core_outputs(core_cycle);
  
-+      // The macros may take the start values of their pins up to edge 1, where
-+      // the power-up reset acts, so accesses are counted from edge 2 on.
-+      if (core_cycle == 2)
++      // The macros may take the start values of their pins up to edge 3, where
++      // the power-up reset acts, so accesses are counted from edge 4 on.
++      if (core_cycle == POWER_UP_HIGH_EDGES + 2)
 +        eme_sram_fault_pkg::clear_counts();
 +
        level = !(core_cycle >= core_reset_first && core_cycle <= core_reset_last);
@@ -178,25 +175,17 @@ index a4e7c6e..0ad8e92 100644
        rst_core_n = level;
        test_mode = core_cycle >= test_mode_first && core_cycle <= test_mode_last;
        scan_en = core_cycle >= scan_first && core_cycle <= scan_last;
-@@ -654,6 +722,50 @@ module granite_eme_tb;
+@@ -654,6 +728,43 @@ module granite_eme_tb;
      if (clocks_enabled)
        ring_edge_time[ring_cycle % HISTORY] = $realtime;
  
 +  // power-up events
-+  function automatic void check_first_edge();
-+    if (first_edge_seen)
-+      return;
-+    first_edge_seen = 1'b1;
-+    if (rst_core_n !== 1'b0 || rst_ring_n !== 1'b0)
-+      report_error($sformatf("rst_core_n is %b and rst_ring_n %b at the first clock edge, expected both low",
-+                             rst_core_n, rst_ring_n));
-+  endfunction
-+
 +  always @(posedge clk_core)
 +    if (clocks_enabled) begin
-+      check_first_edge();
 +      if (core_run_edge < 0) begin
-+        if (rst_core_n === 1'b1) begin
++        if (rst_core_n === 1'b1 && core_low_edges == 0)
++          core_start_edges++;
++        else if (rst_core_n === 1'b1) begin
 +          core_high_edges++;
 +          if (core_high_edges == 3) begin
 +            core_run_edge = core_cycle;
@@ -211,10 +200,11 @@ index a4e7c6e..0ad8e92 100644
 +
 +  always @(posedge clk_ring)
 +    if (clocks_enabled) begin
-+      check_first_edge();
 +      if (ring_start_time < 0.0)
 +        ring_start_time = $realtime;
-+      if (!ring_released) begin
++      if (rst_ring_n === 1'b1 && ring_low_edges == 0)
++        ring_start_edges++;
++      else if (!ring_released) begin
 +        if (rst_ring_n === 1'b0) begin
 +          ring_low_edges++;
 +          if (ring_low_edges == 2) begin
@@ -229,25 +219,25 @@ index a4e7c6e..0ad8e92 100644
    // scoreboard
  
    function automatic void apply_model_config(eme_config_t config_value);
-@@ -1023,7 +1135,7 @@ module granite_eme_tb;
+@@ -1023,7 +1134,7 @@ module granite_eme_tb;
    // ring pins, cycle by cycle
  
    function automatic bit ring_rst_at(int cycle);
 -    return cycle < 1 ? 1'b1 : ring_rst_history[cycle % HISTORY];
-+    return cycle < 1 ? 1'b0 : ring_rst_history[cycle % HISTORY];
++    return cycle < 1 ? ring_starts_high : ring_rst_history[cycle % HISTORY];
    endfunction
  
    function automatic bit ring_normal(int edge_cycle);
-@@ -1445,6 +1557,8 @@ module granite_eme_tb;
+@@ -1445,6 +1556,8 @@ module granite_eme_tb;
    function automatic void check_ring_outputs(int cycle);
      ring_expect_t wanted = ring_expect[cycle % HISTORY];
  
-+    if (cycle < 2)
++    if (ring_starts_high ? cycle <= POWER_UP_HIGH_EDGES + 1 : cycle < 2)
 +      return;
      if (!ring_reset_seen) begin
        if (ring_normal(cycle - 1))
          return;
-@@ -1506,6 +1620,12 @@ module granite_eme_tb;
+@@ -1506,6 +1619,12 @@ module granite_eme_tb;
      ring_frame frame = new(next_tag);
      frames[next_tag] = frame;
      next_tag++;
@@ -260,7 +250,7 @@ index a4e7c6e..0ad8e92 100644
      frame.bytes.push_back(first);
      frame.bytes.push_back(command);
      frame.bytes.push_back(address);
-@@ -1735,19 +1855,96 @@ module granite_eme_tb;
+@@ -1735,19 +1854,109 @@ module granite_eme_tb;
      $display("NOTE status %s: STATUS %03b, model certain %03b possible %03b", where, value[2:0], certain, possible);
    endtask
  
@@ -271,14 +261,21 @@ index a4e7c6e..0ad8e92 100644
 -  // asks at power-up: until then the ring's requests are undefined, and the
 -  // core would take one as a start.
 +  // Reset releases and the start of clk_ring for the run's power-up order,
-+  // set before the clocks start. Both pins are low from time 0, so the ring
-+  // reset acts at ring edge 1 (A), and the core runs from edge run_edge (E),
-+  // two edges after its pin rises. A core-first order puts A a quarter
-+  // cycle after edge E + k and the together order a quarter cycle before E,
-+  // so that no ring edge meets a core edge.
++  // set before the clocks start. The ring pin is low from time 0, so the ring
++  // reset acts at ring edge 1 (A). The core pin is low from cycle 2, and the
++  // core runs from edge run_edge (E), two edges after its pin rises. A
++  // core-first order puts A a quarter cycle after edge E + k and the together
++  // order a quarter cycle before E, so that no ring edge meets a core edge.
++  //
++  // In ring_first the ring pin starts high as well and falls after two
++  // clk_ring edges, which moves A to ring edge 3. The ring's test results sit
++  // on a gated clock, and without a falling edge of the ring reset a two-state
++  // start leaves them at their start values until the first MBIST write, and
++  // the ring run reads them before that. The core is still in reset then, so
++  // the order's outcome does not depend on it.
 +  function automatic void plan_power_up();
 +    real first_edge = 0.001 + core_low_ns;
-+    real ring_a = 0.001 + 3.0 * RING_HALF_NS;
++    real ring_a;
 +    real offset = 0.0;
 +    int run_edge = POWER_UP_RUN_EDGE;
 +
@@ -290,6 +287,9 @@ index a4e7c6e..0ad8e92 100644
 +      "together", "ring_late", "ring_first": ;
 +      default: report_error($sformatf("unknown power-up order %s", power_up_order));
 +    endcase
++    ring_starts_high = power_up_order == "ring_first";
++    ring_reset_first = ring_starts_high ? POWER_UP_HIGH_EDGES : 0;
++    ring_a = 0.001 + real'(2 * ring_reset_first + 3) * RING_HALF_NS;
 +
 +    if (power_up_lead > 0 || power_up_order == "together") begin
 +      offset = power_up_lead > 0 ? (real'(power_up_lead) + 0.25) * core_period : -0.25 * core_period;
@@ -306,10 +306,9 @@ index a4e7c6e..0ad8e92 100644
 +    end
 +    ring_phase = real'(int'(ring_phase * 1000.0)) / 1000.0;
 +
-+    core_reset_first = 0;
++    core_reset_first = POWER_UP_HIGH_EDGES;
 +    core_reset_last = run_edge - 3;
-+    ring_reset_first = 0;
-+    ring_reset_last = ring_reset_edges - 1;
++    ring_reset_last = ring_reset_first + ring_reset_edges - 1;
 +    traffic_mode = TRAFFIC_POWER_UP;
 +    results_watch = 1'b1;
 +    writes_watch = 1'b1;
@@ -337,7 +336,11 @@ index a4e7c6e..0ad8e92 100644
 +    $display("NOTE power-up %s: E at core edge %0d (%0.3f ns), A at ring edge %0d (%0.3f ns), A - E = %0.2f clk_core cycles, first clk_ring edge at %0.3f ns (%0.2f clk_core cycles after E)",
 +             power_up_order, core_run_edge, core_run_time, ring_act_edge, ring_act_time, lead, ring_start_time,
 +             (ring_start_time - core_run_time) / core_period);
-+    $display("NOTE power-up resets low for %0d clk_core and %0d clk_ring edges", core_low_edges, ring_low_edges);
++    $display("NOTE power-up resets high for %0d clk_core and %0d clk_ring edges, then low for %0d and %0d",
++             core_start_edges, ring_start_edges, core_low_edges, ring_low_edges);
++    if (core_start_edges != POWER_UP_HIGH_EDGES || ring_start_edges != (ring_starts_high ? POWER_UP_HIGH_EDGES : 0))
++      report_error($sformatf("power-up reset pins high for %0d clk_core and %0d clk_ring edges before they fell",
++                             core_start_edges, ring_start_edges));
 +    if (!held)
 +      report_error($sformatf("power-up resets held for %0d clk_core and %0d clk_ring edges, at least 4 of each",
 +                             core_low_edges, ring_low_edges));
@@ -369,7 +372,7 @@ index a4e7c6e..0ad8e92 100644
    endtask
  
    function automatic eme_config_t default_config(int k);
-@@ -1779,9 +1976,12 @@ module granite_eme_tb;
+@@ -1779,9 +1988,12 @@ module granite_eme_tb;
      commit_and_follow(config_value);
    endtask
  
@@ -383,7 +386,7 @@ index a4e7c6e..0ad8e92 100644
      write_config(config_value, 1'b0);
      first_commits(config_value);
    endtask
-@@ -1998,6 +2198,11 @@ module granite_eme_tb;
+@@ -1998,6 +2210,11 @@ module granite_eme_tb;
    // Samples whose P1 edge follows s are dropped, and the model takes the
    // test's leftover records at s.
    task automatic mbist_begin(int start);
@@ -395,7 +398,7 @@ index a4e7c6e..0ad8e92 100644
      mbist_start_cycle = start;
      mbist_checked = 1'b0;
      model_test_cycles.push_back(start);
-@@ -2025,6 +2230,8 @@ module granite_eme_tb;
+@@ -2025,6 +2242,8 @@ module granite_eme_tb;
      after_core_edge(start + SELECT_EDGE - 1);
      start_time = core_edge_time[start % HISTORY];
      mbist_start_time = start_time;
@@ -404,7 +407,7 @@ index a4e7c6e..0ad8e92 100644
      apply_faults();
      eme_sram_fault_pkg::clear_counts();
      self_test.clear();
-@@ -2115,7 +2322,8 @@ module granite_eme_tb;
+@@ -2115,7 +2334,8 @@ module granite_eme_tb;
      bit [15:0] pending_value;
      bit [7:0] pending_address;
      bit pending_valid = 1'b0;
@@ -414,7 +417,7 @@ index a4e7c6e..0ad8e92 100644
      bit probed = 1'b0;
      int reads = 0;
      int first_cycle;
-@@ -2246,6 +2454,36 @@ module granite_eme_tb;
+@@ -2246,6 +2466,36 @@ module granite_eme_tb;
      check_switch_edge(idle_edge, where);
    endtask
  
@@ -451,11 +454,12 @@ index a4e7c6e..0ad8e92 100644
    // a test started now, left to its own devices
    task automatic self_test_start(output int start);
      ring_frame frame;
-@@ -4256,6 +4494,22 @@ module granite_eme_tb;
+@@ -4256,6 +4506,23 @@ module granite_eme_tb;
      mbist_clear_values();
      foreach (mbist_final[index])
        mbist_final[index] = 16'h0000;
-+    first_edge_seen = 1'b0;
++    core_start_edges = 0;
++    ring_start_edges = 0;
 +    core_low_edges = 0;
 +    core_high_edges = 0;
 +    core_run_edge = -1;
@@ -474,7 +478,7 @@ index a4e7c6e..0ad8e92 100644
      foreach (distance_checked[index])
        distance_checked[index] = 0;
      for (int index = 0; index < HISTORY; index++) begin
-@@ -4303,6 +4557,11 @@ module granite_eme_tb;
+@@ -4303,6 +4570,11 @@ module granite_eme_tb;
        seed = 1;
      if (!$value$plusargs("period_ns=%f", core_period))
        core_period = 10.0;
@@ -486,7 +490,7 @@ index a4e7c6e..0ad8e92 100644
      core_period_ps = int'(core_period * 1000.0);
      core_period = real'(core_period_ps) / 1000.0;
      core_high_ns = real'(core_period_ps / 2) / 1000.0;
-@@ -4313,10 +4572,17 @@ module granite_eme_tb;
+@@ -4313,10 +4585,17 @@ module granite_eme_tb;
      model = new();
      self_test = new();
      init_state();
@@ -498,14 +502,14 @@ index a4e7c6e..0ad8e92 100644
 +      watchdog_ns += 3.0 * (real'(TEST_CYCLES) * core_period + 40_000.0);
      $display("NOTE test %s, seed %0d, clk_core %0.3f ns, clk_ring %0.1f ns", test_name, seed, core_period,
               2.0 * RING_HALF_NS);
-+    $display("NOTE power-up order %s, core reset pin low in cycles 0 to %0d, clk_ring phase %0.3f ns, ring reset pin low for %0d clk_ring edges",
-+             power_up_order, core_reset_last, ring_phase, ring_reset_edges);
++    $display("NOTE power-up order %s, core reset pin low in cycles %0d to %0d, clk_ring phase %0.3f ns, ring reset pin low in ring cycles %0d to %0d",
++             power_up_order, core_reset_first, core_reset_last, ring_phase, ring_reset_first, ring_reset_last);
 +    if (power_up_case)
 +      $display("NOTE power-up case: self-test, configuration and first commit before the run's own stimulus");
      $display("NOTE COMMIT busy for %0d to %0d ring cycles by the bound", commit_min, commit_max);
      clocks_enabled = 1;
  
-@@ -4353,6 +4619,8 @@ module granite_eme_tb;
+@@ -4353,6 +4632,8 @@ module granite_eme_tb;
      core_quiesce();
      if (switch_active)
        report_error("a commit under traffic was never closed");

@@ -70,7 +70,7 @@ reason = "the scan chains are stitched into the placed netlist, and the RTL ties
 # at 3.1's points (signoff/power_sources.toml).
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,power_up=core_first_1,power_up_case"
 from_ns = "mbist_rw_start_ns"
 to_ns = "mbist_rw_end_ns"
 
