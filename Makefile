@@ -940,9 +940,11 @@ test-check-base-def:
 	fi
 
 # lock, design, bench and mutants of 3.2, on the patched sources
+ECO_FUNCTION = signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS) \
+	--out $(BUILD)/signoff/eco_function
+
 eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS) \
-	  --out $(BUILD)/signoff/eco_function
+	$(ECO_FUNCTION)
 
 # every bench run of 3.2 from an all-ones start, with the RTL's assertions on
 eco-ones-start: $(ECO_DESIGN)
@@ -1414,18 +1416,15 @@ CI_CHECKS := lock function eco-ones-start test-eco-bench test-check-base-def tes
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
 
-# The lock, design, bench and mutants of 3.2 run beside the other steps, in a job of their own,
-# so that CI keeps its 20-minute aim.
-CI_BESIDE := eco-function
-
+# The lock, design, bench and mutants of 3.2 run beside the other steps, so that CI keeps its
+# 20-minute aim. They run the sign-off command alone on the patched sources, made first, because
+# two make calls at once would race on the same content stamps.
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory eco-sources
-	@for step in $(CI_BESIDE); do \
-	  ( start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci_$$step.log 2>&1; then echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	    else echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; fi > $(BUILD)/ci_$$step.verdict ) & \
-	done; \
+	@( start=$$(date +%s); \
+	  if $(ECO_FUNCTION) > $(BUILD)/ci_eco-function.log 2>&1; then echo "PASS eco-function ($$(( $$(date +%s) - start )) s)"; \
+	  else echo "FAIL eco-function ($$(( $$(date +%s) - start )) s)"; fi > $(BUILD)/ci_eco-function.verdict ) & \
 	passed=0; failed=0; broken=0; \
 	for step in $(CI_CHECKS) $(CI_BUILDS) $(CI_FLOW_CHECKS); do \
 	  case " $(CI_CHECKS) " in *" $$step "*) needs_flow=0 ;; *) needs_flow=1 ;; esac; \
@@ -1441,12 +1440,10 @@ ci:
 	  fi; \
 	done; \
 	wait; \
-	for step in $(CI_BESIDE); do \
-	  tail -3 $(BUILD)/ci_$$step.log; \
-	  if grep -q '^PASS' $(BUILD)/ci_$$step.verdict 2>/dev/null; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); fi; \
-	  cat $(BUILD)/ci_$$step.verdict 2>/dev/null || echo "FAIL $$step (no verdict)"; \
-	done; \
+	grep -E '^(PASS|FAIL|ERROR|N/A) ' $(BUILD)/ci_eco-function.log; tail -1 $(BUILD)/ci_eco-function.log; \
+	if grep -q '^PASS' $(BUILD)/ci_eco-function.verdict 2>/dev/null; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
+	cat $(BUILD)/ci_eco-function.verdict 2>/dev/null || echo "FAIL eco-function (no verdict)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
