@@ -1464,4 +1464,8 @@ drc-extra: $(FINAL_GDS)
 	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/drc_extra
 
-.PHONY: drc-extra
+# the same on the GDS of 3.2
+eco-drc-extra: $(FINAL_DEF) $(ECO_DESIGN)
+	@$(ECO_MAKE) drc-extra
+
+.PHONY: drc-extra eco-drc-extra
