@@ -7,6 +7,13 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in Granite-EME interface, and the ring's frames
 and registers in the Granite-EME specification, section Register ring.
 
+Release 3.2 is release 3.1 with one change that the chip sees: at power-up
+the two resets may end in either order, at any distance, also when clk_ring
+starts long after clk_core (section What changed for the chip in 3.2). It
+was made as a metal-only ECO on 3.1's routed database with two spare cells,
+so the chip sees 3.1's block in every other respect: ports, pins, outline,
+clock trees, placement and every mask below Metal1 are 3.1's.
+
 Release 3.1 is release 3.0 with a self-test of the ten SRAMs, started and
 read through the register ring (section Memory test). Its ports, pins,
 outline, layers, clocks and port budgets are 3.0's. For the chip the ring's
@@ -42,6 +49,34 @@ The figures of 2.0 are in the notes of its commit (4635cf4), those of 1.3 in
 the notes of bf4df36, and those of 1.1 in the notes of ee06b58. The figures
 of 3.0 are in the notes of f185888 (run 30). Where a paragraph below still
 names run 30, its figure was not measured again for 3.1.
+
+What changed for the chip in 3.2
+--------------------------------
+
+- The power-up order of the resets is free. The chip holds rst_core_n and
+  rst_ring_n low together, each for at least four cycles of its running
+  clock, and may release them in either order (Configuration, step 1). The
+  slice starts no self-test and copies no configuration until the host
+  writes MBIST or COMMIT, the first COMMIT reads done, and every sample is
+  ignored until then. 3.1 needs the core reset to end after the ring reset
+  has acted, or its core may start a self-test or copy an undefined
+  configuration.
+- rst_ring_n must never pulse low for less than four running clk_ring
+  cycles, as the reset rule already says. From 3.2 the pin also gates the
+  ring's two requests into the core directly, so a shorter pulse could make
+  the core take a request twice.
+- The ECO changed only Metal1 to Metal5 and Via1 to Via4: seven signal nets
+  were routed again, around two spare sg13g2_mux2_1 of u_input's group. The
+  GDS keeps every layer below Metal1 and TopVia1, TopMetal1, TopVia2 and
+  TopMetal2 as in 3.1, as sign-off's frozen check and the ECO's splice
+  report show.
+- The timing views, netlist and SPEF are written again from the ECO's
+  database. rst_ring_n now also reaches two clk_core synchronizers, bounded
+  like its other paths by the 10 ns maximum delay from the reset ports.
+  The pin and Liberty checks passed on the new views (section Checks of the
+  views).
+- The self-test's power and drop are now sign-off figures (section Memory
+  test).
 
 What changed for the chip in 3.1
 --------------------------------
@@ -408,13 +443,14 @@ hop count of n reaches the (n + 1)th slice downstream of the host.
 
 After power-up:
 
-1. Hold rst_core_n and rst_ring_n low for at least four cycles of their own
-   clocks, with both clocks running, then release them, rst_core_n after the
+1. Hold rst_core_n and rst_ring_n low together from power-up, each for at
+   least four cycles of its own clock with that clock running, then release
+   them in either order (3.2). With 3.1, release rst_core_n only after the
    ring reset has acted (two clk_ring edges after rst_ring_n falls), or the
-   core may take the ring's undefined self-test request as a start (3.1). The core accepts its
-   first sample at the third rising clk_core edge with rst_core_n high. The
-   ring accepts a frame once ring_in_valid has been low at the third rising
-   clk_ring edge with rst_ring_n high or later.
+   core may start a self-test or copy an undefined configuration. The core
+   accepts its first sample at the third rising clk_core edge with
+   rst_core_n high. The ring accepts a frame once ring_in_valid has been low
+   at the third rising clk_ring edge with rst_ring_n high or later.
 2. Write every configuration word: STEP (8'h00, a step k of 1 to 10), the
    twenty INIT words (8'h10 to 8'h23) and the 64 ENABLE words (8'h40 to
    8'h7F). These registers have no reset, so none may be left out.
@@ -529,7 +565,32 @@ During the test every macro is read and written in most cycles. By our own
 estimate from the macros' access energies (not a sign-off figure), a slice
 draws about 135 mW on average over the test at 120 MHz, and up to about
 155 mW in its read-and-write elements, against 200 mW under the workload.
-A chip that tests all 32 slices at once draws about 4.3 W for about 103 us.
+
+For 3.2 sign-off measured the read-and-write elements directly: its power
+and drop checks ran on a second configuration
+(signoff/granite_eme_eco_selftest.toml) whose workload is the bench's
+workload run, which starts with the self-test after power-up, and whose
+window is M1 to M4 of the solid background (34.2 us, from the FIGURE lines
+mbist_rw_start_ns and mbist_rw_end_ns). The figures are from the release
+run of 3.2 (run 40), at the typical corner.
+
+============================  ================  =======================================
+Figure                        Value             Source
+============================  ================  =======================================
+power, read-and-write         141.9 mW          sign-off power, self-test configuration
+elements of the self-test
+of which the SRAMs            128.5 mW          the same
+static drop, VDD              0.048% (0.57 mV)  sign-off ir, the same feed points
+static drop, VSS              0.106% (1.28 mV)  the same
+DC current density            worst 13.7% of    own check on that drop analysis
+                              the limit         (VSS Metal1)
+32 slices tested at once      4.54 W            32 times the power above
+============================  ================  =======================================
+
+Sign-off's figure is 9% below our estimate for these elements, and the
+drop stays under that of the workload (0.130% on VSS), because the lanes'
+clock gates stay closed during the test. A chip that tests all 32 slices at
+once draws about 4.5 W for about 103 us.
 
 Test
 ----

@@ -34,8 +34,9 @@ bench_mbist_rw_end_ns          (none)          44,165          new
 
 The workload's power window is the same stream of 6,144 samples, 51.3 us,
 now after the self-test, the configuration and the first commit. The power
-rose by 0.35 mW, because the records that the stream starts from are
-restarts from the March pattern rather than from the first commits.
+rose by 0.35 mW. We take it to come from the different records and random
+draws that the stream meets after the power-up sequence; the activity was
+not compared net by net.
 
 The power and drop during the self-test ran on the second configuration
 (signoff/granite_eme_eco_selftest.toml, ``make eco-selftest-power``), in
