@@ -12,6 +12,16 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # in place of synthesis and the layout stages.
 ECO_BASE :=
 
+# release 3.2: patched sources and the ECO's own build folder
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SELFTEST_CONFIG := signoff/$(TOP)_eco_selftest.toml
+ECO_MAKE = $(MAKE) --no-print-directory ECO_BASE=$(BUILD) BUILD=$(ECO_DIR) RTL_UNLISTED= \
+	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_CONFIG)
+
 .DELETE_ON_ERROR:
 .PHONY: all macros synth floorplan place resize cts route gds views picture equiv early ci \
 	signoff lock function sim check-macros test-check-macros check-floorplan test-check-floorplan model clean FORCE
@@ -69,7 +79,7 @@ $(KIT_DIR)/macros.sha256: FORCE
 $(MACRO_LIST): $(KIT_DIR)/macros.sha256
 	tclsh scripts/macro_list.tcl $@
 
-$(KIT_DIR)/views.mk: $(MACRO_LIST) design.json
+$(KIT_DIR)/views.mk: $(MACRO_LIST) $(DESIGN_JSON)
 	@awk -v wanted="$(DESIGN_MACROS)" ' \
 	  BEGIN { count = split(wanted, names, " ") } \
 	  !/^#/ { lef[$$1] = $$2; gds[$$1] = $$3; slow[$$1] = $$4; typ[$$1] = $$5; fast[$$1] = $$6 } \
@@ -877,16 +887,7 @@ record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
 	$(ECO_MAKE) record-run || status=1; \
 	exit $$status
 
-# release 3.2: patched sources and the ECO's own build folder
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SOURCES := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SELFTEST_CONFIG := signoff/$(TOP)_eco_selftest.toml
-ECO_MAKE = $(MAKE) --no-print-directory ECO_BASE=$(BUILD) BUILD=$(ECO_DIR) RTL_UNLISTED= \
-	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_CONFIG)
-
+# release 3.2: patched sources in the ECO's own build folder (ECO_DIR, ECO_DESIGN above)
 $(ECO_DIR)/sources.sha256: FORCE
 	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(BENCH) $(wildcard tests/model/*),patch -p1)
 

@@ -180,7 +180,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views into build/layout/views/. Every
-file is made from the routed layout, and none is committed. The views of 1.0
+file is made from the routed layout, and none is committed. The views of 3.2
+come from the ECO's database by the same scripts, into
+build/eco/layout/views/ (``make eco``, and ``make signoff``). The views of 1.0
 to 1.3 are rebuilt from their own commits, as the project README describes
 in its section Earlier releases.
 

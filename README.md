@@ -7,6 +7,16 @@ five responsibilities, the winning state and the well index to the basecaller.
 It takes one sample per cycle at 120 MHz and never stalls. The slice is a flat
 hardened block on IHP SG13G2 with ten two-port 1024x32 SRAMs, two per state.
 
+**Release 3.2 is commit 95f9c29** (run 40). It lets the two resets end in
+either order at power-up: each of the ring's two requests reaches the core
+only while rst_ring_n is high, so the core never takes an undefined request
+as a new one (specification, section Release 3.2 ECO). The change is a
+metal-only ECO on 3.1's routed database: two spare sg13g2_mux2_1 and seven
+nets routed again on Metal1 to Metal5, with 3.1's cells, placement, clock
+trees and every mask below Metal1 unchanged. `make signoff` rebuilds 3.1 to
+run 37's final DEF, runs the ECO on it and signs off both, and also runs
+sign-off's power and drop checks on the self-test.
+
 **Release 3.1 is commit 76e4773** (run 37). It adds a self-test of the ten
 SRAMs to release 3.0: one write to the ring register MBIST runs March C-
 with a solid and a checkerboard background over every address of every
