@@ -917,9 +917,12 @@ or flow run that covers it.
        first clk_ring edge, so core_first_10 and ring_late could fail on
        3.2 in the bench only.
      - major
-     - Gone with the gate of PG-6, which is combinational. The bench still
-       drives the resets high at time 0 and low before the first edge.
-     - the bench's power-up orders from X and from all ones
+     - Gone with the gate of PG-6, which is combinational. The bench drives
+       rst_ring_n low 1 ps after time 0 and rst_core_n low after two
+       clk_core edges, so that both synchronized resets fall in simulation
+       from any start.
+     - the bench's power-up orders from X, from all ones and from random
+       starts (sign-off gatesim, ``make test-eco-bench``)
    * - PG-8
      - The bench's plan forbade macro writes until the first commit, but
        each run writes MBIST before its first COMMIT.

@@ -38,7 +38,12 @@ point that the chip sees: every accepted sample gives a result, with
 res_state 7 (no call) for a disabled well, where 1.0 gives none for a
 disabled well (Granite-EME interface, section Disabled wells).
 
-The figures come from the release run of 3.1 (run 37, commit 76e4773), one
+The figures of 3.2 come from its release run (run 40, commit b50204f), one
+``make signoff`` from a clean checkout that rebuilt 3.1, ran the ECO and
+signed off both. Where this note gives a figure of 3.1 alone, 3.2's is
+within its last digit (the ECO changed seven nets), except the workload's
+power and drop: 203.04 mW (SRAMs 102.55 mW) and 0.095% VDD, 0.131% VSS,
+because the stream now starts after the power-up self-test. The figures come from the release run of 3.1 (run 37, commit 76e4773), one
 ``make signoff`` from a clean checkout of that commit, which built the
 layout, the hand-off views and the sign-off run with ``--release``, and ran
 the project's own scripts. Figures from the project's scripts, not from the

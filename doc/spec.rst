@@ -951,6 +951,8 @@ Release  Commit    Signed off  Content
 3.0      f185888   run 30      2.0's function and outline at 120 MHz, a new layout
 3.1      76e4773   run 37      3.0 with a self-test of the ten SRAMs, a new layout (first
                                release run 34 at d632195 left three own checks open)
+3.2      b50204f   run 40      either order of the resets at power-up, a metal-only ECO on
+                               3.1 with two spares
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by
@@ -974,6 +976,11 @@ keeps every other mask (section Release 1.3 ECO).
 Release 2.0 has the RTL, ports and registers of 1.3, and behaves exactly as
 1.3. It is a new layout in 6.39 mm2 for the next chip (section Compact
 derivative).
+
+Release 3.2 gates the ring's two requests into the core with rst_ring_n, so
+that the resets may end in either order at power-up. It rewires two spare
+cells of 3.1 on Metal1 to Metal5 and keeps every other mask (section Release
+3.2 ECO).
 
 Release 3.1 adds the memory self-test to 3.0, with the registers 8'h03 to
 8'h06, on a new layout of 3.0's outline and pins (section Memory

@@ -47,6 +47,9 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 35   53dcdc4     repair ECO    +0.288  0       +0.108  0         0     n/a          35-repair-eco.rst
 36   53dcdc4     record        +0.288  0       +0.108  0         0     1.923        36-record-3.1.rst
 37   76e4773     release 3.1   +0.288  0       +0.108  0         0     1.923        37-release-3.1.rst
+38   ac28d9d     ECO 3.2       +0.288  0       +0.108  0         0     1.923        38-eco-3.2.rst
+39   95f9c29     record 3.2    +0.288  0       +0.108  0         0     1.923        39-record-3.2.rst
+40   b50204f     release 3.2   +0.288  0       +0.108  0         0     1.923        40-release-3.2.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 22 times 2.0's final layout at 8.333 ns with the cell library that
@@ -73,3 +76,7 @@ Run 35 is the repair stage on run 34's routed database with sign-off's
 slack check alone (``--only slack``); its DRC column counts the router's
 violations. Run 36 is ``make record`` on main's build, and run 37 a whole
 ``make signoff`` from a clean checkout.
+Run 38 is the ECO of 3.2 on run 37's build with sign-off (not --release) on
+3.1's bench; its overflow is the ECO's own global route of seven nets. Run 39
+is the ECO's half of ``make record`` on that build, and run 40 a whole
+``make signoff`` from a clean checkout, which rebuilt 3.1 and ran the ECO.

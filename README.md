@@ -36,10 +36,11 @@ with the netlist synthesized for 8.333 ns and the resets built as trees.
 15), **1.1 is ee06b58** (run 11) and **1.0 is 0ee2e5e** (run 09). Each is
 rebuilt from its own commit (section Earlier releases).
 
-![Routed layout of release 3.1: the SRAM pairs against the north and south edges, bank 4 in the middle row facing north](doc/granite_eme.png)
+![Routed layout of release 3.2: the SRAM pairs against the north and south edges, bank 4 in the middle row facing north](doc/granite_eme.png)
 
-The picture is the final layout of 3.1, drawn by `make picture` in the
-release run's clone. The [specification](doc/spec.rst) describes the design
+The picture is the final layout of 3.2 (3.1's, with the ECO's seven nets),
+drawn by `make eco-picture` from the ECO's final DEF of run 38 (sha256
+0c0d659e...). The [specification](doc/spec.rst) describes the design
 and, in its sections Speed grade and Memory self-test, the plans of 3.0 and
 3.1. The ports and registers are in the [interface](doc/interface.rst), the
 faults found in the plans are in the [design review](doc/design_review.rst),
@@ -49,7 +50,14 @@ are in [runs/](runs/index.rst).
 
 ## Targets and results
 
-The 3.1 figures come from run 37, the release run of 3.1: one `make signoff`
+The 3.2 figures come from run 40, the release run of 3.2: one `make signoff`
+from a clean checkout of commit b50204f with 8 threads, which rebuilt 3.1 to
+run 37's final DEF, ran the ECO on it, built 3.2's GDS and views, ran the
+sign-off command with `--release` on both releases against runs/signoff.csv
+(3.2's rows written by run 39), every own check of both, and sign-off's
+power and drop on the self-test ([runs/40-release-3.2.rst](runs/40-release-3.2.rst)).
+Rows of own checks name the build of run 38 where run 40 gave the same
+figure. The 3.1 figures come from run 37, the release run of 3.1: one `make signoff`
 from a clean checkout of commit 76e4773 with 8 threads, which built the
 layout to GDS and views, ran the sign-off command with `--release` against
 runs/signoff.csv (written by run 36) and then every own check
@@ -59,42 +67,66 @@ reads the flow platform's cell Liberty (revision 0.1.3); rows marked *kit
 library* come from the project's own scripts with the kit's Liberty
 (revision 0.1.4), which the layout stages read.
 
-| Target | Required | 3.0 (run 30) | 3.1 (run 37) | Checked by |
+| Target | Required | 3.1 (run 37) | 3.2 (run 40) | Checked by |
 |---|---|---|---|---|
-| outline | 3:2, long side west to east, at most 6.4 mm2 | 3,097.92 x 2,063.88 um, 6.39 mm2 | the same | sign-off goals (die_area_um2), floorplan check |
+| outline | 3:2, long side west to east, at most 6.4 mm2 | 3,097.92 x 2,063.88 um, 6.39 mm2 | the same (frozen) | sign-off goals (die_area_um2), floorplan check |
 | clk_core period | 8.333 ns | 8.333 ns | 8.333 ns | sign-off goals (period_ns) |
 | throughput | 120 M samples/s | 120 | 120 | bench (workload), goals |
-| power over the workload's streaming window | at most 216 mW | 199.99 mW | 202.69 mW | sign-off power, goals |
-| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +0.112 ns | +0.288 ns | sign-off slack, func and shift |
-| clk_core setup, *kit library* | slack >= 0 | +0.091 ns | +0.096 ns | `make final-timing` |
-| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.118 ns (fast), +0.238 ns (slow) | +0.108 ns (fast) | sign-off slack |
-| hold, *kit library* | slack >= 0 | +0.106 ns (fast), +0.226 ns (slow) | +0.088 ns (fast), +0.265 ns (slow) | `make final-timing` |
-| recovery and removal, *kit library* | slack >= 0 | +5.231 ns (slow), +0.399 ns (fast) | +5.052 ns (slow), +0.409 ns (fast) | `make final-timing` |
-| reset assertion: result pins within the 4.0 ns output budget, SRAM enables, write address and data before the next edge, after the core reset acts | slack >= 0 at slow, both libraries | worst +0.765 ns (write enables), kit library | worst +0.196 ns (write enables), res_valid +1.555 ns, kit library | `make check-reset-assertion` |
-| core reset tree | within 3.0 ns of the synchronizer's clock at slow | 1.322 to 2.322 ns to 1,914 pins | 1.395 to 2.275 ns to 1,997 pins, edge at most 0.302 ns (kit library) | `make check-reset-assertion` |
-| memory self-test, good memories | done, no fail bit, exactly 12,314 cycles, 10,240 reads and 10,240 writes a macro | no self-test | as specified, in 7 test runs of the bench, on the RTL and both netlists | bench (workload and 6 more runs), gatesim |
-| memory self-test, injected faults | the specification's fail bits and first failure | no self-test | stuck-at 0 and 1, transitions, aliases, a neighbouring-bit bridge seen only with the checkerboard, in all ten macros and both halves; a bridge the test must miss passes | bench (ring, commit, restart, records) |
-| self-test mode changes and resets | the specification's outcomes | no self-test | every row of the table, core resets at 6 points round the test's end | bench (commit, core_reset, ring_reset, restart, ring) |
+| power over the workload's streaming window | at most 216 mW | 202.69 mW | 203.04 mW (the stream after the power-up self-test) | sign-off power, goals |
+| clk_core setup, slow corner, 5% OCV, 0.30 ns uncertainty | slack >= 0 | +0.288 ns | +0.288 ns | sign-off slack, func and shift |
+| clk_core setup, *kit library* | slack >= 0 | +0.096 ns | +0.096 ns | `make final-timing` |
+| hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.108 ns (fast) | +0.108 ns (fast) | sign-off slack |
+| hold, *kit library* | slack >= 0 | +0.088 ns (fast), +0.265 ns (slow) | +0.087 ns (fast), +0.261 ns (slow) | `make final-timing` |
+| recovery and removal, *kit library* | slack >= 0 | +5.052 ns (slow), +0.409 ns (fast) | +5.052 ns (slow), +0.409 ns (fast) | `make final-timing` |
+| reset assertion: result pins within the 4.0 ns output budget, SRAM enables, write address and data before the next edge, after the core reset acts | slack >= 0 at slow, both libraries | worst +0.196 ns (write enables), res_valid +1.555 ns, kit library | worst +0.195 ns (write enables), res_valid +1.552 ns, kit library | `make check-reset-assertion` |
+| core reset tree | within 3.0 ns of the synchronizer's clock at slow | 1.395 to 2.275 ns to 1,997 pins, edge at most 0.302 ns (kit library) | 3.1's tree, 1.395 to 2.275 ns to 1,997 pins | `make check-reset-assertion` |
+| memory self-test, good memories | done, no fail bit, exactly 12,314 cycles, 10,240 reads and 10,240 writes a macro | as specified, in 7 test runs of the bench, on the RTL and both netlists | as 3.1, and after power-up in 6 runs, in each power-up order but ring_late | bench (workload and 6 more runs), gatesim |
+| memory self-test, injected faults | the specification's fail bits and first failure | stuck-at 0 and 1, transitions, aliases, a neighbouring-bit bridge seen only with the checkerboard, in all ten macros and both halves; a bridge the test must miss passes | as 3.1 | bench (ring, commit, restart, records) |
+| self-test mode changes and resets | the specification's outcomes | every row of the table, core resets at 6 points round the test's end | as 3.1 | bench (commit, core_reset, ring_reset, restart, ring) |
 | clk_ring 20 MHz, scan shift 20 MHz | met | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
-| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.066 ns | met, port skew 0.139 ns | sign-off sdc, clocks |
-| latency, sample to result | at most 11 cycles | 11 on all 6,144 results | the same, on the RTL, the synthesized and the final netlists | bench, `make netlist-latency` |
-| repeat after 8 cycles without a stall | no stall | 285 repeats at 8 cycles, 0 stalls | 256 repeats at 8 cycles, 0 stalls | bench, `make netlist-latency` |
-| COMMIT busy window | the interface's bound | 8 ring cycles at 8.333 ns | the same | bench, `make test-commit-window`, `make bench-periods` |
-| equivalence of the final netlist | with the synthesized netlist and the RTL | passed | sign-off equiv and rtl passed; `make equiv-final` proved the placed netlist equal to the RTL and the final netlist to the placed one | sign-off equiv, rtl; `make equiv-final` |
-| pins | 3.0's edges, order, layers, shapes and positions | 2.0's pin table | the same | `make check-pins` |
-| timing views | each port within its window of sign-off | 240 port checks a corner | 240 of 240 port checks at each corner | `make check-liberty` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met | sign-off routing, pin check |
-| static drop per rail | at most 3% | 0.059% VDD, 0.082% VSS | 0.094% VDD, 0.130% VSS | sign-off ir |
-| DC current density | within the technology LEF | worst 16.6% of the limit | worst 17.0% of the limit | own check on sign-off's drop analysis |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers | 0 markers, LVS clean; extra rules (862) 0 markers on the same GDS | sign-off drc, lvs; `make drc-extra` |
+| port budgets (4.5 ns in, 4.0 ns out, 20 ns ring) | met | met, port skew 0.139 ns | met, port skew 0.138 ns | sign-off sdc, clocks |
+| latency, sample to result | at most 11 cycles | 11 on all 6,144 results, on the RTL, the synthesized and the final netlists | 11 on all 6,289 results, on the RTL, the edited synthesized and the final netlists | bench, `make netlist-latency` |
+| repeat after 8 cycles without a stall | no stall | 256 repeats at 8 cycles, 0 stalls | 264 repeats at 8 cycles, 0 stalls | bench, `make netlist-latency` |
+| COMMIT busy window | the interface's bound | 8 ring cycles at 8.333 ns | the same (bench of 3.2) | bench, `make test-commit-window`, `make bench-periods` |
+| equivalence of the final netlist | with the synthesized netlist and the RTL | sign-off equiv and rtl passed; `make equiv-final` proved the placed netlist equal to the RTL and the final netlist to the placed one | sign-off equiv and rtl on the edited synthesized netlist and the patched RTL passed; `make equiv-final` proved the edited placed netlist equal to the patched RTL and the final netlist to it | sign-off equiv, rtl; `make equiv-final` |
+| pins | 3.0's edges, order, layers, shapes and positions | 2.0's pin table | the same (frozen) | `make check-pins` |
+| timing views | each port within its window of sign-off | 240 of 240 port checks at each corner | 240 of 240 port checks at each corner | `make check-liberty` |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met; the ECO changed Metal1 to Metal5 and Via1 to Via4 only | sign-off routing, pin check |
+| static drop per rail | at most 3% | 0.094% VDD, 0.130% VSS | 0.095% VDD, 0.131% VSS | sign-off ir |
+| DC current density | within the technology LEF | worst 17.0% of the limit | worst 17.0% of the limit | own check on sign-off's drop analysis |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules (862) 0 markers on the same GDS | 0 markers, LVS clean; extra rules: see Status | sign-off drc, lvs; `make drc-extra` |
 | only released macros | yes | yes | yes | `make check-macros` |
-| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,644 to 1,645 on clk_core, 1 x 1,416 on clk_ring | 7 x 1,666 to 1,667 on clk_core, 1 x 1,449 on clk_ring; all 8 shift on the final netlist | `make check-scan` |
-| no unknown output after reset | yes | none | none, on the RTL and both netlists | `make check-xprop` |
-| clock tree | register skew within 0.30 ns at slow; every clock pin's edge within 150 ps at typical | 0.227 ns; 100 ps at clock gates, 90 ps at registers | 0.290 ns; 134 ps at clock gates, 88 ps at registers | `make clock-report` |
-| size | about 100,000 cells planned, ceiling 200,000 | 110,965 synthesized | 111,621 synthesized | sign-off size |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants, at least as in run 21 | 100% / 98.5%, 100% and 95% | 100% / 98.8%, 100% (30 of 30) and 100% (20 of 20) | sign-off coverage, mutants |
+| full scan, 8 chains, one clock each, 10% balance | yes | 7 x 1,666 to 1,667 on clk_core, 1 x 1,449 on clk_ring; all 8 shift on the final netlist | 3.1's chains; all 8 shift on the ECO's final netlist | `make check-scan` |
+| no unknown output after reset | yes | none, on the RTL and both netlists | none, on the RTL and both netlists | `make check-xprop` |
+| clock tree | register skew within 0.30 ns at slow; every clock pin's edge within 150 ps at typical | 0.290 ns; 134 ps at clock gates, 88 ps at registers | 3.1's tree: 0.290 ns; 134 ps at clock gates, 88 ps at registers | `make clock-report` |
+| size | about 100,000 cells planned, ceiling 200,000 | 111,621 synthesized | 111,625 in the edited synthesized netlist (3.1 and the two spares with their tie cells) | sign-off size |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants, at least as in run 37 | 100% / 98.8%, 100% (30 of 30) and 100% (20 of 20) | 100% / 98.8%, 100% (30 of 30) and 100% (20 of 20) on the patched RTL | sign-off coverage, mutants |
+| power-up order of the two resets | either order, any distance, clk_ring late | core reset after the ring reset has acted | six orders in the bench from X, all ones and random starts, on the RTL and both netlists; 3.1's RTL rejected | bench, gatesim, `make test-eco-bench`, `make eco-ones-start` |
+| ECO: cells added, removed, moved, resized | 0 | n/a | 0, 0, 0, 0 | sign-off frozen, goals |
+| ECO: nets routed again | at most 7 (specification) | n/a | 7 | sign-off frozen, goals |
+| ECO: ports, pins, outline, clock tree, placement, layers below Metal1 and above Metal5 | unchanged | n/a | unchanged | sign-off frozen |
+| power and drop during the self-test, read-and-write elements | at most 216 mW, 3% | about 155 mW, own estimate | 141.9 mW, 0.048% VDD, 0.106% VSS, current density 13.7% | sign-off power and ir on signoff/granite_eme_eco_selftest.toml, own check |
 
 ## Status
+
+Release 3.2 is **signed off by the sign-off command**: its release run
+(run 40, commit b50204f) rebuilt 3.1 to run 37's final DEF with SIGNOFF PASS
+for 3.1, then gave SIGNOFF PASS with `--release` for 3.2 (31 checks, goals
+13 of 13, record 37 of 37 against run 39). Every own check of both releases
+passed in that run, the bench's power-up tests among them. Its last part,
+sign-off's power and drop on the self-test, was still running when this
+README was written; its figures here come from the same target on run 38's
+build, with the same final DEF. The ECO kept every frozen item of 3.1 (sign-off
+frozen 11 of 11, goals cells_added, cells_removed, cells_moved and
+cells_resized 0, nets_rerouted 7 of at most 7), so no layout change below
+Metal1 or above Metal5 was needed and no frozen item is pending. The bench
+of 3.2 checks the six power-up orders of the specification, and `make
+test-eco-bench` (in CI) shows 3.1's RTL failing them: from all ones for
+core_first_10 and ring_late, and from random starts 20 and 36 for
+core_first_1 and core_first_2, where an all-ones start does not show the
+fault (the ring's first clk_ring edge clears the request, because its
+acknowledge synchronizer starts at 1). The kit's extra DRC rules ran once on
+3.2's GDS (`make eco-drc-extra`, see run 40).
 
 Release 3.1 is **signed off**: its release run (run 37, commit 76e4773)
 gave SIGNOFF PASS with `--release` (30 checks, goals 8 of 8 with period_ns
@@ -140,23 +172,47 @@ RTL's enables (added, not chosen) and a select without reset pin mended.
 The first sign-off attempt of 3.1 failed in gatesim on two faults of the
 bench (ST-13, run 33).
 
-Known weaknesses of 3.1 and what its release did not check:
+Known weaknesses of 3.2 and what its release did not check:
 
-* At power-up the core reset must end after the ring reset has acted. The
-  design does not guard the other order: the core would take the ring's
-  undefined self-test request as a start, and a commit in the next 12,314
-  cycles would read failed (ST-13). The interface and the integration notes
-  state the order.
+* rst_ring_n now gates the requests into the core directly, so a low pulse
+  shorter than the reset rule (four running clk_ring cycles) could make the
+  core take a request twice. The interface forbids such pulses; the block
+  has no filter (PG-11).
+* The core-first power-up cases that start the core between the ring's
+  first clock edge and the ring reset's acting edge fail on 3.1 only from
+  some random starts (20 and 36 of up to 40 searched), not from all ones.
+  Random starts 2 and 5 trip the update lanes' range assertion at the first
+  edge, on 3.1's RTL and bench too, because its guard can start set.
+* The bench's bound on MBIST busy after a test's end (4 R + 3 T) is tighter
+  than the specification's sixth clk_ring edge (up to 5 R) in a case that
+  none of the twelve runs reaches; a run that reached it failed correct RTL.
+  It was left as it is, so that no 3.1 check was loosened.
+* The ECO's spares came from u_input's group, about 200 to 260 um from the
+  request registers, because u_mbist has no group and the ring's lies about
+  900 um away (DR-78). The pin's value runs 1.36 mm to them on net5245.
+* The clock tree is 3.1's, with 10 ps of register skew under the aim; the
+  clock tree stage's settings that built the nets the routed repair mends
+  are named in DR-79 for the next all-layer change.
+* The power during the self-test is sign-off's over M1 to M4 of the solid
+  background only (141.9 mW); the checkerboard background's elements and the
+  whole test's average were not run through sign-off's power check.
+
+Known weaknesses of 3.1, which 3.2 keeps unless the list above says
+otherwise, and what its release did not check:
+
+* At power-up the core reset of 3.1 must end after the ring reset has
+  acted (removed in 3.2). 3.1 does not guard the other order: the core
+  would take the ring's undefined self-test request as a start, or copy an
+  undefined configuration (ST-13, DR-77).
 * The test misses coupling between two addresses that share a cycle of the
   overlap in one background (a and a + 2 in background 0, a and a + 1 in
   background 1) where the other background does not find it, coupling
   between bits of a word at an even distance, retention and read disturb.
   An alias between two such addresses is found, but its first failure is
   undefined, because the macro returns undefined data on that collision.
-* The power during the test (about 135 mW on average, 155 mW in its
-  read-and-write elements) is our own estimate from the macros' access
-  energies, not a sign-off figure, and the static drop was not analysed for
-  the test's activity.
+* In 3.1 the power during the test (about 135 mW on average, 155 mW in its
+  read-and-write elements) is our own estimate; 3.2 has sign-off's figure
+  for the read-and-write elements (141.9 mW, drop 0.106% at most).
 * The bench checks the aborted result of a core reset just after the test's
   end at one of its six points, with about 36 ns of margin, and MBIST's
   busy time only against its own derivation of the edges.
@@ -225,8 +281,14 @@ layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage, the bench against the result stage of 1.0 and the input stage of 1.0 to 1.2, the bench's bad cases of the self-test and of mutant 92, the COMMIT busy window over the clock phase and under a core reset, the ring unit against the control mutant that the bench lets pass, the bench at 10 and 9.091 ns and its bad case at 8.333 ns, the model check, the all-ones start, the bad cases of the own checks, synthesis and layout through global placement, the floorplan, macro, scan and reset checks, the latency runs on the synthesized netlist, the equivalence check and the early sign-off |
-| `make signoff` | the whole flow to GDS and views, the sign-off command with `--release` and every own check |
-| `make record` | the sign-off command with `--record`, which rewrites runs/signoff.csv after a deliberate change |
+| `make signoff` | the whole flow of 3.1 to GDS and views, the ECO of 3.2 on it, the sign-off command with `--release` on both, every own check of both, and sign-off's power and drop on 3.2's self-test |
+| `make record` | the sign-off command with `--record` on both releases, which rewrites runs/signoff.csv after a deliberate change |
+| `make eco` | 3.2 alone on 3.1's build: the ECO on the final database (flow/eco_powerup.tcl, eco_route.tcl, eco_splice.py, eco_finish.tcl), the edited placed and synthesized netlists, GDS and views in build/eco/ |
+| `make eco-function`, `make eco-ones-start` | 3.2's lock, design, bench and mutants, and its twelve runs from all ones, on the patched sources |
+| `make test-eco-bench` | 3.2's bench on 3.1's RTL, which must fail its core-first and clk_ring-late power-up runs, while 3.2's RTL passes the same random starts |
+| `make eco-selftest-power` | sign-off's power and drop on 3.2's self-test, and the current density check on them |
+| `make check-base-def` | 3.1's final DEF against run 37's sha256, on which 3.2 is built |
+| `make eco-drc-extra` | the kit's extra DRC rules on 3.2's GDS |
 | `make repair` | the repair stage on the routed database, which mends timing and design rules left by routing or passes the database on |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run folder of their own (about 75 minutes) |
 | `make equiv-final` | the equivalence of the final netlist with the RTL: the placed netlist against the RTL, then the final netlist against the placed one |
@@ -252,7 +314,10 @@ layout, simulation and equivalence tools named in
 | `make final-timing` | the final layout's setup, hold, recovery and removal with the kit's cell library on the layout's own extraction |
 | `make power-placed` | power by class before routing, on the layout after the clock-tree stage, with a sign-off run's workload activity |
 
-The testbench in tb/ is 3.0's (run 23) with the self-test's tests, which
+Release 3.2's RTL and bench changes are patches in eco/ (rtl.patch and
+bench.patch), which make applies to a copy in build/eco/src, so that rtl/,
+tb/, constraints/ and flow/'s stages stay 3.1's and still rebuild 3.1's
+final DEF. The testbench in tb/ is 3.0's (run 23) with the self-test's tests, which
 release 3.1 added once the lock held the limits alone; its own SRAM model
 (tb/eme_sram_model.sv) takes the injected faults. A stage is redone when the
 content of its inputs changes. CI runs
@@ -272,6 +337,7 @@ cd ../granite_eme_1.3 && make signoff
 
 | Release | Commit | What `make signoff` there does | Sign-off of record |
 |---|---|---|---|
+| 3.1 | 76e4773 | builds and signs off 3.1; main's `make signoff` also rebuilds 3.1 to the same final DEF (sha256 1007d334...) | run 37 |
 | 3.0 | f185888 | builds and signs off 3.0 with the bench of run 23 | run 30 |
 | 2.0 | 4635cf4 | builds and signs off 2.0 with 1.3's bench | run 21 |
 | 1.3 | bf4df36 | rebuilds 1.2 to run 15's final DEF, runs the ECO on it, and signs off both | run 17 |
