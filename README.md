@@ -7,7 +7,7 @@ five responsibilities, the winning state and the well index to the basecaller.
 It takes one sample per cycle at 120 MHz and never stalls. The slice is a flat
 hardened block on IHP SG13G2 with ten two-port 1024x32 SRAMs, two per state.
 
-**Release 3.2 is commit 95f9c29** (run 40). It lets the two resets end in
+**Release 3.2 is commit b50204f** (run 40). It lets the two resets end in
 either order at power-up: each of the ring's two requests reaches the core
 only while rst_ring_n is high, so the core never takes an undefined request
 as a new one (specification, section Release 3.2 ECO). The change is a
