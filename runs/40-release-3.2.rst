@@ -63,12 +63,11 @@ Self-test power
 ---------------
 
 The last part, ``make eco-selftest-power`` (sign-off's power and drop on
-signoff/granite_eme_eco_selftest.toml, then the current density check), was
-still running when this record was written. Its figures here are from the
-same target on run 38's build, with the same bench and the same ECO final DEF
-(sha256 0c0d659e...): 141.9 mW over M1 to M4 of the solid background (SRAMs
-128.5 mW), static drop 0.048% VDD and 0.106% VSS, and a worst current
-density of 13.7% of the limit (VSS Metal1).
+signoff/granite_eme_eco_selftest.toml, then the current density check),
+passed: 141.9 mW over M1 to M4 of the solid background (SRAMs 128.5 mW),
+static drop 0.048% VDD and 0.106% VSS, and a worst current density of 13.7%
+of the limit (VSS Metal1, 22 of 22 items), the same figures as on run 38's
+build. The make ended with exit 0 after 104.4 minutes.
 
 Extra DRC rules
 ---------------

@@ -113,10 +113,9 @@ Release 3.2 is **signed off by the sign-off command**: its release run
 (run 40, commit b50204f) rebuilt 3.1 to run 37's final DEF with SIGNOFF PASS
 for 3.1, then gave SIGNOFF PASS with `--release` for 3.2 (31 checks, goals
 13 of 13, record 37 of 37 against run 39). Every own check of both releases
-passed in that run, the bench's power-up tests among them. Its last part,
-sign-off's power and drop on the self-test, was still running when this
-README was written; its figures here come from the same target on run 38's
-build, with the same final DEF. The ECO kept every frozen item of 3.1 (sign-off
+passed in that run, the bench's power-up tests among them, and sign-off's
+power and drop on the self-test passed (141.9 mW, 0.106% drop at most); the
+make ended with exit 0 after 104 minutes. The ECO kept every frozen item of 3.1 (sign-off
 frozen 11 of 11, goals cells_added, cells_removed, cells_moved and
 cells_resized 0, nets_rerouted 7 of at most 7), so no layout change below
 Metal1 or above Metal5 was needed and no frozen item is pending. The bench
