@@ -55,18 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=restart",
-      "+test=enables",
-      "+test=extreme",
-      "+test=ring",
-      "+test=ring_reset",
-      "+test=core_reset",
-      "+test=commit",
-      "+test=weight",
-      "+test=records",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +power_up=core_first_1 +power_up_case",
+      "+test=restart +power_up=core_first_10",
+      "+test=enables +power_up=core_first_2 +power_up_case",
+      "+test=extreme +power_up=core_first_10 +power_up_case",
+      "+test=ring +power_up=ring_first",
+      "+test=ring_reset +power_up=core_first_2",
+      "+test=core_reset +power_up=ring_late",
+      "+test=commit +power_up=ring_late +power_up_case",
+      "+test=weight +power_up=together +power_up_case",
+      "+test=records +power_up=ring_first +power_up_case",
+      "+test=random +seed=1 +power_up=together",
+      "+test=random +seed=2 +power_up=core_first_1"
     ],
     "timescale": "1ns/1ps"
   },

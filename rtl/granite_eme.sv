@@ -253,6 +253,7 @@ module granite_eme
   eme_ring u_ring (
     .clk_ring(clk_ring),
     .rst_ring_n(ring_rst_n),
+    .rst_ring_pin_n(rst_ring_n),
     .clk_core(clk_core),
     .rst_core_n(core_rst_n),
     .test_mode(test_mode),
@@ -270,7 +271,7 @@ module granite_eme
     .test_first_address(test_first_address),
     .test_first_element(test_first_element),
     .test_first_background(test_first_background),
-    .test_request(test_request),
+    .test_request_core(test_request),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .enable_copy(enable_copy),
