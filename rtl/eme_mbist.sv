@@ -1,14 +1,15 @@
-// Memory self-test. A rising edge of the synchronized request starts the
-// test: we wait for the last accepted sample to write back, take the ten
-// macros through the wrapper multiplexers and run March C- with a solid and
-// a checkerboard background. The banks compare the read data; we gather
-// their flags into a fail bit for each macro and the first failure, and
-// raise the acknowledge at the end.
+// Memory self-test. A synchronized request that the core has not yet
+// acknowledged starts the test: we wait for the last accepted sample to
+// write back, take the ten macros through the wrapper multiplexers and run
+// March C- with a solid and a checkerboard background. The banks compare the
+// read data; we gather their flags into a fail bit for each macro and the
+// first failure, and raise the acknowledge at the end.
 module eme_mbist
   import eme_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_handshake_n,
   input  logic                 test_mode,
   input  logic                 request,
   input  logic [MACROS-1:0]    fail_flag,
@@ -38,7 +39,7 @@ module eme_mbist
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic request_core;
-  logic request_last;
+  logic [1:0] awake;
   logic mbist_clk;
   logic [3:0] drain;
   logic [10:0] step;
@@ -63,25 +64,41 @@ module eme_mbist
   logic [WELL_W+3:0] info [1:3];
   logic [3:0] lowest;
 
+  // Handshake, on the free clock. The request's synchronizer and the
+  // acknowledge are reset by the ring reset (rst_handshake_n, the rst_ring_n
+  // pin through a reset synchronizer on this clock), with the ring's side of
+  // the handshake, and not by the core reset. An acknowledge that is up when
+  // a core reset acts stays up until the request falls, so the core never
+  // takes a request that it has answered as a new one, and the ring takes
+  // the finished test's result even if it sees the acknowledge only after
+  // the reset.
   eme_sync u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_handshake_n),
     .data_in(request),
     .data_out(request_core)
   );
 
-  assign start = request_core & ~request_last & ~running;
-
-  // request edge and acknowledge, on the free clock
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_last <= 1'b0;
+  always_ff @(posedge clk or negedge rst_handshake_n) begin
+    if (!rst_handshake_n) begin
       acknowledge <= 1'b0;
     end else begin
-      request_last <= request_core;
       acknowledge <= request_core & (finish | acknowledge);
     end
   end
+
+  // After a core reset the core takes a standing request at the third edge,
+  // as it did when the synchronizer was reset with it, so a test that a core
+  // reset stopped starts again from its beginning.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 2'b00;
+    end else begin
+      awake <= {awake[0], 1'b1};
+    end
+  end
+
+  assign start = request_core & awake[1] & ~acknowledge & ~running;
 
   eme_clock_gate u_gate (
     .clk(clk),

@@ -27,6 +27,7 @@ module granite_eme
 
   logic core_rst_n;
   logic ring_rst_n;
+  logic handshake_rst_n;
   logic [LAST_STAGE:0] stage_valid;
   logic [WELL_W-1:0] read_address;
   logic read_enable;
@@ -94,6 +95,15 @@ module granite_eme
     .reset_in_n(rst_ring_n),
     .test_mode(test_mode),
     .reset_out_n(ring_rst_n)
+  );
+
+  // The ring reset on clk_core, for the core's side of the self-test's
+  // handshake (u_mbist), which a core reset leaves as it is.
+  eme_reset_sync u_handshake_reset_sync (
+    .clk(clk_core),
+    .reset_in_n(rst_ring_n),
+    .test_mode(test_mode),
+    .reset_out_n(handshake_rst_n)
   );
 
   // input port
@@ -226,6 +236,7 @@ module granite_eme
   eme_mbist u_mbist (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .rst_handshake_n(handshake_rst_n),
     .test_mode(test_mode),
     .request(test_request),
     .fail_flag(test_fail_flag),
