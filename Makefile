@@ -6,22 +6,6 @@ THREADS := 8
 PYTHON := $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# Release 3.2 is a metal-only ECO on the final database of release 3.1. A make call with
-# ECO_BASE set to 3.1's build folder builds in a folder of its own from the patched sources,
-# and its synthesized netlist and placed and final layouts come from the ECO script on 3.1's,
-# in place of synthesis and the layout stages.
-ECO_BASE :=
-
-# release 3.2: patched sources and the ECO's own build folder
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SOURCES := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SELFTEST_CONFIG := signoff/$(TOP)_eco_selftest.toml
-ECO_MAKE = $(MAKE) --no-print-directory ECO_BASE=$(BUILD) BUILD=$(ECO_DIR) RTL_UNLISTED= \
-	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_CONFIG)
-
 .DELETE_ON_ERROR:
 .PHONY: all macros synth floorplan place resize cts route gds views picture equiv early ci \
 	signoff lock function sim check-macros test-check-macros check-floorplan test-check-floorplan model clean FORCE
@@ -110,7 +94,6 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(NETLIST)
 
-ifeq ($(ECO_BASE),)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,tools/tools.mk $(SYNTH_SCRIPT) design.json $(RTL) $(SDC) $(SDC_HELPERS)/sdc.tcl \
 	  $(LIBS_SLOW) $(TECH_LEF),$(SYNTH) $(RTL))
@@ -127,26 +110,6 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cells.txt
 	$(CHECK_MACROS) $@
-else
-# The ECO's synthesized netlist is 3.1's with the same change, for the equivalence checks
-# alone. The spare is the one that the edit of the final database took, and the equivalence
-# takes 3.1's synthesis stages as its hints.
-ECO_EDIT := flow/eco_powerup.tcl
-ECO_SPARE_FILE := $(BUILD)/layout/eco_spare.txt
-ECO_SPARE_ENV = ECO_SPARES="$$(cat $(ECO_SPARE_FILE))"
-
-$(SYNTH_DIR)/inputs.sha256: FORCE $(ECO_SPARE_FILE)
-	$(call stamp,$(ECO_EDIT) $(ECO_BASE)/synth/$(TOP).v $(ECO_SPARE_FILE) $(TECH_LEF) $(CELL_LEF) $(LIBS_SLOW),$(LAYOUT))
-
-$(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "eco: $(ECO_EDIT) on $(ECO_BASE)/synth/$(TOP).v, log in $(SYNTH_DIR)/eco_synth.log"
-	@$(LAYOUT_ENV) OUT_DIR=$(SYNTH_DIR) ECO_INPUT=synth BASE_NETLIST=$(ECO_BASE)/synth/$(TOP).v \
-	  ECO_NETLIST=$@ $(ECO_SPARE_ENV) $(LAYOUT) $(ECO_EDIT) > $(SYNTH_DIR)/eco_synth.log 2>&1 || \
-	  { tail -20 $(SYNTH_DIR)/eco_synth.log; exit 1; }
-	@grep '^eco' $(SYNTH_DIR)/eco_synth.log
-	@rm -rf $(SYNTH_DIR)/stages && cp -r $(ECO_BASE)/synth/stages $(SYNTH_DIR)/stages
-	$(CHECK_MACROS) $@
-endif
 
 # layout
 # The scripts in flow/ run in the layout tool, one a stage. Each reads the environment below,
@@ -169,7 +132,6 @@ endef
 floorplan: $(LAYOUT_DIR)/pdn.def
 place: $(LAYOUT_DIR)/placed.def
 
-ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/floorplan.sha256: FORCE $(NETLIST)
 	$(call stamp,flow/floorplan.tcl $(NETLIST) $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -187,18 +149,6 @@ $(LAYOUT_DIR)/placed.sha256: FORCE $(LAYOUT_DIR)/pdn.def
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
 	$(call layout_stage,place,flow/place.tcl)
-else
-# 3.1's placed database with the change, for the equivalence checks alone
-$(LAYOUT_DIR)/placed.sha256: FORCE $(ECO_SPARE_FILE)
-	$(call stamp,$(ECO_EDIT) $(ECO_BASE)/layout/placed.def $(ECO_SPARE_FILE) $(LAYOUT_VIEWS),$(LAYOUT))
-
-$(LAYOUT_DIR)/placed.def: LAYOUT_ENV += OUT_DIR=$(LAYOUT_DIR)/eco_placed ECO_INPUT=placed \
-	BASE_DB=$(ECO_BASE)/layout/placed.odb ECO_RESULT=$(LAYOUT_DIR)/placed $(ECO_SPARE_ENV)
-$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/placed.sha256
-	@mkdir -p $(LAYOUT_DIR)/eco_placed
-	$(call layout_stage,eco_placed,$(ECO_EDIT))
-	@grep '^eco' $(LAYOUT_DIR)/eco_placed.log
-endif
 
 # the placed and final netlists, with the scan chains, for the equivalence, scan and reset checks
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.def
@@ -365,7 +315,6 @@ route: $(ROUTED_DEF)
 repair: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-ifeq ($(ECO_BASE),)
 $(LAYOUT_DIR)/resized.sha256: FORCE $(LAYOUT_DIR)/placed.def
 	$(call stamp,flow/resize.tcl flow/wire_rc.tcl flow/reset_tree.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS),$(LAYOUT))
 
@@ -393,31 +342,6 @@ $(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
 	$(call layout_stage,repair,flow/repair.tcl)
 	@grep '^repair' $(LAYOUT_DIR)/repair.log
 	@touch $@
-else
-# The ECO edits 3.1's final database, routes the changed nets in a scratch session, splices
-# their wiring into the edited DEF and extracts the result. 3.1's scan chains are kept.
-ECO_SCRIPTS := $(ECO_EDIT) flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/wire_rc.tcl
-
-$(LAYOUT_DIR)/final.sha256: FORCE $(ECO_BASE)/layout/final.def
-	$(call stamp,$(ECO_SCRIPTS) $(ECO_BASE)/layout/final.def $(LAYOUT_VIEWS),$(LAYOUT) $(PYTHON))
-
-$(FINAL_DEF): LAYOUT_ENV += BASE_DB=$(ECO_BASE)/layout/final.odb ECO_INPUT=final
-$(FINAL_DEF): $(LAYOUT_DIR)/final.sha256
-	@mkdir -p $(LAYOUT_DIR)
-	$(call layout_stage,eco_edit,$(ECO_EDIT))
-	@grep '^eco' $(LAYOUT_DIR)/eco_edit.log
-	$(call layout_stage,eco_route,flow/eco_route.tcl)
-	@grep '^eco route' $(LAYOUT_DIR)/eco_route.log
-	$(PYTHON) flow/eco_splice.py --base $(ECO_BASE)/layout/final.def --edit $(LAYOUT_DIR)/eco_edit.def \
-	  --routed $(LAYOUT_DIR)/eco_routed.def --nets $(LAYOUT_DIR)/eco_nets.txt --out $@ \
-	  --report $(LAYOUT_DIR)/eco_changes.txt
-	$(call layout_stage,eco_finish,flow/eco_finish.tcl)
-	@grep '^eco final' $(LAYOUT_DIR)/eco_finish.log
-	cp $(ECO_BASE)/layout/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
-
-$(ECO_SPARE_FILE): $(FINAL_DEF)
-	@test -s $@ || { echo "the ECO's edit wrote no $@"; exit 1; }
-endif
 
 $(LAYOUT_DIR)/gds.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,flow/gds.py $(FINAL_DEF) $(CELL_GDS) $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(PYTHON))
@@ -778,22 +702,17 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
 	  flow/picture.tcl > $(LAYOUT_DIR)/picture_placed.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_placed.log; exit 1; }
 
 # feed points of the drop analysis, from the routed TopMetal1 straps
-# The ECO keeps 3.1's grid, so 3.2 is fed at the same points.
-ifeq ($(ECO_BASE),)
 SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) signoff/power_sources.toml views
 
 signoff/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) $@
-else
-SIGNOFF_INPUTS = $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views $(LAYOUT_DIR)/placed.v
-endif
 
 # Sign-off: the sign-off command with the release bars, compared with the record in
 # runs/signoff.csv, then the project's own checks on the same build. Every step runs, and the
 # target fails if any of them failed.
 OWN_SIGNOFF_CHECKS := check-macros check-scan check-xprop check-em census hold-census check-pins \
 	check-liberty test-check-liberty test-check-sdc clock-report test-clock-report check-reset-assertion final-timing netlist-latency \
-	power-breakdown test-power-breakdown equiv-final test-equiv-final $(if $(ECO_BASE),check-base-def)
+	power-breakdown test-power-breakdown equiv-final test-equiv-final
 
 release-checks: $(SIGNOFF_INPUTS)
 	@status=0; \
@@ -804,17 +723,24 @@ release-checks: $(SIGNOFF_INPUTS)
 	done; \
 	exit $$status
 
-# both releases: 3.1 as built by its flow, and 3.2 as the ECO on it, with the power and drop
-# of 3.2 during the self-test
-signoff: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
+# the release, then sign-off's power and drop during the memory self-test
+signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	echo "release 3.1: $(SIGNOFF_CONFIG)"; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
-	echo "release 3.2: $(ECO_CONFIG)"; \
-	$(ECO_MAKE) release-checks || status=1; \
-	echo "release 3.2, self-test: $(ECO_SELFTEST_CONFIG)"; \
-	$(MAKE) --no-print-directory eco-selftest-power || status=1; \
+	$(MAKE) --no-print-directory selftest-power || status=1; \
 	exit $$status
+
+# Power and drop during the self-test: the same configuration with the self-test's
+# read-and-write elements as the window of the workload run, power and drop alone, then the
+# current density check on its currents.
+SELFTEST_CONFIG := signoff/$(TOP)_selftest.toml
+SELFTEST_RUN := $(BUILD)/signoff/selftest
+
+selftest-power: $(SIGNOFF_INPUTS)
+	signoff run $(SELFTEST_CONFIG) --only power,ir -j $(THREADS) --out $(SELFTEST_RUN)
+	@$(MAKE) --no-print-directory check-em EM_IR_DIR=$(SELFTEST_RUN)/ir EM_DIR=$(BUILD)/em_selftest
+
+.PHONY: selftest-power
 
 # Equivalence of the final netlist with the RTL, in two proofs: the placed netlist against the
 # RTL (target equiv), then the final netlist against the placed one. Both compare in the same
@@ -876,154 +802,12 @@ test-bench-restart:
 	  tail -5 $(RESTART_DIR)/restart.log; echo "not rejected for its illegal-repeat bit: $(RESTART_BAD)"; exit 1; \
 	fi
 
-# After a deliberate change of the figures, the sign-off command writes each configuration's
-# rows of runs/signoff.csv in place of comparing them, and the file is then committed.
-record-run: $(SIGNOFF_INPUTS)
+# After a deliberate change of the figures, the sign-off command writes the rows of
+# runs/signoff.csv in place of comparing them, and the file is then committed.
+record: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_RUN)
 
-record: $(SIGNOFF_INPUTS) $(ECO_DESIGN)
-	@status=0; \
-	$(MAKE) --no-print-directory record-run || status=1; \
-	$(ECO_MAKE) record-run || status=1; \
-	exit $$status
-
-# release 3.2: patched sources in the ECO's own build folder (ECO_DIR, ECO_DESIGN above)
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(BENCH) $(wildcard tests/model/*),patch -p1)
-
-# The patched copy of the sources, and design.json naming it. The bench patch gives each bench
-# run its power-up order.
-$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
-	@cp -r rtl tb design.json $(ECO_SOURCES)/
-	@cp -r tests/model $(ECO_SOURCES)/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -d $(ECO_SOURCES) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@python3 -c 'import json, sys; d = json.load(open("$(ECO_SOURCES)/design.json")); \
-	  put = lambda path: "$(ECO_SOURCES)/" + path; \
-	  d["files"] = [put(f) for f in d["files"]]; d["bench"]["files"] = [put(f) for f in d["bench"]["files"]]; \
-	  d["model"] = put(d["model"]); json.dump(d, sys.stdout, indent=2)' > $@
-	@echo "eco: sources patched in $(ECO_SOURCES) by $(ECO_PATCHES)"
-
-eco-sources: $(ECO_DESIGN)
-
-# the ECO on 3.1's final database, and 3.2's GDS, hand-off views and edited netlists
-eco: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) synth gds views $(ECO_DIR)/layout/placed.v
-
-eco-picture: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) picture
-
-# 3.2 is an ECO on 3.1's final database, so 3.1 must rebuild to the final DEF that run 37
-# signed off. The ECO's build checks the database that it started from.
-BASE_DEF := $(if $(ECO_BASE),$(ECO_BASE)/layout/final.def,$(FINAL_DEF))
-BASE_DEF_SHA256 := 1007d3341abeb97b452187b819e561dc8056c4e4aa881df02432aaffed69f7ac
-BASE_DEF_RUN := release 3.1 (run 37)
-
-check-base-def: $(BASE_DEF)
-	@sha=$$(sha256sum $(BASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
-	  echo "PASS $(BASE_DEF): the final DEF of $(BASE_DEF_RUN)"; \
-	else \
-	  echo "FAIL $(BASE_DEF): sha256 $$sha, not that of $(BASE_DEF_RUN)"; exit 1; \
-	fi
-
-# The bad case is another DEF, which must be rejected.
-test-check-base-def:
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory check-base-def BASE_DEF=tests/cases/check_floorplan_bad.def \
-	  > $(BUILD)/bad_base_def.log 2>&1; \
-	if [ $$? != 0 ] && grep -q '^FAIL tests/cases/check_floorplan_bad.def: sha256' $(BUILD)/bad_base_def.log; then \
-	  echo "rejected as it must be: tests/cases/check_floorplan_bad.def"; \
-	else \
-	  cat $(BUILD)/bad_base_def.log; echo "not rejected: tests/cases/check_floorplan_bad.def"; exit 1; \
-	fi
-
-# lock, design, bench and mutants of 3.2, on the patched sources
-ECO_FUNCTION = signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS) \
-	--out $(BUILD)/signoff/eco_function
-
-eco-function: $(ECO_DESIGN)
-	$(ECO_FUNCTION)
-
-# every bench run of 3.2 from an all-ones start, with the RTL's assertions on
-eco-ones-start: $(ECO_DESIGN)
-	@$(ECO_MAKE) ones-start
-
-# The bench of 3.2 must fail on 3.1's RTL, whose core takes an undefined request when it leaves
-# reset before the ring reset has acted. From all ones, the runs whose core leaves reset before
-# clk_ring's first edge (core_first_10, ring_late) must fail. Where the core leaves reset between
-# that edge and the ring reset's (core_first_1, core_first_2), an all-ones start has the ring's
-# acknowledge synchronizer at 1, so its first edge clears the request and 3.1 passes. Those runs
-# are shown to fail from the random starts below, one that starts a self-test and one that
-# copies an undefined configuration, and the same starts must pass on 3.2's RTL.
-ECO_OLD_DIR := $(ECO_DIR)/old_rtl
-ECO_OLD_ONES := core_first_10 ring_late
-ECO_OLD_NEAR := core_first_1 core_first_2
-ECO_OLD_STARTS := 20 36
-ECO_OLD_ERROR := ^ERROR .*(before the first commit|after power-up, before the first)
-
-ECO_RUNS = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); \
-	print(" ".join(p.replace(" ", ",") for p in d["bench"]["plusargs"]))')
-ECO_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
-test-eco-bench: $(ECO_DESIGN)
-	@rm -rf $(ECO_OLD_DIR) && mkdir -p $(ECO_OLD_DIR)
-	@status=0; checked=0; \
-	for run in $(ECO_RUNS); do \
-	  order=$$(echo $$run | tr , '\n' | sed -n 's/^+power_up=//p'); \
-	  name=$$(echo $$run | tr -d + | tr =, -_); \
-	  starts=""; \
-	  case " $(ECO_OLD_ONES) " in *" $$order "*) starts=ones ;; esac; \
-	  case " $(ECO_OLD_NEAR) " in *" $$order "*) starts="$(ECO_OLD_STARTS)" ;; esac; \
-	  for start in $$starts; do \
-	    log=$(ECO_OLD_DIR)/$$name-$$start; checked=$$((checked + 1)); \
-	    if [ $$start = ones ]; then \
-	      timeout 300 $(ONES_SIM) $(RTL) $(ECO_BENCH) $$(echo $$run | tr , ' ') +period_ns=$(firstword $(PERIODS)) > $$log-31.log 2>&1; \
-	      new=0; \
-	    else \
-	      timeout 300 $(MAKE) --no-print-directory -s eco-random-run START=$$start RUN=$$run SIM_RTL="$(RTL)" > $$log-31.log 2>&1; \
-	      timeout 300 $(MAKE) --no-print-directory -s eco-random-run START=$$start RUN=$$run SIM_RTL="$(ECO_RTL)" > $$log-32.log 2>&1; new=$$?; \
-	    fi; \
-	    if tail -1 $$log-31.log | grep -q '^BENCH FAIL' && grep -qE '$(ECO_OLD_ERROR)' $$log-31.log; then \
-	      verdict="3.1 rejected: $$(grep -m1 -E '$(ECO_OLD_ERROR)' $$log-31.log | cut -c1-110)"; \
-	    else \
-	      verdict="3.1 NOT rejected"; status=1; \
-	    fi; \
-	    if [ $$start != ones ]; then \
-	      if [ $$new = 0 ] && [ "$$(tail -1 $$log-32.log)" = "BENCH PASS" ] && ! grep -q '$(SIM_ASSERTION_LINE)' $$log-32.log; then \
-	        verdict="$$verdict; 3.2 passes"; \
-	      else \
-	        verdict="$$verdict; 3.2 FAILS"; status=1; \
-	      fi; \
-	    fi; \
-	    echo "$$(echo $$run | tr , ' ') from $$start: $$verdict"; \
-	  done; \
-	done; \
-	[ $$checked -gt 0 ] || { echo "no run of the bench of 3.2 has a core-first or clk_ring-late power-up"; status=1; }; \
-	exit $$status
-
-# one bench run of 3.2 from a random start, on the RTL in SIM_RTL
-eco-random-run:
-	$(RANDOM_SIM) $(SIM_RTL) $(ECO_BENCH) $(subst $(comma), ,$(RUN)) +period_ns=$(firstword $(PERIODS))
-
-comma := ,
-
-# Power and drop of 3.2 during the self-test: the same configuration with the self-test's
-# read-and-write elements as the window of the workload run, power and drop alone, then the
-# current density check on its currents.
-ECO_SELFTEST_RUN := $(ECO_DIR)/signoff/selftest
-
-eco-selftest-power: $(ECO_DESIGN)
-	@$(ECO_MAKE) $(ECO_DIR)/layout/final.def views
-	signoff run $(ECO_SELFTEST_CONFIG) --only power,ir -j $(THREADS) --out $(ECO_SELFTEST_RUN)
-	@$(ECO_MAKE) check-em EM_IR_DIR=$(ECO_SELFTEST_RUN)/ir EM_DIR=$(ECO_DIR)/em_selftest
-
-.PHONY: release-checks record record-run equiv-final equiv-gates test-equiv-final test-bench-restart \
-	eco eco-picture eco-sources check-base-def test-check-base-def eco-function eco-ones-start \
-	eco-selftest-power test-eco-bench eco-random-run
+.PHONY: release-checks record equiv-final equiv-gates test-equiv-final test-bench-restart
 
 # Power of the final layout by class and unit, from the sign-off run's power of each instance
 # and its activity. It runs in OpenROAD, whose timer takes the activity of single pins that the
@@ -1295,7 +1079,7 @@ CENSUS_DIR := $(BUILD)/census
 CENSUS_DEFS = $(wildcard $(LAYOUT_DIR)/placed.def $(FINAL_DEF))
 
 # hold buffers by the class of endpoint they delay, after the tree and in the final layout
-HOLD_DEFS = $(if $(ECO_BASE),$(ECO_BASE)/layout,$(LAYOUT_DIR))/cts.def $(FINAL_DEF)
+HOLD_DEFS = $(LAYOUT_DIR)/cts.def $(FINAL_DEF)
 
 hold-census: $(FINAL_DEF)
 	@mkdir -p $(CENSUS_DIR)
@@ -1358,6 +1142,71 @@ test-ones-start:
 
 .PHONY: ones-start test-ones-start
 
+# The bench's power-up orders must fail on the RTL whose requests reach the core whatever
+# rst_ring_n is (tests/cases/requests_ungated.patch), as up to release 3.1, where the core takes
+# an undefined request as a new one when it leaves reset before the ring reset has acted. From
+# all ones, the runs whose core leaves reset before clk_ring's first edge (core_first_10,
+# ring_late) must fail. Where the core leaves reset between that edge and the ring reset's
+# (core_first_1, core_first_2), an all-ones start has the ring's acknowledge synchronizer at 1,
+# so its first edge clears the request and the ungated RTL passes. Those runs are shown to fail
+# from the random start below, which copies an undefined configuration, and the same start must
+# pass on the RTL. A self-test start is held off there by the handshake's own ring reset
+# (u_handshake_reset_sync) even without the gate.
+POWER_UP_BAD := tests/cases/requests_ungated.patch
+POWER_UP_DIR := $(BUILD)/power_up_bad
+POWER_UP_ONES := core_first_10 ring_late
+POWER_UP_NEAR := core_first_1 core_first_2
+POWER_UP_STARTS := 36
+POWER_UP_ERROR := ^ERROR .*(before the first commit|after power-up, before the first)
+
+test-power-up-bench:
+	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR) && cp -r rtl $(POWER_UP_DIR)/
+	@patch -s -d $(POWER_UP_DIR) -p1 < $(POWER_UP_BAD) || { echo "$(POWER_UP_BAD) no longer applies"; exit 1; }
+	@status=0; checked=0; \
+	for run in $(BENCH_RUNS); do \
+	  order=$$(echo $$run | tr , '\n' | sed -n 's/^+power_up=//p'); \
+	  name=$$(echo $$run | tr -d + | tr =, -_); \
+	  starts=""; \
+	  case " $(POWER_UP_ONES) " in *" $$order "*) starts=ones ;; esac; \
+	  case " $(POWER_UP_NEAR) " in *" $$order "*) starts="$(POWER_UP_STARTS)" ;; esac; \
+	  for start in $$starts; do \
+	    log=$(POWER_UP_DIR)/$$name-$$start; checked=$$((checked + 1)); \
+	    if [ $$start = ones ]; then \
+	      timeout 300 $(ONES_SIM) $(addprefix $(POWER_UP_DIR)/,$(RTL)) $(BENCH) $$(echo $$run | tr , ' ') \
+	        +period_ns=$(firstword $(PERIODS)) > $$log-bad.log 2>&1; \
+	      good=0; \
+	    else \
+	      timeout 300 $(MAKE) --no-print-directory -s random-run START=$$start RUN=$$run \
+	        SIM_RTL="$(addprefix $(POWER_UP_DIR)/,$(RTL))" > $$log-bad.log 2>&1; \
+	      timeout 300 $(MAKE) --no-print-directory -s random-run START=$$start RUN=$$run SIM_RTL="$(RTL)" \
+	        > $$log-good.log 2>&1; good=$$?; \
+	    fi; \
+	    if tail -1 $$log-bad.log | grep -q '^BENCH FAIL' && grep -qE '$(POWER_UP_ERROR)' $$log-bad.log; then \
+	      verdict="ungated rejected: $$(grep -m1 -E '$(POWER_UP_ERROR)' $$log-bad.log | cut -c1-110)"; \
+	    else \
+	      verdict="ungated NOT rejected"; status=1; \
+	    fi; \
+	    if [ $$start != ones ]; then \
+	      if [ $$good = 0 ] && [ "$$(tail -1 $$log-good.log)" = "BENCH PASS" ] && ! grep -q '$(SIM_ASSERTION_LINE)' $$log-good.log; then \
+	        verdict="$$verdict; the RTL passes"; \
+	      else \
+	        verdict="$$verdict; the RTL FAILS"; status=1; \
+	      fi; \
+	    fi; \
+	    echo "$$(echo $$run | tr , ' ') from $$start: $$verdict"; \
+	  done; \
+	done; \
+	[ $$checked -gt 0 ] || { echo "no bench run has a core-first or clk_ring-late power-up"; status=1; }; \
+	exit $$status
+
+# one bench run from a random start, on the RTL in SIM_RTL
+random-run:
+	$(RANDOM_SIM) $(SIM_RTL) $(BENCH) $(subst $(comma), ,$(RUN)) +period_ns=$(firstword $(PERIODS))
+
+comma := ,
+
+.PHONY: test-power-up-bench random-run
+
 # Latency and repeat spacing of the workload and repeat runs on gate netlists, the synthesized
 # one and the final one once it exists, with scan_en and test_mode held at 0 by the bench.
 LATENCY_DIR := $(BUILD)/netlist_latency
@@ -1411,22 +1260,14 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function eco-ones-start test-eco-bench test-check-base-def test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
+CI_CHECKS := lock function test-power-up-bench test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
 	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins test-period-trial
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
 
-# The lock, design, bench and mutants of 3.2 run beside the other steps, so that CI keeps its
-# 20-minute aim. They run the sign-off command alone on the patched sources, made first, because
-# two make calls at once would race on the same content stamps.
 ci:
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory eco-sources
-	@( start=$$(date +%s); \
-	  if $(ECO_FUNCTION) > $(BUILD)/ci_eco-function.log 2>&1; then echo "PASS eco-function ($$(( $$(date +%s) - start )) s)"; \
-	  else echo "FAIL eco-function ($$(( $$(date +%s) - start )) s)"; fi > $(BUILD)/ci_eco-function.verdict ) & \
-	passed=0; failed=0; broken=0; \
+	@passed=0; failed=0; broken=0; \
 	for step in $(CI_CHECKS) $(CI_BUILDS) $(CI_FLOW_CHECKS); do \
 	  case " $(CI_CHECKS) " in *" $$step "*) needs_flow=0 ;; *) needs_flow=1 ;; esac; \
 	  if [ $$needs_flow = 1 ] && [ $$broken = 1 ]; then \
@@ -1440,11 +1281,6 @@ ci:
 	    case " $(CI_BUILDS) " in *" $$step "*) broken=1 ;; esac; \
 	  fi; \
 	done; \
-	wait; \
-	grep -E '^(PASS|FAIL|ERROR|N/A) ' $(BUILD)/ci_eco-function.log; tail -1 $(BUILD)/ci_eco-function.log; \
-	if grep -q '^PASS' $(BUILD)/ci_eco-function.verdict 2>/dev/null; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); fi; \
-	cat $(BUILD)/ci_eco-function.verdict 2>/dev/null || echo "FAIL eco-function (no verdict)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -1465,8 +1301,4 @@ drc-extra: $(FINAL_GDS)
 	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/drc_extra
 
-# the same on the GDS of 3.2
-eco-drc-extra: $(FINAL_DEF) $(ECO_DESIGN)
-	@$(ECO_MAKE) drc-extra
-
-.PHONY: drc-extra eco-drc-extra
+.PHONY: drc-extra

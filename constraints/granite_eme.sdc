@@ -127,10 +127,13 @@ set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ring -max $other_in [get_ports rst_ring_n]
 set_input_delay {*}$ring -min 0.0 [get_ports rst_ring_n]
 
-# Both resets are asserted and released at any time and are caught by a two-flop reset
-# synchronizer on their own clock, so only the wire to its first stage is bounded.
+# Both resets are asserted and released at any time and are caught by two-flop reset
+# synchronizers, rst_core_n on clk_core and rst_ring_n on clk_ring and, for the core side of
+# the self-test handshake, on clk_core. rst_ring_n also gates the COMMIT and MBIST requests
+# into their clk_core synchronizers. Every path from the pins ends at a synchronizer's first
+# stage, so only the wire to it is bounded.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-# The synchronizer absorbs any arrival, so there is no hold check.
+# The synchronizers absorb any arrival, so there is no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # clock domain crossings

@@ -31,7 +31,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_ring_n"]
-reason = "each reset input is asynchronous and goes only to its two-flop eme_reset_sync"
+reason = "each reset input is asynchronous and goes to two-flop eme_reset_sync chains, rst_core_n to one on clk_core and rst_ring_n to one on clk_ring and one on clk_core for the core side of the self-test handshake; rst_ring_n also gates the COMMIT and MBIST requests into their clk_core synchronizers (request & rst_ring_n)"
 
 [[crossing]]
 scheme = "qualified"
@@ -41,12 +41,14 @@ reason = "configuration words stay still while a commit is in progress, and the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.u_core.acknowledge", "u_ring.u_core.configured", "u_ring.u_core.illegal_status", "u_ring.u_core.clamp_status"]
-reason = "commit request and acknowledge, and the configured, illegal and clamp status bits, each through a two-flop eme_sync"
+gated_by = ["rst_ring_n"]
+reason = "commit request and acknowledge, and the configured, illegal and clamp status bits, each through a two-flop eme_sync; the request reaches its synchronizer only while rst_ring_n is high"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.test_request", "u_mbist.acknowledge"]
-reason = "self-test request and acknowledge, each through a two-flop eme_sync"
+gated_by = ["rst_ring_n"]
+reason = "self-test request and acknowledge, each through a two-flop eme_sync; the request reaches its synchronizer only while rst_ring_n is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -64,7 +66,7 @@ reason = "the scan chains are stitched into the placed netlist, and the RTL ties
 # in signoff/power_sources.toml, written from the routed DEF by scripts/power_sources.py.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,power_up=core_first_1,power_up_case"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 

@@ -1,13 +1,11 @@
-# Release 3.2 during the memory self-test: the ECO's layout with the self-test as the workload,
-# for power and drop alone (make eco-selftest-power)
+# The release during the memory self-test, for power and drop alone (make selftest-power)
 include = ["signoff/granite_eme.limits.toml", "signoff/power_sources.toml"]
-design = "build/eco/design.json"
+design = "design.json"
 
-# The synthesized netlist is 3.1's with the ECO's change (doc/spec.rst, Release 3.2 ECO).
 [files]
-synth = "build/eco/synth/granite_eme.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/granite_eme.gds"
+synth = "build/synth/granite_eme.v"
+def = "build/layout/final.def"
+gds = "build/layout/granite_eme.gds"
 
 # modes, each chosen in the SDC by SIGNOFF_MODE
 [[mode]]
@@ -22,7 +20,7 @@ sdc = ["constraints/granite_eme.sdc"]
 # the self-test's fault runs.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["build/eco/src/tb/eme_sram_model.sv"]
+model = ["tb/eme_sram_model.sv"]
 
 # The layout is made with the kit's own LEFs, whose via rules (viaTop1Array) differ in name
 # from those of the flow platform's copy, so sign-off must read the same files.
@@ -34,7 +32,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_ring_n"]
-reason = "each reset input is asynchronous and goes only to its two-flop eme_reset_sync"
+reason = "each reset input is asynchronous and goes to two-flop eme_reset_sync chains, rst_core_n to one on clk_core and rst_ring_n to one on clk_ring and one on clk_core for the core side of the self-test handshake; rst_ring_n also gates the COMMIT and MBIST requests into their clk_core synchronizers (request & rst_ring_n)"
 
 [[crossing]]
 scheme = "qualified"
@@ -45,13 +43,13 @@ reason = "configuration words stay still while a commit is in progress, and the 
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.u_core.acknowledge", "u_ring.u_core.configured", "u_ring.u_core.illegal_status", "u_ring.u_core.clamp_status"]
 gated_by = ["rst_ring_n"]
-reason = "commit request and acknowledge, and the configured, illegal and clamp status bits, each through a two-flop eme_sync; from 3.2 the request reaches its synchronizer only while rst_ring_n is high"
+reason = "commit request and acknowledge, and the configured, illegal and clamp status bits, each through a two-flop eme_sync; the request reaches its synchronizer only while rst_ring_n is high"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.test_request", "u_mbist.acknowledge"]
 gated_by = ["rst_ring_n"]
-reason = "self-test request and acknowledge, each through a two-flop eme_sync; from 3.2 the request reaches its synchronizer only while rst_ring_n is high"
+reason = "self-test request and acknowledge, each through a two-flop eme_sync; the request reaches its synchronizer only while rst_ring_n is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -66,16 +64,17 @@ stage = "layout"
 reason = "the scan chains are stitched into the placed netlist, and the RTL ties scan_out low"
 
 # The workload run starts with the self-test after power-up, and the window of its
-# read-and-write elements (M1 to M4) gives the activity. The ECO keeps 3.1's grid, so it is fed
-# at 3.1's points (signoff/power_sources.toml).
+# read-and-write elements (M1 to M4) gives the activity. The feed points are those of the
+# release configuration (signoff/power_sources.toml).
 [power]
 mode = "func"
 workload = "test=workload,power_up=core_first_1,power_up_case"
 from_ns = "mbist_rw_start_ns"
 to_ns = "mbist_rw_end_ns"
 
-# The spare cells that the ECO leaves unused are no finding of any check, as in 3.1, and the
-# one that it uses is wired like any other cell, so no [[allow]] entry is needed.
+# The spare cells (spare_*, flow/spares.tcl) are no finding of any check: their inputs are
+# tied and their outputs drive nothing. They are there for a later metal-only change. An
+# [[allow]] entry must match a finding, so none is listed for them.
 
 # The self-test stays within the power goal of release 3.0.
 [[goal]]
