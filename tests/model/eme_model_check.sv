@@ -10,6 +10,14 @@ module eme_model_check;
   localparam int DYE = 1;
   localparam int CONVERGE_SAMPLES = 50000;
   localparam int WINDOW_START = 10000;
+  localparam int BEFORE_SAMPLES = 5000;
+  localparam int ABSENCE_SAMPLES = 5000;
+  localparam int RETURN_SAMPLES = 10000;
+  localparam int RECOVERY_WINDOW = 5000;
+
+  // stated recovery of the dye weight, in samples of the well
+  localparam int RECOVERY_SAMPLES = 656;
+  localparam real RECOVERY_BOUND = 0.21;
 
   // report fields
   localparam int WEIGHT = 0;
@@ -43,6 +51,14 @@ module eme_model_check;
   int misclassified;
   int resp_sum_low;
   int resp_sum_high;
+  bit chain_dither;
+
+  // absence and return of the dye
+  model_record_t dye_present;
+  model_record_t dye_absent;
+  int returning_winner;
+  real weight_before;
+  real weight_after [RETURN_SAMPLES];
 
   function automatic void fail(string message);
     failures++;
@@ -115,8 +131,16 @@ module eme_model_check;
 
   function automatic void start_run(int k, longint unsigned seed);
     bit [WELLS-1:0] enables;
+    eme_model previous = model;
 
     model = new();
+    // Wells of the seed runs share the dither generators as interleaved wells
+    // would, so each run takes them where the previous one left them.
+    if (chain_dither && previous != null)
+      for (int s = 0; s < STATES; s++) begin
+        model.update_lfsr[s] = previous.update_lfsr[s];
+        model.encoder_lfsr[s] = previous.encoder_lfsr[s];
+      end
     cycle = 0;
     random_state = seed;
     enables = '0;
@@ -233,20 +257,32 @@ module eme_model_check;
     return factor > 1.0 ? 1.0 : factor;
   endfunction
 
-  // Systematic error we accept. r tops out at 255/256, the means have quarter
-  // counts, Q loses up to one count squared to the floor, the variance follows
-  // a mean that itself lags (a / (2 - a) of it), and the float code gets 2%.
-  function automatic real allowance(int s, int index, int k);
-    real step = $pow(2.0, -k);
-    real lag = step / (2.0 - step);
+  // Stated error of the estimates averaged over the last 40,000 samples, by k
+  // (4, 6, 8) and state: weight, means in counts, variances in percent and
+  // cross term in counts squared. Each is the mean error plus four standard
+  // deviations over 80 wells, the larger of wells 0 to 79 and 80 to 159 of
+  // "run.sh seeds", rounded up.
+  real stated [3][2][4] = '{
+    '{'{0.014, 0.18, 8.2, 1.2}, '{0.012, 0.66, 8.1, 15.0}},
+    '{'{0.014, 0.30, 7.4, 1.1}, '{0.013, 0.71, 7.8, 14.0}},
+    '{'{0.030, 0.63, 11.0, 2.4}, '{0.021, 1.2, 14.0, 18.0}}};
 
+  function automatic int field_group(int index);
     case (index)
-      WEIGHT: return 0.01;
-      MEAN0, MEAN1: return 0.5;
-      VARIANCE0: return 1.0 + (0.02 + lag) * true_var0[s];
-      VARIANCE1: return 1.0 + (0.02 + lag) * true_var1[s];
-      default: return 1.0 + 0.02 * $sqrt(true_var0[s] * true_var1[s]) + lag * true_cov[s];
+      WEIGHT: return 0;
+      MEAN0, MEAN1: return 1;
+      VARIANCE0, VARIANCE1: return 2;
+      default: return 3;
     endcase
+  endfunction
+
+  // units of the stated error: variances in percent of the known value
+  function automatic real unit_scale(int s, int index);
+    return field_group(index) == 2 ? true_value(s, index) / 100.0 : 1.0;
+  endfunction
+
+  function automatic real stated_bound(int s, int index, int k);
+    return stated[(k - 4) / 2][s][field_group(index)] * unit_scale(s, index);
   endfunction
 
   // statistics
@@ -291,8 +327,11 @@ module eme_model_check;
         theory = spread(s, index, k);
         final_error = final_value - known;
         average_error = average - known;
-        final_bound = 4.0 * theory + allowance(s, index, k);
-        average_bound = 4.0 * theory * window_factor(s, index, k) + allowance(s, index, k);
+        final_bound = 4.0 * theory + stated_bound(s, index, k);
+        average_bound = stated_bound(s, index, k);
+        // the recovery's shorter window scatters more than the stated one
+        if (window_count < CONVERGE_SAMPLES - WINDOW_START)
+          average_bound += 4.0 * theory * window_factor(s, index, k);
         $display("%8s %6s %8.3f %9.3f %8.3f %8.3f %9.3f %8.3f %8.3f %8.3f %8.3f",
                  state_name[s], field_name[index], known, final_value, final_error, final_bound,
                  average, average_error, average_bound, measured, theory);
@@ -334,11 +373,11 @@ module eme_model_check;
 
   // runs
 
-  function automatic void run_convergence(int k);
+  function automatic void stream_convergence(int k, longint unsigned seed);
     model_result_t result;
     int s, x0, x1;
 
-    start_run(k, 64'h0123_4567_89AB_CDEF ^ longint'(k));
+    start_run(k, seed);
     clear_window();
     for (int n = 0; n < CONVERGE_SAMPLES; n++) begin
       s = pick_state();
@@ -350,6 +389,10 @@ module eme_model_check;
         accumulate();
       end
     end
+  endfunction
+
+  function automatic void run_convergence(int k);
+    stream_convergence(k, 64'h0123_4567_89AB_CDEF ^ longint'(k));
     report_fields("convergence", k);
     if (range_faults > 0)
       fail($sformatf("convergence k = %0d: %0d range faults", k, range_faults));
@@ -357,60 +400,75 @@ module eme_model_check;
 
   // The dye is absent for 5,000 samples, so its weight must sink to the floor
   // and the rest of its record must stay exactly as it was.
-  function automatic void run_absence(int k);
+  function automatic void stream_absence(int k, longint unsigned seed);
     model_result_t result;
-    model_record_t present, absent, latest;
-    int s, x0, x1, recovered;
-    real expected_time;
+    int s, x0, x1;
 
-    start_run(k, 64'hFEDC_BA98_7654_3210 ^ longint'(k));
+    start_run(k, seed);
+    weight_before = 0.0;
     for (int n = 0; n < 10000; n++) begin
       s = pick_state();
       draw(s, x0, x1);
       feed(x0, x1, n == 0, result);
+      if (n >= 10000 - BEFORE_SAMPLES)
+        weight_before += current(DYE).w / 128.0;
     end
-    present = current(DYE);
+    weight_before /= BEFORE_SAMPLES;
 
-    for (int n = 0; n < 5000; n++) begin
+    // The last sample before may leave a wide record not yet encoded, so the
+    // dye's record is taken after the first absent sample has read the macros.
+    for (int n = 0; n < ABSENCE_SAMPLES; n++) begin
       draw(BASELINE, x0, x1);
       feed(x0, x1, 1'b0, result);
+      if (n == 0)
+        dye_present = current(DYE);
     end
-    absent = current(DYE);
-
-    $display("");
-    $display("absence, k = %0d: dye absent for 5000 samples", k);
-    show_record("dye before", present);
-    show_record("dye after absence", absent);
-    if (absent.w != WEIGHT_MIN)
-      fail($sformatf("absence k = %0d: dye weight %0d, not the floor", k, absent.w));
-    if (absent.m0 != present.m0 || absent.m1 != present.m1 || absent.v0 != present.v0 ||
-        absent.v1 != present.v1 || absent.c != present.c)
-      fail($sformatf("absence k = %0d: dye record drifted while absent", k));
+    dye_absent = current(DYE);
 
     clear_window();
-    recovered = -1;
-    for (int n = 0; n < 10000; n++) begin
+    for (int n = 0; n < RETURN_SAMPLES; n++) begin
       s = n == 0 ? DYE : pick_state();
       draw(s, x0, x1);
       feed(x0, x1, 1'b0, result);
-      if (n == 0 && int'(result.winner) != DYE)
-        fail($sformatf("absence k = %0d: returning dye sample lost to state %0d", k, result.winner));
-      latest = current(DYE);
-      if (recovered < 0 && latest.w / 128.0 >= true_weight[DYE] - 0.05)
-        recovered = n;
-      if (n >= 5000) begin
+      if (n == 0)
+        returning_winner = int'(result.winner);
+      weight_after[n] = current(DYE).w / 128.0;
+      if (n >= RETURN_SAMPLES - RECOVERY_WINDOW) begin
         if (int'(result.winner) != s)
           misclassified++;
         accumulate();
       end
     end
+  endfunction
 
-    // the weight follows w += 2^-k (r - w) from the floor
-    expected_time = $pow(2.0, k) * $ln((true_weight[DYE] - WEIGHT_MIN / 128.0) / 0.05);
-    $display("dye weight within 0.05 after %0d samples (first-order estimate %.0f)", recovered,
-             expected_time);
-    if (recovered < 0 || recovered > 2.0 * expected_time)
-      fail($sformatf("absence k = %0d: weight recovery took %0d samples", k, recovered));
+  function automatic bit absence_drifted();
+    return dye_absent.m0 != dye_present.m0 || dye_absent.m1 != dye_present.m1 ||
+           dye_absent.v0 != dye_present.v0 || dye_absent.v1 != dye_present.v1 ||
+           dye_absent.c != dye_present.c;
+  endfunction
+
+  function automatic void run_absence(int k);
+    real error;
+
+    stream_absence(k, 64'hFEDC_BA98_7654_3210 ^ longint'(k));
+    $display("");
+    $display("absence, k = %0d: dye absent for %0d samples", k, ABSENCE_SAMPLES);
+    show_record("dye before", dye_present);
+    show_record("dye after absence", dye_absent);
+    if (dye_absent.w != WEIGHT_MIN)
+      fail($sformatf("absence k = %0d: dye weight %0d, not the floor", k, dye_absent.w));
+    if (absence_drifted())
+      fail($sformatf("absence k = %0d: dye record drifted while absent", k));
+    if (returning_winner != DYE)
+      fail($sformatf("absence k = %0d: returning dye sample lost to state %0d", k,
+                     returning_winner));
+
+    error = weight_after[RECOVERY_SAMPLES - 1] - weight_before;
+    $display("dye weight %.3f after %0d samples of the well, %.3f from its average %.3f before",
+             weight_after[RECOVERY_SAMPLES - 1], RECOVERY_SAMPLES, error, weight_before);
+    if ((error < 0 ? -error : error) > RECOVERY_BOUND)
+      fail($sformatf("absence k = %0d: dye weight %.3f from its average after %0d samples", k,
+                     error, RECOVERY_SAMPLES));
     report_fields("recovery", k);
   endfunction
 
@@ -466,6 +524,244 @@ module eme_model_check;
     check_resp_sums("dark and equal channels", k);
     if (range_faults > 0)
       fail($sformatf("dark k = %0d: %0d range faults", k, range_faults));
+  endfunction
+
+  // seed runs
+
+  // average [0] and snapshot [1] errors over wells, in the units of the stated error
+  real seed_sum [2][2][FIELDS];
+  real seed_square [2][2][FIELDS];
+  real seed_largest [2][2][FIELDS];
+  int seed_outside [2][FIELDS];
+  real seed_window_sd [2][FIELDS];
+  int seed_misclassified;
+  int first_well;
+
+  real recovery_sum [RETURN_SAMPLES];
+  real recovery_square [RETURN_SAMPLES];
+  real recovery_lowest [RETURN_SAMPLES];
+
+  // splitmix64 of the well and k, so the wells' streams are unrelated
+  function automatic longint unsigned well_seed(int k, int well);
+    int index = 64 * well + k + 1;
+    longint unsigned z = 64'h9E37_79B9_7F4A_7C15 * longint'(index);
+
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic real seed_mean(int kind, int s, int index, int wells);
+    return seed_sum[kind][s][index] / wells;
+  endfunction
+
+  function automatic real seed_sd(int kind, int s, int index, int wells);
+    real mean = seed_mean(kind, s, index, wells);
+    real variance = (seed_square[kind][s][index] - wells * mean * mean) / (wells - 1);
+
+    return variance > 0.0 ? $sqrt(variance) : 0.0;
+  endfunction
+
+  function automatic real seed_bound(int kind, int s, int index, int wells);
+    return magnitude(seed_mean(kind, s, index, wells)) + 4.0 * seed_sd(kind, s, index, wells);
+  endfunction
+
+  function automatic void seed_add(int kind, int s, int index, real error);
+    seed_sum[kind][s][index] += error;
+    seed_square[kind][s][index] += error * error;
+    if (magnitude(error) > magnitude(seed_largest[kind][s][index]))
+      seed_largest[kind][s][index] = error;
+  endfunction
+
+  // Predicted settling error. round() floors the low byte C of each mean
+  // increment, which the pull of 2^-k r / 256 towards the sample balances
+  // C 2^(k - 18) 256/255 counts below the mean. At k = 8 the weight's increment
+  // floors its lowest bit, which is the lowest bit of r, so the weight settles
+  // at 254/256 of the mean responsibility there and at 255/256 below.
+  function automatic real mean_bias(int k);
+    real low_byte = k >= 8 ? 127.5 : (256.0 - (1 << (8 - k))) / 2.0;
+
+    return -low_byte * $pow(2.0, k) / 65536.0 / 4.0 * 256.0 / 255.0;
+  endfunction
+
+  function automatic real weight_bias(int s, int k);
+    return true_weight[s] * ((k >= 8 ? 254.0 : 255.0) / 256.0 - 1.0);
+  endfunction
+
+  function automatic void run_seeds(int k, int wells);
+    real known, average, average_error, snapshot_error, window_sd, group_bound, bias, bias_sd;
+    string groups [4] = '{"weight", "means", "variances", "cross term"};
+    string units [4] = '{"", " counts", "%", " counts^2"};
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int s = 0; s < 2; s++)
+        for (int index = 0; index < FIELDS; index++) begin
+          seed_sum[kind][s][index] = 0.0;
+          seed_square[kind][s][index] = 0.0;
+          seed_largest[kind][s][index] = 0.0;
+          seed_outside[s][index] = 0;
+          seed_window_sd[s][index] = 0.0;
+        end
+    seed_misclassified = 0;
+
+    chain_dither = 1;
+    for (int well = 0; well < wells; well++) begin
+      stream_convergence(k, well_seed(k, first_well + well));
+      seed_misclassified += misclassified;
+      for (int s = 0; s < 2; s++)
+        for (int index = 0; index < FIELDS; index++) begin
+          known = true_value(s, index);
+          average = window_sum[s][index] / window_count;
+          average_error = (average - known) / unit_scale(s, index);
+          snapshot_error = (field_value(current(s), index) - known) / unit_scale(s, index);
+          seed_add(0, s, index, average_error);
+          seed_add(1, s, index, snapshot_error);
+          window_sd = window_square[s][index] / window_count - average * average;
+          seed_window_sd[s][index] += $sqrt(window_sd > 0.0 ? window_sd : 0.0) /
+                                      unit_scale(s, index) / wells;
+          if (magnitude(average_error) > stated_bound(s, index, k) / unit_scale(s, index))
+            seed_outside[s][index]++;
+        end
+      if (range_faults > 0)
+        fail($sformatf("seeds k = %0d well %0d: %0d range faults", k, well, range_faults));
+    end
+
+    $display("");
+    $display("seeds, k = %0d: %0d wells, averages over the last %0d of %0d samples and snapshots",
+             k, wells, CONVERGE_SAMPLES - WINDOW_START, CONVERGE_SAMPLES);
+    $display("errors in counts, percent of the known variance and counts squared");
+    $display("%8s %6s | %8s %8s %8s %8s %8s %4s | %8s %8s %8s %8s", "state", "field", "mean",
+             "sd", "largest", "mean+4sd", "stated", "out", "snapshot", "sd", "in run", "spread");
+    for (int s = 0; s < 2; s++)
+      for (int index = 0; index < FIELDS; index++)
+        $display("%8s %6s | %8.4f %8.4f %8.4f %8.4f %8.4f %4d | %8.4f %8.4f %8.4f %8.4f",
+                 state_name[s], field_name[index], seed_mean(0, s, index, wells),
+                 seed_sd(0, s, index, wells), seed_largest[0][s][index],
+                 seed_bound(0, s, index, wells), stated_bound(s, index, k) / unit_scale(s, index),
+                 seed_outside[s][index], seed_mean(1, s, index, wells),
+                 seed_sd(1, s, index, wells), seed_window_sd[s][index],
+                 spread(s, index, k) / unit_scale(s, index));
+
+    for (int s = 0; s < 2; s++) begin
+      string line = $sformatf("k = %0d %s, mean + 4 sd:", k, state_name[s]);
+
+      for (int group = 0; group < 4; group++) begin
+        group_bound = 0.0;
+        for (int index = 0; index < FIELDS; index++)
+          if (field_group(index) == group && seed_bound(0, s, index, wells) > group_bound)
+            group_bound = seed_bound(0, s, index, wells);
+        line = {line, $sformatf(" %s %.4f%s", groups[group], group_bound, units[group])};
+      end
+      $display("%s", line);
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      bias = (seed_mean(0, s, MEAN0, wells) + seed_mean(0, s, MEAN1, wells)) / 2.0;
+      bias_sd = $sqrt(seed_sd(0, s, MEAN0, wells) * seed_sd(0, s, MEAN0, wells) +
+                      seed_sd(0, s, MEAN1, wells) * seed_sd(0, s, MEAN1, wells)) / 2.0 /
+                $sqrt(real'(wells));
+      $display("k = %0d %s: means %.3f (%.3f) counts, floor predicts %.3f", k, state_name[s],
+               bias, bias_sd, mean_bias(k));
+      $display("k = %0d %s: weight %.4f (%.4f), fixed point predicts %.4f", k, state_name[s],
+               seed_mean(0, s, WEIGHT, wells), seed_sd(0, s, WEIGHT, wells) / $sqrt(real'(wells)),
+               weight_bias(s, k));
+    end
+    $display("misclassified %0d of %0d", seed_misclassified,
+             wells * (CONVERGE_SAMPLES - WINDOW_START));
+
+    for (int s = 0; s < 2; s++)
+      for (int index = 0; index < FIELDS; index++)
+        if (seed_outside[s][index] > 0)
+          fail($sformatf("seeds k = %0d %s %s: %0d wells outside the stated error", k,
+                         state_name[s], field_name[index], seed_outside[s][index]));
+    if (seed_misclassified > 0)
+      fail($sformatf("seeds k = %0d: %0d samples given to the wrong state", k,
+                     seed_misclassified));
+  endfunction
+
+  function automatic real recovery_mean(int n, int wells);
+    return recovery_sum[n] / wells;
+  endfunction
+
+  function automatic real recovery_bound(int n, int wells);
+    real mean = recovery_mean(n, wells);
+    real variance = (recovery_square[n] - wells * mean * mean) / (wells - 1);
+
+    return magnitude(mean) + 4.0 * (variance > 0.0 ? $sqrt(variance) : 0.0);
+  endfunction
+
+  // first number of well samples from which a figure stays within the limit
+  function automatic string settled(real limit, bit bound, int wells);
+    int first = -1;
+
+    for (int n = RETURN_SAMPLES - 1; n >= 0; n--) begin
+      if ((bound ? recovery_bound(n, wells) : magnitude(recovery_mean(n, wells))) > limit)
+        break;
+      first = n + 1;
+    end
+    return first < 0 ? "never" : $sformatf("N = %0d", first);
+  endfunction
+
+  function automatic void run_absence_seeds(int k, int wells);
+    int checkpoints [10] = '{1, 256, 512, 656, 800, 1000, 1500, 2000, 5000, 10000};
+    int drifted, not_floor, lost, missed, n;
+    real error, mean, sd;
+
+    for (int index = 0; index < RETURN_SAMPLES; index++) begin
+      recovery_sum[index] = 0.0;
+      recovery_square[index] = 0.0;
+      recovery_lowest[index] = 0.0;
+    end
+    drifted = 0;
+    not_floor = 0;
+    lost = 0;
+    missed = 0;
+
+    chain_dither = 1;
+    for (int well = 0; well < wells; well++) begin
+      stream_absence(k, well_seed(k + 16, first_well + well));
+      drifted += absence_drifted();
+      not_floor += dye_absent.w != WEIGHT_MIN;
+      lost += returning_winner != DYE;
+      for (int index = 0; index < RETURN_SAMPLES; index++) begin
+        error = weight_after[index] - weight_before;
+        recovery_sum[index] += error;
+        recovery_square[index] += error * error;
+        if (error < recovery_lowest[index])
+          recovery_lowest[index] = error;
+      end
+      error = weight_after[RECOVERY_SAMPLES - 1] - weight_before;
+      missed += magnitude(error) > RECOVERY_BOUND;
+    end
+
+    $display("");
+    $display("absence seeds, k = %0d: %0d wells, dye absent for %0d samples", k, wells,
+             ABSENCE_SAMPLES);
+    $display("dye weight after N samples of the well against its average over the %0d before",
+             BEFORE_SAMPLES);
+    $display("%8s %8s %8s %8s %8s", "N", "mean", "sd", "lowest", "mean+4sd");
+    foreach (checkpoints[index]) begin
+      n = checkpoints[index] - 1;
+      mean = recovery_mean(n, wells);
+      sd = (recovery_bound(n, wells) - magnitude(mean)) / 4.0;
+      $display("%8d %8.4f %8.4f %8.4f %8.4f", n + 1, mean, sd, recovery_lowest[n],
+               recovery_bound(n, wells));
+    end
+    $display("mean within 0.05 from %s, mean + 4 sd within 0.05 from %s",
+             settled(0.05, 0, wells), settled(0.05, 1, wells));
+    $display("mean + 4 sd within 0.10 from %s, 0.15 from %s, 0.20 from %s",
+             settled(0.10, 1, wells), settled(0.15, 1, wells), settled(0.20, 1, wells));
+    $display("drifted %0d, weight not at the floor %0d, first sample lost %0d", drifted, not_floor,
+             lost);
+    $display("outside %.2f after %0d samples of the well: %0d", RECOVERY_BOUND, RECOVERY_SAMPLES,
+             missed);
+    if (drifted + not_floor + lost + missed > 0)
+      fail($sformatf("absence seeds k = %0d: %0d drifted, %0d off the floor, %0d lost, %0d missed",
+                     k, drifted, not_floor, lost, missed));
   endfunction
 
   // hazards
@@ -682,20 +978,37 @@ module eme_model_check;
   endfunction
 
   initial begin
+    int wells, k;
+
     failures = 0;
     offset0 = 0;
     if ($value$plusargs("offset0=%d", offset0))
       $display("channel 0 offset by %0d counts against the known values", offset0);
 
-    check_constants();
-    run_hazards();
-    run_convergence(4);
-    run_convergence(6);
-    run_convergence(8);
-    run_absence(8);
-    run_dark(1);
-    run_dark(4);
-    run_dark(10);
+    // +seeds=N [+first=W] [+k=K | +absence] gives the statistics over N wells instead
+    if ($value$plusargs("seeds=%d", wells)) begin
+      if (!$value$plusargs("first=%d", first_well))
+        first_well = 0;
+      if ($test$plusargs("absence"))
+        run_absence_seeds(8, wells);
+      else if ($value$plusargs("k=%d", k))
+        run_seeds(k, wells);
+      else begin
+        for (k = 4; k <= 8; k += 2)
+          run_seeds(k, wells);
+        run_absence_seeds(8, wells);
+      end
+    end else begin
+      check_constants();
+      run_hazards();
+      run_convergence(4);
+      run_convergence(6);
+      run_convergence(8);
+      run_absence(8);
+      run_dark(1);
+      run_dark(4);
+      run_dark(10);
+    end
 
     $display("");
     if (failures > 0)

@@ -1,9 +1,10 @@
 #!/bin/sh
-# Build and run the reference model check with Verilator 5
+# Build and run the reference model check with Verilator 5. "run.sh seeds
+# [+first=W]" runs the convergence statistics over 80 wells from well W instead.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/model
+work=${MODEL_WORK:-$root/build/model}
 mkdir -p "$work"
 
 if ! verilator --binary --timing -j 4 --top-module eme_model_check -Mdir "$work/obj" \
@@ -11,6 +12,24 @@ if ! verilator --binary --timing -j 4 --top-module eme_model_check -Mdir "$work/
     > "$work/build.log" 2>&1; then
   tail -n 30 "$work/build.log"
   exit 1
+fi
+
+# four runs at once, one for each k and one for the dye's absence
+if [ "${1:-}" = seeds ]; then
+  shift
+  jobs=""
+  for run in k=4 k=6 k=8 absence; do
+    "$work/obj/Veme_model_check" +seeds=80 +$run "$@" > "$work/seeds-$run.log" 2>&1 &
+    jobs="$jobs $!"
+  done
+  status=0
+  for job in $jobs; do
+    wait "$job" || status=1
+  done
+  for run in k=4 k=6 k=8 absence; do
+    grep -v '^- ' "$work/seeds-$run.log"
+  done
+  exit $status
 fi
 
 status=0
