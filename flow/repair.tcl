@@ -24,6 +24,7 @@ read_sdc $::env(SDC)
 source [file join [file dirname [info script]] reset_tree.tcl]
 reset_tree_keep
 reset_tree_reserve
+reset_tree_test_write_reserve
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

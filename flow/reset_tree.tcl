@@ -255,3 +255,27 @@ proc reset_tree_reserve {} {
   puts [format "reset_tree: result ports timed with an output budget of %.2f ns in the layout stages" \
     [expr {$::result_out + $reset_reserve}]]
 }
+
+# The self-test's write pattern and write address registers fan out to every macro's write
+# data and address pins. Their clear comes from the main tree, about 3.1 ns after a clock
+# launch at slow, and in run 42 the routed layout left that fanout as a chain of
+# sg13g2_inv_1 and sg13g2_buf_1 stages with 0.5 to 0.8 ns edges: the clock launch met setup
+# by a wide margin, and the clear reached bank 2 hi's B_DIN[18] 0.126 ns late. The routed
+# repair times these paths with the clock period less test_write_reserve. Earlier stages keep
+# the plain budget, because at placement the same reserve added buffers in the centre and
+# global routing overflowed there by one track.
+set test_write_reserve 3.5
+
+proc reset_tree_test_write_reserve {} {
+  global test_write_reserve
+  if {![info exists ::core_period]} {
+    error "reset_tree: the SDC did not set core_period"
+  }
+  set test_write [get_cells {u_mbist.write_pattern* u_mbist.write_address*}]
+  if {[llength $test_write] == 0} {
+    error "reset_tree: no self-test write pattern or write address register found"
+  }
+  set_max_delay [expr {$::core_period - $test_write_reserve}] -from $test_write
+  puts [format "reset_tree: %d self-test write registers timed to %.3f ns" \
+    [llength $test_write] [expr {$::core_period - $test_write_reserve}]]
+}
