@@ -802,6 +802,30 @@ test-bench-restart:
 	  tail -5 $(RESTART_DIR)/restart.log; echo "not rejected for its illegal-repeat bit: $(RESTART_BAD)"; exit 1; \
 	fi
 
+# The bench must fail on 3.2's self-test handshake (tests/cases/mbist_answered_request.patch),
+# whose core reset clears the acknowledge and the request's synchronizer while the ring's request
+# is up, so that the core runs the answered test again: COMMIT written once MBIST reads done must
+# read failed after the resets at G1 + 0 to G1 + 6 of the core_reset run, seven trials.
+MBIST_END_BAD := tests/cases/mbist_answered_request.patch
+MBIST_END_DIR := $(BUILD)/mbist_end_bad
+MBIST_END_ERROR := ^ERROR .*: core reset [0-6] core periods from G1, .*: COMMIT written once MBIST read done reads 0004, expected done \(0002\)$$
+MBIST_END_TRIALS := 7
+
+test-bench-mbist-end:
+	@rm -rf $(MBIST_END_DIR) && mkdir -p $(MBIST_END_DIR) && cp -r rtl $(MBIST_END_DIR)/
+	@patch -s -d $(MBIST_END_DIR) -p1 < $(MBIST_END_BAD) || { echo "$(MBIST_END_BAD) no longer applies"; exit 1; }
+	@$(MAKE) --no-print-directory sim TEST="core_reset +power_up=ring_late" RTL_UNLISTED= \
+	  RTL="$(addprefix $(MBIST_END_DIR)/,$(RTL))" > $(MBIST_END_DIR)/core_reset.log 2>&1; \
+	found=$$(grep -cE '$(MBIST_END_ERROR)' $(MBIST_END_DIR)/core_reset.log); \
+	if tail -1 $(MBIST_END_DIR)/core_reset.log | grep -q '^BENCH FAIL' && [ "$$found" = $(MBIST_END_TRIALS) ]; then \
+	  echo "rejected as it must be: $(MBIST_END_BAD), COMMIT failed after $$found resets"; \
+	else \
+	  tail -5 $(MBIST_END_DIR)/core_reset.log; \
+	  echo "not rejected for its failed COMMITs ($$found of $(MBIST_END_TRIALS)): $(MBIST_END_BAD)"; exit 1; \
+	fi
+
+.PHONY: test-bench-mbist-end
+
 # After a deliberate change of the figures, the sign-off command writes the rows of
 # runs/signoff.csv in place of comparing them, and the file is then committed.
 record: $(SIGNOFF_INPUTS)
@@ -876,17 +900,21 @@ test-bench-no-call:
 
 # The bench must reject each of these changes to a copy of the RTL in the run named, with the
 # error given: PATCH:RUN:ERROR, the error's spaces written as ~. The self-test's fail bit of one
-# macro dropped, its first failure recorded one read late, the ring's completed bit taken as
-# always set (a core reset after the test's end then shows a cleared result as a pass), and
-# mutant 92 of sign-off's control
+# macro dropped, its first failure recorded one read late, and mutant 92 of sign-off's control
 # draw (the core's acknowledge follows the synchronized request before the copy ends), which
 # the bench at 8.333 ns catches with a core reset inside the copy (DR-72).
 BENCH_BAD_DIR := $(BUILD)/bench_bad
 BENCH_BAD_CASES := \
 	mbist_fail_bit_dropped:ring:self-test~with~fault~set~1:~MBIST_FIRST~reads \
 	mbist_first_failure_late:ring:self-test~with~fault~set~1:~MBIST_ADDRESS~reads \
-	acknowledge_with_request:core_reset:COMMIT~0004,~STATUS~0000,~expected~done~and~configured \
-	mbist_completed_ignored:core_reset:or~done~and~aborted~with~no~result
+	acknowledge_with_request:core_reset:COMMIT~0004,~STATUS~0000,~expected~done~and~configured
+
+# The ring's completed bit taken as always set was a bad case while a core reset after the
+# test's end could start the test again and clear the bit before the ring's copy. Since the
+# acknowledge outlives a core reset, no sequence leads to a copy with the bit clear, and the
+# change acts as the RTL does. It runs as PATCH:RUN and must pass, so that a bench or RTL change
+# that makes the bit matter again shows here.
+BENCH_EQUIVALENT_CASES := mbist_completed_ignored:core_reset
 
 test-bench-cases:
 	@rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)
@@ -902,6 +930,19 @@ test-bench-cases:
 	    echo "rejected as it must be: tests/cases/$$name.patch, run $$run, $$(grep -c '^ERROR' $$dir/$$run.log) errors"; \
 	  else \
 	    tail -3 $$dir/$$run.log; echo "FAIL not rejected by run $$run: tests/cases/$$name.patch"; status=1; \
+	  fi; \
+	done; \
+	for case in $(BENCH_EQUIVALENT_CASES); do \
+	  name=$${case%%:*}; run=$${case#*:}; \
+	  dir=$(BENCH_BAD_DIR)/$$name; mkdir -p $$dir && cp -r rtl $$dir/; \
+	  if ! patch -s -d $$dir -p1 < tests/cases/$$name.patch; then \
+	    echo "FAIL tests/cases/$$name.patch no longer applies"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory sim TEST=$$run RTL_UNLISTED= RTL="$(addprefix $$dir/,$(RTL))" > $$dir/$$run.log 2>&1; \
+	  if [ "$$(tail -1 $$dir/$$run.log)" = "BENCH PASS" ]; then \
+	    echo "passes as the RTL does, as listed: tests/cases/$$name.patch, run $$run"; \
+	  else \
+	    tail -3 $$dir/$$run.log; echo "FAIL tests/cases/$$name.patch now differs from the RTL in run $$run"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -1260,7 +1301,7 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function test-power-up-bench test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
+CI_CHECKS := lock function test-power-up-bench test-bench-mbist-end test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
 	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins test-period-trial
 CI_BUILDS := synth place
