@@ -1,67 +1,36 @@
 name,figure,value
-granite_eme,bench_cycles,23398
+granite_eme,bench_cycles,40016
 granite_eme,bench_dropped_in_flight_checked,0
-granite_eme,bench_dropped_power_up_checked,0
+granite_eme,bench_dropped_power_up_checked,108
 granite_eme,bench_dropped_unconfigured_checked,0
 granite_eme,bench_enable_flip_checked,0
-granite_eme,bench_first_sample_checked,0
-granite_eme,bench_latency_checked,6144
+granite_eme,bench_first_sample_checked,1
+granite_eme,bench_latency_checked,6289
 granite_eme,bench_latency_max_cycles,11
 granite_eme,bench_latency_min_cycles,11
-granite_eme,bench_no_call_checked,775
-granite_eme,bench_repeat8_checked,256
+granite_eme,bench_mbist_end_ns,103979
+granite_eme,bench_mbist_rw_end_ns,44165
+granite_eme,bench_mbist_rw_start_ns,10008
+granite_eme,bench_mbist_start_ns,1367
+granite_eme,bench_no_call_checked,796
+granite_eme,bench_repeat8_checked,264
 granite_eme,bench_repeat8_spacing_max_cycles,8
 granite_eme,bench_repeat8_spacing_min_cycles,8
 granite_eme,bench_stalls,0
-granite_eme,bench_stream_end_ns,194026
-granite_eme,bench_stream_start_ns,142744
-granite_eme,bench_switch_edge_checked,0
+granite_eme,bench_stream_end_ns,332512
+granite_eme,bench_stream_start_ns,281230
+granite_eme,bench_switch_edge_checked,1
 granite_eme,bench_throughput_msps,120
-granite_eme,cell_area_um2,1.92272e+06
+granite_eme,cell_area_um2,1.93376e+06
 granite_eme,core_area_um2,6.29969e+06
 granite_eme,die_area_um2,6.39374e+06
-granite_eme,excepted_endpoints,5544
+granite_eme,excepted_endpoints,5556
 granite_eme,exceptions,9
-granite_eme,hold_slack_ns,0.108406
+granite_eme,hold_slack_ns,0.122204
 granite_eme,max_delays_ns,10
 granite_eme,period_ns,8.333
-granite_eme,power_mw,202.69
-granite_eme,setup_slack_ns,0.287979
-granite_eme,synth_cells,111621
-granite_eme,timed_endpoints,56112
-granite_eme,wire_length_um,6.62774e+06
-granite_eme_eco,bench_cycles,40016
-granite_eme_eco,bench_dropped_in_flight_checked,0
-granite_eme_eco,bench_dropped_power_up_checked,108
-granite_eme_eco,bench_dropped_unconfigured_checked,0
-granite_eme_eco,bench_enable_flip_checked,0
-granite_eme_eco,bench_first_sample_checked,1
-granite_eme_eco,bench_latency_checked,6289
-granite_eme_eco,bench_latency_max_cycles,11
-granite_eme_eco,bench_latency_min_cycles,11
-granite_eme_eco,bench_mbist_end_ns,103979
-granite_eme_eco,bench_mbist_rw_end_ns,44165
-granite_eme_eco,bench_mbist_rw_start_ns,10008
-granite_eme_eco,bench_mbist_start_ns,1367
-granite_eme_eco,bench_no_call_checked,796
-granite_eme_eco,bench_repeat8_checked,264
-granite_eme_eco,bench_repeat8_spacing_max_cycles,8
-granite_eme_eco,bench_repeat8_spacing_min_cycles,8
-granite_eme_eco,bench_stalls,0
-granite_eme_eco,bench_stream_end_ns,332512
-granite_eme_eco,bench_stream_start_ns,281230
-granite_eme_eco,bench_switch_edge_checked,1
-granite_eme_eco,bench_throughput_msps,120
-granite_eme_eco,cell_area_um2,1.92272e+06
-granite_eme_eco,core_area_um2,6.29969e+06
-granite_eme_eco,die_area_um2,6.39374e+06
-granite_eme_eco,excepted_endpoints,5548
-granite_eme_eco,exceptions,9
-granite_eme_eco,hold_slack_ns,0.108377
-granite_eme_eco,max_delays_ns,10
-granite_eme_eco,period_ns,8.333
-granite_eme_eco,power_mw,203.041
-granite_eme_eco,setup_slack_ns,0.287979
-granite_eme_eco,synth_cells,111625
-granite_eme_eco,timed_endpoints,56112
-granite_eme_eco,wire_length_um,6.6299e+06
+granite_eme,power_mw,202.833
+granite_eme,setup_slack_ns,0.25807
+granite_eme,synth_cells,112775
+granite_eme,timed_endpoints,56122
+granite_eme,wire_length_um,6.53345e+06
