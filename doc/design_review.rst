@@ -32,7 +32,9 @@ order of release 3.2 (the power-up order) against the requirements and the
 plan, and PG-6 to PG-11 from a review of the specification's section Release
 3.2 ECO by a reviewer who had only the requirements, the interface and that
 section, before the ECO script was written. DR-77 to DR-79 record what the
-plan of 3.2 found in 3.1. Each row gives
+plan of 3.2 found in 3.1. DR-80 to DR-85 come from a read of release 3.2
+against the requirements and its documents, and DR-86 from the first layout
+of 3.3. Each row gives
 the failing case, its severity, the fix, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -966,10 +968,11 @@ or flow run that covers it.
        unit's spares, and u_input's group is the nearest to the ring's
        request registers.
      - minor
-     - The ECO keeps the base layers, so no group is added now. The next
-       all-layer change adds a region for u_mbist (prefix u_mbist.) to
-       flow/spares.tcl's regions, and one beside the ring's request registers
-       and synchronizers.
+     - The ECO keeps the base layers, so no group is added in 3.2. 3.3 is
+       a new layout for DR-80 alone and keeps the regions too. A later
+       layout adds a region for u_mbist (prefix u_mbist.) to
+       flow/spares.tcl's regions, and one beside the ring's request
+       registers and synchronizers.
      - none until that change
    * - DR-79
      - The clock tree stage built the nets that the routed repair mends
@@ -980,10 +983,83 @@ or flow run that covers it.
        clkbuf_2_3__f__001038_ because it drives one nearby leaf, and the
        seven registers behind it came last once routed.
      - minor
-     - 3.2 keeps 3.1's tree. The next all-layer change sets
+     - 3.2 keeps 3.1's tree. 3.3 is a new layout for DR-80 alone and keeps
+       the stage's settings; its tree came out with 0.225 ns of register
+       skew and 120 ps at the clock gates (run 42). A later layout may set
        -sink_clustering_max_diameter 400 (99% of register leaves already
-       span under 340 um) and drops sg13g2_buf_2 from -buf_list, which should
-       take the register skew from 0.290 ns to about 0.280 ns by estimate.
+       span under 340 um) and drop sg13g2_buf_2 from -buf_list.
      - none until that change; figures from the 3.1 build's clock tree
        stage log and database
+   * - DR-80
+     - A core reset that acts after the self-test's acknowledge has risen,
+       but before the core sees the ring's request fall, cleared the
+       acknowledge and the request's synchronizer. The core took the
+       answered request as new and ran the whole test again, unseen: for a
+       reset 0 to 6 core cycles after the ring's first edge past the
+       acknowledge, MBIST read done (aborted for 0 to 4) while the core
+       tested, and every COMMIT for 12,314 cycles read failed.
+     - serious
+     - 3.3 resets the core side of the handshake with the ring reset
+       (u_handshake_reset_sync on clk_core), not the core reset, and a
+       start needs the acknowledge low (specification, Memory self-test,
+       Control). clk_core must now run while rst_ring_n is low.
+     - ``+test=core_reset`` (resets at G1 - 3 to G1 + 8, COMMIT after
+       each), ``make test-bench-mbist-end`` (3.2's handshake)
+   * - DR-81
+     - With DR-80 mended, no functional sequence gives the ring a copy
+       with the completed bit clear. MBIST's aborted bit and the completed
+       bit's qualification of the results are unreachable, and the bad
+       case that takes the bit as always set acts as the RTL does.
+     - minor
+     - The bit and its logic stay, so the register map is unchanged. The
+       interface says that no functional sequence sets aborted.
+     - ``make test-bench-cases`` runs the bad case and requires it to pass
+   * - DR-82
+     - The requirements ask for a 3:2 outline at 52% starting utilization.
+       Since 2.0 the outline is 6.39 mm2 at 65.7%, and the README gave
+       "at most 6.4 mm2" as the requirement, so the miss was not shown.
+     - major
+     - Listed as a miss in the README: the 6.4 mm2 slot of the 32-slice
+       chip sets the outline (specification, Compact derivative), and the
+       floorplan check holds 66% within 2 points.
+     - none; a listed miss
+   * - DR-83
+     - The reset crossing's reason said that each reset goes only to its
+       reset synchronizer, but since 3.2 rst_ring_n also gates the two
+       requests into their clk_core synchronizers.
+     - minor
+     - Stated in the crossing's reason of both sign-off configurations and
+       in the constraints' comment on the reset ports.
+     - sign-off crossings
+   * - DR-84
+     - The Convergence section's error table came from one well a k and did
+       not hold as a four-sigma bound (14 of 80 wells over the weight bound
+       at k = 8). The recovery figure did not say samples of which, the
+       rounding was called unbiased, and the first accepted sample after a
+       reset was put at edge 3 although a commit must complete first.
+     - major
+     - Bounds by k and state from 80 wells (run 41), the rounding's bias
+       with its size, and the first sample at the commit's edge c + 2.
+     - ``make model``, ``tests/model/run.sh seeds``
+   * - DR-85
+     - Six rules that the bench checks were not stated: STATUS's lag, STEP's
+       16-bit range, bytes before the framer is armed, status bits set on
+       the clearing edge, a write that meets the end of busy, and COMMIT's
+       data.
+     - minor
+     - Each stated once where a reader looks first (interface, Register
+       ring and Status; specification, Registers and Clocks, resets and
+       modes).
+     - the bench's existing checks
+   * - DR-86
+     - In 3.3's first layout the clear of u_mbist.write_pattern[0] reached
+       bank 2 hi's B_DIN[18] 0.126 ns late (kit library). The repair had
+       left the pattern's fanout as a chain of sg13g2_inv_1 and
+       sg13g2_buf_1 stages, because the clock launch met setup easily, while
+       the clear starts about 3.1 ns later.
+     - major
+     - The routed repair times paths from the self-test's write pattern and
+       write address registers to the period less 3.5 ns. At placement the
+       same reserve overflowed global routing by one track.
+     - ``make check-reset-assertion`` (run 42)
 

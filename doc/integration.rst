@@ -7,6 +7,13 @@ chip needs to place, connect, feed, time, configure and test one copy. The
 ports and their behaviour are in Granite-EME interface, and the ring's frames
 and registers in the Granite-EME specification, section Register ring.
 
+Release 3.3 is release 3.2 with one change that the chip sees: a core reset
+just after a self-test ends no longer starts the test again, so MBIST reads
+done with the finished test's result and the next COMMIT reads done (section
+What changed for the chip in 3.3). It is a new layout from the RTL, on 3.2's
+outline and pins, so the timing views, the netlist and the power figures are
+written again.
+
 Release 3.2 is release 3.1 with one change that the chip sees: at power-up
 the two resets may end in either order, at any distance, also when clk_ring
 starts long after clk_core (section What changed for the chip in 3.2). It
@@ -54,6 +61,24 @@ The figures of 2.0 are in the notes of its commit (4635cf4), those of 1.3 in
 the notes of bf4df36, and those of 1.1 in the notes of ee06b58. The figures
 of 3.0 are in the notes of f185888 (run 30). Where a paragraph below still
 names run 30, its figure was not measured again for 3.1.
+
+What changed for the chip in 3.3
+--------------------------------
+
+- A core reset that acts after the self-test's acknowledge has risen keeps
+  the acknowledge up until the ring's request falls, so the core does not
+  run the answered test again. MBIST reads done with the finished test's
+  result, and a COMMIT written once it reads done reads done. In 3.1 and 3.2
+  such a reset could run the whole test again unseen while MBIST read done,
+  and every COMMIT in the next 12,314 clk_core cycles read failed.
+- rst_ring_n now also resets the core side of the self-test handshake,
+  through a reset synchronizer on clk_core, so clk_core must run for at
+  least two rising edges while rst_ring_n is low, at power-up too
+  (Configuration, step 1).
+- MBIST's aborted bit (bit 3) is set by no functional sequence.
+- The layout is new: ports, pin order, pin shapes and positions, layers,
+  outline and supply straps are 3.2's, and the timing views, netlist, SPEF
+  and power figures come from 3.3's release run.
 
 What changed for the chip in 3.2
 --------------------------------
@@ -451,17 +476,21 @@ hop count of n reaches the (n + 1)th slice downstream of the host.
 After power-up:
 
 1. Hold rst_core_n and rst_ring_n low together from power-up, each for at
-   least four cycles of its own clock with that clock running, then release
+   least four cycles of its own clock with that clock running, and with
+   clk_core running for at least two rising edges while rst_ring_n is low
+   (3.3), then release
    them in either order (3.2). With 3.1, release rst_core_n only after the
    ring reset has acted (two clk_ring edges after rst_ring_n falls), or the
-   core may start a self-test or copy an undefined configuration. The core
-   accepts its first sample at the third rising clk_core edge with
-   rst_core_n high. The ring accepts a frame once ring_in_valid has been low
+   core may start a self-test or copy an undefined configuration. The
+   core's input port first captures at the third rising clk_core edge with
+   rst_core_n high, and samples are accepted once the first commit has
+   completed (step 4). The ring accepts a frame once ring_in_valid has been low
    at the third rising clk_ring edge with rst_ring_n high or later.
-2. Write every configuration word: STEP (8'h00, a step k of 1 to 10), the
+2. Write every configuration word: STEP (8'h00, a step k of 1 to 10, and a
+   write whose 16-bit data is outside 1 to 10 is refused), the
    twenty INIT words (8'h10 to 8'h23) and the 64 ENABLE words (8'h40 to
    8'h7F). These registers have no reset, so none may be left out.
-3. Write COMMIT (8'h01). COMMIT then reads busy (bit 0) for 8 clk_ring cycles
+3. Write COMMIT (8'h01, any data). COMMIT then reads busy (bit 0) for 8 clk_ring cycles
    at 3.0's functional rates (9 with 2.0's 10 ns clk_core), at any phase
    between the clocks (Granite-EME
    interface, section Commit, gives the bound for other clk_core periods),
@@ -485,10 +514,12 @@ Reset                What it does
 ===================  ======================================================================
 rst_core_n           Samples in flight are dropped, the core's configuration copy returns
                      to its reset values (all wells disabled), the status bits clear, and
-                     samples are ignored until a commit completes. The SRAM contents and
-                     the ring side, with its configuration registers, are kept.
-rst_ring_n           The frame logic, the commit handshake, COMMIT's bits and the ring's
-                     view of the status clear, and ring_out_valid is low. The
+                     samples are ignored until a commit completes. The SRAM contents,
+                     the ring side with its configuration registers, and the core side
+                     of the self-test handshake are kept.
+rst_ring_n           The frame logic, the commit handshake, both sides of the self-test
+                     handshake, COMMIT's bits and the ring's view of the status clear,
+                     and ring_out_valid is low. The
                      configuration registers keep their values, and the core keeps
                      running on its copy.
 ===================  ======================================================================
@@ -553,9 +584,9 @@ the whole chip:
    set, MBIST_FAIL (8'h04) gives the failing macros: bit m is macro m, the lo
    macro of state m / 2 for an even m and the hi macro for an odd one.
    MBIST_ADDRESS (8'h05) and MBIST_FIRST (8'h06) give the first failure's
-   word, macro, March element and data background, for diagnosis. Bit 3
-   (aborted) set means a core reset took the result away: start the test
-   again.
+   word, macro, March element and data background, for diagnosis. From
+   3.3 no functional sequence sets bit 3 (aborted). With 3.1 and 3.2 it
+   means that a core reset took the result away: start the test again.
 4. Write the configuration if it was never written, commit, and restart
    every well on its first sample (smp_restart), because the test left
    64'h5555_5555_5555_5555 in every record.

@@ -6,10 +6,13 @@ written to verify from. The arithmetic behind each result is in the
 Granite-EME specification, sections Record formats and Per-sample
 arithmetic.
 
-It describes release 3.1, which adds the memory self-test (section Memory
+It describes release 3.3. Release 3.1 added the memory self-test (section Memory
 self-test) and otherwise behaves exactly as 3.0, 2.0 and 1.3 at their own
 clock rates. Release 3.0 and earlier have no self-test, and a read or write of
-addresses 8'h03 to 8'h06 is refused there. Releases 1.1 and 1.2 differ in one point: a restart within 1
+addresses 8'h03 to 8'h06 is refused there. In releases 3.1 and 3.2 a core
+reset just after a self-test ends can run the test again unseen by the ring
+(section Memory self-test), and release 3.1 needs the core reset to end after
+the ring reset has acted at power-up (section Resets). Releases 1.1 and 1.2 differ in one point: a restart within 1
 to 7 cycles of an earlier sample of its well sets the illegal-repeat bit of
 STATUS (section Status). Release 1.0 also sends no result for a sample of a
 disabled well (section Disabled wells).
@@ -159,19 +162,22 @@ register
 unanswered, hop count 0, write accepted        answered, accepted, data unchanged; applied after
                                                the frame ends
 unanswered, hop count 0, refused (unlisted     answered, refused, data unchanged; nothing applied
-address, STEP outside 1 to 10, configuration
-or COMMIT write while busy, unknown command)
+address, STEP data outside 1 to 10, any
+write while busy, unknown command)
 unanswered, hop count n > 0                    unanswered, hop count n - 1, otherwise unchanged
 answered                                       unchanged
 shorter or longer than six bytes               with the edits above, never applied
 =============================================  ===================================================
 
-A frame leaves the slice two clk_ring cycles after it enters.
+A frame leaves the slice two clk_ring cycles after it enters. A write of STEP
+whose 16-bit data is outside 1 to 10 is refused. A write whose byte 5 is on
+ring_in in cycle k is refused when a commit or a test is busy after edge k,
+the edge that the busy window of a read uses (section Commit).
 
 Commit
 ~~~~~~
 
-A write to COMMIT starts a commit. COMMIT reads busy until the handshake with
+A write to COMMIT (any data) starts a commit. COMMIT reads busy until the handshake with
 the core has ended, and then done when the core holds the new configuration
 (configured bit 1), or failed when it does not. A failed commit can only
 follow a core reset during the handshake. The host then commits again.
@@ -248,14 +254,18 @@ STATUS bit         Set by, cleared by
 =================  =====================================================================
 0 configured       set when the core has copied a configuration, cleared by a core reset
 1 illegal repeat   set by a sample without smp_restart that repeats its well within 1 to 7
-                   cycles, cleared by a commit or a core reset. In releases 1.0 to 1.2 a
-                   restart within 1 to 7 cycles sets it too.
+                   cycles, cleared by a commit, a self-test or a core reset. In releases 1.0
+                   to 1.2 a restart within 1 to 7 cycles sets it too.
 2 clamp            set when a lane drops the cross term (normalized determinant below
-                   1/16), cleared by a commit or a core reset
+                   1/16), cleared by a commit, a self-test or a core reset
 =================  =====================================================================
 
-The bits reach the ring through synchronizers, so a read shows a change a few
-ring cycles late.
+Bit 1 is set at the edge after the repeating sample's P1 edge, and bit 2 at
+the edge after the P6 edge of the sample whose lane drops the cross term. A
+set on the edge that clears the bits (a commit's c + 2, a self-test's s + 11)
+is kept. The bits reach the ring through synchronizers. A read whose byte 4
+is on ring_in in cycle k shows each bit as the core held it at ring edge
+k - 1.
 
 Resets
 ------
@@ -286,7 +296,10 @@ power-up, either order (3.2)   both resets low together, released in either orde
 =============================  ===================================================================
 
 Each reset must stay low for at least four cycles of its own clock, with the
-clock running, and rst_ring_n must never pulse low for less than that. At
+clock running, and rst_ring_n must never pulse low for less than that.
+rst_ring_n also resets the core side of the self-test handshake on clk_core
+(from release 3.3), so clk_core must run for at least two rising edges while
+rst_ring_n is low, at power-up too. At
 power-up the chip holds both resets low together and may release them in
 either order, at any distance, also when clk_ring starts long after clk_core
 (from release 3.2). The slice then starts no self-test and copies no
@@ -298,9 +311,12 @@ undefined, and a core that leaves reset earlier may start a self-test, or
 copy an undefined configuration and take samples as if configured. Count the
 rising edges of the clock from the first one at which the reset input is
 high (edge 1). The logic is out of reset after
-edge 2. For the core, the first sample accepted is the one captured at
-edge 3. For the ring, ring_in_valid low at edge 3 or later arms the framer,
-and a frame whose first byte is captured at the next edge is accepted. A frame
+edge 2. For the core, edge 3 is the first edge at which the input port
+captures, and samples are accepted once a commit has completed, the first
+at the commit's edge c + 2 (Granite-EME specification, section Commit). For
+the ring, ring_in_valid low at edge 3 or later arms the framer, and a frame
+whose first byte is captured at the next edge is accepted. Bytes that arrive
+before the framer is armed do not leave the slice. A frame
 that was cut by the reset leaves the slice short (or not at all) and is
 dropped by every slice after it.
 
@@ -333,9 +349,9 @@ odd m, so bit 2s of MBIST_FAIL covers bits 31:0 of state s's records and bit
 2s + 1 bits 63:32. A write to MBIST clears done, fail, aborted and the three
 result registers, which read 0 while the test is busy, after a ring reset,
 after an aborted test, and (MBIST_ADDRESS, MBIST_FIRST) when no fail bit is
-set. Writes to 8'h04 to 8'h06 are refused. A test is aborted only by a core
-reset that comes after it has ended but before the ring has taken its
-result; the host then starts it again.
+set. Writes to 8'h04 to 8'h06 are refused. Aborted means that the ring found
+no completed test to copy. No functional sequence sets it from release 3.3,
+and in 3.1 and 3.2 only a core reset just after the test's end did.
 
 The test takes 12,314 clk_core cycles from the edge at which the core sees
 the request, 102.6 us at 120 MHz and 123.1 us at 100 MHz. MBIST reads busy
@@ -358,8 +374,8 @@ MBIST write while a commit or test is busy     refused
 COMMIT or configuration write during the test  refused
 core reset during the test                     the test stops, and starts again from its beginning when
                                                the reset ends; MBIST reads done with that run's result
-core reset just after the test ends            done with the test's result, done and aborted, or done
-                                               with the result of a test run again; never a mix
+core reset just after the test ends            done with the test's result, and the test does not run
+                                               again; a COMMIT written once MBIST reads done reads done
 ring reset during the test                     MBIST and its results read 0; the core finishes the test
                                                and is left unconfigured; a new start written while that
                                                test runs is answered by it. A core reset after the ring

@@ -150,10 +150,16 @@ cross term uses the same code with a sign. The weight keeps 7 bits, so
 WEIGHT_MIN = 2 (about 1.6%) is the smallest weight and a state that has been
 absent for a long time can still win again.
 
-Updates are rounded with a dither (see below), so the stored fields are
-unbiased even where one update is far below one step. Plain truncation would
-lower every field by half a step on average, and round-to-nearest freezes
-every increment under half a step, which stops a weight at k = 8.
+Updates are rounded with a dither (see below), so an update far below one
+step still moves the field by about its size on average. The dither covers
+only the top 8 of the b fraction bits, and round() floors the rest. The means
+therefore settle about 2^(k - 11) counts low (0.08 to 0.14 counts at k = 8 in
+run 41), the variances and the cross term at most 2^(k - 8) counts squared
+low, and the weight at 255/256 of the mean responsibility (r tops out at 255),
+or 254/256 at k = 8, where the floored bit is the lowest bit of r. Plain
+truncation would lower every field by half a step on average, and
+round-to-nearest freezes every increment under half a step, which stops a
+weight at k = 8.
 
 Per-sample arithmetic
 ---------------------
@@ -376,32 +382,46 @@ The reference model is run on a synthetic two-state stream (tests/model,
 ``tests/model/run.sh``). A baseline at (200, 150) counts with variances 36
 and 25 and a cross term of 6 (weight 0.6) and a dye at (1200, 900) with
 variances 400 and 300 and a cross term of 100 (weight 0.4) feed one well at
-one sample every 11 cycles. The initial records are 20% off in the means,
-double in the variances and equal in weight, and the three unused states sit
-far away at WEIGHT_MIN. After 50,000 samples, the estimates averaged over the
-last 40,000 are:
+one sample every 11 cycles, as Gaussian samples rounded to whole counts. The
+initial records are 20% off in the means, double in the variances and equal
+in weight, and the three unused states sit far away at WEIGHT_MIN. After
+50,000 samples, the estimates averaged over the last 40,000 stay within these
+errors of the known values:
 
-===  ===============  ===============  =================  ==================
-k    weights (error)  means (error)    variances (error)  cross terms (error)
-===  ===============  ===============  =================  ==================
-4    0.002            0.22 counts      4.8%               4.0
-6    0.003            0.34 counts      3.2%               4.8
-8    0.003            0.28 counts      2.7%               6.6
-===  ===============  ===============  =================  ==================
+===  ========  ======  ==============  =========  ===================================
+k    state     weight  means (counts)  variances  cross term (counts squared)
+===  ========  ======  ==============  =========  ===================================
+4    baseline  0.014   0.18            8.2%       1.2
+4    dye       0.012   0.66            8.1%       15
+6    baseline  0.014   0.30            7.4%       1.1
+6    dye       0.013   0.71            7.8%       14
+8    baseline  0.030   0.63            11%        2.4
+8    dye       0.021   1.2             14%        18
+===  ========  ======  ==============  =========  ===================================
 
-The errors are the largest over both states, and the cross-term error is in
-counts squared. We state the error of the stream as: weights within 0.01,
-means within 0.5 counts, variances within 6% and cross terms within 10 counts
-squared of the known values. One snapshot scatters more, as any constant-step
-estimator does, with a standard deviation of about 0.09 in the weights at
-k = 4 and 0.04 at k = 8, where the 1/128 step of the weight dominates. The
-check holds every figure to a bound of four standard deviations and is seen
-to fail on a stream whose channel 0 sits 3 counts off the known means. No
-sample was assigned to the wrong state in any of the three runs.
+Each bound is the mean error plus four standard deviations over 80 wells with
+independent streams, rounded up and taken from the larger of two such sets
+(``tests/model/run.sh seeds``, run 41). Most of it is scatter between wells.
+The mean errors that stand out are the variances, 3.3 to 4.3% high at k = 4
+because each follows a mean that itself scatters by 1/31 of the variance, and
+at k = 8 the weights (0.002 to 0.006 low) and the means (up to 0.14 counts
+low) from the rounding (see Why these widths). One snapshot scatters more, as
+any constant-step estimator does, with a standard deviation of about 0.09 in
+the weights at k = 4 and 0.04 at k = 8. The check holds the averages of one
+well to the bounds and a snapshot to the bound plus four times its expected
+scatter, and is seen to fail on a stream whose channel 0 sits 3 counts off
+the known means. No sample was assigned to the wrong state in any of the 480
+runs of the stream.
 
 A dye that is absent for 5,000 samples at k = 8 keeps its means and
 variances, and its weight falls to WEIGHT_MIN. Its first returning sample
-wins, and the weight is back within 0.05 of its value after 656 samples.
+wins, and the weight recovers with a time constant of 256 samples of the well
+(about 100 of the dye). Averaged over wells, it is back within 0.05 of its
+average before the absence after 500 samples of the well. One well's weight
+also carries the 0.04 scatter of a snapshot, so no number of samples brings
+every well within 0.05. After 656 samples of the well (about 260 of the dye)
+it lies 0.03 below that average with a standard deviation of 0.044, and
+within 0.21 of it on any seed (the mean error and four standard deviations).
 
 A channel that reads 0 on every sample is held by the floors and the clamp
 with every field in range. When such a channel sits far from every mean, all
@@ -562,9 +582,9 @@ Registers
 =============  ==========  ======  ===================================================
 Address        Name        Access  Contents
 =============  ==========  ======  ===================================================
-8'h00          STEP        r/w     bits 3:0 step k; a write of a value outside 1 to 10
-                                   is refused
-8'h01          COMMIT      r/w     a write starts a commit; a read returns bit 0 busy,
+8'h00          STEP        r/w     bits 3:0 step k; a write whose 16-bit data is outside
+                                   1 to 10 is refused
+8'h01          COMMIT      r/w     a write (any data) starts a commit; a read returns bit 0 busy,
                                    bit 1 done, bit 2 failed
 8'h02          STATUS      r       bit 0 configured, bit 1 illegal repeat, bit 2
                                    determinant clamp
@@ -579,9 +599,11 @@ Address        Name        Access  Contents
 
 A read or write of any other address is refused. STEP, INIT and ENABLE are
 the configuration registers. They have no reset, so after power-up every
-configuration word must be written before the first commit. A write to a
-configuration register or to COMMIT while a commit is busy is refused. A read
-is always accepted at a listed address. Unused bits read as 0.
+configuration word must be written before the first commit. Every write is
+refused while a commit or a test is busy: a write whose byte 5 is on ring_in
+in cycle k is refused when a commit or a test is busy after edge k, the edge
+that the busy window gives for reads. A read is always accepted at a listed
+address. Unused bits read as 0.
 
 Commit
 ~~~~~~
@@ -760,15 +782,20 @@ unrelated. The only crossings are
 the commit request and acknowledge (synchronizers), the configuration data
 (qualified by the request), the three status bits (synchronizers), the
 self-test's request and acknowledge (synchronizers) and its results
-(qualified by the acknowledge, from release 3.1), and the two reset inputs
-(reset synchronizers). Each is bounded by set_max_delay of 10 ns
+(qualified by the acknowledge, from release 3.1), the two reset inputs
+(reset synchronizers, rst_ring_n on clk_ring and, for the core side of the
+self-test handshake, on clk_core from release 3.3), and rst_ring_n gating
+the COMMIT and MBIST requests into their clk_core synchronizers (from release
+3.2). Each is bounded by set_max_delay of 10 ns
 with set_false_path -hold in the constraints.
 
 Both resets are active low and are synchronized to their own clock on both
 edges, so they act on a cycle boundary. This keeps the macros' enables from
 changing inside a cycle and keeps an asynchronous reset edge from opening a
 configuration word's clock gate halfway through a write. Each clock must run
-for at least four cycles while its reset is low. The reset of a domain acts
+for at least four cycles while its reset is low, and clk_core for at least
+two rising edges while rst_ring_n is low, because rst_ring_n also resets the
+core side of the self-test handshake through a synchronizer on clk_core. The reset of a domain acts
 after the second rising edge of its clock at which the reset input is low,
 and releases after the second rising edge at which it is high.
 
@@ -778,15 +805,17 @@ Event                     Outcome
 core reset                the pipeline empties (samples in flight give no result and no write-back),
                           the tracker, LFSRs and status bits clear, the core copy returns to its
                           reset values (all wells disabled, k = 1, initial records zero) and the
-                          configured bit clears. The macro contents and the ring side are kept.
-                          Samples are ignored until a commit completes.
+                          configured bit clears. The macro contents, the ring side and the core
+                          side of the self-test handshake are kept. Samples are ignored until a
+                          commit completes.
 core reset during commit  a commit requested during a core reset completes when that reset ends.
                           A commit that overlaps the start of a core reset may or may not be
                           applied, and COMMIT reads done or failed as section Commit and core
                           reset gives. STATUS agrees with it, except after a reset in the
                           commit's last two ring cycles, which reads done.
 ring reset                the frame logic, the handshake flops, COMMIT's bits and the ring's copy
-                          of the status bits clear; the configuration registers keep their
+                          of the status bits and the core side of the self-test handshake
+                          clear; the configuration registers keep their
                           values. ring_out_valid is low during the reset. A commit in progress
                           leaves the core with the old or the new configuration, never a mix.
 ========================  =========================================================================
@@ -798,11 +827,13 @@ self-test that starts a test, and for COMMIT it copies an undefined
 configuration and sets the configured bit (section Release 3.2 ECO, What 3.1
 does). From release 3.2 the order is free.
 
-After a reset ends, the first sample accepted is the one on the pins in the
-cycle that ends at the third rising edge of clk_core with rst_core_n high
-(edge 3). For the ring, the framer is armed by ring_in_valid low at edge 3 or
-later, and a frame whose first byte is on the pins at the next edge is
-accepted.
+After a core reset ends, the input port first captures at the third rising
+edge of clk_core with rst_core_n high (edge 3). Samples are accepted once a
+commit has completed, the first the one captured at the commit's edge c + 2
+(section Commit). For the ring, the framer is armed by ring_in_valid low at
+edge 3 or later, and a frame whose first byte is on the pins at the next edge
+is accepted. Bytes that arrive before the framer is armed do not leave the
+slice.
 
 The slice has two modes. In functional mode (func) both clocks run at their
 own rates. In scan shift mode (shift) both clocks run at 50 ns, and scan_en
@@ -976,6 +1007,13 @@ keeps every other mask (section Release 1.3 ECO).
 Release 2.0 has the RTL, ports and registers of 1.3, and behaves exactly as
 1.3. It is a new layout in 6.39 mm2 for the next chip (section Compact
 derivative).
+
+Release 3.3 resets the core side of the self-test's handshake with the ring
+reset instead of the core reset, so that a core reset just after the test's
+end no longer starts the test again (section Memory self-test, Control). It is
+a new layout of the RTL of 3.2 with that change, on 3.0's outline and pins,
+with the flow of 3.1 and a reserve for the self-test's write registers in the
+routed repair.
 
 Release 3.2 gates the ring's two requests into the core with rst_ring_n, so
 that the resets may end in either order at power-up. It rewires two spare
@@ -2055,7 +2093,8 @@ Control
 A write to MBIST raises the ring's test request. It crosses into clk_core
 through a two-flop synchronizer, and edge s is the third rising edge of
 clk_core at which the request is high at the synchronizer's input, the edge
-at which the synchronized request is first seen high while u_mbist is idle.
+at which the synchronized request is first seen high while u_mbist is idle
+and its acknowledge is low.
 At edge s:
 
 * u_mbist starts and clears its completed bit;
@@ -2079,7 +2118,9 @@ and are ignored from then on; their samples are dropped.
 At edge s + 12,314 the select falls, u_mbist stops, sets its completed bit
 and raises its acknowledge if the synchronized request is high. The results
 are final from s + 12,313. The acknowledge stays high until the synchronized
-request falls. It crosses back through a synchronizer, and at the first
+request falls. The request's synchronizer and the acknowledge are reset by
+the ring reset, through a reset synchronizer of rst_ring_n on clk_core
+(u_handshake_reset_sync), and not by the core reset. It crosses back through a synchronizer, and at the first
 clk_ring edge at which the ring sees it high, the ring copies the completed
 bit and the results into its own registers and drops the request. When the
 ring sees the acknowledge low again, MBIST reads done and busy clears.
@@ -2101,13 +2142,17 @@ results four edges later, at s + 4. A ring copy that took the completed bit
 as 1 was therefore made before the clear of the results could reach the
 ring (33 ns later at 8.333 ns, against the crossings' bound of 10 ns), so
 it holds one whole result. A copy that took it as 0 is reported as aborted,
-and the ring then shows no result bits. This covers a core reset that
-arrives after the acknowledge has risen: the core then starts the test
-again on the standing request, and the ring either copied the finished
-result before it or reports the test aborted.
+and the ring then shows no result bits. No functional sequence leads to such
+a copy, because the ring copies only while the acknowledge is up, and no
+start can clear the completed bit then.
 
-A start needs a rising edge of the synchronized request while u_mbist is
-idle. A request that rises while a test runs (possible only after a ring
+A core reset after the acknowledge has risen leaves the acknowledge up until
+the ring has seen it and the request has fallen. The core does not take the
+answered request as a new one, and the ring copies the finished result,
+also when it sees the acknowledge only after the reset.
+
+A start needs the synchronized request high and the acknowledge low while
+u_mbist is idle. A request that rises while a test runs (possible only after a ring
 reset) is answered by that test's acknowledge when it ends. A request that
 has fallen by then gets no acknowledge, and a later one starts a new test.
 
@@ -2156,11 +2201,9 @@ core reset alone during the test               the test stops at once, the multi
                                                (edge s is then the third edge after the release at which
                                                the request is high at the synchronizer's input), and
                                                MBIST reads done with that run's result
-core reset after the acknowledge has risen     MBIST reads done with the finished test's result, or done
-                                               and aborted with no result bits, depending on whether
-                                               the ring copied before the restart cleared the completed
-                                               bit, or, where the ring missed the short acknowledge,
-                                               done with the result of the test run again; never a mix
+core reset after the acknowledge has risen     MBIST reads done with the finished test's result, and
+                                               the test does not run again. A COMMIT written once MBIST
+                                               reads done reads done
 ring reset alone during the test               the ring's request, busy, done and result registers
                                                clear, so MBIST and its results read 0. The core
                                                finishes the test, with the records overwritten and the
