@@ -185,10 +185,39 @@ foreach port [get_ports -filter "direction == input" ring_in_*] {
   }
 }
 
+# The timing views leave out the ports' driving cells, so the chip's own drivers take their
+# place, while sign-off drives each port with an sg13g2_buf_4. In run 42 the clock tree stage
+# put clk_ring's root buffer 668 um from the pin, and the views read the ring inputs' setup
+# +0.018 to +0.032 ns above sign-off at slow (window +0.020 ns), whatever the data wires' length.
+# A clock port whose first buffer lies over 400 um from its pin gets an sg13g2_buf_8 beside
+# the pin, so that the driver sees one short wire in both (clk_core's lies 206 um away).
+set clock_port_um 400
+set clock_port_buffers {}
+foreach port [get_ports {clk_core clk_ring}] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    error "repair: clock port [get_full_name $port] drives [llength $loads] pins, not its root buffer alone"
+  }
+  lassign [repair_location [get_full_name [get_cells -of_objects $loads]]] x1 y1
+  set length [expr {(abs($x1 - $px) + abs($y1 - $py)) / double($dbu)}]
+  if {$length > $clock_port_um} {
+    set core [[ord::get_db_block] getCoreArea]
+    set bx [expr {min(max($px, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set by [expr {min(max($py, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu) / double($dbu)}]
+    lappend clock_port_buffers [list [get_full_name $loads] $bx $by]
+    puts [format "repair: %s reaches its root buffer over %.0f um" [get_full_name $port] $length]
+  }
+}
+
 set needed [expr {[dict get $before setup] < $setup_target || [dict get $before hold] < $hold_target
   || [dict get $before hold_slow] < $hold_target || [dict get $before slew] > 0
   || [dict get $before cap] > 0 || [dict get $before fanout] > 0 || [llength $slow_port_buffers] > 0
-  || [llength $slow_gate_pins] > 0 || [llength $weak_clock_buffers] > 0 || [llength $ring_repeaters] > 0}]
+  || [llength $slow_gate_pins] > 0 || [llength $weak_clock_buffers] > 0 || [llength $ring_repeaters] > 0
+  || [llength $clock_port_buffers] > 0}]
 
 if {!$needed} {
   puts "repair: nothing to repair, the routed database is final as it stands"
@@ -235,6 +264,11 @@ foreach item $ring_repeaters {
   lassign $item load x y
   lappend clock_edits [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $load] \
     -location [list $x $y] -buffer_name ring_repeater -net_name ring_wire]]
+}
+foreach item $clock_port_buffers {
+  lassign $item load x y
+  lappend clock_edits [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $load] \
+    -location [list $x $y] -buffer_name clkbuf_port -net_name clknet_port]]
 }
 if {[llength $clock_edits]} {
   puts "repair: clock and ring edits: [join $clock_edits {, }]"
