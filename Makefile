@@ -264,7 +264,7 @@ bench-periods:
 	  total=$$(echo "$$total $$seconds" | awk '{ print $$1 + $$2 }'); \
 	  commits=$$(sed -n 's/^NOTE COMMIT bound .*: \([0-9]*\) commits timed at \([0-9]*\) phases.*/\1 \2/p' $$dir/*.log | \
 	    awk '{ timed += $$1; phases += $$2 } END { printf "%d commits timed at %d phases", timed, phases }'); \
-	  throughput=$$(sed -n 's/^FIGURE throughput_msps //p' $$dir/test-workload.log); \
+	  throughput=$$(sed -n 's/^FIGURE throughput_msps //p' $$(ls $$dir/test-workload.log $$dir/test-workload,*.log 2>/dev/null | head -1)); \
 	  verdict=PASS; \
 	  [ $$count -gt 0 ] && [ $$passed = $$count ] || { verdict=FAIL; status=1; }; \
 	  if awk "BEGIN { exit !($$seconds > $(BENCH_SECONDS)) }"; then verdict=FAIL; status=1; fi; \
@@ -288,7 +288,7 @@ test-bench-window:
 	@$(MAKE) --no-print-directory bench-periods BENCH_PERIODS=8.333 BENCH_PERIODS_DIR=$(WINDOW_DIR)/bench \
 	  RTL="$(addprefix $(WINDOW_DIR)/,$(RTL))" > $(WINDOW_DIR)/bench.log 2>&1; \
 	if [ $$? != 0 ] && grep -q '^FAIL clk_core 8.333 ns' $(WINDOW_DIR)/bench.log && \
-	    grep -q '$(WINDOW_BAD_ERROR)' $(WINDOW_DIR)/bench/8.333/test-workload.log; then \
+	    grep -q '$(WINDOW_BAD_ERROR)' $$(ls $(WINDOW_DIR)/bench/8.333/test-workload.log $(WINDOW_DIR)/bench/8.333/test-workload,*.log 2>/dev/null | head -1); then \
 	  echo "rejected as it must be: $(WINDOW_BAD), $$(grep -c '^FAIL +test' $(WINDOW_DIR)/bench.log) of 12 runs failed"; \
 	else \
 	  tail -5 $(WINDOW_DIR)/bench.log; echo "not rejected for its COMMIT window: $(WINDOW_BAD)"; exit 1; \

@@ -42,6 +42,7 @@ module commit_reset_tb;
   eme_ring dut (
     .clk_ring(clk_ring),
     .rst_ring_n(ring_rst_n),
+    .rst_ring_pin_n(rst_ring_n),
     .clk_core(clk_core),
     .rst_core_n(core_rst_n),
     .test_mode(1'b0),
@@ -59,7 +60,7 @@ module commit_reset_tb;
     .test_first_address('0),
     .test_first_element(3'd0),
     .test_first_background(1'b0),
-    .test_request(),
+    .test_request_core(),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .enable_copy(),
