@@ -21,7 +21,7 @@ granite_eme,bench_stream_end_ns,332512
 granite_eme,bench_stream_start_ns,281230
 granite_eme,bench_switch_edge_checked,1
 granite_eme,bench_throughput_msps,120
-granite_eme,cell_area_um2,1.93376e+06
+granite_eme,cell_area_um2,1.93379e+06
 granite_eme,core_area_um2,6.29969e+06
 granite_eme,die_area_um2,6.39374e+06
 granite_eme,excepted_endpoints,5556
@@ -29,8 +29,8 @@ granite_eme,exceptions,9
 granite_eme,hold_slack_ns,0.122204
 granite_eme,max_delays_ns,10
 granite_eme,period_ns,8.333
-granite_eme,power_mw,202.833
-granite_eme,setup_slack_ns,0.25807
+granite_eme,power_mw,202.834
+granite_eme,setup_slack_ns,0.258363
 granite_eme,synth_cells,112775
 granite_eme,timed_endpoints,56122
-granite_eme,wire_length_um,6.53345e+06
+granite_eme,wire_length_um,6.53347e+06
