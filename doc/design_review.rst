@@ -33,8 +33,10 @@ plan, and PG-6 to PG-11 from a review of the specification's section Release
 3.2 ECO by a reviewer who had only the requirements, the interface and that
 section, before the ECO script was written. DR-77 to DR-79 record what the
 plan of 3.2 found in 3.1. DR-80 to DR-85 come from a read of release 3.2
-against the requirements and its documents, and DR-86 from the first layout
-of 3.3. Each row gives
+against the requirements and its documents, and DR-86 and DR-87 from the
+layout of 3.3 (run 42). Rows that name ``make eco`` or ``make
+test-eco-bench`` refer to commit b50204f; from 3.3, ``make
+test-power-up-bench`` shows the power-up runs failing without the gate. Each row gives
 the failing case, its severity, the fix, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -1062,4 +1064,14 @@ or flow run that covers it.
        write address registers to the period less 3.5 ns. At placement the
        same reserve overflowed global routing by one track.
      - ``make check-reset-assertion`` (run 42)
-
+   * - DR-87
+     - The nine ring inputs' timing views read up to 0.027 ns more setup
+       slack than sign-off at slow, against a window of 0.020 ns. clk_ring's
+       pin drove the tree's root buffer over 668 um, and the views leave the
+       port's driver out while sign-off drives the port with an
+       sg13g2_buf_4, so that wire's edge differed between the two in every
+       ring input's capture clock. Repeaters on the data wires did not help.
+     - minor
+     - The routed repair puts an sg13g2_buf_8 beside a clock pin whose root
+       buffer lies over 400 um away (clk_ring's): -0.006 to -0.017 ns.
+     - ``make check-liberty``, ``make test-check-liberty`` (run 42)

@@ -45,15 +45,13 @@ point that the chip sees: every accepted sample gives a result, with
 res_state 7 (no call) for a disabled well, where 1.0 gives none for a
 disabled well (Granite-EME interface, section Disabled wells).
 
-The figures of 3.2 come from its release run (run 40, commit b50204f), one
-``make signoff`` from a clean checkout that rebuilt 3.1, ran the ECO and
-signed off both. Where this note gives a figure of 3.1 alone, 3.2's is
-within its last digit (the ECO changed seven nets), except the workload's
-power and drop: 203.04 mW (SRAMs 102.55 mW) and 0.095% VDD, 0.131% VSS,
-because the stream now starts after the power-up self-test. The figures come from the release run of 3.1 (run 37, commit 76e4773), one
+The figures of 3.3 come from its release run (run 43, commit c8466a8), one
 ``make signoff`` from a clean checkout of that commit, which built the
-layout, the hand-off views and the sign-off run with ``--release``, and ran
-the project's own scripts. Figures from the project's scripts, not from the
+layout, the hand-off views and the sign-off run with ``--release``, ran the
+project's own scripts and sign-off's power and drop on the self-test. Where
+a paragraph names an earlier run, its figure was not measured again for 3.3.
+The figures of 3.2 are in the notes of b50204f (run 40), and those of 3.1 in
+the notes of 76e4773 (run 37). Figures from the project's scripts, not from the
 sign-off command, are marked *own script*. Sign-off times with the flow
 platform's cell Liberty (revision 0.1.3). The own scripts read the kit's
 (revision 0.1.4), which the layout stages read, unless they say otherwise.
@@ -210,10 +208,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views into build/layout/views/. Every
-file is made from the routed layout, and none is committed. The views of 3.2
-come from the ECO's database by the same scripts, into
-build/eco/layout/views/ (``make eco``, and ``make signoff``). The views of 1.0
-to 1.3 are rebuilt from their own commits, as the project README describes
+file is made from the routed layout, and none is committed. The views of
+earlier releases are rebuilt from their own commits, as the project README describes
 in its section Earlier releases.
 
 =========================  ============================================  ==============================================
@@ -298,9 +294,14 @@ of wire with a 1.0 ns edge. The routed repair now makes such input buffers
 sg13g2_buf_4. In 3.1's first release run (run 34) the fast view still gave
 ring_in_data[0] 0.0105 ns more setup slack than sign-off, with 781 um from
 its buffer to its register; the routed repair now puts a repeater midway on
-a ring input over 700 um (ring_in_data[0] and ring_in_valid). In the release
-run of 3.1 (run 37) every port check passed at both corners, and
-ring_in_data[0] lies 0.003 ns above sign-off at fast (*own script*).
+a ring input over 700 um (ring_in_data[0] and ring_in_valid). In 3.3's
+layout (run 42) the ring inputs read up to 0.027 ns above sign-off at slow,
+because clk_ring's pin drove the tree's root buffer over 668 um, and the views
+see that wire without the port's driver. The routed repair now puts an
+sg13g2_buf_8 beside a clock pin whose root buffer lies over 400 um away. In
+the release run of 3.3 (run 43) every port check passed at both corners,
+and the ring inputs lie 0.006 to 0.017 ns below sign-off at slow
+(*own script*).
 
 Pins
 ----
@@ -350,27 +351,28 @@ from each clock pin, and balances its own tree against it.
 of the routed DEF with its SPEF, one corner a session, with the functional
 constraints (an sg13g2_buf_4 driving the clock port, derates of 0.95 and
 1.05). The figures are the arrival midway between early and late, in ns,
-from the release run of 3.1 (run 37, *own script*).
+from the release run of 3.3 (run 43, *own script*).
 
 =========  ======  ========================  =====  =====  =====  =====  =====
 Clock      Corner  Sinks                     Count  Min    Mean   Max    Skew
 =========  ======  ========================  =====  =====  =====  =====  =====
-clk_core   slow    registers                 11705  2.306  2.423  2.596  0.290
-clk_core   slow    SRAM clock pins           20     1.703  1.786  1.938  0.236
-clk_core   slow    all                       11725  1.703  2.422  2.596  0.893
-clk_ring   slow    registers                 1457   1.589  1.637  1.720  0.132
-clk_core   fast    registers                 11705  1.018  1.066  1.165  0.147
-clk_core   fast    SRAM clock pins           20     0.767  0.793  0.844  0.078
-clk_core   fast    all                       11725  0.767  1.066  1.165  0.399
-clk_ring   fast    registers                 1457   0.663  0.692  0.711  0.048
+clk_core   slow    registers                 11709  2.366  2.477  2.592  0.225
+clk_core   slow    SRAM clock pins           20     1.696  1.850  1.952  0.256
+clk_core   slow    all                       11729  1.696  2.476  2.592  0.895
+clk_ring   slow    registers                 1456   1.291  1.338  1.400  0.109
+clk_core   fast    registers                 11709  1.003  1.079  1.138  0.135
+clk_core   fast    SRAM clock pins           20     0.740  0.799  0.856  0.116
+clk_core   fast    all                       11729  0.740  1.079  1.138  0.398
+clk_ring   fast    registers                 1456   0.553  0.574  0.594  0.041
 =========  ======  ========================  =====  =====  =====  =====  =====
 
-In 3.1 the register skew of clk_core at slow is 0.290 ns, within the
+In 3.3 the register skew of clk_core at slow is 0.225 ns, within the
 specification's aim of 0.30 ns, and the slowest clock gate's clock pin sees
-0.134 ns at typical. The routed repair gives a clock gate whose clock pin
-sees more than 0.19 ns at slow a buffer of its own, and makes a weak clock
-buffer with a slow input edge above late registers an sg13g2_buf_8 (run 35;
-3.1's first release run, run 34, had 0.308 ns and 0.154 ns). Hold passes at
+0.120 ns at typical. The routed repair gives a clock gate whose clock pin
+sees more than 0.19 ns at slow a buffer of its own, makes a weak clock
+buffer with a slow input edge above late registers an sg13g2_buf_8 (run 35),
+and puts an sg13g2_buf_8 beside a clock pin whose root buffer lies over
+400 um away, which in 3.3 is clk_ring's (668 um, run 42). Hold passes at
 every corner. The paragraph below describes 3.0's tree (run 30).
 
 clk_core has 11,574 sinks, 11,554 registers (37 of them spare flops) and the
@@ -551,13 +553,13 @@ signoff/power_sources.toml, which sign-off's drop analysis feeds.
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, workload window        202.69 mW         release run (run 37), typical corner
-of which the SRAMs            102.60 mW         release run (run 37)
-supply current at 1.20 V      166.7 mA          from the power above
-current per feed point        0.54 mA VDD,      the current above shared evenly (an
+power, workload window        202.83 mW         release run (run 43), typical corner
+of which the SRAMs            102.55 mW         release run (run 43)
+supply current at 1.20 V      169.0 mA          from the power above
+current per feed point        0.55 mA VDD,      the current above shared evenly (an
                               0.56 mA VSS       average, not a sign-off figure)
-static drop, VDD              0.094% (1.13 mV)  release run (run 37)
-static drop, VSS              0.130% (1.56 mV)  release run (run 37)
+static drop, VDD              0.085% (1.02 mV)  release run (run 43)
+static drop, VSS              0.083% (0.99 mV)  release run (run 43)
 ============================  ================  =======================================
 
 The block's share of the static drop is 3% per rail, counted from the
@@ -604,25 +606,25 @@ estimate from the macros' access energies (not a sign-off figure), a slice
 draws about 135 mW on average over the test at 120 MHz, and up to about
 155 mW in its read-and-write elements, against 200 mW under the workload.
 
-For 3.2 sign-off measured the read-and-write elements directly: its power
-and drop checks ran on a second configuration
-(signoff/granite_eme_eco_selftest.toml) whose workload is the bench's
+From 3.2 sign-off measures the read-and-write elements directly: its power
+and drop checks run on a second configuration
+(signoff/granite_eme_selftest.toml) whose workload is the bench's
 workload run, which starts with the self-test after power-up, and whose
 window is M1 to M4 of the solid background (34.2 us, from the FIGURE lines
 mbist_rw_start_ns and mbist_rw_end_ns). The figures are from the release
-run of 3.2 (run 40), at the typical corner.
+run of 3.3 (run 43), at the typical corner.
 
 ============================  ================  =======================================
 Figure                        Value             Source
 ============================  ================  =======================================
-power, read-and-write         141.9 mW          sign-off power, self-test configuration
+power, read-and-write         141.4 mW          sign-off power, self-test configuration
 elements of the self-test
 of which the SRAMs            128.5 mW          the same
 static drop, VDD              0.048% (0.57 mV)  sign-off ir, the same feed points
-static drop, VSS              0.106% (1.28 mV)  the same
-DC current density            worst 13.7% of    own check on that drop analysis
-                              the limit         (VSS Metal1)
-32 slices tested at once      4.54 W            32 times the power above
+static drop, VSS              0.038% (0.46 mV)  the same
+DC current density            worst 10.0% of    own check on that drop analysis
+                              the limit         (VDD Metal1)
+32 slices tested at once      4.53 W            32 times the power above
 ============================  ================  =======================================
 
 Sign-off's figure is 9% below our estimate for these elements, and the
@@ -636,8 +638,8 @@ Test
 The block has full scan with eight chains, which never mix clocks. scan_in[i]
 feeds chain i and scan_out[i] ends it. The lengths are those that the
 placement writes into build/layout/scan_chains.txt. The 38 spare flops join
-no chain. The chain lengths are 3.1's (run 37); the scan shift check passed
-on all eight chains there too. The scan shift check of the release run of 3.0 (run 30, *own
+no chain. The chain lengths are 3.3's (run 43), where the scan shift check
+passed on all eight chains of the final netlist. The scan shift check of the release run of 3.0 (run 30, *own
 script*) passed on all eight chains of the final netlist. In 1.x chain 4 was
 the clk_ring chain.
 

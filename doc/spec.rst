@@ -984,6 +984,8 @@ Release  Commit    Signed off  Content
                                release run 34 at d632195 left three own checks open)
 3.2      b50204f   run 40      either order of the resets at power-up, a metal-only ECO on
                                3.1 with two spares
+3.3      c8466a8   run 43      no second self-test after a core reset at the test's end, a
+                               new layout on 3.2's outline and pins
 =======  ========  ==========  ==============================================================
 
 Release 1.1 changed two lines of eme_resp. The result register is loaded by
@@ -2294,6 +2296,12 @@ that every register serves the function.
 
 Release 3.2 ECO
 ---------------
+
+This section describes release 3.2 as built at commit b50204f, where make
+runs the ECO and its checks (make eco, make test-eco-bench). From release 3.3
+rtl/, tb/ and design.json hold the change, the layout is made by the flow,
+and make test-power-up-bench shows the bench's power-up runs failing without
+the gate.
 
 Up to release 3.1 the core reset must end after the ring reset has acted at
 power-up. The ring's two request registers, u_ring.request (COMMIT) and

@@ -50,6 +50,9 @@ Run  Commit      Stage         WNS     TNS     Hold    Overflow  DRC   Area (mm2
 38   ac28d9d     ECO 3.2       +0.288  0       +0.108  0         0     1.923        38-eco-3.2.rst
 39   95f9c29     record 3.2    +0.288  0       +0.108  0         0     1.923        39-record-3.2.rst
 40   b50204f     release 3.2   +0.288  0       +0.108  0         0     1.923        40-release-3.2.rst
+41   e2d7127     model         n/a     n/a     n/a     n/a       n/a   n/a          41-convergence.rst
+42   6f3ecd9     record 3.3    +0.258  0       +0.122  0         0     1.934        42-record-3.3.rst
+43   c8466a8     release 3.3   +0.258  0       +0.122  0         0     1.934        43-release-3.3.rst
 ===  ==========  ============  ======  ======  ======  ========  ====  ===========  =======================
 
 Run 22 times 2.0's final layout at 8.333 ns with the cell library that
@@ -80,3 +83,6 @@ Run 38 is the ECO of 3.2 on run 37's build with sign-off (not --release) on
 3.1's bench; its overflow is the ECO's own global route of seven nets. Run 39
 is the ECO's half of ``make record`` on that build, and run 40 a whole
 ``make signoff`` from a clean checkout, which rebuilt 3.1 and ran the ECO.
+Run 41 runs the reference model alone on 80 wells a k. Run 42 is 3.3's layout
+trials, each a whole flow from synthesis, and ``make record`` on the last one's
+build; run 43 a whole ``make signoff`` from a clean checkout.
