@@ -1,6 +1,6 @@
 # Bad case for scripts/check_pins.py: release 2.0's abstract, without its antenna figures, with
 # a TopMetal2 obstruction over the whole block.
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
+# Written by the layout tool's abstract writer (make views) from release 2.0's layout, then edited.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
