@@ -61,4 +61,8 @@ was up to 24% above the first's, hence the larger of the two and the
 rounding up). The dye's mean bias lies about two standard errors from the
 floor's prediction, so the specification gives the measured range. The
 wells of one set run one after another on the same dither generators rather
-than interleaved.
+than interleaved. The snapshot rule's expected scatter lies up to 3% below
+the measured standard deviation for a few fields at k = 4. On the check's own
+seed the dye's v0 averages 302 against 400 in the 5,000-sample window after
+the absence; it passes that window's bound, and its cause was not looked
+into.

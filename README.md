@@ -177,6 +177,11 @@ Known weaknesses of 3.3 and what its release did not check:
 * The power during the self-test is sign-off's over M1 to M4 of the solid
   background only; the checkerboard background's elements and the whole
   test's average were not run through sign-off's power check.
+* `make test-bench-mbist-end` needs its seven COMMIT errors among the 40
+  errors that the bench prints; on 3.2's handshake the run prints 40 of 41.
+* The model check's recovery window after the dye's absence passed with the
+  dye's v0 averaging 302 against 400 on the check's own seed, which was not
+  looked into (run 41).
 * u_mbist still has no spare group (DR-78), and the clock tree stage keeps
   3.1's settings (DR-79).
 * The random starts that show the power-up fault on the ungated RTL are
