@@ -227,8 +227,11 @@ lock:
 	signoff lock
 
 # lock, design and testbench checks with the mutants and coverage, which CI runs on every landing
+FUNCTION = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	--out $(BUILD)/signoff/function
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
+	$(FUNCTION)
 
 # The bench's twelve runs at the slower clk_core periods of earlier grades (sign-off runs it at
 # design.json's period), each with +period_ns=P last, from one
@@ -1301,14 +1304,21 @@ test-netlist-latency: $(MACRO_LIST)
 
 # CI
 # Every step runs, but a step after a failed synthesis or placement counts as failed unrun.
-CI_CHECKS := lock function test-power-up-bench test-bench-mbist-end test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
+CI_CHECKS := lock test-power-up-bench test-bench-mbist-end test-bench-no-call test-bench-restart test-bench-cases test-commit-window test-commit-mutant bench-periods test-bench-window \
 	model ones-start test-ones-start test-check-macros test-check-floorplan test-check-scan test-check-xprop test-check-em \
 	test-netlist-latency test-check-pins test-period-trial
 CI_BUILDS := synth place
 CI_FLOW_CHECKS := check-floorplan check-macros check-scan check-xprop netlist-latency equiv early
 
+# The lock, design, bench, mutants and coverage (target function) run beside the other steps, so
+# that CI keeps near its 20-minute aim. They run the sign-off command alone rather than a make
+# call, because two make calls at once would race on the same content stamps.
 ci:
-	@passed=0; failed=0; broken=0; \
+	@mkdir -p $(BUILD)
+	@( start=$$(date +%s); \
+	  if $(FUNCTION) > $(BUILD)/ci_function.log 2>&1; then echo "PASS function ($$(( $$(date +%s) - start )) s)"; \
+	  else echo "FAIL function ($$(( $$(date +%s) - start )) s)"; fi > $(BUILD)/ci_function.verdict ) & \
+	passed=0; failed=0; broken=0; \
 	for step in $(CI_CHECKS) $(CI_BUILDS) $(CI_FLOW_CHECKS); do \
 	  case " $(CI_CHECKS) " in *" $$step "*) needs_flow=0 ;; *) needs_flow=1 ;; esac; \
 	  if [ $$needs_flow = 1 ] && [ $$broken = 1 ]; then \
@@ -1322,6 +1332,11 @@ ci:
 	    case " $(CI_BUILDS) " in *" $$step "*) broken=1 ;; esac; \
 	  fi; \
 	done; \
+	wait; \
+	grep -E '^(PASS|FAIL|ERROR|N/A) ' $(BUILD)/ci_function.log; tail -1 $(BUILD)/ci_function.log; \
+	if grep -q '^PASS' $(BUILD)/ci_function.verdict 2>/dev/null; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
+	cat $(BUILD)/ci_function.verdict 2>/dev/null || echo "FAIL function (no verdict)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
