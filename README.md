@@ -143,7 +143,9 @@ driver, and the routed repair now puts a buffer beside such a clock pin.
 The kit's extra DRC rules (862) found no marker in 3,205 s (`make
 drc-extra`) on the GDS of run 42's last build, whose final DEF is run 43's
 (sha256 bd50d9c2...). `make ci` passed 31 of 31 steps in 1,216 s on a clean
-clone of c8466a8 with an empty HOME, niced beside the release run.
+clone of c8466a8 with an empty HOME, niced beside the release run, and in
+832 s on a clean clone of 2078820, where the function step runs beside the
+others (1,456 s before that change, on a0497b0).
 
 Release 3.2 is **signed off** (run 40, commit b50204f; 31 checks, record 37
 of 37), and release 3.1 (run 37, commit 76e4773; 30 checks, record 33 of 33).
